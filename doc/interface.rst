@@ -1,0 +1,423 @@
+Murray-DSS interface
+====================
+
+This is the behaviour of the block at its ports and at its ring-visible
+registers. It is complete enough to write a testbench from. The sizes assume
+``COLUMNS`` = 32, the value set in the design package.
+
+Ports of the block
+------------------
+
+All signals are active high unless the name ends in ``_n``. Every port except
+the clocks, resets and ring is sampled or driven by ``clk_core`` registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Meaning
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - 1.35 GHz core clock from the chip PLL
+   * - ``rst_core_n``
+     - in
+     - 1
+     - asynchronous
+     - resets the core, half-rate and quarter-rate domains and the lanes
+   * - ``tile_valid``, ``tile_sof``
+     - in
+     - 1
+     - ``clk_core``
+     - coverage beat valid, first beat of a frame
+   * - ``tile_data``
+     - in
+     - 256
+     - ``clk_core``
+     - 64 beams of 4-bit coverage
+   * - ``tile_ready``
+     - out
+     - 1
+     - ``clk_core``
+     - the block takes a beat on an edge where ``tile_valid`` and ``tile_ready`` are both high
+   * - ``dens_valid``, ``dens_sof``, ``dens_sol``
+     - in
+     - 1
+     - ``clk_core``
+     - density sample valid, first sample of a map, first sample of a line
+   * - ``dens_data``
+     - in
+     - 16
+     - ``clk_core``
+     - coarse density sample, unsigned
+   * - ``dens_ready``
+     - out
+     - 1
+     - ``clk_core``
+     - the block takes a sample on an edge where ``dens_valid`` and ``dens_ready`` are both high
+   * - ``shot_strobe``
+     - in
+     - 1
+     - ``clk_core``
+     - request for the next shot
+   * - ``shot_ready``
+     - out
+     - 1
+     - ``clk_core``
+     - a strobe sampled while this is high is taken
+   * - ``slot_valid[3:0]``, ``slot_start[3:0]``
+     - out
+     - 4
+     - ``clk_core``
+     - per lane: word valid, first word of a shot
+   * - ``slot_data[255:0]``
+     - out
+     - 256
+     - ``clk_core``
+     - lane ``l`` drives bits ``64l+63`` to ``64l``
+   * - ``clk_ring``
+     - in
+     - 1
+     -
+     - 200 MHz ring clock, asynchronous to ``clk_core``
+   * - ``rst_ring_n``
+     - in
+     - 1
+     - asynchronous
+     - resets the ring node's registers and the configuration registers
+   * - ``ring_in_valid``, ``ring_in_data[7:0]``
+     - in
+     - 9
+     - ``clk_ring``
+     - ring bytes from the previous block
+   * - ``ring_out_valid``, ``ring_out_data[7:0]``
+     - out
+     - 9
+     - ``clk_ring``
+     - ring bytes to the next block
+   * - ``scan_mode``, ``scan_en``
+     - in
+     - 1
+     - static
+     - test mode and shift enable
+   * - ``scan_in[35:0]``, ``scan_out[35:0]``
+     - in, out
+     - 36
+     - ``clk_core`` or ``clk_ring`` in scan
+     - chains ``8l`` to ``8l+7`` run through lane ``l``, chains 32 to 34 through the top's core logic and chain 35 through the ring domain
+
+Frame geometry
+--------------
+
+A frame is 256 x 64 beams. Beam (X, Y) has X from 0 to 255 (west to east) and
+Y from 0 to 63 (rows in time order). Lane ``l`` covers X = 64l to 64l+63.
+Coverage is 4 bits per beam, from 0 to 15.
+
+Correction factors lie on a 16-beam grid. Grid point (gx, gy), with gx from 0
+to 16 and gy from 0 to 4, sits at beam (16gx, 16gy), so a frame needs 17 x 5 =
+85 factors. Points with gx = 16 or gy = 4 lie one pitch beyond the frame's far
+edges.
+
+Tile port
+---------
+
+A frame is 256 beats. Beat b carries row Y = b / 4 of lane l = b mod 4, and
+``tile_data[4i+3:4i]`` is the coverage of beam X = 64l + i. ``tile_sof`` is
+high on beat 0 of every frame.
+
+The tile buffer holds two frames. ``tile_ready`` is high while a bank is free
+for the frame being received, and low during a core reset and until a
+configuration has been loaded after it. A bank is free again when both passes
+of the frame in it have been sent to the lanes or skipped.
+
+A beat with ``tile_sof`` that is not beat 0 discards the part of the frame
+received so far, starts a new frame with itself and sets the sticky status bit
+``tile_sof_error``. Beat 0 without ``tile_sof`` is taken as beat 0 and also
+sets ``tile_sof_error``.
+
+Density port
+------------
+
+Each frame has one density map, and maps and frames pair one to one in the
+order received since the last core reset. A map is 13 lines of 25 samples,
+line by line. Sample (i, j), line i from 0 to 12 and column j from 0 to 24,
+is the density at beam (16(j-4), 16(i-4)), so the map covers the frame's
+factor grid and four samples beyond it on every side. ``dens_sof`` is high on
+sample (0, 0) and ``dens_sol`` on sample (i, 0) of every line.
+
+``dens_ready`` is low during a core reset, until a configuration has been
+loaded, while the filter's input stage is full, and at the start of a map
+until a factor bank is free for it. Bank n mod 2 is free for map n once frame
+n-2 has finished both passes. The filter takes at most one sample per core
+cycle, and a map takes at least 91 ``clk_quarter`` cycles (seven words of four
+samples a line).
+
+A sample with ``dens_sof`` starts a new map, discarding a map that is not
+complete. The sample count, not ``dens_sol``, decides where lines begin. A
+``dens_sol`` that disagrees with the count, or a ``dens_sof`` that restarts an
+incomplete map, sets the sticky status bit ``dens_sync_error``.
+
+Dose computation
+----------------
+
+The configuration used for a frame is the one loaded in the core at the start
+of its pass A (for the lanes) and at the start of its density map (for the
+filter and the factor unit). All arithmetic is unsigned and exact, and every
+right shift truncates.
+
+Kernel. The five coefficients ``k0`` to ``k4`` give the symmetric 9-tap
+kernel w[t] = k[|t-4|] for t = 0 to 8. The reset values sum to 256 (unity
+gain).
+
+Horizontal filter, for line i and k from 0 to 16::
+
+  h[i][k] = min(65535, (sum over t of w[t] * s[i][k+t] + 128) >> 8)
+
+Vertical filter, for gy from 0 to 4 and gx from 0 to 16::
+
+  v[gy][gx] = min(65535, (sum over t of w[t] * h[gy+t][gx] + 128) >> 8)
+
+Factor, with ``N``, ``B`` and ``G`` from the configuration::
+
+  den = B + ((G * v[gy][gx]) >> 8)
+  F[gy][gx] = 65535                               if den = 0
+            = min(65535, (N * 4096) / den)        otherwise
+
+Interpolated factor of beam (X, Y), with gx0 = X >> 4, fx = X mod 16,
+gy0 = Y >> 4 and fy = Y mod 16::
+
+  V(gx) = F[gy0][gx] * (16 - fy) + F[gy0+1][gx] * fy
+  H = V(gx0) * (16 - fx) + V(gx0+1) * fx
+  f = (H + 128) >> 8
+
+Dose of a beam with coverage c, from 0 to 30::
+
+  d = 0                                           if the lane's blank bit is set
+    = min(30, (c * f + 1024) >> 11)               otherwise
+
+A factor of 4096 is unity, so full coverage at unity gives a dose of 30.
+
+Pass values: A = (d + 1) >> 1 and B = d >> 1, each from 0 to 15. Slot s
+(s = 0 to 3, weight 2^s) of a beam in a pass is bit s of its pass value.
+
+Shots and slot words
+--------------------
+
+Each frame is sent to the lanes twice, as pass A and then pass B, and each
+pass becomes one shot in every lane. Shots are numbered from 0 after a core
+reset, and shot n of every lane comes from pass n. Shot n is the n-th strobe's
+shot.
+
+A shot is 256 words of 64 bits. Word w = 4y + s holds slot s of lane row y.
+Bit i of the word is beam x = i of the row (lane-local), or x = 63 - i when
+the lane's mirror bit is set. Words leave in order 0 to 255, one per core
+cycle, with ``slot_valid`` high, and ``slot_start`` high with word 0.
+``slot_valid`` is low between shots. A blanked shot is 256 words of zero,
+framed in the same way.
+
+Shot protocol
+-------------
+
+A strobe is taken on an edge where ``shot_strobe`` and ``shot_ready`` are both
+high. ``shot_ready`` falls on that same edge and stays low until every lane
+has recorded the strobe. It is high only while every lane has room in its
+one-deep strobe queue and either is streaming a shot or holds the next shot
+complete. It is low during a core reset and until a configuration is loaded.
+
+A strobe sampled on edge E while no shot streams puts word 0 of its shot into
+the output register on edge E+5, six edges counted from E. A strobe taken
+while a shot streams is queued, and its shot follows the last word of the
+streaming shot with no gap.
+
+A strobe sampled while ``shot_ready`` is low is ignored and sets the sticky
+status bit ``strobe_lost``.
+
+Underrun. If the next shot of a lane is not complete when its stream must
+start, the lane streams a blanked shot in its place and sets the sticky status
+bit ``underrun``. The late shot is dropped when it completes. Each underrun
+also makes the top skip the next pass that has not started yet: that pass is
+not sent, and its shot, when strobed, streams blanked with no new underrun and
+sets the sticky status bit ``skipped``. One skipped pass gains the 256 cycles
+that the late shot lost, so shots and strobes stay aligned and the stream
+recovers at the full rate.
+
+Throughput. The lanes fill a shot in 256 core cycles, as fast as one streams.
+With back-to-back strobes the block sustains one shot every 256 core cycles.
+A frame takes 512 core cycles, for which the tile port must deliver 256 beats
+and the density port one map.
+
+Ring
+----
+
+The ring carries frames of four bytes on ``ring_in_valid`` and
+``ring_in_data``. A frame is four consecutive cycles with valid high, and
+frames are separated by at least one cycle with valid low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Byte
+     - Field
+   * - 0
+     - hop count
+   * - 1
+     - command: bit 0 write (1) or read (0), bit 6 not executed, bit 7 done; bits 1 to 5 are passed on unchanged
+   * - 2
+     - register address
+   * - 3
+     - data: written for a write, replaced by the register's value for a read
+
+Every block passes every frame on one ``clk_ring`` cycle later with the hop
+count decremented by one (modulo 256). A block executes a frame that arrives
+with a hop count of 0 and sets bit 7 of byte 1. While its ring domain is in
+reset it executes nothing, and such a frame leaves with bit 6 set instead. The
+forward stage has no reset, so frames pass through a block in either reset.
+
+Registers
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Meaning
+   * - 0x00
+     - ``ID``
+     - read
+     - 0xd5
+     - block identifier
+   * - 0x01
+     - ``CONTROL``
+     - read, write
+     - 0
+     - write bit 0 = 1 to commit; reads bit 0 transfer busy, bit 1 committed
+   * - 0x02
+     - ``STATUS``
+     - read
+     - 0
+     - core status, refreshed continuously (table below)
+   * - 0x10 to 0x14
+     - ``KERNEL0`` to ``KERNEL4``
+     - read, write
+     - 68, 56, 28, 8, 2
+     - kernel coefficients k0 to k4
+   * - 0x18, 0x19
+     - ``NUM_LO``, ``NUM_HI``
+     - read, write
+     - 0x1000
+     - factor numerator N
+   * - 0x1a, 0x1b
+     - ``BASE_LO``, ``BASE_HI``
+     - read, write
+     - 0x1000
+     - factor base B
+   * - 0x1c
+     - ``GAIN``
+     - read, write
+     - 0
+     - backscatter gain G
+   * - 0x20
+     - ``LANE``
+     - read, write
+     - 0
+     - bit 0 mirror, bit 1 blank, for all lanes
+
+Other addresses read 0 and ignore writes, and their frames are still marked
+done.
+
+.. list-table:: ``STATUS`` bits
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Meaning
+   * - 0
+     - ``underrun``
+     - sticky: a lane streamed a blanked shot for a late one
+   * - 1
+     - ``strobe_lost``
+     - sticky: a strobe came while ``shot_ready`` was low
+   * - 2
+     - ``tile_sof_error``
+     - sticky: tile framing error
+   * - 3
+     - ``dens_sync_error``
+     - sticky: density framing error
+   * - 4
+     - ``skipped``
+     - sticky: a pass was skipped after an underrun
+   * - 5
+     - ``loaded``
+     - the core holds a loaded configuration
+   * - 6
+     - ``reload``
+     - the core waits for a configuration after its reset
+
+Sticky bits are cleared by a core reset only.
+
+Configuration commit
+~~~~~~~~~~~~~~~~~~~~
+
+Writes go to the live registers. A commit copies the live registers into the
+held registers, sets the committed flag and sends the held registers to the
+core. A commit made while a transfer is busy waits for it to end. The core
+loads the held registers on the synchronized rise of the transfer request,
+and only then. A loaded configuration takes effect at the next frame boundary
+(see Dose computation).
+
+The committed flag is cleared by a ring reset. After a core reset the core
+asks for a reload. The ring domain answers it from the held registers while
+the committed flag is set, and otherwise with the next commit. Until the load,
+``tile_ready``, ``dens_ready`` and ``shot_ready`` stay low.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - What it does
+   * - ``rst_core_n`` alone
+     - Core, half-rate, quarter-rate and lane state return to reset. Both buffers are emptied, streaming stops at once with ``slot_valid`` low, and frame, map and shot counts restart from 0. Sticky status clears. The ring domain, its live and held registers and the ring traffic are unaffected. After release the core asks for a reload, and its ports stay closed until the configuration is loaded.
+   * - ``rst_ring_n`` alone
+     - Ring registers return to reset values and the committed flag clears. Frames for this block leave marked not executed. The core keeps running on its loaded configuration, and the status transfer restarts after release.
+   * - both
+     - As both rows above. The core waits for the first commit.
+
+No port takes a transfer while the logic behind it is in reset or waits for a
+configuration.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - tile bank swap
+     - The filling bank becomes the next draining bank when its last beat is written. The port fills the other bank once both passes of its old frame are sent or skipped.
+   * - slot pair handoff
+     - A lane fills pair n mod 2 for shot n once shot n-2 has started streaming. It writes in the order that the reader reads, one word per core cycle, at least four words behind it, so no word is read and written in one cycle.
+   * - strobe during a stream
+     - Queued one deep; the next shot starts right after the last word.
+   * - strobe with the queue full
+     - Ignored; ``strobe_lost``.
+   * - strobe for an incomplete shot
+     - Blanked shot, ``underrun``, late shot dropped, next unstarted pass skipped.
+   * - commit against frame boundary
+     - A load before the first beat of pass A applies to that frame's lanes; one after applies to the next frame. The same holds for a map's first sample and the filter.
+   * - factor bank swap
+     - Frame n uses bank n mod 2, which holds map n. Pass A of frame n starts only when map n is complete in its bank, and map n+2 starts only when frame n has finished.
+   * - ring frame during ring reset
+     - Passed on with its hop count decremented and bit 6 set if it was for this block.
+   * - line buffer read against write
+     - The oldest line's word is read at least one cycle before the new line's word is written to it.
