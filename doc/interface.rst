@@ -226,7 +226,7 @@ A strobe is taken on an edge where ``shot_strobe`` and ``shot_ready`` are both
 high. ``shot_ready`` falls on that same edge and stays low until every lane
 has recorded the strobe. It is high only while every lane has room in its
 one-deep strobe queue and either is streaming a shot or holds the next shot
-complete. It is low during a core reset and until a configuration is loaded.
+complete or blank (a skipped pass). It is low during a core reset and until a configuration is loaded.
 
 A strobe sampled on edge E while no shot streams puts word 0 of its shot into
 the output register on edge E+5, six edges counted from E. A strobe taken
@@ -393,7 +393,8 @@ Resets
      - As both rows above. The core waits for the first commit.
 
 No port takes a transfer while the logic behind it is in reset or waits for a
-configuration.
+configuration. A reset must be held for at least four cycles of its clock with
+that clock running. After scan the block is reset before functional use.
 
 Where requests meet
 -------------------

@@ -1,39 +1,552 @@
 Murray-DSS plan
 ===============
 
-(Draft of the internal interfaces. The full plan is written around them.)
+Murray-DSS is the shot dose scheduler in the data path of a multi-beam mask
+writer. One block drives 16,384 beamlets, a sixteenth of the 262,144-beam
+aperture plate, and each data-path chip carries eight blocks. The block is
+implemented in ASAP7 for 1.35 GHz at the slow corner (SS, 0.63 V, 100 C) with
+5% OCV, and holds about 315,000 cells and 30 SRAMs.
 
-Clocks and phase
+The block works on frames of 256 x 64 beams. Coverage arrives at 4 bits a beam
+over a 256-bit valid/ready port and is written into a double-buffered tile
+buffer, which reorders it into beam groups for the lanes. A coarse density map
+arrives with each frame. It is filtered by a separable 9-tap backscatter kernel
+through eight line buffers, and each filtered value is turned into a 16-bit
+dose correction factor in a double-buffered factor store. The tile buffer then
+replays the frame twice, once for pass A and once for pass B, to four identical
+lanes, each of which covers 64 x 64 beams.
+
+A lane scales the coverage of each beam by a factor interpolated from the
+coarse grid and rounds the product to a dose of 0 to 30. The dose is split over
+the two passes, each pass value is encoded as four binary-weighted blanking
+slots, and the slots are permuted into beam order. Each pass becomes one shot
+in each lane, 256 words of 64 bits held in a double-buffered slot store. A shot
+strobe from the writer starts the shot, which then streams out at one word per
+core cycle without back-pressure. Configuration and status travel over a
+daisy-chained register ring on a separate 200 MHz clock.
+
+::
+
+  tile port ---> tile buffer ---> lane feed -----------------+
+                                                             v
+  density port -> density filter -> factor store -> factor fetch -> 4 lanes -> slot ports
+                                                             ^
+  shot_strobe ---> strobe fan-out ---------------------------+
+  ring ----------> ring node -> configuration transfer -> core configuration
+
+The behaviour at the ports and at the ring registers, the arithmetic and the
+outcome wherever requests meet are specified in the interface specification
+(Murray-DSS interface). This plan covers the structure, the clocking, the
+internal interfaces, the floorplan and the derived budgets.
+
+Levels and names
 ----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Estimate at 32 columns
+   * - Block top
+     - ``dss``
+     - 1
+     - 35,000 cells, 14 SRAMs
+   * - Lane partition
+     - ``dss_lane``
+     - ``u_lane0`` to ``u_lane3``
+     - 70,000 cells and 4 SRAMs each
+
+The lane is hardened once and placed four times. Its RTL is instantiated with
+no parameter override. The sizing parameter ``COLUMNS`` is set in the design
+package ``dss_pkg`` and gives the number of beams that a lane processes per
+``clk_half`` cycle. It is planned at 32 and accepted from 16 to 32. A shot
+takes 8,192 / ``COLUMNS`` core cycles, which is 256 at 32 columns and 512 at
+16. ``COLUMNS`` is fixed at the first synthesis to the value in its range that
+comes nearest the estimate. A lane of more than about 110,000 synthesized cells
+cannot be signed off as one level on the available machine and is treated as
+not fitting.
+
+The specification's limits refer to these names, which must not change: the two
+modules, the clocks ``clk_core``, ``clk_half``, ``clk_quarter`` and
+``clk_ring``, the modes ``func`` and ``scan``, the port prefixes ``tile_``,
+``dens_``, ``shot_``, ``slot_``, ``ring_`` and ``scan_``, and the workload
+figures ``shot_cycles`` and ``columns``.
+
+Memories, clock gates and synchronizers are instantiated only through their
+wrappers (``dss_ram_256x128``, ``dss_ram_128x64``, ``dss_ram_64x64``,
+``dss_clock_gate``, ``dss_sync`` and ``dss_reset_sync``).
+
+Frame and factor geometry
+-------------------------
+
+Beam (X, Y) of a frame has X from 0 to 255, west to east, and Y from 0 to 63,
+rows in time order. Lane ``l`` covers X = 64l to 64l+63, so ``u_lane0`` holds
+the west quarter and stands at the west end of the lane row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+     - Contents
+   * - Frame
+     - 256 x 64 beams
+     - 16,384 beams, 65,536 bits of coverage
+   * - Lane
+     - 64 x 64 beams
+     - 4,096 beams
+   * - Lane beat
+     - ``COLUMNS`` beams
+     - half a row at 32 columns, 128 bits
+   * - Pass in a lane
+     - 128 beats
+     - two beats a row, 64 rows
+   * - Band
+     - 16 rows
+     - 32 beats, one factor pitch
+   * - Factor grid
+     - 17 x 5 points
+     - point (gx, gy) at beam (16gx, 16gy), 85 factors
+   * - Density map
+     - 25 x 13 samples
+     - the factor grid and four samples beyond it on each side
+
+Factors lie on a 16-beam pitch. The points with gx = 16 or gy = 4 lie one pitch
+beyond the far edges of the frame, so each beam has four surrounding points and
+no beam is clamped. A factor bank holds 256 factors, against the 85 that a
+frame needs. A lane interpolates from the five grid columns gx = 4l to 4l+4
+and, within a band, from two grid rows, which gives the ten factors of its
+``fac_*`` interface.
+
+The 9-tap kernel reaches four samples to each side of its centre. The map
+therefore extends four samples beyond the grid in both directions, (17 + 8) x
+(5 + 8) = 25 x 13 samples, with sample (i, j) at beam (16(j-4), 16(i-4)).
+
+Units and pipeline
+------------------
+
+Top (``dss``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Function
+   * - Clock divider
+     - ``clk_core``
+     - two-bit phase counter and the two clock gates that make ``clk_half`` and ``clk_quarter``
+   * - Reset synchronizers
+     - ``clk_core``, ``clk_ring``
+     - asynchronous assertion, synchronous release and a pipelined reset tree
+   * - Tile buffer
+     - ``clk_core``
+     - tile port registers, a write address generator that reorders raster beats into beam groups, and a read sequencer that replays each frame for pass A and pass B
+   * - Lane feed
+     - ``clk_core``, ``clk_half``
+     - core-rate staging registers that collect tile read data and deliver 128 bits a lane per ``clk_half`` cycle with the pass markers
+   * - Density filter
+     - ``clk_core``, ``clk_quarter``
+     - density port registers, a handoff from core to quarter rate, the horizontal filter, the eight line buffers and the vertical filter
+   * - Factor unit
+     - ``clk_quarter``
+     - fixed-point reciprocal that turns each filtered value into a 16-bit factor, with its parameters from the ring, and writes the factor store
+   * - Factor fetch
+     - ``clk_half``
+     - reads the factor store and writes each lane's ten factors ahead of each band
+   * - Strobe fan-out
+     - ``clk_core``
+     - registers ``shot_strobe``, fans it out to the lanes and combines their readiness into ``shot_ready``
+   * - Status
+     - ``clk_core``
+     - collects the sticky status bits
+   * - Ring node
+     - ``clk_ring``
+     - ring forward stage, and the live, held and control registers
+   * - Configuration transfer
+     - ``clk_ring``, ``clk_core``
+     - handshake that copies the held registers into the core, and status back
+
+Lane (``dss_lane``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Function
+   * - Input
+     - ``clk_half``
+     - coverage and factor input registers at the north edge
+   * - Interpolator
+     - ``clk_half``
+     - bilinear factor of each beam, with the vertical step once a row for the coarse columns and the horizontal step for each beam
+   * - Dose
+     - ``clk_half``
+     - coverage times factor, rounded and saturated to 0 to 30
+   * - Pass encoder
+     - ``clk_half``
+     - pass A = ceil(d/2) and pass B = floor(d/2), each 0 to 15 as four slots of weight 1, 2, 4 and 8
+   * - Permuter
+     - ``clk_half``
+     - transposes each row from processing order into slot-major beam order, so that a 64-bit word holds one slot of 64 beams
+   * - Slot store
+     - write ``clk_half``, read ``clk_core``
+     - two pairs of SRAMs, one shot a pair, with the complete flags and the reader's start crossing between the two clocks
+   * - Shot sequencer
+     - ``clk_core``
+     - strobe input register, one-deep strobe queue, read requests, and the output register behind the pair-select mux
+
+Each unit is pipelined for its clock. The lane datapath from the input register
+to the slot store takes one beat of ``COLUMNS`` beams per ``clk_half`` cycle
+and does not stall inside a pass, because a pass arrives as 128 beats on
+consecutive cycles. The permuter collects the two beats of a row before it
+writes that row's four slot words. The density path handles one word of four
+samples per ``clk_quarter`` cycle. The tile buffer, the strobe path and the
+shot sequencer run at core rate.
+
+Two paths are fixed by the requirements. The read path goes from the slot SRAM
+output through one four-input pair-select mux (pair and member, with a
+registered select) into the output register, all in one core cycle. The strobe
+path takes six core edges from the edge that samples ``shot_strobe`` to the
+edge that loads the first word, listed under Strobe to first word below.
+
+Memories
+--------
+
+The block holds 30 SRAMs, all from the ASAP7 kit, each behind its wrapper.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Macro
+     - Count
+     - Level
+     - Ports
+     - Write clock
+     - Read clock
+     - Organisation
+   * - Tile buffer
+     - ``fakeram_256x128``
+     - 4
+     - top
+     - one read or write port
+     - ``clk_core``
+     - ``clk_core``
+     - two banks of two SRAMs, a frame in each bank
+   * - Line buffers
+     - ``fakeregfile_128x64``
+     - 8
+     - top
+     - one write, one read
+     - ``clk_quarter``
+     - ``clk_quarter``
+     - one previous filtered line in each, four values a word
+   * - Factor store
+     - ``fakeregfile_64x64``
+     - 2
+     - top
+     - one write, one read
+     - ``clk_quarter``
+     - ``clk_half``
+     - one bank in each, four factors a word
+   * - Slot store
+     - ``fakeregfile_128x64``
+     - 4 a lane, 16 in all
+     - lane
+     - one write, one read
+     - ``clk_half``
+     - ``clk_core``
+     - two pairs, a shot in each pair
+
+A tile bank holds a frame in 2 x 256 words of 128 bits. A tile beat writes one
+word of 32 beams into each SRAM of the filling bank, and the read sequencer
+reads both SRAMs of the draining bank in each core cycle of a pass. The filling
+bank is only written and the draining bank only read, so the single port is not
+contended.
+
+A line buffer holds one horizontally filtered line of 17 values of 16 bits in
+five words. From the ninth line of a map on, the new line is written into the
+buffer of the oldest line, and each word of the oldest line is read at least
+one cycle before the new word replaces it.
+
+A factor bank holds one map's 85 factors at address 5gy + (gx >> 2), with
+factor gx in bits 16(gx mod 4)+15 to 16(gx mod 4). Map n is written into bank n
+mod 2, and frame n is interpolated from the same bank.
+
+A slot pair holds one shot of 256 words. Word 2a sits in the even member and
+word 2a+1 in the odd member, both at address a. The writer fills both members
+at one address per ``clk_half`` cycle, and the reader reads one member per core
+cycle.
+
+The simulation models of the macros are written for the project, with the pins
+of their LEF views and a one-cycle read. The single-port model returns X on its
+read data after a write or an idle cycle, so read data is used only in the
+cycle after a read. The register-file models hold their read data between
+reads. A word that is read and written on the same edge reads X and raises an
+error. No memory of the block may do so, and the testbench asserts it on each
+two-port memory.
+
+The macros have only a typical timing view. Their clock-to-output is 218 ps,
+and the constraints derate those instances by 10%, as sign-off does, so 240 ps
+is used in the budgets and figures through the macros are estimates. The kit's
+SRAM timing views also carry clock-pin energy (about 3.6 mW for a 256x128 at
+1.35 GHz), while sign-off adds the specified power of each macro on top. The
+sign-off configurations therefore read build-time copies of these views with
+internal and leakage power removed, and the macro power is then the specified
+4 mW for a 256x128 and 2.5 mW for each smaller SRAM.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``clk_core``
+     - port, from the chip PLL
+     - 740.7 ps
+     - 22 ps
+     - 8 ps
+   * - ``clk_half``
+     - clock gate on ``clk_core``, one edge in two
+     - 1481.5 ps
+     - 44 ps, 22 ps to the other ratios
+     - 8 ps
+   * - ``clk_quarter``
+     - clock gate on ``clk_core``, one edge in four
+     - 2963.0 ps
+     - 89 ps, 22 ps to the other ratios
+     - 8 ps
+   * - ``clk_ring``
+     - port, asynchronous to ``clk_core``
+     - 5 ns
+     - 150 ps
+     - 8 ps
+
+Setup uncertainty is the source jitter, 3% of the period. Hold carries 8 ps. No
+skew placeholder is added once clocks are propagated. The flow may use one
+before clock tree synthesis and removes it afterwards. The divided clocks are
+generated clocks on the clock-gate outputs, created with ``-edges`` so that
+their period follows the gating pattern. Paths between ratios stay timed, with
+22 ps of setup uncertainty and no exception. Insertion and skew limits are
+given under Clock budgets below.
+
+Dividers and phase
+~~~~~~~~~~~~~~~~~~
 
 ``clk_half`` and ``clk_quarter`` are ``clk_core`` through two clock-gate
 cells. A two-bit phase counter ``phase`` on ``clk_core`` counts 0, 1, 2, 3
-and is held at 0 in reset. The gates' enables are registered values::
+and is held at 0 in reset. The enables of the gates are registered values::
 
   half_enable    = reset or phase[0] == 0
   quarter_enable = reset or phase == 0
 
-A gate's enable after core edge k decides whether edge k+1 passes. In reset
-both gates pass every edge, so divided-domain registers take the synchronous
-reset. The reset falls after edge R, and both divided clocks rise together on
-edge R+1 and then every second and fourth edge. Core logic that hands data
-to a divided domain reads ``phase``: after edge k, ``phase[0] == 0`` means
-that edge k+1 is a ``clk_half`` edge and ``phase == 0`` that it is a
-``clk_quarter`` edge. In scan mode the gates' test enable (``scan_mode``)
-holds both open.
+The enable of a gate after core edge k decides whether edge k+1 passes. In
+reset both gates pass every edge, so the divided-domain registers take the
+synchronous reset. The reset falls after edge R. Both divided clocks rise
+together on edge R+1 and then every second and fourth edge, and the
+``clk_quarter`` gate opens only in cycles in which the ``clk_half`` gate opens.
+
+Core logic that hands data to a divided domain reads ``phase``. After edge k,
+``phase[0] == 0`` means that edge k+1 is a ``clk_half`` edge and ``phase == 0``
+that it is a ``clk_quarter`` edge. In scan mode the test enable of the gates
+(``scan_mode``) holds both open.
+
+Clock trees
+~~~~~~~~~~~
+
+The clock root and the dividers sit at the centre of the strip, just south of
+the ``clk_core`` pin. ``clk_core``, ``clk_half`` and ``clk_quarter`` start
+there, so their trees can be balanced against each other. The top's tree
+reaches the ``clk_core`` and ``clk_half`` pins of each lane at the centre of
+the lane's north edge with matched latency, and the lanes' timing views give
+their inner latency for the top's balancing. SRAM clock pins hang on the
+register tree of their clock, not on a separate macro tree. Trunks use double
+width and spacing.
+
+Port budgets
+~~~~~~~~~~~~
+
+Budgets count from the mean clock arrival at the top's registers. Each input is
+driven by ``BUFx2_ASAP7_75t_R`` and each output is loaded with 4 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Clock
+     - Edge
+     - Input and output delay
+   * - Core clock
+     - ``clk_core``
+     -
+     - north, centre
+     -
+   * - Tile
+     - ``tile_valid``, ``tile_sof``, ``tile_data``, ``tile_ready``
+     - ``clk_core``
+     - north, centre
+     - 330 ps
+   * - Density
+     - ``dens_valid``, ``dens_sof``, ``dens_sol``, ``dens_data``, ``dens_ready``
+     - ``clk_core``
+     - north, east of the tile port
+     - 300 ps
+   * - Shot
+     - ``shot_strobe``, ``shot_ready``
+     - ``clk_core``
+     - west
+     - 300 ps
+   * - Slot
+     - ``slot_valid``, ``slot_start``, ``slot_data``
+     - ``clk_core``
+     - south, the 66 bits of each lane below that lane
+     - 260 ps
+   * - Ring
+     - ``clk_ring``, ``ring_in_*``, ``ring_out_*``
+     - ``clk_ring``
+     - west
+     - 2.5 ns
+   * - Reset
+     - ``rst_core_n``, ``rst_ring_n``
+     - asynchronous
+     - west
+     - one destination period, see Crossings
+   * - Scan
+     - ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - ``clk_core`` or ``clk_ring`` at 10 ns in ``scan``
+     - west
+     - 3 ns in ``scan``
+
+The slot budget is short because the serializers abut the block. Ring frames
+address a block by a hop count, so the block needs no strap pins. The lane's
+port budgets are derived from these budgets and the top's wiring, and are not
+among the specification's limits.
 
 Resets
 ------
 
 ``rst_core_n`` and ``rst_ring_n`` each pass a two-flop synchronizer with
-asynchronous assertion, then two pipeline registers. The result is an active
-high synchronous reset: ``rst_core`` for every ``clk_core``, ``clk_half`` and
-``clk_quarter`` register of the top, ``rst_ring`` for the ring domain. Each
-lane gets ``rst_n``, the inverse of ``rst_core``, through one more register
-stage in the top.
+asynchronous assertion, then two pipeline registers. The result is an
+active-high synchronous reset: ``rst_core`` for every ``clk_core``,
+``clk_half`` and ``clk_quarter`` register of the top, and ``rst_ring`` for the
+ring domain. Each lane gets ``rst_n``, the inverse of ``rst_core``, through one
+more register stage in the top, so a lane leaves reset one core edge after the
+top.
+
+Registers use synchronous reset because the kit's scan flops have none. Only
+the synchronizers' two flops are asynchronous, and in scan mode their output is
+taken from the reset pin. The reset reaches the registers through the pipeline,
+so the clock of the domain must run while its reset is asserted. A reset must
+last at least four cycles of that clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Domains reset
+     - Left running
+   * - ``rst_core_n``
+     - core, half-rate and quarter-rate registers of the top, and the lanes
+     - ring node, live and held registers, committed flag
+   * - ``rst_ring_n``
+     - ring node registers, live and held registers, committed flag
+     - ring forward stage, core traffic on the loaded configuration
+
+After a core reset alone, the core asks the ring domain for a reload, and
+``tile_ready``, ``dens_ready`` and ``shot_ready`` stay low until the
+configuration is loaded. The held registers are written only by a commit, and a
+ring reset clears the committed flag, so the ring domain answers a reload only
+while that flag is set and otherwise with the next commit. The ring forward
+stage has no reset and always decrements the hop count, so the ring keeps
+working through either reset. A frame addressed to a block whose ring domain is
+in reset is passed on marked as not executed.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_mode``
+     - ``scan_en``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - as in the clock table
+   * - ``scan``
+     - 1
+     - 1
+     - ``clk_core`` and ``clk_ring`` at 10 ns, dividers bypassed
+
+In ``scan`` the gates' test enable holds them open, so all core-rooted
+registers are clocked by ``clk_core``. Setup uncertainty in ``scan`` is 300 ps
+and hold uncertainty 8 ps. The block is reset after scan and before functional
+use.
+
+Crossings
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Between
+     - Kind
+     - Handling
+   * - ``clk_core``, ``clk_half``, ``clk_quarter``
+     - synchronous ratios
+     - timed, without synchronizers, with 22 ps of setup uncertainty between ratios and a skew bound at each crossing register pair
+   * - ``clk_ring`` to ``clk_core``
+     - asynchronous
+     - configuration held in the ring domain, four-phase request through a two-flop synchronizer, core copy loaded on the request's synchronized rise
+   * - ``clk_core`` to ``clk_ring``
+     - asynchronous
+     - status, by the same scheme in the other direction
+   * - ``rst_core_n``, ``rst_ring_n``
+     - asynchronous reset
+     - reset synchronizers
+
+The synchronous crossings are the tile buffer into the lane feed, ``cov_hold``
+back to the read sequencer, the density port into the filter, the factor store
+from its write port to its read port, the map and frame counts
+(``maps_complete``, ``frames_finished``), the configuration into the lanes, the
+slot store with its complete flags and the reader's start, and the reset tree
+into the divided domains. Each path is timed from its launching edge to the
+next capturing edge, which is one core period between ``clk_core`` and a
+divided clock and one ``clk_half`` period between the two divided clocks. No
+multicycle path is declared.
+
+The core copy is loaded from the held registers only on the synchronized rise
+of the request. The held registers are written only by a commit, and a commit
+waits while a transfer is busy, so they are stable whenever a request is high.
+A reset that drops the request loads nothing. Each asynchronous path gets
+``set_max_delay -ignore_clock_latency`` of one destination period (740.7 ps
+into ``clk_core``, 5 ns into ``clk_ring``) and ``set_false_path -hold``. The
+held data then settles at least one destination edge before the synchronized
+request loads it. The reset pins are bounded in the same way by the period of
+the clock whose synchronizer they enter.
+
+A loaded configuration takes effect at the next frame boundary, which is the
+start of pass A for the lanes and the start of a density map for the filter and
+the factor unit. Factor banks swap only at frame boundaries, so both passes of
+a frame use one bank and one configuration.
+
+Internal interfaces
+-------------------
 
 Lane interface
---------------
+~~~~~~~~~~~~~~
 
 ``dss_lane`` has no parameter override. Ports:
 
@@ -69,17 +582,17 @@ Lane interface
      - in
      - 1
      - ``clk_half``
-     - 0 for pass A, 1 for pass B; valid with ``cov_first`` or ``cov_skip``
+     - 0 for pass A and 1 for pass B, valid with ``cov_first`` or ``cov_skip``
    * - ``cov_skip``
      - in
      - 1
      - ``clk_half``
-     - one-cycle pulse: a pass is skipped (no beats)
+     - one-cycle pulse marking a skipped pass (no beats)
    * - ``cov_data``
      - in
      - ``4*COLUMNS``
      - ``clk_half``
-     - beat b of a pass: row y = b >> 1, beams x = 32(b mod 2) + i, bits ``4i+3:4i``
+     - beat b of a pass holds row y = b >> 1 and beams x = 32(b mod 2) + i in bits ``4i+3:4i``
    * - ``cov_hold``
      - out
      - 1
@@ -94,7 +607,7 @@ Lane interface
      - in
      - 4
      - ``clk_half``
-     - entry 5r + c, r = 0 or 1, c = 0 to 4
+     - entry 5r + c, with r = 0 or 1 and c = 0 to 4
    * - ``fac_data``
      - in
      - 16
@@ -124,12 +637,12 @@ Lane interface
      - in
      - 1
      - static
-     - test mode, shift enable
+     - test mode and shift enable
    * - ``scan_in``, ``scan_out``
      - in, out
      - 8
      -
-     - scan chains; ``scan_out`` is tied low in the RTL
+     - scan chains, with ``scan_out`` tied low in the RTL
    * - ``slot_valid``, ``slot_start``
      - out
      - 1
@@ -141,16 +654,16 @@ Lane interface
      - ``clk_core``
      - from the output register
 
-Rules between top and lane:
+Rules between the top and a lane:
 
-- A pass is 128 beats on consecutive ``clk_half`` cycles, ``cov_first`` with
-  beat 0. A pass start (``cov_first``) or skip (``cov_skip``) is sent only when
-  the top's registered copy of every ``cov_hold`` is low, and at least four
-  ``clk_half`` cycles after the previous start or skip.
+- A pass is 128 beats on consecutive ``clk_half`` cycles, with ``cov_first``
+  on beat 0. A pass start (``cov_first``) or skip (``cov_skip``) is sent only
+  when the top's registered copy of every ``cov_hold`` is low, and at least
+  four ``clk_half`` cycles after the previous start or skip.
 - The lane raises ``cov_hold`` no later than the cycle after a start or skip
   reaches its input register, whenever it could not take the next one. It may
   take pass n (or skip n) once shot n-2 has started streaming.
-- The lane keeps two sets of ten factors: ``next``, written by ``fac_*``, and
+- The lane keeps two sets of ten factors, ``next``, written by ``fac_*``, and
   ``current``, used by the interpolator. When beat 0, 32, 64 or 96 of a pass
   (the first beat of band b = beat / 32) enters the input register, ``next``
   is copied to ``current``. The top writes the ten factors for band b after
@@ -159,20 +672,21 @@ Rules between top and lane:
   nothing.
 - ``cfg_mirror`` and ``cfg_blank`` are sampled when a pass-A start or skip
   enters the input register, and hold for that frame. The top changes them
-  only in the cycle that it sends a pass-A start or skip.
+  only in the cycle in which it sends a pass-A start or skip.
 - The strobe reaches the lane input register two edges after the top samples
-  it (top input register, fan-out register). The lane then registers the read
+  it (top input register, fan-out register). The lane registers the read
   request on the next edge, the SRAM reads on the one after, and the output
   register loads word 0 on the edge after that.
 - ``shot_ready`` of the lane reflects a strobe from the second edge after the
   strobe enters the lane's input register.
-- ``stat_underrun`` pulses in the cycle that a blanked shot replaces a late
+- ``stat_underrun`` pulses in the cycle in which a blanked shot replaces a late
   one. It does not pulse for a skipped shot.
 
 Top units and their interfaces
-------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``dss`` instantiates these. Signals are ``clk_core`` unless stated.
+``dss`` instantiates the units below. Signals are on ``clk_core`` unless stated
+otherwise.
 
 ``dss_density_path`` (density filter, line buffers, factor unit, factor store):
 
@@ -202,15 +716,15 @@ Top units and their interfaces
    * - ``maps_complete``
      - out
      - 3
-     - ``clk_quarter`` register: count mod 8 of maps written complete into their bank
+     - ``clk_quarter`` register holding the count mod 8 of maps written complete into their bank
    * - ``fs_read_enable``, ``fs_read_bank``, ``fs_read_address``
      - in
      - 1, 1, 5
-     - ``clk_half``: factor store read; address 5gy + (gx >> 2)
+     - ``clk_half`` factor store read at address 5gy + (gx >> 2)
    * - ``fs_read_data``
      - out
      - 64
-     - ``clk_half``: one cycle after the read; factor gx at bits ``16(gx mod 4)+15:16(gx mod 4)``
+     - ``clk_half``, one cycle after the read, with factor gx at bits ``16(gx mod 4)+15:16(gx mod 4)``
    * - ``dens_sync_error``
      - out
      - 1
@@ -250,9 +764,535 @@ Top units and their interfaces
      - 1
      - a configuration has been loaded since the core reset
 
-``cfg_word`` packing: k0 ``[7:0]``, k1 ``[15:8]``, k2 ``[23:16]``, k3
-``[31:24]``, k4 ``[39:32]``, N ``[55:40]``, B ``[71:56]``, G ``[79:72]``,
-mirror ``[80]``, blank ``[81]``.
+``cfg_word`` is packed as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``[7:0]``, ``[15:8]``, ``[23:16]``, ``[31:24]``, ``[39:32]``
+     - k0, k1, k2, k3, k4
+   * - ``[55:40]``
+     - N
+   * - ``[71:56]``
+     - B
+   * - ``[79:72]``
+     - G
+   * - ``[80]``
+     - mirror
+   * - ``[81]``
+     - blank
 
 The rest of the top (clock divider, reset synchronizers, tile buffer, lane
-feed, factor fetch, strobe fan-out, status) keeps its interfaces internal.
+feed, factor fetch, strobe fan-out and status) keeps its interfaces internal.
+
+Sizes and margins
+-----------------
+
+No figure in this section comes from a run. Cell areas rest on the cell
+estimates, and timing through the SRAMs rests on their typical-only views, so
+both are estimates. The outline is recomputed from the first full pass and
+frozen at RTL freeze.
+
+Throughput
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Arithmetic
+     - Value
+   * - Coverage of a frame
+     - 16,384 beams x 4 bits
+     - 65,536 bits
+   * - Tile beats a frame
+     - 65,536 / 256
+     - 256 beats
+   * - Shot of a lane
+     - 4,096 beams x 4 slots / 64 bits
+     - 256 words, 256 core cycles
+   * - Output time of a frame
+     - 2 passes x 256
+     - 512 core cycles
+   * - Tile port duty
+     - 256 beats / 512 cycles
+     - 50%
+   * - Lane feed
+     - 4 lanes x 128 bits per ``clk_half`` cycle
+     - 256 bits per core cycle
+   * - Draining tile bank
+     - 2 SRAMs x 128 bits per core cycle
+     - 256 bits per core cycle
+   * - Pass in a lane
+     - 4,096 beams / 32 beams per ``clk_half`` cycle
+     - 128 ``clk_half`` cycles, 256 core cycles
+
+The tile port needs 256 beats in the 512 core cycles of a frame, a 50% duty
+throttled by ``tile_ready``. The draining bank delivers the 256 bits a core
+cycle that the lanes consume when both of its SRAMs are read in each core cycle
+of a pass, and the bank is read twice per frame.
+
+Slot pair fill and stream
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane writes 128 bits per ``clk_half`` cycle into the filling pair, one
+64-bit word into each member, so a pair fills in 128 ``clk_half`` cycles. That
+is the same 256 core cycles in which the other pair streams out. Because
+filling and streaming take equal time, the writer cannot wait for a pair to
+drain. A pair is handed back to the writer as soon as its reader has started,
+which is why a lane may take pass n once shot n-2 has started streaming.
+
+Words are written and read in the same order at one word per core cycle on each
+side, so the distance between the writer and the reader is set when the writer
+starts and holds for the whole shot. That lag is the path from the reader's
+start through ``cov_hold``, the tile read and the lane datapath. It must lie
+between two bounds:
+
+- at least four words, so that no word is read and written on one edge
+- at most 256 core cycles, so that shot n is complete when shot n-1 ends, 512
+  core cycles after shot n-2 started
+
+The reader starts only on a complete pair. The tile buffer's read sequencer
+starts a pass only when all lanes can take it, so a slow strobe rate stalls the
+feed at pass boundaries and never overwrites an unread word.
+
+A strobe that finds the next shot of a lane incomplete streams a blanked shot
+from that lane, and the late shot is dropped when it completes. At the full
+strobe rate the writer would then stay a shot behind, and all later shots would
+underrun. Each underrun therefore makes the top skip the next pass that has not
+started. The skipped pass streams as one extra blanked shot, and the 256 core
+cycles that it frees let the writer catch up, so shots stay aligned with their
+strobes.
+
+Throughput goal
+~~~~~~~~~~~~~~~
+
+A shot takes 2 x 4,096 / ``COLUMNS`` = 8,192 / ``COLUMNS`` core cycles. The
+workload prints ``FIGURE shot_cycles N``, the core cycles between shot strobes
+when the testbench strobes as soon as ``shot_ready`` is high, averaged over at
+least 16 shots after the first frame, and ``FIGURE columns N``. The goal is
+shot_cycles x columns of at most 8,192, which is 256 core cycles a shot at 32
+columns. A strobe taken during a stream is queued and its shot follows the last
+word with no gap, so back-to-back shots reach the goal with no margin.
+
+Density rate
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Arithmetic
+     - Value
+   * - Samples of a map
+     - 25 x 13
+     - 325
+   * - Words of a line
+     - 25 samples / 4, rounded up
+     - 7
+   * - Filter time of a map
+     - 7 x 13
+     - 91 ``clk_quarter`` cycles
+   * - Time of a frame
+     - 512 / 4
+     - 128 ``clk_quarter`` cycles
+   * - Factors of a map
+     - 17 x 5, four a word
+     - 85 factors in 25 words
+
+The filter takes one four-sample word per ``clk_quarter`` cycle, which is the
+port's rate of at most one sample per core cycle. The last word of a line
+carries one sample, so a map needs at least 91 ``clk_quarter`` cycles (364 core
+cycles) and uses 91 of the 128 in a frame. The remaining 37 cycles absorb gaps
+in the density stream. Maps and frames pair one to one in order. Pass A of
+frame n waits until map n is complete in bank n mod 2, and ``dens_ready`` is
+low at the start of a map while no bank is free for it.
+
+Strobe to first word
+~~~~~~~~~~~~~~~~~~~~
+
+The requirements allow at most six core cycles from the shot strobe to the
+first slot word. With no shot streaming, the strobe takes six edges, counted
+from the edge E that samples it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register loaded
+   * - E
+     - top input register (``shot_ready`` falls on the same edge)
+   * - E+1
+     - fan-out register above the lanes
+   * - E+2
+     - lane input register
+   * - E+3
+     - read request (address, member and pair select)
+   * - E+4
+     - slot SRAM read
+   * - E+5
+     - output register, word 0 through the pair-select mux
+
+A strobe taken while a shot streams is queued one deep, and its shot starts
+right after the last word of the streaming shot. Because ``shot_ready`` falls
+on the edge that takes a strobe, a strobe held high for two cycles is taken
+once. A strobe sampled while ``shot_ready`` is low is ignored and sets
+``strobe_lost``.
+
+Read path
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - ``clk_core`` period
+     - 740.7
+   * - setup uncertainty
+     - -22
+   * - SRAM clock-to-output, 218 typical with 10% derate
+     - -240
+   * - left for the mux, wiring, the output register's setup and the skew between SRAM and register
+     - 478.7
+
+Area and outline
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane item
+     - Arithmetic
+     - Area (um2)
+   * - Standard cells, 70,000 cells
+     - estimate
+     - 10,700
+   * - Slot SRAMs
+     - 4 x 8.36 um x 33.6 um
+     - 1,124
+   * - Content
+     - sum
+     - 11,824
+   * - Core at 63% utilization
+     - 11,824 / 0.63
+     - 18,768
+   * - Chosen lane, 124 um x 152 um
+     - 62.7% utilization
+     - 18,848
+
+Utilization counts standard cells, taps and macros over the lane's core. The
+lane's aspect is chosen so that the top strip comes out about 100 um tall,
+which the 84 um tile SRAMs need.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Die dimension
+     - Arithmetic
+     - um
+   * - Width
+     - 4 lanes x 124 + 3 channels x 12 + 2 x 9 at the ends
+     - 550
+   * - Height
+     - south band 8 + lane 152 + channel 12 + strip 103
+     - 275
+
+The die is a 2:1 rectangle of about 550 x 275 um (151,250 um2). The top owns
+everything outside the four lane footprints, about 75,900 um2. It holds about
+5,350 um2 of cells (35,000 cells at the lane's average area) and 8,333 um2 of
+SRAM (4 x 1,404 + 8 x 281 + 2 x 234), which is 18% of its area. The strip is
+sized by the tile SRAMs' height and the wiring to the lanes, not by the cells.
+
+Pins and wiring
+~~~~~~~~~~~~~~~
+
+A lane carries 180 pins on its 124 um north edge (128 of them ``cov_data``) and
+66 on its south edge. The block has 641 pins: 280 on the north edge (tile port
+259, density port 20, ``clk_core``), 264 on the south edge and 97 on the west
+edge (shot 2, ring 19, resets 2, scan 74).
+
+About 180 wires run from the top to each lane, so about 360 pass each side of
+the centre along the strip. At half the tracks of M4 and M6 (48 and 64 nm
+pitch, 36 tracks a micron together), they need about 20 um of the 31 um between
+the tile SRAMs and the lanes, channel included, and M6 over the SRAMs adds
+more. The buses run east and west on M4 and M6. Vertical runs in the strip,
+from the tile SRAMs to the feed registers and from the buses into the lane
+pins, use M5 and the two M7 tracks in three that remain.
+
+Clock budgets
+~~~~~~~~~~~~~
+
+Insertion delay counts from the block's clock pin to the register, through the
+clock gate for the divided clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Insertion, top
+     - Insertion, lanes
+     - Skew within a top domain
+     - Skew into lanes
+   * - ``clk_core``
+     - 380 ps
+     - 650 ps
+     - 60 ps
+     - 120 ps
+   * - ``clk_half``
+     - 450 ps
+     - 765 ps
+     - 60 ps
+     - 120 ps
+   * - ``clk_quarter``
+     - 450 ps
+     - top only
+     - 60 ps
+     -
+   * - ``clk_ring``
+     - not limited
+     - top only
+     - 60 ps
+     -
+
+The same skew bounds hold between ratios at each crossing: 60 ps for a register
+pair in the top, and 120 ps for a pair with a register in a lane. With the
+top's registers at their ceilings, the 120 ps bound keeps lane registers on
+paths to the top below 500 ps (``clk_core``) and 570 ps (``clk_half``), which
+binds before the lanes' ceilings.
+
+The 120 ps for a lane is split as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Share
+     - ps
+   * - spread of the lane's tree, within each clock and between them
+     - 60
+   * - difference between the ``clk_core`` and ``clk_half`` arrivals at one lane's pins
+     - 30
+   * - 5% OCV on up to 300 ps of the top's tree, early and late
+     - 30
+
+The lane is timed alone, so the top's arrival at its pins enters the lane's
+constraints as source latency on each clock pin. With T as the top's planned
+arrival at the lane pins, the early latency is T - 30 ps and the late latency T
++ 30 ps. Hold inside the lane, the slot store crossing included, is then
+repaired against the full difference that the top may deliver. The top's tree
+keeps the arrival at each lane clock pin within 15 ps of T, so that with OCV it
+stays inside the window, and centres T plus the lane's inner latency on the
+mean arrival of the top's registers. A path between the top and a lane then
+sees at most 90 ps. T is taken for each corner from the top's latest tree and
+is an estimate until the first full pass.
+
+IR drop
+~~~~~~~
+
+The static drop of 3% per rail is split as 1.5% in the lane and 1.5% in the
+top, because a lane's drop from its supply pins adds to the top's drop to those
+pins. At the 0.7 V typical supply at which power is computed, each share is
+10.5 mV.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Drop
+     - SRAM power
+   * - Lane
+     - 1.5%
+     - 4 x 2.5 = 10 mW
+   * - Top
+     - 1.5%
+     - 4 x 4 + 10 x 2.5 = 41 mW
+
+The block's SRAMs draw 81 mW in all (41 mW in the top and 40 mW in the four
+lanes).
+
+Scan
+----
+
+Flops are replaced by scan flops after the floorplan and stitched by location
+after global placement. Each lane has eight chains and the top four, 36 in all
+on ``scan_in[35:0]`` and ``scan_out[35:0]``. Chains 8l to 8l+7 run through lane
+l, chains 32 to 34 through the top's core-rooted logic, and chain 35 through
+the ring domain alone, so that ``clk_ring`` and ``clk_core`` do not share a
+chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Chains
+     - Capacity at 2,500 flops a chain
+   * - Each lane
+     - 8
+     - 20,000 flops
+   * - Top, core-rooted
+     - 3
+     - 7,500 flops
+   * - Top, ring domain
+     - 1
+     - 2,500 flops
+
+A chain holds at most 2,500 flops, so a load takes at most 25 us at 100 MHz. If
+about one cell in six is a flop, a lane holds about 11,700 flops (about 1,460 a
+chain) and the top about 5,800, which is an estimate to be replaced by the
+first synthesis. In scan all core-rooted registers are clocked by ``clk_core``,
+through separate trees. A lockup latch is placed wherever a chain passes from
+one tree to another (a lane's ``clk_core`` and ``clk_half`` trees, or the top's
+core and divided trees). No chain ends on the first stage of a synchronizer.
+``scan_en`` reaches the flops over a buffer tree timed at 100 MHz. Scan ports
+are declared in the RTL, and a simulation shifts a pattern through each chain.
+
+Floorplan
+---------
+
+The die is a 2:1 rectangle. The four lanes stand in a row along the south edge,
+``u_lane0`` at the west, with 12 um channels between them and to the top strip,
+and an 8 um band along the south edge holds the top's slot port buffers. The
+top strip fills the north. Lanes are placed at 63% utilization. The dimensions
+are derived under Area and outline.
+
+In the strip, the four tile SRAMs stand in a row against the north edge at the
+centre, under the tile port. Their pins lie on the left edge of each macro on
+M4, and each macro is oriented so that this edge faces its write and read
+logic. The clock root and the dividers sit just south of the ``clk_core`` pin
+at the centre. The density filter with its eight line buffers (two rows of
+four) and the two factor SRAMs sit east of the tile buffer, under the density
+port. The ring node, the configuration registers, the strobe input and the scan
+ports sit at the west end. The lane feed and factor buses run along the south
+half of the strip and drop into the north-edge pins of each lane. Macros keep
+12 um channels, with soft blockages over the channel mouths.
+
+In a lane, the slot SRAMs stand along the south edge, with the shot sequencer
+and output registers between them and the slot pins. The datapath flows from
+the north pins southward. All lane pins are on the north edge except the slot
+outputs, which are on the south edge.
+
+Layers and power grid
+~~~~~~~~~~~~~~~~~~~~~
+
+Lanes route M1 to M6 and leave M7 free. The top routes M1 to M7, and every
+third M7 track stays empty for the chip's rasterizer buses overhead, by a
+blockage pattern in the floorplan script. M7 runs north to south at a 64 nm
+pitch, so about 2,860 of the 8,590 tracks across the die are kept free.
+
+The lane's grid has M1 and M2 rails with M5 and M6 straps, and its supply pins
+are its M6 straps. The top adds M7 straps on the two thirds of the M7 tracks
+that the block keeps, and M8 straps, which are the block's supply pins.
+
+Sign-off
+--------
+
+Each level has a sign-off configuration, which includes the specification's
+limits for that level. The lane (``dss_lane``) is signed off first, as a whole
+run. The top (``dss``) is then signed off with the four lanes as hardened
+blocks, read through their LEF, GDS and timing views, and its run needs the
+lane's run to have passed on the same GDS and RTL. The design is signed off
+when one rebuild from a clean checkout gives SIGNOFF PASS at both levels and
+the project's checks pass. Until then each miss is listed with its figure as
+pending.
+
+The sign-off command judges these groups at each level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Checks
+     - What it holds for this block
+   * - function
+     - design, bench, gatesim, coverage, mutants
+     - the testbench runs below on RTL and netlists, coverage and mutants
+   * - logic
+     - size, equiv, rtl, structure, crossings, and frozen for an ECO
+     - cell ceilings, equivalence, and the crossing schemes (synchronizer, qualified configuration and status, reset)
+   * - timing
+     - corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions
+     - both modes at the slow and fast corners, periods, uncertainties, port budgets, drivers and loads, the 10% derate on the SRAMs
+   * - layout
+     - placement, macros, grid, routing, antenna, power, ir
+     - legal placement, the layer limits (M6 in the lane, M7 in the top), macro power of 4 and 2.5 mW, and 1.5% static drop at each level
+   * - decks
+     - drc, lvs
+     - the kit's rule and layout-versus-schematic decks on the GDS
+   * - project
+     - lock, levels, goals, record
+     - the limits in force, the lane's passing run, the goal shot_cycles x columns of at most 8,192 at the top, and the main figures against the run table
+
+The command does not time the hierarchy flat, does not compare the lane's
+timing view with its layout, and counts only a level's own registers in skew
+and latency. The project's checks cover that and each target that the command
+does not measure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Measures
+     - Limit
+   * - ``make check-constraints``
+     - setup uncertainty of each divided clock on its paths within that clock, in the constraints
+     - 44 ps (``clk_half``), 89 ps (``clk_quarter``)
+   * - ``make check-floorplan``
+     - placed design and flow settings: outline, utilization, channels, keep-outs, pin sides, macro orientation, routing layers with the M7 pattern, scan chains and lockup latches, and the SLVT share
+     - 2:1 outline, 63% lane utilization, channels of at most 12 um, at most 2,500 flops a chain, at most 32% SLVT cells
+   * - ``make clock-report``
+     - insertion delay of each clock, skew within each domain, into the lanes and at every core-to-divided register pair, and each lane's pin window
+     - as in Clock budgets
+   * - ``make flat-timing``
+     - setup and hold across the hierarchy, from each level's netlist and parasitics, in both modes at both corners
+     - no negative slack
+   * - ``make scan-sim``
+     - a pattern shifted through each of the 36 chains at 100 MHz
+     - each bit out as shifted in
+   * - ``make reset-sim``
+     - four-state simulation of each reset
+     - no control output unknown after reset
+   * - ``make divider-sim``
+     - ``clk_half`` and ``clk_quarter`` after reset and after scan
+     - both rise on the same core edge
+
+The hand-off carries the block and lane abstracts, the constraints of both
+modes, the skew report and the divider simulation.
+
+Testbench runs
+~~~~~~~~~~~~~~
+
+The self-checking testbench compares the outputs with the reference model. In
+each run the memory models flag a word read and written on one edge, and the
+six-edge latency is checked whenever a strobe finds no shot streaming.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it exercises
+   * - ``+test=workload``
+     - sustained traffic with strobes as soon as ``shot_ready`` is high, printing ``shot_cycles`` and ``columns`` and giving the activity for power
+   * - ``+test=core_reset``
+     - ``rst_core_n`` alone in mid-traffic after two commits and with a commit during the reset, the reload, and an access in the first cycle after release
+   * - ``+test=ring_reset``
+     - ``rst_ring_n`` alone in mid-traffic after one commit, ring frames for this block and further blocks during the reset, and an access in the first cycle after release
+   * - ``+test=underrun``
+     - a late shot, the blanked shot, the sticky status, the skipped pass and the alignment of the following shots
+   * - ``+test=strobe256``
+     - a free-running strobe every 256 core cycles, with recovery after an underrun
+   * - ``+test=slow_strobe``
+     - strobes slower than the shot rate, with the feed stalled at pass boundaries
+   * - ``+test=backpressure``
+     - gaps in the tile and density streams, and a long density stall with no bank free
+   * - ``+test=commit``
+     - commits at random points of traffic, applied at the next frame boundary
+   * - ``+test=edges``
+     - density that varies across frame edges, checked beam by beam
+   * - ``+test=double_strobe``
+     - a strobe held for two cycles and strobes while ``shot_ready`` is low
+   * - ``+test=reload``
+     - core resets with the committed flag set and cleared, and with live registers written but not committed
+   * - ``+test=framing``
+     - tile and density framing errors and their sticky status
