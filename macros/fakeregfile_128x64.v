@@ -9,10 +9,13 @@ module fakeregfile_128x64 (
   input  wire        rclk,
   input  wire        ren_in,
   input  wire [6:0]  raddr_in,
-  output reg  [63:0] rdata_out
+  output wire [63:0] rdata_out
 );
 
   reg [63:0] mem [0:128-1];
+  reg [63:0] read_word;
+  reg read_collision;
+  reg write_collision;
   time last_write_time;
   reg [6:0] last_write_address;
   time last_read_time;
@@ -23,31 +26,38 @@ module fakeregfile_128x64 (
     last_read_time = 0;
     last_write_address = 0;
     last_read_address = 0;
+    read_collision = 1'b0;
+    write_collision = 1'b0;
   end
 
+  // write port
   always @(posedge wclk) begin
+    write_collision <= 1'b0;
     if (wen_in) begin
       mem[waddr_in] <= (wdata_in & wmask_in) | (mem[waddr_in] & ~wmask_in);
       last_write_time = $time;
       last_write_address = waddr_in;
       if (last_read_time == $time && $time != 0 && last_read_address == waddr_in) begin
-        rdata_out <= {64{1'bx}};
+        write_collision <= 1'b1;
         $error("fakeregfile_128x64 %m: word %0d read and written at %0t", waddr_in, $time);
       end
     end
   end
 
+  // read port
   always @(posedge rclk) begin
     if (ren_in) begin
       last_read_time = $time;
       last_read_address = raddr_in;
+      read_word <= mem[raddr_in];
+      read_collision <= 1'b0;
       if (last_write_time == $time && $time != 0 && last_write_address == raddr_in) begin
-        rdata_out <= {64{1'bx}};
+        read_collision <= 1'b1;
         $error("fakeregfile_128x64 %m: word %0d read and written at %0t", raddr_in, $time);
-      end else begin
-        rdata_out <= mem[raddr_in];
       end
     end
   end
+
+  assign rdata_out = (read_collision || (write_collision && last_read_address == last_write_address && last_read_time == last_write_time)) ? {64{1'bx}} : read_word;
 
 endmodule
