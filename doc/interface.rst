@@ -153,11 +153,13 @@ sample (0, 0) and ``dens_sol`` on sample (i, 0) of every line.
 loaded, while the filter's input stage is full, and at the start of a map
 until a factor bank is free for it. Bank n mod 2 is free for map n once frame
 n-2 has finished both passes. The filter takes at most one sample per core
-cycle, and a map takes at least 91 ``clk_quarter`` cycles (seven words of four
-samples a line).
+cycle. It packs samples into words of four, and a line of 25 samples occupies
+seven words, so with a source that never pauses ``dens_ready`` is high for 25
+of every 28 core cycles, and a map takes 91 ``clk_quarter`` cycles.
 
 A sample with ``dens_sof`` starts a new map, discarding a map that is not
-complete. The sample count, not ``dens_sol``, decides where lines begin. A
+complete. After a complete map, the next sample is taken as sample (0, 0) of
+the next map whether ``dens_sof`` is high or not. The sample count, not ``dens_sol``, decides where lines begin. A
 ``dens_sol`` that disagrees with the count, or a ``dens_sof`` that restarts an
 incomplete map, sets the sticky status bit ``dens_sync_error``.
 
