@@ -1,0 +1,131 @@
+# clk_core
+create_clock -name clk_core -period 740.7 [get_ports clk_core]
+set_clock_uncertainty -setup 22 [get_clocks clk_core]
+set_clock_uncertainty -hold 8 [get_clocks clk_core]
+
+# divided clocks
+# Each gate passes one whole clk_core pulse when it opens, so the divided clocks are high for half a
+# core period and rise on every second or fourth core edge.
+create_generated_clock -name clk_half -source [get_ports clk_core] -master_clock clk_core -edges {1 2 5} [get_pins u_clock_divider.u_half_gate.u_icg/GCLK]
+create_generated_clock -name clk_quarter -source [get_ports clk_core] -master_clock clk_core -edges {1 2 9} [get_pins u_clock_divider.u_quarter_gate.u_icg/GCLK]
+set_clock_uncertainty -setup 44 [get_clocks clk_half]
+set_clock_uncertainty -setup 89 [get_clocks clk_quarter]
+set_clock_uncertainty -hold 8 [get_clocks {clk_half clk_quarter}]
+
+# between ratios
+foreach launch {clk_core clk_half clk_quarter} {
+  foreach capture {clk_core clk_half clk_quarter} {
+    if {$launch ne $capture} {
+      set_clock_uncertainty -setup 22 -from [get_clocks $launch] -to [get_clocks $capture]
+      set_clock_uncertainty -hold 8 -from [get_clocks $launch] -to [get_clocks $capture]
+    }
+  }
+}
+
+# clk_ring
+create_clock -name clk_ring -period 5000 [get_ports clk_ring]
+set_clock_uncertainty -setup 150 [get_clocks clk_ring]
+set_clock_uncertainty -hold 8 [get_clocks clk_ring]
+
+# variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# the SRAMs have typical views only
+set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeregfile_128x64 */fakeregfile_64x64}]
+set_timing_derate -cell_delay -early 0.90 $sram_cells
+set_timing_derate -cell_delay -late 1.10 $sram_cells
+
+# function mode
+# both test inputs are low in use, so the clock gates follow their enables, the reset synchronizers
+# drive the resets and the shift enable is off
+set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# drive and load
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core_edge [at_mean_arrival clk_core]
+
+# tile port
+set tile_inputs [get_ports {tile_valid tile_sof tile_data[*]}]
+set_input_delay {*}$core_edge -max 330 $tile_inputs
+set_input_delay {*}$core_edge -min 0 $tile_inputs
+set_output_delay {*}$core_edge -max 330 [get_ports tile_ready]
+set_output_delay {*}$core_edge -min 0 [get_ports tile_ready]
+
+# density port
+set density_inputs [get_ports {dens_valid dens_sof dens_sol dens_data[*]}]
+set_input_delay {*}$core_edge -max 300 $density_inputs
+set_input_delay {*}$core_edge -min 0 $density_inputs
+set_output_delay {*}$core_edge -max 300 [get_ports dens_ready]
+set_output_delay {*}$core_edge -min 0 [get_ports dens_ready]
+
+# shot port
+set_input_delay {*}$core_edge -max 300 [get_ports shot_strobe]
+set_input_delay {*}$core_edge -min 0 [get_ports shot_strobe]
+set_output_delay {*}$core_edge -max 300 [get_ports shot_ready]
+set_output_delay {*}$core_edge -min 0 [get_ports shot_ready]
+
+# slot port
+set slot_outputs [get_ports {slot_valid[*] slot_start[*] slot_data[*]}]
+set_output_delay {*}$core_edge -max 260 $slot_outputs
+set_output_delay {*}$core_edge -min 0 $slot_outputs
+
+# ring port
+set ring_edge [at_mean_arrival clk_ring]
+set ring_inputs [get_ports {ring_in_valid ring_in_data[*]}]
+set_input_delay {*}$ring_edge -max 2500 $ring_inputs
+set_input_delay {*}$ring_edge -min 0 $ring_inputs
+set ring_outputs [get_ports {ring_out_valid ring_out_data[*]}]
+set_output_delay {*}$ring_edge -max 2500 $ring_outputs
+set_output_delay {*}$ring_edge -min 0 $ring_outputs
+
+# scan ports
+# Chain 35 runs through the ring domain and the others through clk_core registers. In function mode
+# they keep the budget of the remaining ports.
+set core_scan_inputs {}
+set core_scan_outputs {}
+for {set chain 0} {$chain < 35} {incr chain} {
+  lappend core_scan_inputs [get_ports "scan_in\[$chain\]"]
+  lappend core_scan_outputs [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$core_edge -max 260 $core_scan_inputs
+set_input_delay {*}$core_edge -min 0 $core_scan_inputs
+set_output_delay {*}$core_edge -max 260 $core_scan_outputs
+set_output_delay {*}$core_edge -min 0 $core_scan_outputs
+set_input_delay {*}$ring_edge -max 260 [get_ports {scan_in[35]}]
+set_input_delay {*}$ring_edge -min 0 [get_ports {scan_in[35]}]
+set_output_delay {*}$ring_edge -max 260 [get_ports {scan_out[35]}]
+set_output_delay {*}$ring_edge -min 0 [get_ports {scan_out[35]}]
+
+# resets
+# Both resets assert asynchronously and are released through two-flop synchronizers, so they are
+# bounded by one period of the synchronizer's clock and have no hold or removal check.
+set_max_delay 740.7 -ignore_clock_latency -from [get_ports rst_core_n]
+set_false_path -hold -from [get_ports rst_core_n]
+set_max_delay 5000 -ignore_clock_latency -from [get_ports rst_ring_n]
+set_false_path -hold -from [get_ports rst_ring_n]
+
+# ring to core
+# The commit and status requests reach clk_core through two-flop synchronizers, and the held
+# configuration is loaded only on the request's synchronized rise. Both are bounded by one core
+# period, with no hold check, because clk_ring is asynchronous.
+set core_first_stages [get_pins {u_control.u_transfer.u_cfg_request_sync.stage1*/D u_control.u_transfer.u_status_request_sync.stage1*/D}]
+set_max_delay 740.7 -ignore_clock_latency -from [get_clocks clk_ring] -to $core_first_stages
+set_false_path -hold -from [get_clocks clk_ring] -to $core_first_stages
+set held_config [get_cells u_control.u_ring_node.held_config*]
+set_max_delay 740.7 -ignore_clock_latency -from $held_config -to [get_clocks clk_core]
+set_false_path -hold -from $held_config -to [get_clocks clk_core]
+
+# core to ring
+# The acknowledges come back through synchronizers, and the held status is sampled only after the
+# synchronized acknowledge. Both are bounded by one ring period, with no hold check.
+set ring_first_stages [get_pins {u_control.u_transfer.u_cfg_ack_sync.stage1*/D u_control.u_transfer.u_status_ack_sync.stage1*/D}]
+set_max_delay 5000 -ignore_clock_latency -from [get_clocks clk_core] -to $ring_first_stages
+set_false_path -hold -from [get_clocks clk_core] -to $ring_first_stages
+set held_status [get_cells u_control.u_transfer.status_held*]
+set_max_delay 5000 -ignore_clock_latency -from $held_status -to [get_clocks clk_ring]
+set_false_path -hold -from $held_status -to [get_clocks clk_ring]

@@ -1,0 +1,82 @@
+# clk_core
+create_clock -name clk_core -period 740.7 [get_ports clk_core]
+set_clock_uncertainty -setup 22 [get_clocks clk_core]
+set_clock_uncertainty -hold 8 [get_clocks clk_core]
+
+# clk_half
+# The top's clock gate passes every second clk_core pulse, so this pin rises with every second core edge
+# and falls half a core period later. It is declared as a clock of its own, because a generated clock
+# on a port has no path from its master inside the lane.
+create_clock -name clk_half -period 1481.4 -waveform {0 370.35} [get_ports clk_half]
+set_clock_uncertainty -setup 44 [get_clocks clk_half]
+set_clock_uncertainty -hold 8 [get_clocks clk_half]
+
+# between ratios
+set_clock_uncertainty -setup 22 -from [get_clocks clk_core] -to [get_clocks clk_half]
+set_clock_uncertainty -setup 22 -from [get_clocks clk_half] -to [get_clocks clk_core]
+set_clock_uncertainty -hold 8 -from [get_clocks clk_core] -to [get_clocks clk_half]
+set_clock_uncertainty -hold 8 -from [get_clocks clk_half] -to [get_clocks clk_core]
+
+# arrival at the lane's pins
+# The top's tree reaches both pins at about 380 ps. The early and late values add 5% of the top's
+# variation on that branch and a pin-to-pin skew of at most 30 ps, which the top's tree must hold.
+# Paths inside one domain get this spread back as reconvergence credit, and crossings between the two
+# do not. Ideal clocks get no such credit, so the spread is set only once the tree is built.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_clock_latency -source -early 346 [get_clocks {clk_core clk_half}]
+  set_clock_latency -source -late 414 [get_clocks {clk_core clk_half}]
+}
+
+# variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# the slot store has a typical view only
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_128x64]
+
+# function mode
+# the shift enable is low in use
+set_case_analysis 0 [get_ports scan_en]
+
+# drive and load
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# clk_core pins
+# Each core-rate pin gets half the core period. The top's half covers its flop, the 120 ps skew bound
+# into lanes and up to 300 um of buffered wire along the strip.
+set core_edge [at_mean_arrival clk_core]
+set core_inputs [get_ports {rst_n cfg_mirror cfg_blank shot_strobe}]
+set_input_delay {*}$core_edge -max 370 $core_inputs
+set_input_delay {*}$core_edge -min 0 $core_inputs
+set core_outputs [get_ports {shot_ready stat_underrun}]
+set_output_delay {*}$core_edge -max 370 $core_outputs
+set_output_delay {*}$core_edge -min 0 $core_outputs
+
+# slot outputs
+# The top's own 260 ps slot budget, 40 ps of port buffers in the band below the lane and the 120 ps
+# skew bound into lanes make 420 ps.
+set slot_outputs [get_ports {slot_valid slot_start slot_data[*]}]
+set_output_delay {*}$core_edge -max 420 $slot_outputs
+set_output_delay {*}$core_edge -min 0 $slot_outputs
+
+# clk_half pins
+# The lane feed and factor buses run up to 275 um along the strip before they drop into the lane, so the
+# top keeps half the clk_half period and the lane's north-edge registers take the other half.
+set half_edge [at_mean_arrival clk_half]
+set half_inputs [get_ports {cov_valid cov_first cov_pass cov_skip cov_data[*] fac_valid fac_index[*] fac_data[*]}]
+set_input_delay {*}$half_edge -max 740 $half_inputs
+set_input_delay {*}$half_edge -min 0 $half_inputs
+set_output_delay {*}$half_edge -max 740 [get_ports cov_hold]
+set_output_delay {*}$half_edge -min 0 [get_ports cov_hold]
+
+# scan pins
+# In function mode they are timed like the other core-rate pins.
+set scan_inputs [get_ports {scan_mode scan_in[*]}]
+set_input_delay {*}$core_edge -max 370 $scan_inputs
+set_input_delay {*}$core_edge -min 0 $scan_inputs
+set_output_delay {*}$core_edge -max 370 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_edge -min 0 [get_ports {scan_out[*]}]

@@ -1,0 +1,99 @@
+include = "signoff/dss.limits.toml"
+design = "design.json"
+
+# -D layout=placed points the layout checks at the placed database before routing
+[vars]
+layout = "final"
+
+[files]
+synth = "build/dss/synth.v"
+def = "build/dss/$layout.def"
+gds = "build/dss/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dss.func.sdc"]
+
+[[mode]]
+name = "scan"
+sdc = ["constraints/dss.scan.sdc"]
+
+# SRAM views are build-time copies without internal and leakage power, so that power.macro_mw alone
+# carries the specified SRAM power
+[[macro]]
+name = "fakeram_256x128"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef"
+lib = { typical = "build/views/fakeram_256x128.lib" }
+model = ["macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { typical = "build/views/fakeregfile_128x64.lib" }
+model = ["macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib = { typical = "build/views/fakeregfile_64x64.lib" }
+model = ["macros/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "dss_lane"
+lef = "build/dss_lane/abstract/dss_lane.lef"
+gds = "build/dss_lane/final.gds"
+lib = { slow = "build/dss_lane/abstract/dss_lane_slow.lib", typical = "build/dss_lane/abstract/dss_lane_typical.lib", fast = "build/dss_lane/abstract/dss_lane_fast.lib" }
+
+# ring and core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_transfer.cfg_request*", "u_control.u_transfer.status_request*"]
+reason = "four-phase commit and status requests from the ring domain, through two-flop synchronizers into clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_transfer.cfg_ack*", "u_control.u_transfer.status_ack*"]
+reason = "acknowledges of both requests from clk_core, through two-flop synchronizers into the ring domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_ring_node.held_config*"]
+reason = "held configuration, loaded into the core copy only on the synchronized rise of the commit request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_transfer.status_held*"]
+reason = "held status, written only on a fresh status request and sampled by the ring after the synchronized acknowledge"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_ring_n"]
+modes = ["func"]
+reason = "asserted asynchronously at the pins and released through the two-flop reset synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_ring_n"]
+modes = ["scan"]
+reason = "scan_mode bypasses the reset synchronizers, so the tester drives the resets as data timed against each pin's own clock"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to another"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# the constraints check holds the divided clocks' own setup uncertainty, which the sdc check takes
+# together with the smaller between-ratio figure
+[[fault]]
+name = "half_uncertainty"
+build = "cp tests/faults/dss.func.half_uncertainty.sdc constraints/dss.func.sdc"
+command = "tclsh scripts/check_constraints.tcl"
+says = "clk_half own setup uncertainty: 22"
+needs = ["build/dss/synth.v", "build/dss_lane/synth.v"]

@@ -1,0 +1,85 @@
+include = "signoff/dss_lane.limits.toml"
+design = "designs/dss_lane.json"
+
+# clk_half enters on a pin of its own, but the top makes it from clk_core with a fixed phase
+related_clocks = [["clk_core", "clk_half"]]
+
+# -D layout=placed points the layout checks at the placed database before routing
+[vars]
+layout = "final"
+
+[files]
+synth = "build/dss_lane/synth.v"
+def = "build/dss_lane/$layout.def"
+gds = "build/dss_lane/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dss_lane.func.sdc"]
+
+[[mode]]
+name = "scan"
+sdc = ["constraints/dss_lane.scan.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { typical = "build/views/fakeregfile_128x64.lib" }
+model = ["macros/fakeregfile_128x64.v"]
+
+# the top's own SRAMs, which the bench around the lane simulates
+[[macro]]
+name = "fakeram_256x128"
+model = ["macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.v"]
+
+# port budgets, derived from the top's budgets and wiring in the lane's SDC
+[[timing.port]]
+name = ["cov_*", "fac_*"]
+modes = ["func"]
+input_ns = [0.0, 0.740]
+output_ns = [0.0, 0.740]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["slot_*"]
+modes = ["func"]
+output_ns = [0.0, 0.420]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.370]
+output_ns = [0.0, 0.370]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["scan"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the lane's scan_mode pin has nothing to bypass inside the lane and is kept for the same scan wiring at every lane"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to another"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
