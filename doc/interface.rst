@@ -218,7 +218,8 @@ A shot is 256 words of 64 bits. Word w = 4y + s holds slot s of lane row y.
 Bit i of the word is beam x = i of the row (lane-local), or x = 63 - i when
 the lane's mirror bit is set. Words leave in order 0 to 255, one per core
 cycle, with ``slot_valid`` high, and ``slot_start`` high with word 0.
-``slot_valid`` is low between shots. A blanked shot is 256 words of zero,
+``slot_valid`` is low between shots, and ``slot_data`` is zero whenever
+``slot_valid`` is low. A blanked shot is 256 words of zero,
 framed in the same way.
 
 Shot protocol
@@ -393,6 +394,11 @@ Resets
      - Ring registers return to reset values and the committed flag clears. Frames for this block leave marked not executed. The core keeps running on its loaded configuration, and the status transfer restarts after release.
    * - both
      - As both rows above. The core waits for the first commit.
+
+Each reset pin is synchronized to its clock, and the logic behind it leaves
+reset on the fourth edge of that clock after the pin rises (two synchronizer
+stages and two pipeline stages). A ring frame is executed when its command byte
+arrives after that edge, and marked not executed when it arrives before.
 
 No port takes a transfer while the logic behind it is in reset or waits for a
 configuration. A reset must be held for at least four cycles of its clock with
