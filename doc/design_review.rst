@@ -130,8 +130,10 @@ checks by their make target.
        settings alone move the count by half. ``COLUMNS`` is set at the first
        synthesis to come nearest the estimate, and a lane above about 110,000
        synthesized cells is treated as not fitting.
-     - size at each level, and the first synthesis's cell count in the run
-       table
+     - the first synthesis's cell count per level, recorded in Lane
+       synthesis and in the table of Runs. It gave 12,700 to 14,700 cells a
+       lane and 27,300 to 28,700 at the top with the lanes as black boxes, so
+       ``COLUMNS`` stays at 32.
    * - S1
      - The size of the density map and the rate of the filter were open. A
        map of 25 x 13 samples (the factor grid and the kernel's border) takes

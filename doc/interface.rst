@@ -219,7 +219,8 @@ Bit i of the word is beam x = i of the row (lane-local), or x = 63 - i when
 the lane's mirror bit is set. Words leave in order 0 to 255, one per core
 cycle, with ``slot_valid`` high, and ``slot_start`` high with word 0.
 ``slot_valid`` is low between shots, and ``slot_data`` is zero whenever
-``slot_valid`` is low. A blanked shot is 256 words of zero,
+``slot_valid`` is low, except in the cycle in which a core reset reaches the
+lanes. A blanked shot is 256 words of zero,
 framed in the same way.
 
 Shot protocol
@@ -397,7 +398,7 @@ Resets
 
 Each reset pin is synchronized to its clock, and the logic behind it leaves
 reset on the fourth edge of that clock after the pin rises (two synchronizer
-stages and two pipeline stages). A ring frame is executed when its command byte
+stages and two pipeline stages), and the lanes one core edge later. A ring frame is executed when its command byte
 arrives after that edge, and marked not executed when it arrives before.
 
 No port takes a transfer while the logic behind it is in reset or waits for a

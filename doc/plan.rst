@@ -5,7 +5,8 @@ Murray-DSS is the shot dose scheduler in the data path of a multi-beam mask
 writer. One block drives 16,384 beamlets, a sixteenth of the 262,144-beam
 aperture plate, and each data-path chip carries eight blocks. The block is
 implemented in ASAP7 for 1.35 GHz at the slow corner (SS, 0.63 V, 100 C) with
-5% OCV, and holds about 315,000 cells and 30 SRAMs.
+5% OCV. It holds 30 SRAMs and, at its first synthesis, about 80,000 cells,
+against the requirements' estimate of 315,000.
 
 The block works on frames of 256 x 64 beams. Coverage arrives at 4 bits a beam
 over a 256-bit valid/ready port and is written into a double-buffered tile
@@ -49,24 +50,36 @@ Levels and names
      - Module
      - Instances
      - Estimate at 32 columns
+     - First synthesis at 32 columns
    * - Block top
      - ``dss``
      - 1
      - 35,000 cells, 14 SRAMs
+     - 27,300 to 28,700 cells with the lanes as black boxes, 14 SRAMs
    * - Lane partition
      - ``dss_lane``
      - ``u_lane0`` to ``u_lane3``
      - 70,000 cells and 4 SRAMs each
+     - 12,700 to 14,700 cells and 4 SRAMs each
 
 The lane is hardened once and placed four times. Its RTL is instantiated with
 no parameter override. The sizing parameter ``COLUMNS`` is set in the design
 package ``dss_pkg`` and gives the number of beams that a lane processes per
 ``clk_half`` cycle. It is planned at 32 and accepted from 16 to 32. A shot
 takes 8,192 / ``COLUMNS`` core cycles, which is 256 at 32 columns and 512 at
-16. ``COLUMNS`` is fixed at the first synthesis to the value in its range that
-comes nearest the estimate. A lane of more than about 110,000 synthesized cells
-cannot be signed off as one level on the available machine and is treated as
-not fitting.
+16. A lane of more than about 110,000 synthesized cells cannot be signed off as
+one level on the available machine and is treated as not fitting.
+
+``COLUMNS`` was to be fixed at the first synthesis to the value in its range
+that comes nearest the estimate. That synthesis gave a fifth of the estimate.
+A lane came to 12,700 to 14,700 cells, depending on the constraints read, of
+which the interpolator is about 7,700 and the dose about 4,700. The top came to
+27,300 to 28,700 cells, of which the density path is about 22,900. The
+horizontal interpolation weights are constants, because each column's position
+within the factor pitch is fixed, and the dose products are only 4 x 16 bits.
+``COLUMNS`` therefore stays at 32, the top of its range and so the value
+nearest the estimate. No logic is added to reach a size, and the outline
+follows from the real area (Area and outline).
 
 The specification's limits refer to these names, which must not change: the two
 modules, the clocks ``clk_core``, ``clk_half``, ``clk_quarter`` and
@@ -133,41 +146,59 @@ Top (``dss``):
    :header-rows: 1
 
    * - Unit
+     - Module
      - Clock
      - Function
    * - Clock divider
+     - ``dss_clock_divider``
      - ``clk_core``
-     - two-bit phase counter and the two clock gates that make ``clk_half`` and ``clk_quarter``
-   * - Reset synchronizers
+     - phase counter, registered gate enables and the two clock gates that make ``clk_half`` and ``clk_quarter``
+   * - Reset pipe
+     - ``dss_reset_sync``, ``dss_reset_pipe``
      - ``clk_core``, ``clk_ring``
-     - asynchronous assertion, synchronous release and a pipelined reset tree
+     - asynchronous assertion, synchronous release, one reset copy per unit and one register per lane
    * - Tile buffer
+     - ``dss_tile_buffer``
      - ``clk_core``
-     - tile port registers, a write address generator that reorders raster beats into beam groups, and a read sequencer that replays each frame for pass A and pass B
+     - tile port registers, the write address that reorders raster beats into beam groups, the four SRAMs and the read select
+   * - Read sequencer
+     - ``dss_tile_buffer_sequencer``
+     - ``clk_half``
+     - pass start decision, skip credit and frame count, replaying each frame for pass A and pass B
    * - Lane feed
+     - ``dss_lane_feed``
      - ``clk_core``, ``clk_half``
-     - core-rate staging registers that collect tile read data and deliver 128 bits a lane per ``clk_half`` cycle with the pass markers
+     - staging registers that deliver 128 bits a lane per ``clk_half`` cycle with the pass markers, the lane configuration, and the registered ``cov_hold``
    * - Density filter
+     - ``dss_density_port``, ``dss_density_hfilter``, ``dss_line_buffers``, ``dss_density_vfilter``
      - ``clk_core``, ``clk_quarter``
-     - density port registers, a handoff from core to quarter rate, the horizontal filter, the eight line buffers and the vertical filter
+     - density port, gathering into words and the handoff to quarter rate, the horizontal filter, the eight line buffers and the vertical filter
    * - Factor unit
-     - ``clk_quarter``
-     - fixed-point reciprocal that turns each filtered value into a 16-bit factor, with its parameters from the ring, and writes the factor store
+     - ``dss_factor_unit``, ``dss_factor_divider``, ``dss_factor_store``
+     - ``clk_quarter``, read ``clk_half``
+     - denominators, four pipelined dividers and the factor store
    * - Factor fetch
+     - ``dss_factor_fetch``
      - ``clk_half``
      - reads the factor store and writes each lane's ten factors ahead of each band
    * - Strobe fan-out
+     - ``dss_strobe_fanout``
      - ``clk_core``
      - registers ``shot_strobe``, fans it out to the lanes and combines their readiness into ``shot_ready``
-   * - Status
-     - ``clk_core``
-     - collects the sticky status bits
    * - Ring node
+     - ``dss_ring_node``
      - ``clk_ring``
-     - ring forward stage, and the live, held and control registers
+     - frame decoder, forward stage, live registers, commit and the held registers
    * - Configuration transfer
+     - ``dss_config_transfer``
      - ``clk_ring``, ``clk_core``
-     - handshake that copies the held registers into the core, and status back
+     - four-phase handshakes that copy the held registers into the core and the status back
+
+The density units sit in ``dss_density_path`` and the ring units in
+``dss_control``. Each sticky status bit is kept in the unit that detects it
+(``tile_sof_error``, ``underrun`` and ``skipped`` in the tile buffer,
+``strobe_lost`` in the strobe fan-out, ``dens_sync_error`` in the density
+port), and the configuration transfer collects them.
 
 Lane (``dss_lane``):
 
@@ -175,43 +206,348 @@ Lane (``dss_lane``):
    :header-rows: 1
 
    * - Unit
+     - Module
      - Clock
      - Function
    * - Input
+     - ``dss_lane_input``
      - ``clk_half``
-     - coverage and factor input registers at the north edge
+     - pin registers, beat count, slot pair of each pass, configuration of the frame and ``cov_hold``
    * - Interpolator
+     - ``dss_lane_interpolator``
      - ``clk_half``
-     - bilinear factor of each beam, with the vertical step once a row for the coarse columns and the horizontal step for each beam
+     - two factor sets, the vertical step once a row for the coarse columns and the horizontal step for each beam
    * - Dose
+     - ``dss_lane_dose``
      - ``clk_half``
-     - coverage times factor, rounded and saturated to 0 to 30
+     - coverage times factor, rounded and saturated to 0 to 30, or 0 when blanked
    * - Pass encoder
-     - ``clk_half``
+     - ``dss_lane_pass_encoder``
+     - none
      - pass A = ceil(d/2) and pass B = floor(d/2), each 0 to 15 as four slots of weight 1, 2, 4 and 8
    * - Permuter
+     - ``dss_lane_permuter``
      - ``clk_half``
-     - transposes each row from processing order into slot-major beam order, so that a 64-bit word holds one slot of 64 beams
+     - assembles a row in slot-major beam order, applies the mirror and schedules the word-pair writes
    * - Slot store
+     - ``dss_slot_store``
      - write ``clk_half``, read ``clk_core``
-     - two pairs of SRAMs, one shot a pair, with the complete flags and the reader's start crossing between the two clocks
+     - SRAMs ``u_pair0_even``, ``u_pair0_odd``, ``u_pair1_even`` and ``u_pair1_odd``, the shot count of each pair and both crossings
    * - Shot sequencer
+     - ``dss_shot_sequencer``
      - ``clk_core``
-     - strobe input register, one-deep strobe queue, read requests, and the output register behind the pair-select mux
+     - strobe register, one-deep strobe queue, read request, registered one-hot select and the output register
 
-Each unit is pipelined for its clock. The lane datapath from the input register
-to the slot store takes one beat of ``COLUMNS`` beams per ``clk_half`` cycle
-and does not stall inside a pass, because a pass arrives as 128 beats on
-consecutive cycles. The permuter collects the two beats of a row before it
-writes that row's four slot words. The density path handles one word of four
-samples per ``clk_quarter`` cycle. The tile buffer, the strobe path and the
-shot sequencer run at core rate.
+Lane pipeline
+~~~~~~~~~~~~~
 
-Two paths are fixed by the requirements. The read path goes from the slot SRAM
-output through one four-input pair-select mux (pair and member, with a
-registered select) into the output register, all in one core cycle. The strobe
-path takes six core edges from the edge that samples ``shot_strobe`` to the
-edge that loads the first word, listed under Strobe to first word below.
+A beat moves through the lane one stage per ``clk_half`` edge and never stalls
+inside a pass, because a pass arrives as 128 beats on consecutive cycles. Edge
+H is the ``clk_half`` edge on which the pin registers sample a beat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Unit
+     - Registers loaded
+   * - H
+     - input
+     - pin registers of ``cov_*``, ``fac_*``, ``cfg_mirror`` and ``cfg_blank``
+   * - H+1
+     - input, interpolator
+     - beat count within the band, slot pair, the frame's mirror and blank (taken with a pass-A start or skip) and ``cov_hold``. The current factor set loads from the next set when the first beat of a band leaves the pin registers, and a factor write leaving the pin registers enters the next set.
+   * - H+2
+     - interpolator
+     - vertical step of the five coarse columns at the beat's row, reduced to the columns on either side of the beat. The first beat of a row also keeps the columns that the second beat needs.
+   * - H+3
+     - interpolator
+     - horizontal step, one 16-bit factor for each beam
+   * - H+4
+     - dose
+     - dose of each beam
+   * - H+5
+     - pass encoder, permuter
+     - the row register of the beat's half of the row, through the pass encoder and mirrored when set
+   * - H+6
+     - permuter, slot store
+     - after the second beat of row y, slots 0 and 1 (words 4y and 4y+1) into the even and odd member at address 2y, and slots 2 and 3 into a holding register
+   * - H+7
+     - slot store
+     - slots 2 and 3 (words 4y+2 and 4y+3) at address 2y+1
+
+Each beam's horizontal weight is fixed by its column (beam x mod 16), so the
+horizontal step adds shifted copies of the two neighbouring columns and holds
+no multiplier.
+
+The slot store counts, for each pair, the shots that have been written into it
+or skipped (8 bits, ``clk_half``), and the shots that the reader has started
+from it plus one (``clk_core``). The pair's ready flag is registered in the
+core from an 8-bit equality of the two counts, which is the only logic on a
+path from ``clk_half`` to ``clk_core``. Every other crossing in the lane is a
+plain register copy, such as the reader's count into the input stage for
+``cov_hold``.
+
+The shot sequencer works on ``clk_core``. Its stages are listed under
+Latencies below. The SRAM read data passes an AND-OR select of two gate levels,
+whose one-hot selects are registered, into the output register. The request
+and start logic has three to four levels, and the read address increment is
+registered a cycle ahead so that it stays off the start path.
+
+Top pipeline
+~~~~~~~~~~~~
+
+The tile port registers sample ``tile_valid``, ``tile_sof`` and ``tile_data``
+on a core edge with no logic in front of them, and the SRAM is written on the
+next edge. The write address is the beat count, 0 for a ``tile_sof`` beat.
+Half h of lane l of a beat of row y is written into SRAM (l + h) mod 2 of the
+filling bank at address 4y + l. ``tile_ready`` is registered and leaves room for
+the beat in the port register and for one more.
+
+A pass is read from the draining bank as follows. Edge Q is the ``clk_half``
+edge on which the read sequencer decides to start a pass, and the edges are
+counted in core cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Clock
+     - Unit
+     - Registers loaded
+   * - Q
+     - ``clk_half``
+     - read sequencer
+     - read registers (beat, pass, bank, active or skip)
+   * - Q+1
+     - ``clk_core``
+     - tile buffer
+     - SRAM read of lanes 0 and 1 from both SRAMs of the bank, and the one-hot SRAM select of each 32-bit group
+   * - Q+2
+     - ``clk_half``, ``clk_core``
+     - lane feed, tile buffer
+     - lanes 0 and 1 and the pass markers in ``clk_half`` registers, and the SRAM read of lanes 2 and 3
+   * - Q+3
+     - ``clk_core``
+     - lane feed
+     - lanes 2 and 3 in a ``clk_core`` register, which still holds them at Q+4
+   * - Q+4
+     - ``clk_half``
+     - lane feed
+     - ``cov_*`` output registers, two ``clk_half`` cycles after the decision
+   * - Q+6
+     - ``clk_half``
+     - lane
+     - pin registers (edge H of the lane pipeline)
+
+At each ``clk_half`` edge the read sequencer starts the next pass when all of
+these hold:
+
+- no pass is being read, or beat 127 of the current pass is in the read register
+- frame n is complete in its tile bank
+- band 0 of the pass has been written to every lane, which the factor fetch
+  does only once map n is complete
+- no registered ``cov_hold`` is high
+- at least six ``clk_half`` cycles have passed since the previous start or
+  skip, the time in which a start comes back as ``cov_hold``
+
+While the skip credit is nonzero, the pass is sent as ``cov_skip`` instead, the
+credit drops by one and ``skipped`` is set. The credit is 4 bits, saturates at
+15 and counts the core cycles in which any lane's ``stat_underrun`` pulse
+arrives. The frame count ``frames_finished`` steps at the end of pass B or a
+pass-B skip, which also frees the tile bank.
+
+The factor fetch starts on the ``clk_half`` edge t on which it sees the first
+beat of band b in the read register, or a skip. It fetches band b + 1, or band
+0 of the next pass after band 3 or a skip. Once ``maps_complete`` shows the
+map, it runs a schedule of 23 steps. Each of the two grid rows is read as five
+words into a 272-bit row buffer, and entries c = 0 to 4 are then written to the
+four lanes in parallel. The writes land from t+8 to t+23, against a limit of
+t+31, the edge on which the first beat of the next band enters the read
+register. Band 0 of the next pass is ready by t+24, and beat 127, on which
+that pass is decided, enters the read register at t+30. Factor store read data is valid one ``clk_half`` cycle
+after the read.
+
+The strobe fan-out registers ``shot_strobe`` at the port and fans it out to the
+lanes through one register with a bit for each lane. The lanes' ``shot_ready``
+outputs are registered in the top and ANDed. The clock divider and the reset
+pipe are described under Dividers and phase and under Resets.
+
+Density path
+~~~~~~~~~~~~
+
+The port registers sample the pins on ``clk_core``. The sample count places
+each sample, three gather registers and the closing sample form a word of four,
+and the word enters a two-word queue. The head of the queue is a plain
+``clk_core`` register that the ``clk_quarter`` word register reads. Its load
+enables are registered from ``phase`` == 3, one edge ahead, because each drives
+72 bits. ``dens_ready`` is registered and is high only while the queue's tail
+stays free. The rest of the path runs on ``clk_quarter``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Unit
+     - Registers loaded
+   * - 1
+     - port
+     - word register, the handoff from ``clk_core``
+   * - 2
+     - horizontal filter
+     - symmetric pair sums of the 12-sample window
+   * - 3
+     - horizontal filter
+     - two partial weighted sums
+   * - 4
+     - horizontal filter
+     - filtered word, rounded and saturated. The line buffers are read on this edge.
+   * - 5
+     - vertical filter
+     - rotation of the eight buffer outputs and the pair sums. The filtered word is written into the buffer of the oldest line on this edge.
+   * - 6
+     - vertical filter
+     - two partial weighted sums
+   * - 7
+     - vertical filter
+     - v word of four values
+   * - 8
+     - factor unit
+     - denominators, computed as (G v + (B << 8)) >> 8
+   * - 9 to 16
+     - factor unit
+     - eight divider stages of two subtract-and-select steps each (17 steps, a saturation test and then 16 quotient bits)
+   * - 17
+     - factor store
+     - store write, and ``maps_complete`` after the last word of a map
+
+Both filters share one weighted-sum unit (``dss_density_taps``) of two stages.
+Only lines 8 to 12 of a map give vertical words, five words a line in bursts
+within seven cycles, so four dividers are needed. Line 12 is never read back
+and is not stored. The kernel is taken by the horizontal filter with the map's
+first output word, and the rest of the configuration by the vertical filter
+with the map's first vertical word.
+
+Control
+~~~~~~~
+
+The ring node finds the byte positions of a frame from the idle cycle before
+it. Its frame decoder and forward stage have no reset. A write of 1 to
+``CONTROL`` bit 0 sets a pending bit, and the transfer starts one ring cycle
+after byte 3 once no transfer is busy. The held registers
+(``u_ring_node.held_config[81:0]``) take the live registers on that cycle, so
+commits made while a transfer is busy merge into the next transfer.
+
+The request crosses into the core through ``u_transfer.u_cfg_request_sync``,
+and the core copy (``u_transfer.cfg_word``, ``cfg_loaded``) loads on its
+synchronized rise. The acknowledge returns through ``u_cfg_ack_sync``. Status
+runs the other way on a handshake that the ring domain repeats without pause.
+On a new synchronized request (``u_status_request_sync``) the core loads its
+held status (``u_transfer.status_held[6:0]``) and acknowledges, and the ring
+domain takes the held status into ``ring_status`` and ``reload_request`` once
+the acknowledge arrives through ``u_status_ack_sync``.
+
+Registers without reset are the forward stage, the frame decoder, the held
+configuration, the four synchronizers (their reset input is tied low), the
+core's two acknowledges, which follow their request even in core reset, and
+the held status. Elsewhere only datapath registers and flags qualified by a
+valid bit go without reset, the lanes' two factor sets among them, since both
+are written before use.
+
+Latencies
+~~~~~~~~~
+
+The requirements allow at most six core cycles from the shot strobe to the
+first slot word. With no shot streaming, edge E samples the strobe and word 0
+is in the output register on E+5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Unit
+     - Registers loaded
+   * - E
+     - strobe fan-out
+     - port register. ``shot_ready`` falls on the same edge.
+   * - E+1
+     - strobe fan-out
+     - fan-out register above the lanes
+   * - E+2
+     - shot sequencer
+     - lane strobe register
+   * - E+3
+     - shot sequencer
+     - read request (one-hot read enable, address, member and pair), and ``stat_underrun`` when the shot is missing
+   * - E+4
+     - slot store, shot sequencer
+     - SRAM read, and the one-hot select register
+   * - E+5
+     - shot sequencer
+     - output register with word 0, ``slot_valid`` and ``slot_start``
+
+A lane's ``shot_ready`` reflects the strobe from E+4, and the top registers it
+at E+5. The top holds ``shot_ready`` low through E+5, so it can rise again at
+E+6 at the earliest, and a strobe held high for two cycles is taken once. A
+strobe taken while a shot streams is queued, and its shot starts right after
+the last word of the streaming shot.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Latency
+   * - ``cov_first`` sampled by the lane's pin register to the first slot store write
+     - 7 ``clk_half`` edges, 14 core cycles (16 from the top's launch edge, 20 from the read sequencer's decision)
+   * - reader's start edge (E+3) to ``cov_hold`` falling
+     - 4 or 5 core cycles
+   * - writer behind the reader in a pair
+     - at least 12 words, even for a ``cov_first`` that reaches the pin register on the reader's start edge. The smallest distance seen in the testbench was 23 core cycles when the feed waits on ``cov_hold``, and 251 at full rate.
+   * - first sample of a map to ``maps_complete``
+     - 109 ``clk_quarter`` cycles (436 core cycles)
+   * - commit (the ring edge that takes byte 3) to ``cfg_loaded``
+     - at most P + 3T (about 10 core cycles) with no transfer in progress, and 7P + 3T (about 50 core cycles) when a transfer had just started
+   * - release of the core reset to the reloaded configuration
+     - 10P + T, about 69 core cycles
+   * - reset pin rising to release
+     - the fourth edge of its clock for the top's units and the ring domain, and the fifth core edge for the lanes
+   * - ``stat_underrun`` to ``slot_start`` of the blanked shot
+     - 2 core cycles
+
+P is the ``clk_ring`` period and T the ``clk_core`` period. ``cov_hold`` is
+high during reset and falls on the first ``clk_half`` edge after it. Both
+divided clocks rise on the core edge after the divider's reset falls.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+Recovery from an underrun is limited by the map latency. A tile stall of 1,200
+core cycles with strobes every 256 cycles blanks shots 8 to 19 (six underruns,
+each followed by a skipped pass), and the stream recovers about 2,700 core
+cycles after the stall ends. The skips let the lanes catch up, but map n can
+start only when frame n-2 has finished and then takes 436 core cycles, and
+pass A of frame n waits for it.
+
+Each lane queues one strobe. A source that strobes as soon as ``shot_ready``
+is high gets back-to-back shots at 256 core cycles with no margin, and a strobe
+sent while ``shot_ready`` is low is ignored and sets ``strobe_lost``.
+
+The skip credit counts the core cycles in which any lane's underrun pulse
+arrives, not the shots. Lanes that underran in different cycles for one shot
+would add two credits and skip one pass too many. The lanes run in lockstep
+from one strobe and one feed, so this is not seen. The credit saturates at 15,
+and no run has reached that.
+
+In the full-rate workload the writer trails the reader by 251 core cycles,
+five short of the 256 at which shot n would not be complete when shot n-1
+ends.
+
+The shot counts of a pair are 8 bits, so a late shot that completes could be
+taken for a later one only if the writer fell 512 shots behind.
+
+The held registers take the live registers when a transfer starts, not when
+the commit is written. A commit made while a transfer is busy therefore also
+carries live writes made after it, up to the start of its transfer.
 
 Memories
 --------
@@ -349,6 +685,12 @@ and is held at 0 in reset. The enables of the gates are registered values::
   half_enable    = reset or phase[0] == 0
   quarter_enable = reset or phase == 0
 
+Each enable is registered from the phase before the edge (``phase[0]`` == 1
+and ``phase`` == 3), which gives these values after it. The gates are
+``u_clock_divider/u_half_gate/u_icg`` and
+``u_clock_divider/u_quarter_gate/u_icg``, and the generated clocks are defined
+on their ``GCLK`` pins.
+
 The enable of a gate after core edge k decides whether edge k+1 passes. In
 reset both gates pass every edge, so the divided-domain registers take the
 synchronous reset. The reset falls after edge R. Both divided clocks rise
@@ -436,12 +778,15 @@ Resets
 ------
 
 ``rst_core_n`` and ``rst_ring_n`` each pass a two-flop synchronizer with
-asynchronous assertion, then two pipeline registers. The result is an
-active-high synchronous reset: ``rst_core`` for every ``clk_core``,
-``clk_half`` and ``clk_quarter`` register of the top, and ``rst_ring`` for the
-ring domain. Each lane gets ``rst_n``, the inverse of ``rst_core``, through one
-more register stage in the top, so a lane leaves reset one core edge after the
-top.
+asynchronous assertion (``dss_reset_sync``), then two pipeline registers in
+``dss_reset_pipe``. The result is an active-high synchronous reset. On the core
+side the second stage holds one copy for each unit (``rst_divider``,
+``rst_control``, ``rst_density``, ``rst_tile``, ``rst_feed``, ``rst_fetch`` and
+``rst_strobe``), which covers every ``clk_core``, ``clk_half`` and
+``clk_quarter`` register of the top, and all copies release on the same edge.
+The ring side ends in ``rst_ring``. Each lane gets its ``rst_n`` from
+``lane_rst_n``, one more register for each lane, so a lane leaves reset one
+core edge after the top.
 
 Registers use synchronous reset because the kit's scan flops have none. Only
 the synchronizers' two flops are asynchronous, and in scan mode their output is
@@ -659,13 +1004,14 @@ Rules between the top and a lane:
 - A pass is 128 beats on consecutive ``clk_half`` cycles, with ``cov_first``
   on beat 0. A pass start (``cov_first``) or skip (``cov_skip``) is sent only
   when the top's registered copy of every ``cov_hold`` is low, and at least
-  four ``clk_half`` cycles after the previous start or skip.
+  six ``clk_half`` cycles after the previous start or skip, the first cycle in
+  which that copy reflects it.
 - The lane raises ``cov_hold`` no later than the cycle after a start or skip
   reaches its input register, whenever it could not take the next one. It may
   take pass n (or skip n) once shot n-2 has started streaming.
 - The lane keeps two sets of ten factors, ``next``, written by ``fac_*``, and
   ``current``, used by the interpolator. When beat 0, 32, 64 or 96 of a pass
-  (the first beat of band b = beat / 32) enters the input register, ``next``
+  (the first beat of band b = beat / 32) leaves the pin registers, ``next``
   is copied to ``current``. The top writes the ten factors for band b after
   the cycle of the first beat of band b-1 (band 3 of the previous pass for
   b = 0) and before the cycle of the first beat of band b. A skip copies
@@ -784,16 +1130,17 @@ otherwise.
    * - ``[81]``
      - blank
 
-The rest of the top (clock divider, reset synchronizers, tile buffer, lane
-feed, factor fetch, strobe fan-out and status) keeps its interfaces internal.
+The rest of the top (clock divider, reset pipe, tile buffer and read
+sequencer, lane feed, factor fetch and strobe fan-out) keeps its interfaces
+internal. Their stages are listed under Units and pipeline.
 
 Sizes and margins
 -----------------
 
-No figure in this section comes from a run. Cell areas rest on the cell
-estimates, and timing through the SRAMs rests on their typical-only views, so
-both are estimates. The outline is recomputed from the first full pass and
-frozen at RTL freeze.
+Cell areas come from the first synthesis and the placement run. Timing
+through the SRAMs rests on their typical-only views, so those figures are
+estimates. The outline is recomputed from the first full pass and frozen at RTL
+freeze.
 
 Throughput
 ~~~~~~~~~~
@@ -847,8 +1194,8 @@ which is why a lane may take pass n once shot n-2 has started streaming.
 Words are written and read in the same order at one word per core cycle on each
 side, so the distance between the writer and the reader is set when the writer
 starts and holds for the whole shot. That lag is the path from the reader's
-start through ``cov_hold``, the tile read and the lane datapath. It must lie
-between two bounds:
+start through ``cov_hold``, the tile read and the lane datapath, and its
+implemented value is given under Latencies. It must lie between two bounds:
 
 - at least four words, so that no word is read and written on one edge
 - at most 256 core cycles, so that shot n is complete when shot n-1 ends, 512
@@ -906,40 +1253,12 @@ The filter takes one four-sample word per ``clk_quarter`` cycle, which is the
 port's rate of at most one sample per core cycle. The last word of a line
 carries one sample, so a map needs at least 91 ``clk_quarter`` cycles (364 core
 cycles) and uses 91 of the 128 in a frame. The remaining 37 cycles absorb gaps
-in the density stream. Maps and frames pair one to one in order. Pass A of
-frame n waits until map n is complete in bank n mod 2, and ``dens_ready`` is
-low at the start of a map while no bank is free for it.
-
-Strobe to first word
-~~~~~~~~~~~~~~~~~~~~
-
-The requirements allow at most six core cycles from the shot strobe to the
-first slot word. With no shot streaming, the strobe takes six edges, counted
-from the edge E that samples it.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Edge
-     - Register loaded
-   * - E
-     - top input register (``shot_ready`` falls on the same edge)
-   * - E+1
-     - fan-out register above the lanes
-   * - E+2
-     - lane input register
-   * - E+3
-     - read request (address, member and pair select)
-   * - E+4
-     - slot SRAM read
-   * - E+5
-     - output register, word 0 through the pair-select mux
-
-A strobe taken while a shot streams is queued one deep, and its shot starts
-right after the last word of the streaming shot. Because ``shot_ready`` falls
-on the edge that takes a strobe, a strobe held high for two cycles is taken
-once. A strobe sampled while ``shot_ready`` is low is ignored and sets
-``strobe_lost``.
+in the density stream. With a source that never pauses, ``dens_ready`` is low
+for 3 of the 28 core cycles of a line. Maps run back to back every 91
+``clk_quarter`` cycles while banks are free and settle at one per 128, the
+frame rate. Maps and frames pair one to one in order. Pass A of frame n waits
+until map n is complete in bank n mod 2, and ``dens_ready`` is low at the start
+of a map while no bank is free for it.
 
 Read path
 ~~~~~~~~~
@@ -961,30 +1280,44 @@ Read path
 Area and outline
 ~~~~~~~~~~~~~~~~
 
+The outline follows from the first synthesis and the placement run. The die
+sizes below are those of the placement run and will be recomputed at the first
+full pass.
+
 .. list-table::
    :header-rows: 1
 
    * - Lane item
      - Arithmetic
      - Area (um2)
-   * - Standard cells, 70,000 cells
-     - estimate
-     - 10,700
+   * - Standard cells at synthesis
+     - 2,998 less 1,101 of SRAM (13,833 cells)
+     - 1,897
+   * - Scan flops
+     - 2,234 flops x 0.073 um2 that the scan flop adds
+     - 163
+   * - Taps
+     - 1,217 x 0.108 um x 0.27 um
+     - 35
    * - Slot SRAMs
      - 4 x 8.36 um x 33.6 um
      - 1,124
    * - Content
      - sum
-     - 11,824
+     - 3,219
    * - Core at 63% utilization
-     - 11,824 / 0.63
-     - 18,768
-   * - Chosen lane, 124 um x 152 um
-     - 62.7% utilization
-     - 18,848
+     - 3,219 / 0.63
+     - 5,110
+   * - Chosen core, 78.084 um x 66.42 um
+     - 62.1% utilization
+     - 5,186
+   * - Placed, with repair buffers
+     - placement run, 63.4% utilization
+     - 3,289
 
 Utilization counts standard cells, taps and macros over the lane's core. The
-lane's aspect is chosen so that the top strip comes out about 100 um tall,
+lane die adds 1.08 um around the core, so it is 80.244 x 68.58 um. Its aspect
+is chosen so that the 2:1 die leaves a strip of about 100 um above the lanes,
 which the 84 um tile SRAMs need.
 
 .. list-table::
@@ -994,29 +1327,35 @@ which the 84 um tile SRAMs need.
      - Arithmetic
      - um
    * - Width
-     - 4 lanes x 124 + 3 channels x 12 + 2 x 9 at the ends
-     - 550
+     - 11.664 at the west end + 4 lanes x 80.244 + 3 channels x 11.772 + 11.772 at the east end
+     - 379.728
    * - Height
-     - south band 8 + lane 152 + channel 12 + strip 103
-     - 275
+     - width / 2 on the 0.27 um row grid (703 rows)
+     - 189.81
+   * - Strip
+     - 189.81 - south band 8.1 - lane 68.58 - channel 12
+     - 101.13
 
-The die is a 2:1 rectangle of about 550 x 275 um (151,250 um2). The top owns
-everything outside the four lane footprints, about 75,900 um2. It holds about
-5,350 um2 of cells (35,000 cells at the lane's average area) and 8,333 um2 of
-SRAM (4 x 1,404 + 8 x 281 + 2 x 234), which is 18% of its area. The strip is
-sized by the tile SRAMs' height and the wiring to the lanes, not by the cells.
+The lanes' origin and pitch (92.016 um) are multiples of 0.432 um, so that the
+lanes' sites and M4 and M5 tracks fall on the top's. The die is 72,076 um2. The
+top owns everything outside the four lane footprints (4 x 5,503 um2), about
+50,060 um2. It holds 8,333 um2 of SRAM (4 x 1,404 + 8 x 281 + 2 x 234). The
+placement run placed 36,617 um2 over the top's core, which leaves about 6,300
+um2 of cells, taps, scan flops and repair buffers beside the lanes and SRAMs,
+so the top is about 30% full. The strip is sized by the tile SRAMs' height and
+the lane row, not by the cells.
 
 Pins and wiring
 ~~~~~~~~~~~~~~~
 
-A lane carries 180 pins on its 124 um north edge (128 of them ``cov_data``) and
+A lane carries 180 pins on its 80 um north edge (128 of them ``cov_data``) and
 66 on its south edge. The block has 641 pins: 280 on the north edge (tile port
 259, density port 20, ``clk_core``), 264 on the south edge and 97 on the west
 edge (shot 2, ring 19, resets 2, scan 74).
 
 About 180 wires run from the top to each lane, so about 360 pass each side of
 the centre along the strip. At half the tracks of M4 and M6 (48 and 64 nm
-pitch, 36 tracks a micron together), they need about 20 um of the 31 um between
+pitch, 36 tracks a micron together), they need about 20 um of the 28 um between
 the tile SRAMs and the lanes, channel included, and M6 over the SRAMs adds
 more. The buses run east and west on M4 and M6. Vertical runs in the strip,
 from the tile SRAMs to the feed registers and from the buses into the lane
@@ -1127,22 +1466,27 @@ chain.
 
    * - Part
      - Chains
+     - Flops a chain in the placement run
      - Capacity at 2,500 flops a chain
    * - Each lane
      - 8
+     - about 280 (274 to 280, 2,234 in all)
      - 20,000 flops
    * - Top, core-rooted
      - 3
+     - about 1,440
      - 7,500 flops
    * - Top, ring domain
      - 1
+     - about 210
      - 2,500 flops
 
-A chain holds at most 2,500 flops, so a load takes at most 25 us at 100 MHz. If
-about one cell in six is a flop, a lane holds about 11,700 flops (about 1,460 a
-chain) and the top about 5,800, which is an estimate to be replaced by the
-first synthesis. In scan all core-rooted registers are clocked by ``clk_core``,
-through separate trees. A lockup latch is placed wherever a chain passes from
+A chain holds at most 2,500 flops, so a load takes at most 25 us at 100 MHz.
+The longest chains of the placement run load in about 14.4 us. A trial
+synthesis of the top with 5,439 registers gives about 1,750 flops a core chain,
+still well inside the limit. Each lane has one lockup latch, where chain 7
+passes from ``clk_half`` to ``clk_core`` flops. In scan all core-rooted
+registers are clocked by ``clk_core``, through separate trees. A lockup latch is placed wherever a chain passes from
 one tree to another (a lane's ``clk_core`` and ``clk_half`` trees, or the top's
 core and divided trees). No chain ends on the first stage of a synchronizer.
 ``scan_en`` reaches the flops over a buffer tree timed at 100 MHz. Scan ports
@@ -1152,9 +1496,9 @@ Floorplan
 ---------
 
 The die is a 2:1 rectangle. The four lanes stand in a row along the south edge,
-``u_lane0`` at the west, with 12 um channels between them and to the top strip,
-and an 8 um band along the south edge holds the top's slot port buffers. The
-top strip fills the north. Lanes are placed at 63% utilization. The dimensions
+``u_lane0`` at the west, with channels of 11.772 um between them and 12 um to
+the top strip, and an 8.1 um band along the south edge holds the top's slot
+port buffers. The top strip fills the north. Lanes are placed at 63% utilization. The dimensions
 are derived under Area and outline.
 
 In the strip, the four tile SRAMs stand in a row against the north edge at the
@@ -1179,7 +1523,7 @@ Layers and power grid
 Lanes route M1 to M6 and leave M7 free. The top routes M1 to M7, and every
 third M7 track stays empty for the chip's rasterizer buses overhead, by a
 blockage pattern in the floorplan script. M7 runs north to south at a 64 nm
-pitch, so about 2,860 of the 8,590 tracks across the die are kept free.
+pitch, so 1,978 of the 5,933 tracks across the die are kept free.
 
 The lane's grid has M1 and M2 rails with M5 and M6 straps, and its supply pins
 are its M6 straps. The top adds M7 straps on the two thirds of the M7 tracks
