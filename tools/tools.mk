@@ -1,0 +1,47 @@
+# how the flow calls its tools; the Makefile uses only the variables and macros below
+
+GATESYN := gatesyn
+LAYPNR := /usr/local/bin/laypnr
+OPENROAD := openroad
+CONVERT := convert
+KLAYOUT := klayout
+EQCHECK := eqcheck
+
+SYNTH_SCRIPT := tools/synth.tcl
+EQUIV_SCRIPT := tools/equiv.tcl
+
+# $(call synthesize,top,sdc,macro libraries,black boxes,netlist): reports beside the netlist
+synthesize = mkdir -p $(dir $(5))reports/synth $(dir $(5))logs $(dir $(5))stages && \
+  SYNTH_TOP='$(1)' SYNTH_NETLIST='$(5)' SYNTH_SDC='$(2)' SYNTH_MACRO_LIBS='$(3)' \
+  SYNTH_BLACKBOXES='$(4)' SYNTH_RTL='$(RTL)' SYNTH_CELL_LIBS='$(SLOW_CELL_LIBS)' \
+  SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_SDC_DIR='$(SDC_HELPER_DIR)' \
+  SYNTH_THREADS='$(THREADS)' SYNTH_REPORTS='$(dir $(5))reports/synth' SYNTH_STAGES='$(dir $(5))stages' \
+  $(GATESYN) $(SYNTH_SCRIPT) > $(dir $(5))logs/synth.log 2>&1 || { tail -20 $(dir $(5))logs/synth.log; exit 1; }; \
+  grep -E '^Note: \[FLOW-04[0-2]\]|^(cells|registers|area) ' $(dir $(5))logs/synth.log || true
+
+# the stock flow on the router, with the netlist of synthesis; $(call flow,level,targets)
+# runs the flow's do- targets, which redo their step whatever the file dates say
+flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/$(BUILD)/$(1) \
+  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
+  SYNTH_NETLIST_FILES=$(CURDIR)/$(BUILD)/$(1)/synth.v \
+  SDC_FILE=$(CURDIR)/$($(1)_SDC) \
+  -o $(call results,$(1))/1_2_yosys.v -o $(call results,$(1))/1_2_yosys.sdc \
+  $(2)
+
+# $(call flow_script,level,script,log,environment): one session of the router on a stage database
+flow_script = (cd $(BUILD)/$(1) && env $(4) $(LAYPNR) -no_init -threads $(THREADS) -exit $(CURDIR)/$(2) > $(3) 2>&1)
+
+# $(call picture,def,lefs,png,width): openroad draws, since the router writes no image, and
+# the picture is cut to 48 colours to stay small
+picture = QT_QPA_PLATFORM=offscreen PICTURE_WIDTH='$(4)' PICTURE_DEF='$(1)' PICTURE_LEFS='$(2)' PICTURE_PNG='$(abspath $(3))' \
+  $(OPENROAD) -no_init -no_splash -exit scripts/picture.tcl > $(BUILD)/picture.log 2>&1 && $(CONVERT) $(3) -colors 48 $(3)
+
+# $(call gds_pins,in,out): pin shapes copied onto the drawn layers
+gds_pins = GDS_IN='$(1)' GDS_OUT='$(2)' $(KLAYOUT) -zz -r scripts/gds_pins.py
+
+# $(call equiv,level,netlist,black boxes): eqcheck's verdict on the netlist against the RTL
+equiv = EQUIV_LEVEL='$(1)' EQUIV_FOLDER='$(realpath $(BUILD))/$(1)/equiv' EQUIV_NETLIST='$(CURDIR)/$(2)' \
+  EQUIV_BLACKBOXES='$(3)' EQUIV_CLOCKS='$($(1)_CLOCKS)' EQUIV_RTL='$(RTL)' EQUIV_STAGES='$(realpath $(BUILD))/$(1)/stages' \
+  EQUIV_CELL_LIBS='$(SLOW_CELL_LIBS)' EQUIV_MACRO_LIBS='$($(1)_EQUIV_LIBS)' EQUIV_THREADS='$(THREADS)' EQUIV_BUDGET=1800 \
+  tclsh $(EQUIV_SCRIPT)
