@@ -1,0 +1,167 @@
+BUILD := build
+THREADS := 8
+FLOW_HOME ?= /opt/orfs/flow
+SDC_HELPER_DIR := /opt/signoff
+export FLOW_HOME
+
+include tools/tools.mk
+
+RTL := rtl/dss_pkg.sv $(filter-out rtl/dss_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+# ASAP7 views
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+VTS := LVT RVT SLVT
+SLOW_CELL_LIBS := $(foreach vt,$(VTS),$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2[12]*.lib*))
+FAST_CELL_LIBS := $(foreach vt,$(VTS),$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_FF_nldm_2[12]*.lib*))
+TYPICAL_CELL_LIBS := $(foreach vt,$(VTS),$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_TT_nldm_2[12]*.lib*))
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+results = $(BUILD)/$(1)/results/asap7/$(1)/base
+
+# Stages are redone by content, not by file dates. A stage's digest covers the
+# files it reads, the previous stage's digest and its settings; it is stored
+# beside the stage's output once the stage has passed, and the stage is run
+# again whenever the digest or the output is missing or differs.
+# $(call stage,level,name,inputs,settings,output,commands)
+define stage
+@mkdir -p $(BUILD)/$(1)/stamps
+@sums=$$(sha256sum $(3)) || { echo "$(1) $(2): an input is missing"; exit 1; }; \
+digest=$$( { echo "$$sums" | cut -c1-64; echo "$(strip $(4))"; } | sha256sum | cut -c1-64 ); \
+stamp=$(BUILD)/$(1)/stamps/$(2); \
+if [ -e $(5) ] && [ "$$(cat $$stamp 2>/dev/null)" = "$$digest" ]; then echo "$(1) $(2): unchanged"; exit 0; fi; \
+rm -f $$stamp; echo "$(1) $(2): running"; start=$$(date +%s); \
+( $(6) ) || exit 1; \
+echo $$digest > $$stamp; echo "$(1) $(2): done in $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/$(1)/stamps/times
+endef
+stamp = $(BUILD)/$(1)/stamps/$(2)
+
+.PHONY: all synth-lane synth-top place-lane place-top cts-lane cts-top route-lane route-top \
+  abstract-lane equiv equiv-lane equiv-top pictures views ci-flow clean
+
+all: route-lane abstract-lane route-top
+
+# lane
+dss_lane_SDC := constraints/dss_lane.func.sdc
+dss_lane_CLOCKS := clk_core clk_half
+LANE := $(call results,dss_lane)
+LANE_MACRO_LIBS := $(LIB_DIR)/fakeregfile_128x64.lib
+LANE_MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+LANE_FLOW := flow/common.mk flow/dss_lane/config.mk
+
+synth-lane:
+	$(call stage,dss_lane,synth,$(RTL) $(dss_lane_SDC) $(SYNTH_SCRIPT) $(LANE_MACRO_LIBS),$(SLOW_CELL_LIBS) $(SYNTH_DONT_USE),$(BUILD)/dss_lane/synth.v,\
+	  $(call synthesize,dss_lane,$(dss_lane_SDC),$(LANE_MACRO_LIBS),,$(BUILD)/dss_lane/synth.v))
+
+# floorplan and placement: the flow's settings count here, so a change to any of them redoes the layout
+place-lane: synth-lane
+	$(call stage,dss_lane,place,$(call stamp,dss_lane,synth) $(dss_lane_SDC) $(LANE_FLOW) \
+	  $(wildcard flow/dss_lane/*.tcl) flow/scan/swap.tcl flow/scan/stitch.tcl flow/strap_clearance.tcl flow/place_repair.tcl flow/place_report.tcl flow/slack_table.tcl,\
+	  $(THREADS),$(LANE)/3_place.odb,\
+	  mkdir -p $(LANE) && cp $(BUILD)/dss_lane/synth.v $(LANE)/1_2_yosys.v && cp $(dss_lane_SDC) $(LANE)/1_2_yosys.sdc && \
+	  $(call flow,dss_lane,do-1_synth do-floorplan do-place) && \
+	  $(call flow_script,dss_lane,flow/write_def.tcl,logs/write_def.log,DATABASE=$(CURDIR)/$(LANE)/3_place.odb DEF=$(CURDIR)/$(BUILD)/dss_lane/placed.def))
+
+cts-lane: place-lane
+	$(call stage,dss_lane,cts,$(call stamp,dss_lane,place) flow/clock_tree_pre.tcl flow/clock_tree_post.tcl flow/shift_enable.tcl,,$(LANE)/4_cts.odb,\
+	  $(call flow,dss_lane,do-cts))
+
+# global and detailed routing, fill, the final database and GDS
+route-lane: cts-lane
+	$(call stage,dss_lane,route,$(call stamp,dss_lane,cts) flow/global_route_pre.tcl,,$(LANE)/5_route.odb,\
+	  $(call flow,dss_lane,do-route))
+	$(call stage,dss_lane,final,$(call stamp,dss_lane,route) flow/final_pre.tcl flow/final_post.tcl scripts/gds_pins.py,,$(BUILD)/dss_lane/final.gds,\
+	  $(call flow,dss_lane,do-finish do-gds) && \
+	  $(call flow_script,dss_lane,flow/write_def.tcl,logs/write_def.log,DATABASE=$(CURDIR)/$(LANE)/6_final.odb DEF=$(CURDIR)/$(BUILD)/dss_lane/final.def) && \
+	  cp $(LANE)/6_final.odb $(BUILD)/dss_lane/final.odb && \
+	  $(call gds_pins,$(LANE)/6_final.gds,$(BUILD)/dss_lane/final.gds))
+
+# the lane's abstract for the top: its LEF, and Liberty for each corner from a session of its own
+abstract-lane: route-lane
+	$(call stage,dss_lane,abstract,$(call stamp,dss_lane,final) flow/abstract.tcl,$(THREADS),$(BUILD)/dss_lane/abstract/dss_lane_fast.lib,\
+	  mkdir -p $(BUILD)/dss_lane/abstract && \
+	  $(call flow_script,dss_lane,flow/abstract.tcl,logs/abstract_slow.log,DATABASE=$(CURDIR)/$(LANE)/6_final.odb \
+	    SPEF=$(CURDIR)/$(LANE)/6_final.spef SDC=$(CURDIR)/$(dss_lane_SDC) CORNER_LIBS='$(SLOW_CELL_LIBS) $(LANE_MACRO_LIBS)' \
+	    LIBERTY=$(CURDIR)/$(BUILD)/dss_lane/abstract/dss_lane_slow.lib LEF=$(CURDIR)/$(BUILD)/dss_lane/abstract/dss_lane.lef) && \
+	  $(call flow_script,dss_lane,flow/abstract.tcl,logs/abstract_fast.log,DATABASE=$(CURDIR)/$(LANE)/6_final.odb \
+	    SPEF=$(CURDIR)/$(LANE)/6_final.spef SDC=$(CURDIR)/$(dss_lane_SDC) CORNER_LIBS='$(FAST_CELL_LIBS) $(LANE_MACRO_LIBS)' \
+	    LIBERTY=$(CURDIR)/$(BUILD)/dss_lane/abstract/dss_lane_fast.lib) && \
+	  $(call flow_script,dss_lane,flow/abstract.tcl,logs/abstract_typical.log,DATABASE=$(CURDIR)/$(LANE)/6_final.odb \
+	    SPEF=$(CURDIR)/$(LANE)/6_final.spef SDC=$(CURDIR)/$(dss_lane_SDC) CORNER_LIBS='$(TYPICAL_CELL_LIBS) $(LANE_MACRO_LIBS)' \
+	    LIBERTY=$(CURDIR)/$(BUILD)/dss_lane/abstract/dss_lane_typical.lib))
+
+# top, with the lanes as blocks of their abstract
+dss_SDC := constraints/dss.func.sdc
+dss_CLOCKS := clk_core clk_ring
+TOP := $(call results,dss)
+LANE_VIEWS := $(BUILD)/dss_lane/abstract
+LANE_ABSTRACT := $(foreach view,dss_lane.lef dss_lane_slow.lib dss_lane_fast.lib,$(LANE_VIEWS)/$(view))
+TOP_MACRO_LIBS := $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeregfile_128x64.lib $(LIB_DIR)/fakeregfile_64x64.lib
+TOP_MACRO_LEFS := $(foreach sram,fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(sram).lef)
+TOP_FLOW := flow/common.mk flow/dss/config.mk
+
+synth-top: abstract-lane
+	$(call stage,dss,synth,$(RTL) $(dss_SDC) $(SYNTH_SCRIPT) $(TOP_MACRO_LIBS) $(LANE_VIEWS)/dss_lane_slow.lib,$(SLOW_CELL_LIBS) $(SYNTH_DONT_USE),$(BUILD)/dss/synth.v,\
+	  $(call synthesize,dss,$(dss_SDC),$(TOP_MACRO_LIBS) $(LANE_VIEWS)/dss_lane_slow.lib,dss_lane,$(BUILD)/dss/synth.v))
+
+place-top: synth-top
+	$(call stage,dss,place,$(call stamp,dss,synth) $(dss_SDC) $(TOP_FLOW) $(LANE_ABSTRACT) \
+	  $(wildcard flow/dss/*.tcl) flow/scan/swap.tcl flow/scan/stitch.tcl flow/strap_clearance.tcl flow/place_repair.tcl flow/place_report.tcl flow/slack_table.tcl,\
+	  $(THREADS),$(TOP)/3_place.odb,\
+	  mkdir -p $(TOP) && cp $(BUILD)/dss/synth.v $(TOP)/1_2_yosys.v && cp $(dss_SDC) $(TOP)/1_2_yosys.sdc && \
+	  $(call flow,dss,do-1_synth do-floorplan do-place LANE_VIEWS=$(CURDIR)/$(LANE_VIEWS)) && \
+	  $(call flow_script,dss,flow/write_def.tcl,logs/write_def.log,DATABASE=$(CURDIR)/$(TOP)/3_place.odb DEF=$(CURDIR)/$(BUILD)/dss/placed.def))
+
+cts-top: place-top
+	$(call stage,dss,cts,$(call stamp,dss,place) flow/clock_tree_pre.tcl flow/clock_tree_post.tcl flow/shift_enable.tcl,,$(TOP)/4_cts.odb,\
+	  $(call flow,dss,do-cts LANE_VIEWS=$(CURDIR)/$(LANE_VIEWS)))
+
+route-top: cts-top
+	$(call stage,dss,route,$(call stamp,dss,cts) flow/global_route_pre.tcl,,$(TOP)/5_route.odb,\
+	  $(call flow,dss,do-route LANE_VIEWS=$(CURDIR)/$(LANE_VIEWS)))
+	$(call stage,dss,final,$(call stamp,dss,route) $(BUILD)/dss_lane/final.gds flow/final_pre.tcl flow/final_post.tcl scripts/gds_pins.py,,$(BUILD)/dss/final.gds,\
+	  $(call flow,dss,do-finish do-gds LANE_VIEWS=$(CURDIR)/$(LANE_VIEWS) LANE_GDS=$(CURDIR)/$(BUILD)/dss_lane/final.gds) && \
+	  $(call flow_script,dss,flow/write_def.tcl,logs/write_def.log,DATABASE=$(CURDIR)/$(TOP)/6_final.odb DEF=$(CURDIR)/$(BUILD)/dss/final.def) && \
+	  cp $(TOP)/6_final.odb $(BUILD)/dss/final.odb && \
+	  $(call gds_pins,$(TOP)/6_final.gds,$(BUILD)/dss/final.gds))
+
+# equivalence of each level's routed netlist, scan stitched, with its RTL
+dss_lane_EQUIV_LIBS := $(LANE_MACRO_LIBS)
+dss_EQUIV_LIBS := $(TOP_MACRO_LIBS)
+
+equiv: equiv-lane equiv-top
+
+equiv-lane: route-lane
+	$(call equiv,dss_lane,$(LANE)/6_final.v,)
+
+equiv-top: route-top
+	$(call equiv,dss,$(TOP)/6_final.v,dss_lane)
+
+# pictures of the routed levels
+pictures: runs/dss_lane.png runs/dss.png
+
+runs/dss_lane.png: route-lane
+	$(call picture,$(BUILD)/dss_lane/final.def,$(CELL_LEFS) $(LANE_MACRO_LEFS),$@,600)
+
+runs/dss.png: route-top
+	$(call picture,$(BUILD)/dss/final.def,$(CELL_LEFS) $(TOP_MACRO_LEFS) $(LANE_VIEWS)/dss_lane.lef,$@,900)
+
+# the whole flow at full size through detailed routing at both levels, then equivalence
+ci-flow:
+	@start=$$(date +%s); $(MAKE) --no-print-directory route-lane abstract-lane route-top && \
+	$(MAKE) --no-print-directory equiv; status=$$?; \
+	echo "ci-flow: $$(( $$(date +%s) - start )) s"; exit $$status
+
+# the synthesized netlists, for checks that read them
+$(BUILD)/dss_lane/synth.v: synth-lane
+$(BUILD)/dss/synth.v: synth-top
+
+# views of the SRAMs for sign-off
+views:
+	tclsh scripts/sram_views.tcl
+
+clean:
+	rm -rf $(BUILD)/dss_lane $(BUILD)/dss
+
+include checks.mk

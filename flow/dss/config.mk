@@ -1,0 +1,45 @@
+export DESIGN_NAME = dss
+export DESIGN_NICKNAME = dss
+include $(dir $(DESIGN_CONFIG))../common.mk
+
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/dss.func.sdc
+export LANE_VIEWS ?= $(PROJECT_DIR)/build/dss_lane/abstract
+export MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+  $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
+  $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS) $(LANE_VIEWS)/dss_lane_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS) $(LANE_VIEWS)/dss_lane_fast.lib
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+  $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+  $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
+  $(LANE_VIEWS)/dss_lane.lef
+
+# outline: four 80.244 um lanes at a 92.016 um pitch from x = 11.664 end at
+# 367.956; 11.772 um more on the east makes 379.728 um, and the 2:1 die is then
+# 189.81 um tall (703 rows). Over the 8.1 um slot band, the 68.58 um lanes and a
+# 12 um channel that leaves a strip of 101 um for the 84 um tile SRAMs and two
+# rows of line buffers
+export DIE_AREA = 0 0 379.728 189.81
+export CORE_AREA = 1.08 1.08 378.648 188.73
+
+# lanes: origin and pitch are multiples of 0.432 um, so that the lane's sites
+# and M4/M5 tracks fall on the top's; the pitch leaves 11.772 um channels
+export LANE_X = 11.664
+export LANE_Y = 8.1
+export LANE_PITCH = 92.016
+
+export FOOTPRINT_TCL = $(FLOW_DIR)/dss/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/dss/floorplan.tcl
+export PDN_TCL = $(FLOW_DIR)/dss/pdn.tcl
+# M5 straps, which the macro placement keeps clear of the SRAM pins
+export STRAP_PITCH = 5.4
+export STRAP_OFFSET = 0.3
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+export PLACE_DENSITY = 0.65
+export SCAN_CHAINS = 32 3 {clk_core} 35 1 {clk_ring}
+
+# the routed lane's GDS goes into the top's
+export LANE_GDS ?= $(PROJECT_DIR)/build/dss_lane/final.gds
+export ADDITIONAL_GDS = $(LANE_GDS)

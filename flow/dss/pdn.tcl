@@ -1,0 +1,35 @@
+# top grid: the lane's rails and M5/M6 straps in the strip, M7 straps on the
+# block's own tracks and M8 straps, which are the supply pins; lanes join from
+# their M6 straps to the M7 straps that cross them
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+define_pdn_grid -name top -voltage_domains CORE -pins M8
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(STRAP_PITCH) -offset $::env(STRAP_OFFSET)
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
+# M7 straps are one track wide and start on a track, so each covers that track
+# and the next; VDD and VSS start three tracks apart on tracks 1 and 4 of each
+# group of three, and a pitch of 84 tracks keeps every reserved track free
+add_pdn_stripe -grid top -layer M7 -width 0.032 -spacing 0.16 -pitch 5.376 -offset 0.168
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0 -extend_to_boundary
+
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid top -layers {M7 M8}
+
+# SRAMs: their M4 supply bars join the M5 straps that cross them
+define_pdn_grid -name sram -voltage_domains CORE -macro \
+  -cells {fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64} -halo {2 2 2 2}
+add_pdn_connect -grid sram -layers {M4 M5}
+
+# lanes: their M6 supply pins join the M7 straps above them
+define_pdn_grid -name lane -voltage_domains CORE -macro -cells dss_lane -halo {1 1 1 1}
+add_pdn_connect -grid lane -layers {M6 M7} -cut_pitch {0.34 0.08}
