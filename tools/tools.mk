@@ -45,3 +45,4 @@ equiv = EQUIV_LEVEL='$(1)' EQUIV_FOLDER='$(realpath $(BUILD))/$(1)/equiv' EQUIV_
   EQUIV_BLACKBOXES='$(3)' EQUIV_CLOCKS='$($(1)_CLOCKS)' EQUIV_RTL='$(RTL)' EQUIV_STAGES='$(realpath $(BUILD))/$(1)/stages' \
   EQUIV_CELL_LIBS='$(SLOW_CELL_LIBS)' EQUIV_MACRO_LIBS='$($(1)_EQUIV_LIBS)' EQUIV_THREADS='$(THREADS)' EQUIV_BUDGET=1800 \
   tclsh $(EQUIV_SCRIPT)
+include tools/sim.mk
