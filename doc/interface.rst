@@ -259,7 +259,10 @@ Ring
 
 The ring carries frames of four bytes on ``ring_in_valid`` and
 ``ring_in_data``. A frame is four consecutive cycles with valid high, and
-frames are separated by at least one cycle with valid low.
+frames are separated by at least one cycle with valid low. A cycle with
+``ring_in_valid`` low ends a frame. A frame cut short by such a cycle writes no
+register, and the next byte with ``ring_in_valid`` high is the hop count of a
+new frame.
 
 .. list-table::
    :header-rows: 1
@@ -371,7 +374,11 @@ Configuration commit
 
 Writes go to the live registers. A commit copies the live registers into the
 held registers, sets the committed flag and sends the held registers to the
-core. A commit made while a transfer is busy waits for it to end. The core
+core. A commit made while a transfer is busy waits for it to end, and commits
+that wait together become one transfer of the newest live values. With
+``clk_core`` at 1.35 GHz, ``CONTROL`` bit 0 reads 1 in a read whose data byte
+arrives up to seven ``clk_ring`` cycles after the data byte of the commit, and
+0 from the ninth cycle on unless another commit waits. The core
 loads the held registers on the synchronized rise of the transfer request,
 and only then. A loaded configuration takes effect at the next frame boundary
 (see Dose computation).
