@@ -158,6 +158,8 @@ module dss_tb;
             value = ((i + j) % 2 == 0) ? 65535 : 0;
           else
             value = inside_level + $urandom_range(6000, 0) - 3000;
+        end else if (style == "fine") begin
+          value = $urandom_range(4, 1);
         end else begin
           value = base + slope_x * j + slope_y * i + $urandom_range(noise, 0) - noise / 2;
           if ($urandom % 16 == 0)
@@ -357,15 +359,21 @@ module dss_tb;
   bit          ring_reset_request = 1'b0;
   bit          ring_release_request = 1'b0;
   bit          ring_send_hold = 1'b0;
+  longint      ring_send_edge = -1;
+  int          ring_release_send_offset = -1;
+  int          ring_gap_fixed = -1;
 
-  // 0 executed, 1 not executed, 2 either; the frame's bytes are sampled on edges start + 1 to start + 4
+  // 0 executed, 1 not executed, 2 either; the frame's bytes are sampled on edges start + 1 to start + 4,
+  // and the node leaves reset on the fourth edge after the pin rises, which is release edge + 3
   function automatic int ring_execution_expected(longint start);
+    longint command_edge;
+    command_edge = start + 2;
     if (ring_reset_low)
       return (ring_reset_assert_edge + 1 <= start + 1) ? 1 : 2;
-    if (ring_reset_assert_edge + 1 <= start + 1 && ring_reset_release_edge > start + 4)
-      return 1;
-    if (ring_reset_release_edge + 8 <= start + 1)
+    if (command_edge > ring_reset_release_edge + 3)
       return 0;
+    if (ring_reset_assert_edge + 1 <= start + 1)
+      return 1;
     return 2;
   endfunction
 
@@ -436,7 +444,11 @@ module dss_tb;
       rst_ring_n = 1'b1;
       ring_reset_low = 1'b0;
       ring_reset_release_edge = ring_edge + 1;
-      ring_send_hold = 1'b0;
+      if (ring_release_send_offset >= 0)
+        ring_send_edge = ring_edge + ring_release_send_offset;
+      else
+        ring_send_hold = 1'b0;
+      ring_release_send_offset = -1;
     end
 
     // output side
@@ -475,11 +487,15 @@ module dss_tb;
       end
     end
 
-    // input side, frames of four bytes with at least one idle cycle between them
+    // input side, frames of four bytes with at least one idle cycle between them; idle data is noise
+    if (ring_send_edge >= 0 && ring_edge == ring_send_edge) begin
+      ring_send_hold = 1'b0;
+      ring_send_edge = -1;
+    end
     if (ring_byte_index == 0 && ring_gap > 0) begin
       ring_gap--;
       ring_in_valid = 1'b0;
-      ring_in_data = 8'h00;
+      ring_in_data = 8'($urandom);
     end else if (ring_byte_index == 0 && ring_send_queue.size() > 0 && !ring_send_hold) begin
       ring_current = ring_send_queue.pop_front();
       ring_sent.push_back(ring_current);
@@ -496,10 +512,10 @@ module dss_tb;
       endcase
       ring_byte_index = (ring_byte_index + 1) % 4;
       if (ring_byte_index == 0)
-        ring_gap = 1 + (($urandom % 4 == 0) ? $urandom_range(2, 0) : 0);
+        ring_gap = (ring_gap_fixed > 0) ? ring_gap_fixed : 1 + (($urandom % 4 == 0) ? $urandom_range(2, 0) : 0);
     end else begin
       ring_in_valid = 1'b0;
-      ring_in_data = 8'h00;
+      ring_in_data = 8'($urandom);
     end
   end
 
@@ -806,6 +822,13 @@ module dss_tb;
       if (slot_valid[lane] !== 1'b0)
         any_valid = 1'b1;
     idle_cycles = any_valid ? 0 : idle_cycles + 1;
+
+    // a word can still be loaded while the fall of the reset pin passes the synchronizer, so the first
+    // edges of a core reset are not judged
+    if (core_edge > 16 && !(core_reset_low && core_edge <= core_reset_assert_edge + 8))
+      for (int lane = 0; lane < LANES; lane++)
+        if (slot_valid[lane] === 1'b0 && slot_data[64 * lane +: 64] !== 64'd0)
+          fail($sformatf("lane %0d: slot_data %016x with slot_valid low", lane, slot_data[64 * lane +: 64]));
 
     if (core_reset_low) begin
       if (core_edge > core_reset_assert_edge + 8 && slot_valid !== 4'd0)
@@ -1334,6 +1357,24 @@ module dss_tb;
     return c;
   endfunction
 
+  // every tap weighs one half, so a step of one in any filtered value moves v in about half the
+  // cases, and with densities of 1 to 4 the denominator stays at a few tens, where one step moves
+  // the factor by 1 to 3% and the dose across its rounding points
+  function automatic config_t fine_config();
+    config_t c;
+    c.k0 = 8'd128;
+    c.k1 = 8'd128;
+    c.k2 = 8'd128;
+    c.k3 = 8'd128;
+    c.k4 = 8'd128;
+    c.numerator = 16'd58;
+    c.base = 16'd8;
+    c.gain = 8'd255;
+    c.mirror = 1'b0;
+    c.blank = 1'b0;
+    return c;
+  endfunction
+
   function automatic config_t random_config();
     config_t c;
     int rest;
@@ -1427,12 +1468,31 @@ module dss_tb;
       fail($sformatf("STATUS reads %02x after the core reset, sticky bits must be clear", status));
   endtask
 
+  // release the ring reset and send a GAIN write that starts offset ring edges later
+  task automatic ring_write_across_release(int offset, logic [7:0] data);
+    ring_frame_t response;
+    logic [7:0] value;
+    int id;
+    bit executed;
+    string outcome;
+    ring_send_hold = 1'b1;
+    ring_release_send_offset = offset;
+    id = ring_post({8'd0, ring_command(1'b1), ADDRESS_GAIN, data});
+    release_ring_reset();
+    ring_wait(id, response);
+    executed = response.command[7];
+    outcome = executed ? "done" : "not executed";
+    $display("write with its command byte on ring edge %0d after the reset pin rose: %s", offset + 2, outcome);
+    register_read(ADDRESS_GAIN, value);
+    if (value !== (executed ? data : 8'h00))
+      fail($sformatf("GAIN reads %02x after a write that was %s", value, outcome));
+  endtask
+
   task automatic run_ring_reset();
     config_t first_config;
     ring_frame_t response;
     int ids [$];
     logic [7:0] value;
-    bit first_write_done;
     int id;
     first_config = workload_config();
     first_config.k0 = 8'd100;
@@ -1466,18 +1526,15 @@ module dss_tb;
     end
     ring_cycles(2);
 
-    // first ring cycle after release
-    ring_send_hold = 1'b1;
-    id = ring_post({8'd0, ring_command(1'b1), ADDRESS_GAIN, 8'h5a});
-    release_ring_reset();
-    ring_wait(id, response);
-    first_write_done = response.command[7];
-    $display("write in the first ring cycle after the ring reset: %s", first_write_done ? "done" : "not executed");
-    register_read(ADDRESS_GAIN, value);
-    if (value !== (first_write_done ? 8'h5a : 8'h00))
-      fail($sformatf("GAIN reads %02x after a write in the first ring cycle after reset that was %s", value,
-                     first_write_done ? "done" : "not executed"));
-    live_model.gain = value;
+    // a write in the first ring cycle after release
+    ring_write_across_release(0, 8'h5a);
+
+    // the command byte on the fourth edge after the pin rises is refused, on the fifth it is executed
+    for (int offset = 2; offset <= 3; offset++) begin
+      assert_ring_reset();
+      ring_cycles(6);
+      ring_write_across_release(offset, 8'h21 + 8'(offset));
+    end
 
     // reset values
     register_read(ADDRESS_KERNEL0 + 0, value);
@@ -1556,7 +1613,8 @@ module dss_tb;
   endtask
 
   task automatic run_slow_strobe();
-    start_run(workload_config());
+    density_style = "fine";
+    start_run(fine_config());
     start_traffic(8, STROBE_RANDOM);
     wait_shots(16, 20000);
     check_all_correct(16);
@@ -1566,7 +1624,8 @@ module dss_tb;
   endtask
 
   task automatic run_backpressure();
-    start_run(workload_config());
+    density_style = "fine";
+    start_run(fine_config());
     tile_gap_percent = 40;
     dens_gap_percent = 40;
     dens_stall_map = 3;
@@ -1582,20 +1641,31 @@ module dss_tb;
 
   task automatic run_commit();
     config_t c;
+    logic [7:0] control;
     int commits;
+    int gap;
     start_run(workload_config());
     start_traffic(16, STROBE_ASAP);
     commits = 0;
     while (shots_done < 26) begin
-      core_cycles($urandom_range(1500, 300));
+      core_cycles($urandom_range(1000, 200));
       c = random_config();
+      c.blank = (commits % 2 == 1);
       if (commits == 1)
         c.base = 16'd0;
       write_config(c);
-      if (commits % 3 == 2) begin
-        // the second commit comes while the first transfer is still busy and must wait for it
+      if (commits % 2 == 1) begin
+        // a second commit lands while the first transfer ends and must wait for it; its request
+        // crosses two synchronizers each way, so a read one idle ring cycle behind it finds it busy
+        gap = 1 + (commits / 2) % 3;
+        ring_gap_fixed = gap;
         issue_commit();
+        issue_commit();
+        register_read(ADDRESS_CONTROL, control);
+        if (control[1] !== 1'b1 || (gap == 1 && control[0] !== 1'b1))
+          fail($sformatf("CONTROL reads %02x right behind two commits %0d idle ring cycles apart", control, gap));
         register_write(ADDRESS_LANE, {6'd0, c.blank, ~c.mirror});
+        ring_gap_fixed = -1;
       end
       commit();
       commits++;
@@ -1714,12 +1784,14 @@ module dss_tb;
   endtask
 
   task automatic run_framing();
-    start_run(workload_config());
+    density_style = "fine";
+    start_run(fine_config());
     tile_restart_frame = 1;
     tile_restart_beat = 77;
     tile_no_sof_frame = 3;
+    // the restart lands where the old count would have closed a four-sample word
     dens_restart_map = 2;
-    dens_restart_sample = 150;
+    dens_restart_sample = 6 * MAP_SAMPLES + 23;
     dens_bad_line_map = 4;
     dens_no_sof_map = 5;
     start_traffic(7, STROBE_IDLE);
