@@ -262,7 +262,9 @@ The ring carries frames of four bytes on ``ring_in_valid`` and
 frames are separated by at least one cycle with valid low. A cycle with
 ``ring_in_valid`` low ends a frame. A frame cut short by such a cycle writes no
 register, and the next byte with ``ring_in_valid`` high is the hop count of a
-new frame.
+new frame. A cut frame is passed on as it arrived, one ``clk_ring``
+cycle later with its hop count decremented, and its command byte is not
+defined.
 
 .. list-table::
    :header-rows: 1

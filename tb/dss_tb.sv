@@ -340,6 +340,9 @@ module dss_tb;
 
   // ring driver and monitor
   ring_frame_t ring_send_queue [$];
+  int          ring_send_length [$];
+  int          ring_send_idle_count [$];
+  logic [31:0] ring_send_idle_bytes [$];
   ring_frame_t ring_sent [$];
   longint      ring_sent_edge [$];
   ring_frame_t ring_responses [int];
@@ -348,6 +351,13 @@ module dss_tb;
   int          ring_byte_index = 0;
   int          ring_gap = 0;
   ring_frame_t ring_current;
+  int          ring_current_length = 4;
+  int          ring_current_idle_count = 0;
+  logic [31:0] ring_current_idle_bytes;
+  logic [31:0] ring_idle_bytes;
+  bit          ring_idle_fixed = 1'b0;
+  int          ring_cut_length [$];
+  longint      ring_cut_edge [$];
   logic [7:0]  ring_received [4];
   int          ring_received_count = 0;
   longint      ring_received_edge = 0;
@@ -475,8 +485,19 @@ module dss_tb;
       end else if (ring_out_valid !== 1'b0) begin
         fail("ring_out_valid is unknown");
       end else if (ring_received_count != 0) begin
-        fail($sformatf("ring frame cut after %0d bytes", ring_received_count));
+        // a frame cut on the way in may be passed on cut, never longer than it went in
+        if (ring_cut_length.size() > 0 && ring_received_count <= ring_cut_length[0]
+            && ring_received_edge == ring_cut_edge[0] + 1) begin
+          void'(ring_cut_length.pop_front());
+          void'(ring_cut_edge.pop_front());
+        end else begin
+          fail($sformatf("ring frame cut after %0d bytes", ring_received_count));
+        end
         ring_received_count = 0;
+      end
+      while (ring_cut_edge.size() > 0 && ring_received_count == 0 && ring_edge > ring_cut_edge[0] + 6) begin
+        void'(ring_cut_length.pop_front());
+        void'(ring_cut_edge.pop_front());
       end
       if (ring_sent.size() > 0 && ring_received_count == 0 && ring_edge > ring_sent_edge[0] + 6) begin
         fail($sformatf("ring frame %08x never came out", ring_sent[0]));
@@ -495,14 +516,29 @@ module dss_tb;
     if (ring_byte_index == 0 && ring_gap > 0) begin
       ring_gap--;
       ring_in_valid = 1'b0;
-      ring_in_data = 8'($urandom);
+      if (ring_idle_fixed) begin
+        ring_in_data = ring_idle_bytes[31:24];
+        ring_idle_bytes = ring_idle_bytes << 8;
+      end else begin
+        ring_in_data = 8'($urandom);
+      end
     end else if (ring_byte_index == 0 && ring_send_queue.size() > 0 && !ring_send_hold) begin
       ring_current = ring_send_queue.pop_front();
-      ring_sent.push_back(ring_current);
-      ring_sent_edge.push_back(ring_edge);
+      ring_current_length = ring_send_length.pop_front();
+      ring_current_idle_count = ring_send_idle_count.pop_front();
+      ring_current_idle_bytes = ring_send_idle_bytes.pop_front();
+      if (ring_current_length == 4) begin
+        ring_sent.push_back(ring_current);
+        ring_sent_edge.push_back(ring_edge);
+      end else begin
+        ring_cut_length.push_back(ring_current_length);
+        ring_cut_edge.push_back(ring_edge);
+      end
       ring_in_valid = 1'b1;
       ring_in_data = ring_current.hop;
       ring_byte_index = 1;
+      if (ring_current_length == 1)
+        ring_frame_end();
     end else if (ring_byte_index != 0) begin
       ring_in_valid = 1'b1;
       case (ring_byte_index)
@@ -510,14 +546,25 @@ module dss_tb;
         2: ring_in_data = ring_current.address;
         default: ring_in_data = ring_current.data;
       endcase
-      ring_byte_index = (ring_byte_index + 1) % 4;
-      if (ring_byte_index == 0)
-        ring_gap = (ring_gap_fixed > 0) ? ring_gap_fixed : 1 + (($urandom % 4 == 0) ? $urandom_range(2, 0) : 0);
+      ring_byte_index++;
+      if (ring_byte_index == ring_current_length)
+        ring_frame_end();
     end else begin
       ring_in_valid = 1'b0;
       ring_in_data = 8'($urandom);
     end
   end
+
+  // the idle cycles after a frame; a cut frame is followed by the idle bytes it was posted with
+  function automatic void ring_frame_end();
+    ring_byte_index = 0;
+    ring_idle_fixed = (ring_current_length < 4);
+    ring_idle_bytes = ring_current_idle_bytes;
+    if (ring_idle_fixed)
+      ring_gap = ring_current_idle_count;
+    else
+      ring_gap = (ring_gap_fixed > 0) ? ring_gap_fixed : 1 + (($urandom % 4 == 0) ? $urandom_range(2, 0) : 0);
+  endfunction
 
   function automatic logic [7:0] ring_command(bit write);
     return {2'b00, 5'($urandom), write};
@@ -525,8 +572,20 @@ module dss_tb;
 
   function automatic int ring_post(ring_frame_t frame);
     ring_send_queue.push_back(frame);
+    ring_send_length.push_back(4);
+    ring_send_idle_count.push_back(0);
+    ring_send_idle_bytes.push_back(32'd0);
     ring_queued_total++;
     return ring_queued_total - 1;
+  endfunction
+
+  // the first length bytes of a frame, then idle_count idle cycles that carry idle_bytes from the top
+  // byte down; no response is awaited
+  function automatic void ring_post_cut(ring_frame_t frame, int length, int idle_count, logic [31:0] idle_bytes);
+    ring_send_queue.push_back(frame);
+    ring_send_length.push_back(length);
+    ring_send_idle_count.push_back(idle_count);
+    ring_send_idle_bytes.push_back(idle_bytes);
   endfunction
 
   task automatic ring_wait(input int id, output ring_frame_t response);
@@ -1223,9 +1282,13 @@ module dss_tb;
 
   // commit and wait until the transfer has ended
   task automatic commit();
-    logic [7:0] control;
     int polls;
     issue_commit();
+    wait_transfer_end(polls);
+  endtask
+
+  task automatic wait_transfer_end(output int polls);
+    logic [7:0] control;
     polls = 0;
     do begin
       register_read(ADDRESS_CONTROL, control);
@@ -1238,6 +1301,41 @@ module dss_tb;
     foreach (epochs[k])
       if (epochs[k].certain_edge == 64'h7fffffffffffffff)
         epochs[k].certain_edge = core_edge;
+  endtask
+
+  // a commit with no transfer busy, and a CONTROL read whose data byte arrives gap + 4 ring cycles after
+  // the commit's; the busy bit is specified up to 7 cycles and from 9 on, for clk_core at 1.35 GHz
+  task automatic commit_busy_time(input int gap);
+    ring_frame_t response;
+    int commit_id;
+    int read_id;
+    int polls;
+    int distance;
+    ring_gap_fixed = gap;
+    commit_id = ring_post({8'd0, ring_command(1'b1), ADDRESS_CONTROL, 8'h01});
+    read_id = ring_post({8'd0, ring_command(1'b0), ADDRESS_CONTROL, 8'h00});
+    held_model = live_model;
+    committed_model = 1'b1;
+    epochs.push_back('{cfg: held_model, possible_edge: core_edge, certain_edge: 64'h7fffffffffffffff});
+    ring_wait(commit_id, response);
+    if (response.command[7] !== 1'b1)
+      fail("timed commit not done");
+    ring_wait(read_id, response);
+    ring_gap_fixed = -1;
+    distance = gap + 4;
+    if (response.command[7] !== 1'b1)
+      fail("CONTROL read behind a commit not done");
+    else if (response.data[1] !== 1'b1)
+      fail($sformatf("CONTROL reads %02x behind a commit, committed flag clear", response.data));
+    else if (distance <= 7 && response.data[0] !== 1'b1)
+      fail($sformatf("CONTROL reads %02x with its data byte %0d ring cycles after the commit's, busy expected",
+                     response.data, distance));
+    else if (distance >= 9 && response.data[0] !== 1'b0)
+      fail($sformatf("CONTROL reads %02x with its data byte %0d ring cycles after the commit's, idle expected",
+                     response.data, distance));
+    wait_transfer_end(polls);
+    if (polls != 1)
+      fail($sformatf("transfer still busy %0d reads after the commit", polls));
   endtask
 
   task automatic read_status(output logic [7:0] status);
@@ -1488,6 +1586,48 @@ module dss_tb;
       fail($sformatf("GAIN reads %02x after a write that was %s", value, outcome));
   endtask
 
+  // a write to address cut after length bytes, whose idle bytes would complete it with data that differs
+  // from the register; the next frame (a read or write of the same register, or a frame for the next
+  // block) must be parsed from its hop count
+  task automatic ring_cut_write(input int length, input logic [7:0] address, input int follower);
+    ring_frame_t response;
+    logic [7:0] original;
+    logic [7:0] expected;
+    logic [7:0] value;
+    logic [7:0] stray;
+    logic [7:0] command;
+    logic [31:0] idle_bytes;
+    int id;
+    register_read(address, original);
+    stray = original ^ 8'ha5;
+    command = ring_command(1'b1);
+    case (length)
+      1: idle_bytes = {command, address, stray, 8'h00};
+      2: idle_bytes = {address, stray, 16'h0000};
+      default: idle_bytes = {stray, 24'h000000};
+    endcase
+    ring_post_cut({8'd0, command, address, stray ^ 8'h3c}, length, 4 - length, idle_bytes);
+    expected = original;
+    case (follower)
+      0: id = ring_post({8'd0, ring_command(1'b0), address, 8'h00});
+      1: begin
+        expected = original ^ 8'h81;
+        id = ring_post({8'd0, ring_command(1'b1), address, expected});
+      end
+      default: id = ring_post({8'(follower), ring_command(1'b1), address, stray});
+    endcase
+    ring_wait(id, response);
+    if (response.command[7:6] !== ((follower < 2) ? 2'b10 : 2'b00))
+      fail($sformatf("frame after a write cut after %0d bytes came out as %08x", length, response));
+    if (follower == 0 && response.data !== original)
+      fail($sformatf("register %02x reads %02x right after a write cut after %0d bytes, was %02x",
+                     address, response.data, length, original));
+    register_read(address, value);
+    if (value !== expected)
+      fail($sformatf("register %02x reads %02x after a write cut after %0d bytes and frame %08x, expected %02x",
+                     address, value, length, response, expected));
+  endtask
+
   task automatic run_ring_reset();
     config_t first_config;
     ring_frame_t response;
@@ -1535,6 +1675,11 @@ module dss_tb;
       ring_cycles(6);
       ring_write_across_release(offset, 8'h21 + 8'(offset));
     end
+
+    // writes cut short by an idle cycle, each followed by a read, a write or a frame for another block
+    for (int length = 1; length <= 3; length++)
+      for (int follower = 0; follower <= 2; follower++)
+        ring_cut_write(length, (follower == 1) ? ADDRESS_KERNEL0 + 2 : ADDRESS_GAIN, (follower == 2) ? length + 1 : follower);
 
     // reset values
     register_read(ADDRESS_KERNEL0 + 0, value);
@@ -1669,6 +1814,13 @@ module dss_tb;
       end
       commit();
       commits++;
+
+      // busy time of a lone commit
+      if (core_period_ns > 0.733 && core_period_ns < 0.748) begin
+        commit_busy_time(3);
+        commit_busy_time(5);
+        commit_busy_time(1 + commits % 3);
+      end
     end
     wait_shots(32, 20000);
     check_all_correct(32);
