@@ -85,7 +85,8 @@ set_output_delay {*}$ring_edge -min 0 $ring_outputs
 
 # scan ports
 # Chain 35 runs through the ring domain and the others through clk_core registers. In function mode
-# they keep the budget of the remaining ports.
+# scan_mode gates every chain's head and tail, so the chains are constant at the ports, which keep
+# the budget of the remaining ports.
 set core_scan_inputs {}
 set core_scan_outputs {}
 for {set chain 0} {$chain < 35} {incr chain} {
@@ -100,6 +101,13 @@ set_input_delay {*}$ring_edge -max 260 [get_ports {scan_in[35]}]
 set_input_delay {*}$ring_edge -min 0 [get_ports {scan_in[35]}]
 set_output_delay {*}$ring_edge -max 260 [get_ports {scan_out[35]}]
 set_output_delay {*}$ring_edge -min 0 [get_ports {scan_out[35]}]
+
+# lane chains
+set lane_scan_inputs [lrange $core_scan_inputs 0 31]
+# Chains 0 to 31 are gated inside the lanes, which the lanes' timing view cannot show: their scan
+# outputs are held at 0, and nothing from those chains' inputs reaches a register.
+set_case_analysis 0 [get_pins {u_lane*/scan_out[*]}]
+set_false_path -from $lane_scan_inputs
 
 # resets
 # Both resets assert asynchronously and are released through two-flop synchronizers, so they are

@@ -18,13 +18,13 @@ set_clock_uncertainty -hold 8 -from [get_clocks clk_core] -to [get_clocks clk_ha
 set_clock_uncertainty -hold 8 -from [get_clocks clk_half] -to [get_clocks clk_core]
 
 # arrival at the lane's pins
-# The top's tree reaches both pins at about 380 ps. The early and late values add 5% of the top's
-# variation on that branch and a pin-to-pin skew of at most 30 ps, which the top's tree must hold.
-# Paths inside one domain get this spread back as reconvergence credit, and crossings between the two
-# do not. Ideal clocks get no such credit, so the spread is set only once the tree is built.
+# The top's spines reach both pins at 190 ps at the slow corner. The early and late values add
+# 5% of that for variation and half of the 30 ps that the two pins may lie apart. Paths inside
+# one domain get this spread back as reconvergence credit, and crossings between the two do not.
+# Ideal clocks get no such credit, so the spread is set only once the tree is built.
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-  set_clock_latency -source -early 346 [get_clocks {clk_core clk_half}]
-  set_clock_latency -source -late 414 [get_clocks {clk_core clk_half}]
+  set_clock_latency -source -early 165 [get_clocks {clk_core clk_half}]
+  set_clock_latency -source -late 215 [get_clocks {clk_core clk_half}]
 }
 
 # variation
@@ -36,8 +36,9 @@ set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_128x64]
 
 # function mode
-# the shift enable is low in use
+# the shift enable is low in use, and scan_mode gates the chains' heads and tails
 set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_mode]
 
 # drive and load
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
@@ -47,34 +48,39 @@ source /opt/signoff/sdc.tcl
 
 # clk_core pins
 # Each core-rate pin gets half the core period. The top's half covers its flop, the 120 ps skew bound
-# into lanes and up to 300 um of buffered wire along the strip.
+# into lanes and up to 300 um of buffered wire along the strip. At least the top's launching flop
+# arrives: its clock is balanced on the lanes' mean register arrival, and its fastest clock-to-output
+# is 22 ps at the fast corner with the early derate, ahead of at least the 12 um channel of wire.
 set core_edge [at_mean_arrival clk_core]
 set core_inputs [get_ports {rst_n cfg_mirror cfg_blank shot_strobe}]
 set_input_delay {*}$core_edge -max 370 $core_inputs
-set_input_delay {*}$core_edge -min 0 $core_inputs
+set_input_delay {*}$core_edge -min 20 $core_inputs
 set core_outputs [get_ports {shot_ready stat_underrun}]
 set_output_delay {*}$core_edge -max 370 $core_outputs
 set_output_delay {*}$core_edge -min 0 $core_outputs
 
 # slot outputs
 # The top's own 260 ps slot budget, 40 ps of port buffers in the band below the lane and the 120 ps
-# skew bound into lanes make 420 ps.
+# skew bound into lanes make 420 ps. The top's port budget holds data from its mean register
+# arrival on, which is the lanes' too, and the port buffer adds at least 8 ps at the fast corner.
 set slot_outputs [get_ports {slot_valid slot_start slot_data[*]}]
 set_output_delay {*}$core_edge -max 420 $slot_outputs
-set_output_delay {*}$core_edge -min 0 $slot_outputs
+set_output_delay {*}$core_edge -min 8 $slot_outputs
 
 # clk_half pins
 # The lane feed and factor buses run up to 275 um along the strip before they drop into the lane, so the
-# top keeps half the clk_half period and the lane's north-edge registers take the other half.
+# top keeps half the clk_half period and the lane's north-edge registers take the other half. The
+# feed's output flops launch no earlier than the core-rate ones.
 set half_edge [at_mean_arrival clk_half]
 set half_inputs [get_ports {cov_valid cov_first cov_pass cov_skip cov_data[*] fac_valid fac_index[*] fac_data[*]}]
 set_input_delay {*}$half_edge -max 740 $half_inputs
-set_input_delay {*}$half_edge -min 0 $half_inputs
+set_input_delay {*}$half_edge -min 20 $half_inputs
 set_output_delay {*}$half_edge -max 740 [get_ports cov_hold]
 set_output_delay {*}$half_edge -min 0 [get_ports cov_hold]
 
 # scan pins
-# In function mode they are timed like the other core-rate pins.
+# In function mode they are constant behind their gates. They keep the other core-rate pins' budget
+# and no credit for the top's flop, since scan mode drives them from the block's ports.
 set scan_inputs [get_ports {scan_mode scan_in[*]}]
 set_input_delay {*}$core_edge -max 370 $scan_inputs
 set_input_delay {*}$core_edge -min 0 $scan_inputs

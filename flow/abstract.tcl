@@ -22,6 +22,10 @@ close $constraints
 # business, so the pins' source latency is taken out of the view
 set ::clock_tree_built 1
 read_sdc [file rootname $::env(LIBERTY)].sdc
+
+# one view serves both modes, so scan_mode is freed and the scan ports keep
+# their arcs; the level above holds it constant in each mode
+unset_case_analysis [get_ports scan_mode]
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 read_spef $::env(SPEF)

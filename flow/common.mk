@@ -34,6 +34,7 @@ export SCAN_AVOID_END = *stage1*
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/clock_tree_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_FREE_INPUTS = scan_en
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none -max_skew 40
 
 # repair margins, ps: hold keeps room for flat timing across the hierarchy,

@@ -1,5 +1,7 @@
-# the functional constraints hold scan_en at 0; the flow leaves it free, so that
-# the shift paths between scan flops are timed and get their hold repair too
-if {[llength [get_ports -quiet scan_en]] > 0} {
-  unset_case_analysis [get_ports scan_en]
+# the functional constraints hold the test inputs constant; the flow frees those
+# in FLOW_FREE_INPUTS, so that the scan paths that they gate are timed and get
+# their hold repair too. The inputs themselves are static, so no path starts at them
+foreach name $::env(FLOW_FREE_INPUTS) {
+  unset_case_analysis [get_ports $name]
+  set_false_path -from [get_ports $name]
 }

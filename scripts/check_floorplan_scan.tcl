@@ -81,7 +81,23 @@ proc clock_source {inst through_gates} {
   return none
 }
 
-# scan elements and scan ports that a net reaches through buffers and inverters
+# true when a net comes from the scan_mode port through buffers and inverters
+proc from_scan_mode {net} {
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    lassign [net_driver $net] kind driver
+    if {$kind eq "port"} {
+      return [expr {$driver eq "scan_mode"}]
+    }
+    if {$kind ne "inst" || ![is_repeater [$driver getMaster]]} {
+      return 0
+    }
+    set net [[first_pin $driver input] getNet]
+  }
+  return 0
+}
+
+# scan elements and scan ports that a net reaches through buffers, inverters
+# and the chain ends' AND gates with scan_mode
 proc scan_successors {start} {
   set found {}
   set queue [list $start]
@@ -114,6 +130,12 @@ proc scan_successors {start} {
         lappend found [list latch $inst]
       } elseif {[is_repeater $master]} {
         lappend queue [output_net $inst]
+      } elseif {[regexp {^AND2} [$master getName]]} {
+        foreach other [$inst getITerms] {
+          if {[$other isInputSignal] && $other ne $iterm && [from_scan_mode [$other getNet]]} {
+            lappend queue [output_net $inst]
+          }
+        }
       }
     }
   }

@@ -93,7 +93,7 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # together with the smaller between-ratio figure
 [[fault]]
 name = "half_uncertainty"
-build = "cp tests/faults/dss.func.half_uncertainty.sdc constraints/dss.func.sdc"
+build = "cp tests/cases/dss.func.half_uncertainty.sdc constraints/dss.func.sdc"
 command = "tclsh scripts/check_constraints.tcl"
 says = "clk_half own setup uncertainty: 22"
 needs = ["build/dss/synth.v", "build/dss_lane/synth.v"]

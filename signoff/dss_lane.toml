@@ -36,19 +36,28 @@ model = ["macros/fakeram_256x128.v"]
 name = "fakeregfile_64x64"
 model = ["macros/fakeregfile_64x64.v"]
 
-# port budgets, derived from the top's budgets and wiring in the lane's SDC
+# port budgets, derived from the top's budgets and wiring in the lane's SDC; inputs that the top's
+# flops launch hold at least their clock-to-output, and the slot outputs the top's port buffer
 [[timing.port]]
 name = ["cov_*", "fac_*"]
 modes = ["func"]
-input_ns = [0.0, 0.740]
+input_ns = [0.020, 0.740]
 output_ns = [0.0, 0.740]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["rst_n", "cfg_*", "shot_*"]
+modes = ["func"]
+input_ns = [0.020, 0.370]
+output_ns = [0.0, 0.370]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]
 name = ["slot_*"]
 modes = ["func"]
-output_ns = [0.0, 0.420]
+output_ns = [0.008, 0.420]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
@@ -61,17 +70,27 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]
+name = ["cov_*", "fac_*", "rst_n", "cfg_*", "shot_*"]
+modes = ["scan"]
+input_ns = [0.020, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["slot_*"]
+modes = ["scan"]
+output_ns = [0.008, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
 name = ["*"]
 modes = ["scan"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
-
-[[allow]]
-what = "unread_input"
-names = ["scan_mode"]
-reason = "the lane's scan_mode pin has nothing to bypass inside the lane and is kept for the same scan wiring at every lane"
 
 [[allow]]
 what = "latch"

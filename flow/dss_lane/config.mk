@@ -25,6 +25,8 @@ export MAX_ROUTING_LAYER = M6
 
 export PLACE_DENSITY = 0.70
 export SCAN_CHAINS = 0 8 {clk_core clk_half}
+# scan_mode reaches only the chains' end gates here, so the flow times it free
+export FLOW_FREE_INPUTS = scan_en scan_mode
 
 # clock trees: clk_half clocks twenty times the registers of clk_core, so the
 # clk_core tree is delayed at its pin to meet clk_half's mean latency

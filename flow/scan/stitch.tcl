@@ -125,6 +125,21 @@ proc scan_u_turn {flops} {
   return $ordered
 }
 
+# each chain's head and tail pass an AND with scan_mode, so that in use the
+# chains are constant at the scan ports and the ports' long wires are not timed
+set ::scan_mode_net [scan_port_net $block scan_mode]
+set ::scan_gate_count 0
+proc scan_gate {block net x y} {
+  set gate [odb::dbInst_create $block [[$block getDb] findMaster AND2x2_ASAP7_75t_R] scan_gate_$::scan_gate_count]
+  set gated [odb::dbNet_create $block scan_gate_${::scan_gate_count}_y]
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect $::scan_mode_net
+  [$gate findITerm Y] connect $gated
+  scan_place_near $gate $x $y
+  incr ::scan_gate_count
+  return $gated
+}
+
 set avoid_end [expr {[info exists ::env(SCAN_AVOID_END)] ? $::env(SCAN_AVOID_END) : ""}]
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 set order_file [open $::env(REPORTS_DIR)/scan_chains.tsv w]
@@ -186,7 +201,16 @@ foreach {first_index chain_count roots} $::env(SCAN_CHAINS) {
       }
     }
 
-    set source [scan_port_net $block scan_in\[$index\]]
+    # the input port gets its own buffer at the port, ahead of the gate
+    set in_port [scan_port_net $block scan_in\[$index\]]
+    lassign [[$block findBTerm scan_in\[$index\]] getFirstPinLocation] found x y
+    set in_net [odb::dbNet_create $block scan_in_${index}_buffered]
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] scan_in_buffer_$index]
+    [$buffer findITerm A] connect $in_port
+    [$buffer findITerm Y] connect $in_net
+    scan_place_near $buffer $x $y
+    lassign [[lindex $members 0 0] getLocation] x y
+    set source [scan_gate $block $in_net $x $y]
     set source_tree ""
     set source_clock NULL
     set lockups 0
@@ -225,17 +249,19 @@ foreach {first_index chain_count roots} $::env(SCAN_CHAINS) {
       $port disconnect
       scan_remove_dangling $old_net
     }
+    lassign [[lindex $members end 0] getLocation] x y
     set out_net [odb::dbNet_create $block scan_out_${index}_buffered]
     set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] scan_out_buffer_$index]
-    [$buffer findITerm A] connect $source
+    [$buffer findITerm A] connect [scan_gate $block $source $x $y]
     [$buffer findITerm Y] connect $out_net
     $port connect $out_net
-    lassign [[lindex $members end 0] getLocation] x y
     scan_place_near $buffer $x $y
 
     puts $report "chain $index: [llength $members] flops, $lockups lockup latches, first [[lindex $members 0 0] getName], last [[lindex $members end 0] getName]"
   }
 }
+
+puts "scan stitch: $::scan_gate_count chain ends gated by scan_mode"
 
 if {[dict size $flops_by_root] > 0} {
   utl::error FLW 904 "scan flops on clocks [dict keys $flops_by_root] belong to no chain group"

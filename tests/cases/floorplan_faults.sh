@@ -1,7 +1,7 @@
 # deliberate test bugs: each case below copies a placed DEF or a flow setting
 # into build/checks/faults with one target broken, and the floorplan check must
 # reject every copy with a miss that names that target.
-# usage, from the repository root: sh tests/faults/floorplan_faults.sh [LEVEL ...]
+# usage, from the repository root: sh tests/cases/floorplan_faults.sh [LEVEL ...]
 
 levels=${*:-"dss_lane dss"}
 faults=build/checks/faults

@@ -1,7 +1,7 @@
 # deliberate test bugs: each case copies a final netlist into build/scan_sim/faults
 # with one scan connection broken, and the scan shift simulation must fail on the
 # chains that the break reaches and on no other.
-# usage, from the repository root: sh tests/faults/scan_faults.sh [lane | top ...]
+# usage, from the repository root: sh tests/cases/scan_faults.sh [lane | top ...]
 
 cases=${*:-"lane top"}
 faults=build/scan_sim/faults
