@@ -116,9 +116,14 @@ if {[info exists ::env(CLOCK_BALANCE)] && [llength $::env(CLOCK_BALANCE)] > 1} {
     estimate_parasitics -placement
   }
 }
+# hardened blocks' clock pins, held back while the tree was built
+if {[llength $::block_clock_pins] > 0} {
+  source $::env(BLOCK_CLOCK_TCL)
+}
 detailed_placement
 
-# trunks: double width and spacing on every tree net that clocks no register or macro
+# trunks: double width and spacing on every tree net that clocks no register or
+# macro, and on the lanes' spines
 create_ndr -name clock_trunk -width *2 -spacing *2
 set trunks 0
 foreach net [$block getNets] {
@@ -126,16 +131,16 @@ foreach net [$block getNets] {
     continue
   }
   set trunk 1
+  set spine 0
   foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
     if {[$iterm isOutputSignal]} {
-      continue
-    }
-    if {![regexp {^(BUF|HB|INV|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
+      set spine [string match spine_* [$inst getName]]
+    } elseif {![regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
       set trunk 0
-      break
     }
   }
-  if {$trunk} {
+  if {$trunk || $spine} {
     assign_ndr -ndr clock_trunk -net [$net getName]
     incr trunks
   }

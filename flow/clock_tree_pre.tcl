@@ -21,3 +21,27 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "clock tree: [llength $::sram_clock_pins] sram clock pins held back"
+
+# the clock pins of hardened blocks leave their nets too, and get spines of
+# their own after the tree (lane_spines.tcl): the builder balances registers,
+# not pins, and left a lane's two clock pins up to 50 ps apart
+set ::block_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [string match fake* [$master getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net == "NULL" || ![$iterm isInputSignal]} {
+      continue
+    }
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    if {![sta::is_clock $pin]} {
+      continue
+    }
+    lappend ::block_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] [$net getName]]
+    $iterm disconnect
+  }
+}
+puts "clock tree: [llength $::block_clock_pins] block clock pins held back"

@@ -40,6 +40,18 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.65
 export SCAN_CHAINS = 32 3 {clk_core} 35 1 {clk_ring}
 
+# lane clock pins: matched spines from beside each source, which reach the pins at about
+# 190 ps at the slow corner once routed, as the lane's constraints take it; their runs
+# along the lane row lie just inside the strip, above the channel's feed buses; the top's
+# registers are delayed to lie the lanes' inner latency behind the pins, rounded down to
+# 140 ps so that the top's latest registers stay within its 380 ps ceiling
+export BLOCK_CLOCK_TCL = $(FLOW_DIR)/dss/lane_spines.tcl
+export SPINE_CELL = BUFx24_ASAP7_75t_L
+export CLOCK_DELAY_CELL = BUFx4f_ASAP7_75t_R
+export SPINE_CHANNEL_OFFSET = 14
+export LANE_INNER_LATENCY = 140
+export TOP_BALANCED_CLOCKS = clk_core clk_half clk_quarter
+
 # the routed lane's GDS goes into the top's
 export LANE_GDS ?= $(PROJECT_DIR)/build/dss_lane/final.gds
 export ADDITIONAL_GDS = $(LANE_GDS)
