@@ -64,8 +64,26 @@ for {set lane 0} {$lane < 3} {incr lane} {
 }
 
 # tile buffer: two mirrored pairs, pins facing inwards; the back-to-back
-# channel between the pairs lies under clk_core and holds the clock root
-set tile_rams [macros_of $block fakeram_256x128]
+# channel between the pairs lies under clk_core and holds the clock root.
+# The two SRAMs that take the same write word face one channel, so that each
+# write word runs to one channel only; paired the other way, both words ran
+# to both channels and overflowed M6 over the inner SRAMs.
+proc write_word_pairs {rams} {
+  set words [dict create]
+  foreach inst $rams {
+    set net [[$inst findITerm {wd_in[0]}] getNet]
+    if {$net == "NULL"} {
+      utl::error FLW 921 "[$inst getName] has no write data on wd_in\[0\]"
+    }
+    dict lappend words [$net getName] $inst
+  }
+  if {[dict size $words] != 2} {
+    utl::error FLW 922 "tile SRAMs take [dict size $words] write words, not two"
+  }
+  return [concat {*}[dict values $words]]
+}
+set tile_rams [write_word_pairs [macros_of $block fakeram_256x128]]
+puts "tile buffer: [lmap inst $tile_rams {$inst getName}] from west to east"
 lassign [macro_size [lindex $tile_rams 0]] ram_width ram_height
 set group_width [expr {4 * $ram_width + 3 * $channel}]
 set x [expr {$die_width / 2 - $group_width / 2}]

@@ -15,9 +15,11 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offse
 
 # M7 straps are one track wide and start on a track, so each covers that track
 # and the next; VDD and VSS start three tracks apart on tracks 1 and 4 of each
-# group of three, and a pitch of 84 tracks keeps every reserved track free
-add_pdn_stripe -grid top -layer M7 -width 0.032 -spacing 0.16 -pitch 5.376 -offset 0.168
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0 -extend_to_boundary
+# group of three, and a pitch of 42 tracks keeps every reserved track free. At
+# twice these pitches on M7 and M8 the static drop was 1.56% on VDD at the lanes
+# and 1.65% on VSS at the factor store, over the top's 1.5% share
+add_pdn_stripe -grid top -layer M7 -width 0.032 -spacing 0.16 -pitch 2.688 -offset 0.168
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0 -extend_to_boundary
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
