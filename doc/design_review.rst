@@ -119,8 +119,9 @@ checks by their make target.
      - low
      - The project's constraint check holds the divided clocks' own setup
        uncertainty at 44 ps and 89 ps.
-     - ``make check-constraints``, which must fail on constraints with 22 ps
-       on those clocks
+     - ``make check-constraints``, and the fault case ``half_uncertainty``
+       of the top's sign-off configuration, with 22 ps on ``clk_half``, on
+       which that check must fail
    * - R11
      - A cell ceiling of 140,000 for the lane accepts up to 210,000
        synthesized cells, which cannot be signed off as one level on the
@@ -158,10 +159,14 @@ checks by their make target.
        the lane, the slot store crossing included, is repaired against a
        difference smaller than the real one.
      - high
-     - The lane's constraints carry early and late source latency on each
-       clock pin, covering the top's OCV and a pin-to-pin skew limit, and the
-       top's tree is built to meet them.
-     - slack at the lane level, ``make flat-timing``
+     - The lane's constraints carry a source latency of 165 ps early and
+       215 ps late on each clock pin, around the top's planned arrival of
+       190 ps at the slow corner, covering 5% OCV on it and half of the 30 ps
+       pin-to-pin limit. The top reaches the pins over spines of its own,
+       built to keep each pin within 15 ps of 190 ps.
+     - slack at the lane level (Lane port hold in runs/), the lanes' pin
+       arrival and pin-to-pin difference in ``make clock-report`` and in Top
+       clocks and lane spines in runs/, ``make flat-timing``
    * - S4
      - At the full strobe rate, one underrun leaves the writer a shot behind
        for good, so each later shot also underruns and streams blanked.

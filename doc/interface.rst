@@ -103,12 +103,12 @@ the clocks, resets and ring is sampled or driven by ``clk_core`` registers.
      - in
      - 1
      - static
-     - test mode and shift enable
+     - test mode and shift enable, both low in function mode (see Scan)
    * - ``scan_in[35:0]``, ``scan_out[35:0]``
      - in, out
      - 36
      - ``clk_core`` or ``clk_ring`` in scan
-     - chains ``8l`` to ``8l+7`` run through lane ``l``, chains 32 to 34 through the top's core logic and chain 35 through the ring domain
+     - chains ``8l`` to ``8l+7`` run through lane ``l``, chains 32 to 34 through the top's core logic and chain 35 through the ring domain. While ``scan_mode`` is low every ``scan_out`` is 0 and ``scan_in`` reaches no register.
 
 Frame geometry
 --------------
@@ -172,7 +172,7 @@ filter and the factor unit). All arithmetic is unsigned and exact, and every
 right shift truncates.
 
 Kernel. The five coefficients ``k0`` to ``k4`` give the symmetric 9-tap
-kernel w[t] = k[|t-4|] for t = 0 to 8. The reset values sum to 256 (unity
+kernel ``w[t] = k[|t-4|]`` for t = 0 to 8. The reset values sum to 256 (unity
 gain).
 
 Horizontal filter, for line i and k from 0 to 16::
@@ -413,6 +413,35 @@ arrives after that edge, and marked not executed when it arrives before.
 No port takes a transfer while the logic behind it is in reset or waits for a
 configuration. A reset must be held for at least four cycles of its clock with
 that clock running. After scan the block is reset before functional use.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_mode``
+     - ``scan_en``
+     - Scan ports
+   * - ``func``
+     - 0
+     - 0
+     - every ``scan_out`` is 0, and nothing from ``scan_in`` reaches a register
+   * - ``scan``, shifting
+     - 1
+     - 1
+     - each chain shifts by one flop on every edge of its clock
+
+In function mode each chain's head and tail are closed by an AND gate with
+``scan_mode``, so the scan ports are constant whatever ``scan_in`` does, and
+``scan_en`` must stay low. In scan mode the dividers are bypassed, every
+core-rooted register is clocked by ``clk_core`` and chain 35 by ``clk_ring``,
+both at 10 ns. While ``scan_en`` is high, the bit on ``scan_in[c]`` at an edge
+appears on ``scan_out[c]`` after as many edges as chain ``c`` has flops,
+inverted when that number is odd. Chain lengths follow from the placement and
+are listed in the flow's scan chain report of each level. The chains exist
+only in the netlists, and the RTL ties every ``scan_out`` low.
 
 Where requests meet
 -------------------

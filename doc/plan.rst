@@ -707,12 +707,73 @@ Clock trees
 
 The clock root and the dividers sit at the centre of the strip, just south of
 the ``clk_core`` pin. ``clk_core``, ``clk_half`` and ``clk_quarter`` start
-there, so their trees can be balanced against each other. The top's tree
-reaches the ``clk_core`` and ``clk_half`` pins of each lane at the centre of
-the lane's north edge with matched latency, and the lanes' timing views give
-their inner latency for the top's balancing. SRAM clock pins hang on the
-register tree of their clock, not on a separate macro tree. Trunks use double
-width and spacing.
+there, so their trees can be balanced against each other. The tree builder
+builds the register trees. The SRAM clock pins and the lanes' clock pins are
+taken off their nets while it runs, because the builder balances registers,
+not pins. Left on their nets, the SRAMs would get a tree of their own, and
+the two clock pins of one lane came out up to 50 ps apart. After the tree is
+built, each SRAM clock pin gets a leaf buffer of its own, a copy of the
+nearest register leaf's buffer on the same parent net, placed at the pin, so
+the SRAMs hang on the register tree of their clock. Hung on the nearest leaf
+net itself, a lane's read clock arrived 243 ps after the lane's pin against
+125 to 130 ps for the registers (Lane clock tree and routing in runs/).
+
+The lanes' ``clk_core`` and ``clk_half`` pins sit at the centre of each lane's
+north edge and are reached by two spines, one for each clock, built after the
+tree. A spine starts with a buffer beside its source (the ``clk_core`` pin or
+the output of the ``clk_half`` gate) and runs down the centre of the strip to a
+trunk buffer 14 um above the lanes' pins, just inside the strip and above the
+feed buses in the channel. From there one branch buffer for each pair of
+neighbouring lanes (``u_lane0`` with ``u_lane1``, ``u_lane2`` with
+``u_lane3``), placed halfway between their pins, drives both pins, so all
+four lanes are reached over equal wires. The ``clk_half`` gate takes the
+clock port's net directly, not the tree's root buffer, which would add about
+35 ps to its spine. Delay cells in front of the earlier spine's root match the
+two spines to within 12 ps at the lanes' pins.
+
+The spines are planned to reach the lanes' pins at T = 190 ps at the slow
+corner. The top's trees of ``clk_core``, ``clk_half`` and ``clk_quarter`` are
+then delayed at their roots until the mean arrival of their registers lies
+within 12 ps of the spines' arrival plus 140 ps. The lanes' inner latency is
+about 150 ps (136 to 170 ps at the slow corner by clock and lane, in Clock
+report, flat, in runs/). The 140 ps is that latency less 10 ps, which keeps
+the top's latest registers within the 380 ps ceiling of ``clk_core``. In the
+lane, the ``clk_core`` tree, which clocks a twentieth of the registers of
+``clk_half``, is delayed at its pin until its mean arrival lies within 12 ps
+of that of ``clk_half``.
+
+Spines and trunks (tree nets that clock no register or macro) are routed at
+double width and spacing. The record of the top's clock trees in runs/ (Top
+clocks and lane spines) gives these nominal arrivals at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Measured
+     - Bound
+   * - lanes' ``clk_core`` pins
+     - 180 to 182 ps
+     - T +- 15 ps
+   * - lanes' ``clk_half`` pins
+     - 181 to 182 ps
+     - T +- 15 ps
+   * - largest difference between the two pins of one lane
+     - 1.2 ps
+     - 30 ps
+   * - top's ``clk_core`` registers
+     - 310 to 354 ps
+     - 380 ps
+   * - top's ``clk_half`` registers
+     - 294 to 350 ps
+     - 450 ps
+   * - top's ``clk_quarter`` registers
+     - 348 to 399 ps
+     - 450 ps
+
+At the fast corner the spines reach the pins at 110 to 112 ps. The
+``clk_quarter`` gate still takes the tree's root buffer, so its registers lie
+about 25 ps behind those of the other two clocks at both corners.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -770,9 +831,74 @@ driven by ``BUFx2_ASAP7_75t_R`` and each output is loaded with 4 fF.
      - 3 ns in ``scan``
 
 The slot budget is short because the serializers abut the block. Ring frames
-address a block by a hop count, so the block needs no strap pins. The lane's
-port budgets are derived from these budgets and the top's wiring, and are not
-among the specification's limits.
+address a block by a hop count, so the block needs no strap pins.
+
+Lane port budgets
+~~~~~~~~~~~~~~~~~
+
+The lane's port budgets are derived from the top's budgets and wiring, and are
+not among the specification's limits. They count from the mean arrival of the
+lane's registers on the pin's clock, on which the top's registers are also
+balanced. The lane's sign-off configuration holds the same figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Clock
+     - Maximum delay
+     - Minimum delay
+   * - ``rst_n``, ``cfg_mirror``, ``cfg_blank``, ``shot_strobe`` in
+     - ``clk_core``
+     - 370 ps
+     - 20 ps
+   * - ``shot_ready``, ``stat_underrun`` out
+     - ``clk_core``
+     - 370 ps
+     - 0
+   * - ``slot_valid``, ``slot_start``, ``slot_data`` out
+     - ``clk_core``
+     - 420 ps
+     - 8 ps
+   * - ``cov_*``, ``fac_*`` in
+     - ``clk_half``
+     - 740 ps
+     - 20 ps
+   * - ``cov_hold`` out
+     - ``clk_half``
+     - 740 ps
+     - 0
+   * - ``scan_mode``, ``scan_in`` in, ``scan_out`` out
+     - ``clk_core``
+     - 370 ps
+     - 0
+
+A core-rate pin gets half the core period. The top's half covers its flop, the
+120 ps skew bound into the lanes and up to 300 um of buffered wire along the
+strip. The slot outputs add the top's 260 ps slot budget, 40 ps of port
+buffers in the band below the lane and the 120 ps bound, 420 ps in all. The
+feed and factor buses run up to 275 um along the strip, so the top keeps half
+the ``clk_half`` period and the lane's north-edge registers take the other
+half.
+
+The minimum delays count what the top puts in front of and behind the pins.
+Every input that a flop of the top launches arrives at least 20 ps late,
+because those flops are balanced on the lanes' mean register arrival and the
+fastest of them has a clock-to-output of 22 ps at the fast corner with the
+early derate, ahead of at least the 12 um of wire across the channel. The
+slot outputs are held for at least 8 ps, the fast corner's delay of the top's
+port buffer, since the top's 260 ps slot budget also counts from the mean
+register arrival. The scan pins get no such credit, because in ``scan`` mode
+they are driven from the block's ports. In function mode they are constant
+behind the chain gates (Scan). With minimum delays of 0 the lane missed hold
+at its pins by up to 41.6 ps at the fast corner, and buffering that met hold
+there would have cost about twice its delay at the slow corner (Lane port hold
+in runs/).
+
+In ``scan`` every pin gets the top's 3 ns scan budget and 1 ns for the top's
+wiring to the lane, 4 ns in all. The pins that the top's flops and port
+buffers drive and take keep their function-mode minimum delays, because those
+cells are the same in ``scan``.
 
 Resets
 ------
@@ -839,6 +965,16 @@ In ``scan`` the gates' test enable holds them open, so all core-rooted
 registers are clocked by ``clk_core``. Setup uncertainty in ``scan`` is 300 ps
 and hold uncertainty 8 ps. The block is reset after scan and before functional
 use.
+
+In ``func``, ``scan_mode`` is low and closes the AND gate at the head and the
+tail of every chain (Scan). Every ``scan_out`` is then 0, and nothing from
+``scan_in`` reaches a register. The function-mode constraints hold
+``scan_mode`` and ``scan_en`` at 0. At the top, the lanes' timing view cannot
+show their gates, so the top's constraints hold the lanes' ``scan_out`` pins at
+0 and make ``scan_in[31:0]``, which feed only the lanes' chains, false paths.
+The flow frees ``scan_en`` (and in the lane ``scan_mode``, which reaches only
+the chain gates) while it repairs timing, so that the shift paths get their
+hold repair too, and times no path from these inputs themselves.
 
 Crossings
 ---------
@@ -987,7 +1123,7 @@ Lane interface
      - in, out
      - 8
      -
-     - scan chains, with ``scan_out`` tied low in the RTL
+     - scan chains, with ``scan_out`` tied low in the RTL and gated by ``scan_mode`` at both ends in the netlist
    * - ``slot_valid``, ``slot_start``
      - out
      - 1
@@ -1139,8 +1275,8 @@ Sizes and margins
 
 Cell areas come from the first synthesis and the placement run. Timing
 through the SRAMs rests on their typical-only views, so those figures are
-estimates. The outline is recomputed from the first full pass and frozen at RTL
-freeze.
+estimates. The outline was kept through the first full pass and is frozen with
+the RTL (RTL freeze).
 
 Throughput
 ~~~~~~~~~~
@@ -1281,8 +1417,8 @@ Area and outline
 ~~~~~~~~~~~~~~~~
 
 The outline follows from the first synthesis and the placement run. The die
-sizes below are those of the placement run and will be recomputed at the first
-full pass.
+sizes below are those of the placement run, and every routed run since has
+kept them.
 
 .. list-table::
    :header-rows: 1
@@ -1417,15 +1553,44 @@ The 120 ps for a lane is split as follows:
      - 30
 
 The lane is timed alone, so the top's arrival at its pins enters the lane's
-constraints as source latency on each clock pin. With T as the top's planned
-arrival at the lane pins, the early latency is T - 30 ps and the late latency T
-+ 30 ps. Hold inside the lane, the slot store crossing included, is then
-repaired against the full difference that the top may deliver. The top's tree
-keeps the arrival at each lane clock pin within 15 ps of T, so that with OCV it
-stays inside the window, and centres T plus the lane's inner latency on the
-mean arrival of the top's registers. A path between the top and a lane then
-sees at most 90 ps. T is taken for each corner from the top's latest tree and
-is an estimate until the first full pass.
+constraints as source latency on each clock pin. The window is centred on T,
+the spines' planned arrival of 190 ps at the slow corner, and adds 5% of T
+for variation and half of the 30 ps by which the two pins of a lane may
+differ:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Arithmetic
+     - ps
+   * - planned arrival T
+     - spines at the slow corner
+     - 190
+   * - variation
+     - 5% of 190
+     - 9.5
+   * - half the pin-to-pin difference
+     - 30 / 2
+     - 15
+   * - early source latency
+     - 190 - 9.5 - 15, rounded down
+     - 165
+   * - late source latency
+     - 190 + 9.5 + 15, rounded up
+     - 215
+
+Hold inside the lane, the slot store crossing included, is then repaired
+against the full difference that the top may deliver. The spines keep each
+lane clock pin within 15 ps of T, and the top's registers lie 140 ps behind
+the pins (Clock trees). A path between the top and a lane then sees at most
+90 ps. The same window serves every corner. At the fast corner the spines
+arrive at 110 to 112 ps, but the lane's port budgets count from the mean
+arrival of its registers, so only the width of the window matters there. Its
+50 ps exceed the 41 ps that 5% of 112 ps, early and late, and the 30 ps
+difference need. An earlier window of 346
+to 414 ps, around a planned arrival of 380 ps, was too wide for hold to be
+repaired at the lane's pins (Lane port hold in runs/).
 
 IR drop
 ~~~~~~~
@@ -1484,13 +1649,23 @@ chain.
 A chain holds at most 2,500 flops, so a load takes at most 25 us at 100 MHz.
 The longest chains of the placement run load in about 14.4 us. A trial
 synthesis of the top with 5,439 registers gives about 1,750 flops a core chain,
-still well inside the limit. Each lane has one lockup latch, where chain 7
-passes from ``clk_half`` to ``clk_core`` flops. In scan all core-rooted
-registers are clocked by ``clk_core``, through separate trees. A lockup latch is placed wherever a chain passes from
-one tree to another (a lane's ``clk_core`` and ``clk_half`` trees, or the top's
-core and divided trees). No chain ends on the first stage of a synchronizer.
-``scan_en`` reaches the flops over a buffer tree timed at 100 MHz. Scan ports
-are declared in the RTL, and a simulation shifts a pattern through each chain.
+still well inside the limit. In scan all core-rooted registers are clocked by
+``clk_core``, through separate trees. A lockup latch is placed wherever a
+chain passes from one tree to another (a lane's ``clk_core`` and ``clk_half``
+trees, or the top's core and divided trees). Each lane has one, where chain 7
+passes from ``clk_half`` to ``clk_core`` flops. No chain ends on the first
+stage of a synchronizer. ``scan_en`` reaches the flops over a buffer tree
+timed at 100 MHz.
+
+Each ``scan_in`` port drives a buffer placed at the port. The chain's head then
+passes an AND gate with ``scan_mode`` beside its first flop, and its tail an
+AND gate with ``scan_mode`` beside its last flop, ahead of the ``scan_out``
+port's own buffer. In function mode the chains are therefore constant at the
+ports, and the long wires from the west edge to the chains need no timing
+there (Modes). A scan flop passes its inverted output to the next, so a bit
+leaves a chain of odd length inverted. Scan ports are declared in the RTL,
+which ties ``scan_out`` low, and a simulation shifts a pattern through each
+chain of the routed netlists.
 
 Floorplan
 ---------
@@ -1498,19 +1673,30 @@ Floorplan
 The die is a 2:1 rectangle. The four lanes stand in a row along the south edge,
 ``u_lane0`` at the west, with channels of 11.772 um between them and 12 um to
 the top strip, and an 8.1 um band along the south edge holds the top's slot
-port buffers. The top strip fills the north. Lanes are placed at 63% utilization. The dimensions
-are derived under Area and outline.
+port buffers. The top strip fills the north. Lanes are placed at 63%
+utilization. The dimensions are derived under Area and outline.
 
 In the strip, the four tile SRAMs stand in a row against the north edge at the
 centre, under the tile port. Their pins lie on the left edge of each macro on
-M4, and each macro is oriented so that this edge faces its write and read
-logic. The clock root and the dividers sit just south of the ``clk_core`` pin
-at the centre. The density filter with its eight line buffers (two rows of
-four) and the two factor SRAMs sit east of the tile buffer, under the density
-port. The ring node, the configuration registers, the strobe input and the scan
-ports sit at the west end. The lane feed and factor buses run along the south
-half of the strip and drop into the north-edge pins of each lane. Macros keep
-12 um channels, with soft blockages over the channel mouths.
+M4. The SRAMs form two mirrored pairs whose pin edges face each other across a
+pin channel, and the two pairs stand back to back across the centre channel,
+which lies under the ``clk_core`` pin. A pair is the two SRAMs that take the
+same write word, one from each bank: from west to east ``u_ram0`` and
+``u_ram2``, then ``u_ram1`` and ``u_ram3``. Each 128-bit write word then runs
+to one pin channel only. The floorplan script finds the pairs from the net on
+each SRAM's write data. With the pairs taken by bank, both write words ran to
+both pin channels across the inner SRAMs, and global routing overflowed M6
+over them (Top global routing overflow in runs/). The order by write word is
+new, and its routing result is recorded in runs/.
+
+The clock root and the dividers sit in a region at the top of the centre
+channel, just south of the ``clk_core`` pin. The density filter with its eight
+line buffers (two rows of four) and the two factor SRAMs sit east of the tile
+buffer, under the density port. The ring node, the configuration registers,
+the strobe input and the scan ports sit at the west end. The lane feed and
+factor buses run along the south half of the strip and drop into the
+north-edge pins of each lane. Macros keep 12 um channels, with soft blockages
+over the channel mouths.
 
 In a lane, the slot SRAMs stand along the south edge, with the shot sequencer
 and output registers between them and the slot pins. The datapath flows from
@@ -1526,8 +1712,47 @@ blockage pattern in the floorplan script. M7 runs north to south at a 64 nm
 pitch, so 1,978 of the 5,933 tracks across the die are kept free.
 
 The lane's grid has M1 and M2 rails with M5 and M6 straps, and its supply pins
-are its M6 straps. The top adds M7 straps on the two thirds of the M7 tracks
-that the block keeps, and M8 straps, which are the block's supply pins.
+are its M6 straps. The top's grid repeats the lane's rails and M5 and M6 straps
+in the strip and adds M7 straps on the two thirds of the M7 tracks that the
+block keeps, and M8 straps, which are the block's supply pins. The lanes' M6
+supply pins join the M7 straps that cross them, and the SRAMs' M4 supply bars
+join the M5 straps that cross them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width
+     - Pitch of a VDD and VSS pair
+   * - M1, M2
+     - rails
+     - 0.018 um
+     - 0.54 um
+   * - M5
+     - north to south
+     - 0.12 um
+     - 5.4 um
+   * - M6
+     - east to west
+     - 0.288 um
+     - 5.4 um
+   * - M7, top only
+     - north to south
+     - 0.032 um, one track
+     - 2.688 um, 42 tracks
+   * - M8, top only
+     - east to west
+     - 1.6 um
+     - 10.8 um
+
+An M7 strap starts on a track and covers that track and the next. VDD and VSS
+start three tracks apart, each on the first track after a reserved one, and
+the pitch of 42 tracks, a multiple of three, keeps every reserved track free.
+With M7 at 5.376 um and M8 at 21.6 um, twice the present pitches, the top's
+static IR check read 1.56% on VDD at the lanes and 1.65% on VSS at the factor
+store, over the top's 1.5% share, so both pitches were halved. The drop on the
+present grid is not yet recorded in runs/.
 
 Sign-off
 --------
@@ -1592,13 +1817,13 @@ does not measure.
      - setup and hold across the hierarchy, from each level's netlist and parasitics, in both modes at both corners
      - no negative slack
    * - ``make scan-sim``
-     - a pattern shifted through each of the 36 chains at 100 MHz
-     - each bit out as shifted in
-   * - ``make reset-sim``
-     - four-state simulation of each reset
+     - a pattern shifted through each of the 36 chains of the routed netlists at 100 MHz
+     - each bit out as shifted in, inverted after an odd number of flops
+   * - ``make reset-sim``, ``make reset-sim-netlist``
+     - four-state simulation of each reset, on the RTL and on the routed netlists
      - no control output unknown after reset
-   * - ``make divider-sim``
-     - ``clk_half`` and ``clk_quarter`` after reset and after scan
+   * - ``make divider-sim``, ``make divider-sim-netlist``
+     - ``clk_half`` and ``clk_quarter`` after reset and after scan, on the RTL and on the routed netlists
      - both rise on the same core edge
 
 The hand-off carries the block and lane abstracts, the constraints of both
@@ -1640,3 +1865,11 @@ six-edge latency is checked whenever a strobe finds no shot streaming.
      - core resets with the committed flag set and cleared, and with live registers written but not committed
    * - ``+test=framing``
      - tile and density framing errors and their sticky status
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen as of this version of the plan, and the outline under Area
+and outline with it. From here an RTL change needs a reason from a sign-off
+report, a review finding or a failing test. The reason is recorded in runs/ or
+in the design review (Murray-DSS design review).
