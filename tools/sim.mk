@@ -17,4 +17,4 @@ reset-sim-rtl:
 	tools/reset_sim.sh rtl
 
 reset-sim-netlist:
-	tools/reset_sim.sh netlist $(BUILD)/dss/synth.v $(BUILD)/dss_lane/synth.v
+	tools/reset_sim.sh netlist $(TOP_FINAL) $(LANE_FINAL)
