@@ -38,9 +38,17 @@ endef
 stamp = $(BUILD)/$(1)/stamps/$(2)
 
 .PHONY: all synth-lane synth-top place-lane place-top cts-lane cts-top route-lane route-top \
-  abstract-lane equiv equiv-lane equiv-top pictures views ci-flow clean
+  abstract-lane abstract-top handoff equiv equiv-lane equiv-top pictures views ci-flow clean
 
 all: route-lane abstract-lane route-top
+
+# the routed database's last router violations, mended by a scripted eco that writes the
+# database the final stage reads
+# $(call route_eco,level,results)
+route_eco = $(call stage,$(1),eco,$(call stamp,$(1),route) flow/route_eco.tcl,$(THREADS),$(2)/5_route.odb,\
+  $(call flow_script,$(1),flow/route_eco.tcl,logs/route_eco.log,ECO_INPUT=$(CURDIR)/$(2)/5_route_unfixed.odb \
+    ECO_OUTPUT=$(CURDIR)/$(2)/5_route.odb ECO_DRC_BEFORE=$(CURDIR)/$(BUILD)/$(1)/reports/asap7/$(1)/base/5_route_drc_unfixed.rpt \
+    ECO_DRC=$(CURDIR)/$(BUILD)/$(1)/reports/asap7/$(1)/base/5_route_drc.rpt) && tail -2 $(BUILD)/$(1)/logs/route_eco.log)
 
 # lane
 dss_lane_SDC := constraints/dss_lane.func.sdc
@@ -69,27 +77,28 @@ cts-lane: place-lane
 
 # global and detailed routing, fill, the final database and GDS
 route-lane: cts-lane
-	$(call stage,dss_lane,route,$(call stamp,dss_lane,cts) flow/global_route_pre.tcl,,$(LANE)/5_route.odb,\
-	  $(call flow,dss_lane,do-route))
-	$(call stage,dss_lane,final,$(call stamp,dss_lane,route) flow/final_pre.tcl flow/final_post.tcl scripts/gds_pins.py,,$(BUILD)/dss_lane/final.gds,\
+	$(call stage,dss_lane,route,$(call stamp,dss_lane,cts) flow/global_route_pre.tcl,,$(LANE)/5_route_unfixed.odb,\
+	  $(call flow,dss_lane,do-route) && cp $(LANE)/5_route.odb $(LANE)/5_route_unfixed.odb && \
+	  cp $(BUILD)/dss_lane/reports/asap7/dss_lane/base/5_route_drc.rpt $(BUILD)/dss_lane/reports/asap7/dss_lane/base/5_route_drc_unfixed.rpt)
+	$(call route_eco,dss_lane,$(LANE))
+	$(call stage,dss_lane,final,$(call stamp,dss_lane,eco) flow/final_pre.tcl flow/final_post.tcl scripts/gds_pins.py,,$(BUILD)/dss_lane/final.gds,\
 	  $(call flow,dss_lane,do-finish do-gds) && \
 	  $(call flow_script,dss_lane,flow/write_def.tcl,logs/write_def.log,DATABASE=$(CURDIR)/$(LANE)/6_final.odb DEF=$(CURDIR)/$(BUILD)/dss_lane/final.def) && \
 	  cp $(LANE)/6_final.odb $(BUILD)/dss_lane/final.odb && \
 	  $(call gds_pins,$(LANE)/6_final.gds,$(BUILD)/dss_lane/final.gds))
 
-# the lane's abstract for the top: its LEF, and Liberty for each corner from a session of its own
+# abstracts: the LEF, and Liberty for each corner from a session of its own
+# $(call corner_view,level,corner,libraries,more environment)
+corner_view = $(call flow_script,$(1),flow/abstract.tcl,logs/abstract_$(2).log,DATABASE=$(CURDIR)/$(call results,$(1))/6_final.odb \
+  SPEF=$(CURDIR)/$(call results,$(1))/6_final.spef SDC=$(CURDIR)/$($(1)_SDC) CORNER_LIBS='$(3)' \
+  LIBERTY=$(CURDIR)/$(BUILD)/$(1)/abstract/$(1)_$(2).lib $(4))
+
 abstract-lane: route-lane
 	$(call stage,dss_lane,abstract,$(call stamp,dss_lane,final) flow/abstract.tcl,$(THREADS),$(BUILD)/dss_lane/abstract/dss_lane_fast.lib,\
 	  mkdir -p $(BUILD)/dss_lane/abstract && \
-	  $(call flow_script,dss_lane,flow/abstract.tcl,logs/abstract_slow.log,DATABASE=$(CURDIR)/$(LANE)/6_final.odb \
-	    SPEF=$(CURDIR)/$(LANE)/6_final.spef SDC=$(CURDIR)/$(dss_lane_SDC) CORNER_LIBS='$(SLOW_CELL_LIBS) $(LANE_MACRO_LIBS)' \
-	    LIBERTY=$(CURDIR)/$(BUILD)/dss_lane/abstract/dss_lane_slow.lib LEF=$(CURDIR)/$(BUILD)/dss_lane/abstract/dss_lane.lef) && \
-	  $(call flow_script,dss_lane,flow/abstract.tcl,logs/abstract_fast.log,DATABASE=$(CURDIR)/$(LANE)/6_final.odb \
-	    SPEF=$(CURDIR)/$(LANE)/6_final.spef SDC=$(CURDIR)/$(dss_lane_SDC) CORNER_LIBS='$(FAST_CELL_LIBS) $(LANE_MACRO_LIBS)' \
-	    LIBERTY=$(CURDIR)/$(BUILD)/dss_lane/abstract/dss_lane_fast.lib) && \
-	  $(call flow_script,dss_lane,flow/abstract.tcl,logs/abstract_typical.log,DATABASE=$(CURDIR)/$(LANE)/6_final.odb \
-	    SPEF=$(CURDIR)/$(LANE)/6_final.spef SDC=$(CURDIR)/$(dss_lane_SDC) CORNER_LIBS='$(TYPICAL_CELL_LIBS) $(LANE_MACRO_LIBS)' \
-	    LIBERTY=$(CURDIR)/$(BUILD)/dss_lane/abstract/dss_lane_typical.lib))
+	  $(call corner_view,dss_lane,slow,$(SLOW_CELL_LIBS) $(LANE_MACRO_LIBS),LEF=$(CURDIR)/$(BUILD)/dss_lane/abstract/dss_lane.lef) && \
+	  $(call corner_view,dss_lane,fast,$(FAST_CELL_LIBS) $(LANE_MACRO_LIBS)) && \
+	  $(call corner_view,dss_lane,typical,$(TYPICAL_CELL_LIBS) $(LANE_MACRO_LIBS)))
 
 # top, with the lanes as blocks of their abstract
 dss_SDC := constraints/dss.func.sdc
@@ -118,13 +127,43 @@ cts-top: place-top
 	  $(call flow,dss,do-cts LANE_VIEWS=$(CURDIR)/$(LANE_VIEWS)))
 
 route-top: cts-top
-	$(call stage,dss,route,$(call stamp,dss,cts) flow/global_route_pre.tcl,,$(TOP)/5_route.odb,\
-	  $(call flow,dss,do-route LANE_VIEWS=$(CURDIR)/$(LANE_VIEWS)))
-	$(call stage,dss,final,$(call stamp,dss,route) $(BUILD)/dss_lane/final.gds flow/final_pre.tcl flow/final_post.tcl scripts/gds_pins.py,,$(BUILD)/dss/final.gds,\
+	$(call stage,dss,route,$(call stamp,dss,cts) flow/global_route_pre.tcl,,$(TOP)/5_route_unfixed.odb,\
+	  $(call flow,dss,do-route LANE_VIEWS=$(CURDIR)/$(LANE_VIEWS)) && cp $(TOP)/5_route.odb $(TOP)/5_route_unfixed.odb && \
+	  cp $(BUILD)/dss/reports/asap7/dss/base/5_route_drc.rpt $(BUILD)/dss/reports/asap7/dss/base/5_route_drc_unfixed.rpt)
+	$(call route_eco,dss,$(TOP))
+	$(call stage,dss,final,$(call stamp,dss,eco) $(BUILD)/dss_lane/final.gds flow/final_pre.tcl flow/final_post.tcl scripts/gds_pins.py,,$(BUILD)/dss/final.gds,\
 	  $(call flow,dss,do-finish do-gds LANE_VIEWS=$(CURDIR)/$(LANE_VIEWS) LANE_GDS=$(CURDIR)/$(BUILD)/dss_lane/final.gds) && \
 	  $(call flow_script,dss,flow/write_def.tcl,logs/write_def.log,DATABASE=$(CURDIR)/$(TOP)/6_final.odb DEF=$(CURDIR)/$(BUILD)/dss/final.def) && \
 	  cp $(TOP)/6_final.odb $(BUILD)/dss/final.odb && \
 	  $(call gds_pins,$(TOP)/6_final.gds,$(BUILD)/dss/final.gds))
+
+# the top's abstract for the chip, with the lanes' views of the same corner
+abstract-top: route-top
+	$(call stage,dss,abstract,$(call stamp,dss,final) $(call stamp,dss_lane,abstract) flow/abstract.tcl,$(THREADS),$(BUILD)/dss/abstract/dss_fast.lib,\
+	  mkdir -p $(BUILD)/dss/abstract && \
+	  $(call corner_view,dss,slow,$(SLOW_CELL_LIBS) $(TOP_MACRO_LIBS) $(CURDIR)/$(LANE_VIEWS)/dss_lane_slow.lib,LEF=$(CURDIR)/$(BUILD)/dss/abstract/dss.lef) && \
+	  $(call corner_view,dss,fast,$(FAST_CELL_LIBS) $(TOP_MACRO_LIBS) $(CURDIR)/$(LANE_VIEWS)/dss_lane_fast.lib) && \
+	  $(call corner_view,dss,typical,$(TYPICAL_CELL_LIBS) $(TOP_MACRO_LIBS) $(CURDIR)/$(LANE_VIEWS)/dss_lane_typical.lib))
+
+dss_lane_HANDOFF_LIBS = $(LANE_MACRO_LIBS)
+dss_HANDOFF_LIBS = $(TOP_MACRO_LIBS) $(CURDIR)/$(LANE_VIEWS)/dss_lane_slow.lib
+
+# hand-off views of both levels: GDS, LEF, Liberty for each corner, netlist, parasitics and
+# the constraints of both modes
+HANDOFF := $(BUILD)/handoff
+handoff: abstract-lane abstract-top
+	for level in dss_lane dss; do \
+	  results=$(BUILD)/$$level/results/asap7/$$level/base; \
+	  rm -rf $(HANDOFF)/$$level && mkdir -p $(HANDOFF)/$$level && \
+	  cp $(BUILD)/$$level/final.gds $(BUILD)/$$level/abstract/$$level.lef $(BUILD)/$$level/abstract/$${level}_*.lib $(HANDOFF)/$$level/ && \
+	  cp $$results/6_final.v $(HANDOFF)/$$level/$$level.v && cp $$results/6_final.spef $(HANDOFF)/$$level/$$level.spef && \
+	  mv $(HANDOFF)/$$level/final.gds $(HANDOFF)/$$level/$$level.gds || exit 1; \
+	done
+	$(foreach level,dss_lane dss,$(foreach mode,func scan,\
+	  $(call flow_script,$(level),flow/handoff_sdc.tcl,logs/handoff_$(mode).log,DATABASE=$(CURDIR)/$(call results,$(level))/6_final.odb \
+	    CORNER_LIBS='$(SLOW_CELL_LIBS) $($(level)_HANDOFF_LIBS)' SDC=$(CURDIR)/constraints/$(level).$(mode).sdc \
+	    RESOLVED_SDC=$(CURDIR)/$(HANDOFF)/$(level)/$(level).$(mode).sdc) &&) true
+	ls -l $(HANDOFF)/*
 
 # equivalence of each level's routed netlist, scan stitched, with its RTL
 dss_lane_EQUIV_LIBS := $(LANE_MACRO_LIBS)
