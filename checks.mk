@@ -1,6 +1,8 @@
 # verification, the project's own checks, and the sign-off subsets that CI runs
 
 LEVELS := dss_lane dss
+TOP_FINAL := $(BUILD)/dss/results/asap7/dss/base/6_final.v
+LANE_FINAL := $(BUILD)/dss_lane/results/asap7/dss_lane/base/6_final.v
 
 # testbench, for quick runs while working; sign-off runs the same bench itself
 BENCH_DIR := $(BUILD)/bench
@@ -10,7 +12,8 @@ BENCH_FILES := $(RTL) $(wildcard macros/*.v) tb/cells/icg_model.v model/dss_mode
 CLK_CORE_NS := 0.7407
 
 .PHONY: signoff-layout tools-check bench bench-build check-constraints check-floorplan check-floorplan-faults \
-  divider-sim divider-sim-netlist reset-sim reset-sim-fault early signoff-function ci ci-checks
+  divider-sim divider-sim-netlist reset-sim reset-sim-fault early signoff-function ci ci-checks \
+  scan-sim scan-sim-faults clock-report flat-timing signoff signoff-lane signoff-top
 
 $(BENCH_DIR)/obj/dss_tb: $(BENCH_FILES)
 	verilator --binary --timing -j $(THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
@@ -35,19 +38,34 @@ check-floorplan:
 	scripts/check_floorplan.sh dss $(BUILD)/dss/placed.def
 
 check-floorplan-faults:
-	sh tests/faults/floorplan_faults.sh
+	sh tests/cases/floorplan_faults.sh
 
 # both divided clocks rise together after reset and after scan
 divider-sim:
 	scripts/divider_sim.sh rtl
 
 divider-sim-netlist:
-	scripts/divider_sim.sh netlist $(BUILD)/dss/synth.v $(BUILD)/dss_lane/synth.v
+	scripts/divider_sim.sh netlist $(TOP_FINAL) $(LANE_FINAL)
 
 reset-sim: reset-sim-rtl
 
 reset-sim-fault:
 	sh scripts/reset_sim.fault.sh
+
+# scan shift through every chain of both final netlists, and the broken chains that it must catch
+scan-sim:
+	scripts/scan_sim.sh
+
+scan-sim-faults:
+	sh tests/cases/scan_faults.sh
+
+# skew at every core-to-divided register pair and insertion delay, then timing across the
+# hierarchy, both on the routed levels with their parasitics
+clock-report:
+	THREADS=$(THREADS) scripts/clock_report.sh
+
+flat-timing:
+	THREADS=$(THREADS) scripts/flat_timing.sh
 
 # sign-off subsets
 signoff-function:
@@ -62,6 +80,21 @@ early:
 signoff-layout:
 	for level in $(LEVELS); do signoff run signoff/$$level.toml -j $(THREADS) \
 	  --only placement,macros,grid,routing,slack,constrained,sdc,exceptions || exit 1; done
+
+# whole sign-off runs, one level at a time
+signoff-lane:
+	signoff run signoff/dss_lane.toml -j $(THREADS)
+
+signoff-top:
+	signoff run signoff/dss.toml -j $(THREADS)
+
+# every level from its sources to GDS and the hand-off views, the sign-off command at each level,
+# and the project's own scripts; a failed step does not stop the later ones
+SIGNOFF_STEPS := tools-check views all pictures handoff signoff-lane signoff-top scan-sim scan-sim-faults \
+  clock-report flat-timing reset-sim reset-sim-netlist reset-sim-fault divider-sim divider-sim-netlist
+
+signoff:
+	scripts/ci_steps.sh $(SIGNOFF_STEPS)
 
 tools-check:
 	tools/check_tools.sh
