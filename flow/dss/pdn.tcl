@@ -17,8 +17,10 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offse
 # and the next; VDD and VSS start three tracks apart on tracks 1 and 4 of each
 # group of three, and a pitch of 42 tracks keeps every reserved track free. At
 # twice these pitches on M7 and M8 the static drop was 1.56% on VDD at the lanes
-# and 1.65% on VSS at the factor store, over the top's 1.5% share
-add_pdn_stripe -grid top -layer M7 -width 0.032 -spacing 0.16 -pitch 2.688 -offset 0.168
+# and 1.65% on VSS at the factor store, over the top's 1.5% share. The M7
+# straps run to the die's edge: trimmed at the top edge of the last M8 strap,
+# they left the outermost cut of each M7 to M8 via without line-end enclosure
+add_pdn_stripe -grid top -layer M7 -width 0.032 -spacing 0.16 -pitch 2.688 -offset 0.168 -extend_to_boundary
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0 -extend_to_boundary
 
 add_pdn_connect -grid top -layers {M1 M2}
