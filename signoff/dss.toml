@@ -65,6 +65,16 @@ scheme = "qualified"
 from = ["u_control.u_transfer.status_held*"]
 reason = "held status, written only on a fresh status request and sampled by the ring after the synchronized acknowledge"
 
+# lane scan inputs
+# In function mode the lanes' chains are closed at their heads by scan_mode inside the lanes, which
+# the lanes' timing view cannot show, so the top's constraints leave these inputs untimed.
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_lane*.scan_in"]
+modes = ["func"]
+reason = "scan inputs are held by the tester in function mode, and each lane chain's head gate is closed by scan_mode; scan mode shifts them against their own clock"
+
 # resets
 [[crossing]]
 scheme = "reset"
