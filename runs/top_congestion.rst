@@ -1,10 +1,11 @@
 Top global routing overflow
 ===========================
 
-The top's global route ends with gcell edges one track over their capacity,
-which the detailed router then clears without a violation. The overflow is
-still open: four layouts that changed its surroundings moved it but did not
-remove it.
+The top's global route ended with 15 to 18 gcell edges one track over their
+capacity, which the detailed router then cleared without a violation. Four
+layouts that changed its surroundings moved the overflow but did not remove
+it. A fifth, which pairs the tile SRAMs by write word, took it down to one
+edge.
 
 Where it is
 -----------
@@ -56,12 +57,51 @@ back. The region cut was meant as a smaller reserve over the SRAMs, but the
 router's region setting takes capacity away on top of the layer's reserve,
 and it was taken back too.
 
+Write-word pairing
+------------------
+
+A register stage for each pin channel would change the RTL, so the floorplan
+was tried first. Side 0 of each bank (``u_ram0`` and ``u_ram2``) takes one
+write word and side 1 (``u_ram1`` and ``u_ram3``) the other. The floorplan
+now finds the two SRAMs that share a net on ``wd_in[0]`` and places them as
+one mirrored pair around a pin channel, so that each 128-bit write word runs
+to one channel only. The order from west to east is ``u_ram0``, ``u_ram2``,
+``u_ram1``, ``u_ram3``. The read selects still join both channels, as they did
+in every order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route
+     - Paired by bank
+     - Paired by write word
+   * - edges over the adjusted capacity after repair
+     - 17
+     - 1 (one track, at the pin edge of ``u_ram2``)
+   * - edges short of physical tracks
+     - 0
+     - 0
+   * - tightest area
+     - pin edges of ``u_ram1`` and ``u_ram2``
+     - pin edge of ``line_buffer[5]`` (110% of what the detailed router can fill)
+
+The detailed route then left six end-of-line violations on M5, at two
+adjacent read data pins (``rdata_out[42]`` and ``rdata_out[43]``) of
+``line_buffer[5]`` and ``line_buffer[7]``::
+
+  Violations left: 4 Lef58EolKeepOut on M5, 2 Lef58SpacingEndOfLine on M5.
+
+A further detailed route from the routed wires closes them. It is the
+scripted eco stage between routing and the final database, and took 16 s::
+
+  route eco: 6 router violations before
+  route eco: 0 router violations after
+
 What is left
 ------------
 
-The cause lies in the tile buffer's data paths, which join both pin channels,
-and in a floorplan that puts the inner pair of SRAMs between those channels
-at the top of the strip, where the port registers sit. Registering the write
-data and the read selects once for each pin channel, or a floorplan whose
-crossings run below the SRAMs, is the next step. Neither is in this run, so
-the overflow stands in the pending list.
+One gcell edge stays one track over the global router's adjusted capacity,
+which keeps 15% of each layer back, and every edge has free physical tracks.
+The detailed router closes the route with no violation after the eco. The
+remaining crowding lies at the line buffers' pin channels, whose read data
+fan out to the filters below them.
