@@ -549,6 +549,12 @@ The held registers take the live registers when a transfer starts, not when
 the commit is written. A commit made while a transfer is busy therefore also
 carries live writes made after it, up to the start of its transfer.
 
+Seven of the 30 mutants that sign-off draws survive the testbench. Five
+change nothing at the block's ports and ring registers, one matters only in
+scan mode, and one, a density map restarted by ``dens_sof``, only delays
+``dens_ready`` by one ``clk_quarter`` cycle, which the density rate allows
+(Mutant survivors in runs/).
+
 Memories
 --------
 
