@@ -162,7 +162,7 @@ handoff: abstract-lane abstract-top
 	$(foreach level,dss_lane dss,$(foreach mode,func scan,\
 	  $(call flow_script,$(level),flow/handoff_sdc.tcl,logs/handoff_$(mode).log,DATABASE=$(CURDIR)/$(call results,$(level))/6_final.odb \
 	    CORNER_LIBS='$(SLOW_CELL_LIBS) $($(level)_HANDOFF_LIBS)' SDC=$(CURDIR)/constraints/$(level).$(mode).sdc \
-	    RESOLVED_SDC=$(CURDIR)/$(HANDOFF)/$(level)/$(level).$(mode).sdc) &&) true
+	    RESOLVED_SDC=$(CURDIR)/$(HANDOFF)/$(level)/$(level).$(mode).sdc) &&)) true
 	ls -l $(HANDOFF)/*
 
 # equivalence of each level's routed netlist, scan stitched, with its RTL
