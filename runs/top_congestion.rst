@@ -4,8 +4,8 @@ Top global routing overflow
 The top's global route ended with 15 to 18 gcell edges one track over their
 capacity, which the detailed router then cleared without a violation. Four
 layouts that changed its surroundings moved the overflow but did not remove
-it. A fifth, which pairs the tile SRAMs by write word, took it down to one
-edge.
+it. A fifth, which pairs the tile SRAMs by write word, took it down to one or
+two edges.
 
 Where it is
 -----------
@@ -77,7 +77,8 @@ in every order.
      - Paired by write word
    * - edges over the adjusted capacity after repair
      - 17
-     - 1 (one track, at the pin edge of ``u_ram2``)
+     - 1, and 2 after the grid's M7 straps were run to the die's edge (one
+       track each, at the pin edge of ``u_ram2`` and in the centre channel)
    * - edges short of physical tracks
      - 0
      - 0
@@ -100,7 +101,7 @@ scripted eco stage between routing and the final database, and took 16 s::
 What is left
 ------------
 
-One gcell edge stays one track over the global router's adjusted capacity,
+One or two gcell edges stay one track over the global router's adjusted capacity,
 which keeps 15% of each layer back, and every edge has free physical tracks.
 The detailed router closes the route with no violation after the eco. The
 remaining crowding lies at the line buffers' pin channels, whose read data

@@ -1,0 +1,31 @@
+name,figure,value
+dss,bench_columns,32
+dss,bench_shot_cycles,256
+dss,cell_area_um2,6767.92
+dss,core_area_um2,70850.6
+dss,die_area_um2,72076.2
+dss,excepted_endpoints,424
+dss,exceptions,26
+dss,hold_slack_ns,0.002617
+dss,max_delays_ns,15.7407
+dss,period_ns,0.7407
+dss,power_mw,114.392
+dss,setup_slack_ns,0.065339
+dss,shot_rate_product,8192
+dss,synth_cells,28679
+dss,timed_endpoints,26170
+dss,wire_length_um,402573
+dss_lane,bench_columns,32
+dss_lane,bench_shot_cycles,256
+dss_lane,cell_area_um2,2254.05
+dss_lane,core_area_um2,5186.34
+dss_lane,die_area_um2,5503.13
+dss_lane,excepted_endpoints,0
+dss_lane,exceptions,4
+dss_lane,hold_slack_ns,0.001139
+dss_lane,period_ns,0.7407
+dss_lane,power_mw,15.1864
+dss_lane,setup_slack_ns,0.014558
+dss_lane,synth_cells,13722
+dss_lane,timed_endpoints,9824
+dss_lane,wire_length_um,79711.9

@@ -1,0 +1,151 @@
+Whole sign-off
+==============
+
+Both levels were signed off from the builds of commit 1a9e3a2 (the lane's
+layout has not changed since commit 2e323d3), the lane first and then the
+top, each with ``signoff run signoff/NAME.toml --record``. Both end in SIGNOFF
+PASS, and their main figures are in ``runs/signoff.csv``.
+
+Top
+---
+
+The first whole run of the top on these layouts failed three checks::
+
+  fail unlisted/func: 32 crossings with no [[crossing]] entry: scan_in[31] (asynchronous) to u_lane3.scan_in[7] (clk_core)
+  fail rule/V7.M7.EN.1: 8 of 'Min. enclosure of V7 by M7 on at least two opposite sides : 11nm' at (213.60, 187.46) in dss ...
+  fail pending/*: nothing fails under the pending row dss:levels: remove the row
+
+The scan inputs of the lane chains are constant in function mode and closed
+by ``scan_mode`` inside the lanes, so they are listed as static in function
+mode. The V7 markers sat at the top end of the M7 straps, which the grid had
+trimmed at the top edge of the last M8 strap, leaving the outermost cut of
+each via array without line-end enclosure. The M7 straps now run to the die's
+edge, and no cut of the grid lies within 40 nm of a strap's end. The pending
+row was stale, since the lane has its own whole run. The top was rebuilt from
+its floorplan with the new grid and run again::
+
+  signoff 1.6d: dss (block, asap7); logs in build/signoff/dss
+  N/A   frozen       the configuration freezes nothing
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   antenna      the kit has no antenna rules
+  PASS  placement    4 of 4 items passed, 80 s
+  PASS  size         2 of 2 items passed, 82 s
+  PASS  design       14 of 14 items passed, 85 s
+  PASS  structure    7 of 7 items passed, 92 s
+  PASS  grid         7 of 7 items passed, 137 s
+  PASS  parasitics   3 of 3 items passed, 488 s
+  PASS  electrical   13 of 13 items passed, 488 s
+  PASS  slack        45 of 45 items passed, 491 s
+  PASS  corners      11 of 11 items passed, 494 s
+  PASS  crossings    9 of 9 items passed, 584 s
+  PASS  equiv        6 of 6 items passed, 631 s
+  PASS  lvs          7 of 7 items passed, 878 s
+  PASS  bench        16 of 16 items passed, 950 s
+  PASS  power        4 of 4 items passed, 992 s
+  PASS  clocks       16 of 16 items passed, 1197 s
+  PASS  constrained  19 of 19 items passed, 1197 s
+  PASS  exceptions   3 of 3 items passed, 1197 s
+  PASS  sdc          21 of 21 items passed, 1198 s
+  PASS  rtl          7 of 7 items passed, 1208 s
+  PASS  coverage     3 of 3 items passed, 1330 s
+  PASS  gatesim      24 of 24 items passed, 1462 s
+  PASS  macros       19 of 19 items passed, 1463 s
+  PASS  routing      5 of 5 items passed, 1596 s
+  PASS  ir           2 of 2 items passed, 1733 s
+  PASS  mutants      2 of 2 items passed, 2602 s
+  PASS  drc          3 of 3 items passed, 2965 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        1 of 1 items passed, 0 s
+  PASS  faults       1 of 1 items passed, 142 s
+  N/A   record       16 figures were written to runs/signoff.csv, not compared
+  figures: bench_shot_cycles=256 bench_columns=32 synth_cells=28679 die_area_um2=72076 core_area_um2=70851 cell_area_um2=6767.9 wire_length_um=4.0257e+05 power_mw=114.39 period_ns=0.7407 setup_slack_ns=0.065339 hold_slack_ns=0.002617 timed_endpoints=26170 exceptions=26 excepted_endpoints=424 max_delays_ns=15.741 shot_rate_product=8192
+  SIGNOFF PASS dss: 30 passed; not applicable: frozen, antenna, rebuilt, record
+
+Lane
+----
+
+::
+
+  signoff 1.6d: dss_lane (block, asap7); logs in build/signoff/dss_lane
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   frozen       the configuration freezes nothing
+  N/A   antenna      the kit has no antenna rules
+  PASS  placement    4 of 4 items passed, 16 s
+  PASS  grid         7 of 7 items passed, 17 s
+  PASS  size         2 of 2 items passed, 47 s
+  PASS  structure    7 of 7 items passed, 49 s
+  PASS  design       14 of 14 items passed, 64 s
+  PASS  equiv        6 of 6 items passed, 91 s
+  PASS  crossings    2 of 2 items passed, 115 s
+  PASS  lvs          7 of 7 items passed, 126 s
+  PASS  parasitics   3 of 3 items passed, 155 s
+  PASS  electrical   13 of 13 items passed, 155 s
+  PASS  slack        36 of 36 items passed, 155 s
+  PASS  corners      11 of 11 items passed, 155 s
+  PASS  macros       7 of 7 items passed, 382 s
+  PASS  exceptions   3 of 3 items passed, 638 s
+  PASS  constrained  19 of 19 items passed, 639 s
+  PASS  clocks       16 of 16 items passed, 639 s
+  PASS  sdc          21 of 21 items passed, 640 s
+  PASS  rtl          7 of 7 items passed, 675 s
+  PASS  power        4 of 4 items passed, 717 s
+  PASS  coverage     3 of 3 items passed, 744 s
+  PASS  routing      5 of 5 items passed, 766 s
+  PASS  bench        16 of 16 items passed, 788 s
+  PASS  ir           2 of 2 items passed, 800 s
+  PASS  gatesim      24 of 24 items passed, 954 s
+  PASS  drc          3 of 3 items passed, 1006 s
+  PASS  mutants      2 of 2 items passed, 1026 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  N/A   goals        no [[goal]] has a bound
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       14 figures were written to runs/signoff.csv, not compared
+  figures: bench_shot_cycles=256 bench_columns=32 synth_cells=13722 die_area_um2=5503.1 core_area_um2=5186.3 cell_area_um2=2254.1 wire_length_um=79712 power_mw=15.186 period_ns=0.7407 setup_slack_ns=0.014558 hold_slack_ns=0.001139 timed_endpoints=9824 exceptions=4 excepted_endpoints=0
+  SIGNOFF PASS dss_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Top
+     - Lane
+   * - setup slack, ``func``, slow corner
+     - +65.3 ps
+     - +14.6 ps
+   * - hold slack, ``func``, fast corner
+     - +2.6 ps
+     - +1.1 ps
+   * - setup slack, ``scan``, slow corner
+     - +4,439.3 ps
+     - +4,560.0 ps
+   * - static IR drop, worse rail
+     - 0.86% (VSS)
+     - 0.52% (VSS)
+   * - placed cells, without taps and fill
+     - 53,129 (each lane one block)
+     - 15,976
+   * - utilization of the core
+     - 52.8%
+     - 65.8%
+   * - power at the workload
+     - 114.4 mW
+     - 15.2 mW
+   * - line and branch coverage
+     - 100% / 99.4%
+     - 100% / 100%
+   * - mutants caught, all / control
+     - 26 of 30 / 17 of 20
+     - 30 of 30 / 17 of 20
+   * - router and deck violations
+     - 0 / 0
+     - 0 / 0
+
+The deck ran on a sample of windows (145 of the top's 722), as the command
+chooses them; a different draw was not run. Power and the drop through the
+SRAMs rest on the specification's SRAM figures, and timing through them on
+their typical-only views, so those figures are estimates.
