@@ -62,6 +62,37 @@ and that any of them would fail, so the testbench is unchanged.
        bypassed. The divider simulation covers that mode, and the mutant run
        does not use it.
 
+The lane's own sign-off draws its mutants in ``u_lane0`` and runs the same
+testbench. It caught all 30 and 17 of its 20 control mutants. Its three
+survivors were reproduced the same way, in ``u_lane0`` alone and in all four
+lanes, and passed all twelve runs in both forms.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Fault
+     - Why no run sees it
+   * - 99 (control)
+     - the lane input's mirror and blank flags load on every cycle, not only
+       at the take of pass A
+     - The lane feed changes the lanes' mirror and blank pins only on the
+       edge that starts or skips pass A, so the flags load the same values.
+       In the ``commit`` run the configuration's flags changed three times
+       between a pass A and its pass B without reaching the lane.
+   * - 105 (control)
+     - the permuter's ``row_first`` loads on every valid beat, not only on
+       part 0 of a row
+     - A pass is 128 beats without a stall, and the lane's pipeline passes
+       valid straight through, so part 1 of a row always follows part 0 on
+       the next cycle and finds the value that part 0 loaded.
+   * - 109 (control)
+     - the shot sequencer's ``queued`` not cleared by a core reset
+     - Its inputs reset normally, so ``queued`` falls by the second reset
+       edge, and the lane's reset lasts at least two edges. The
+       ``core_reset`` run resets a lane with a strobe queued, and every shot
+       after the reset matches the model.
+
 Mutant 107 rests on behaviour that the specification leaves open. Fixing the
 ``dens_ready`` timing after a restart exactly would let a test see it, and is
 left open with the other known weaknesses. The analysis above was done by
