@@ -1637,25 +1637,25 @@ chain.
 
    * - Part
      - Chains
-     - Flops a chain in the placement run
+     - Flops a chain in the routed netlists
      - Capacity at 2,500 flops a chain
    * - Each lane
      - 8
-     - about 280 (274 to 280, 2,234 in all)
+     - 280 to 283 (2,261 in all)
      - 20,000 flops
    * - Top, core-rooted
      - 3
-     - about 1,440
+     - 1,742 to 1,743 (5,228 in all)
      - 7,500 flops
    * - Top, ring domain
      - 1
-     - about 210
+     - 207
      - 2,500 flops
 
 A chain holds at most 2,500 flops, so a load takes at most 25 us at 100 MHz.
-The longest chains of the placement run load in about 14.4 us. A trial
-synthesis of the top with 5,439 registers gives about 1,750 flops a core chain,
-still well inside the limit. In scan all core-rooted registers are clocked by
+The longest chains, 1,743 flops at the top, load in about 17.4 us. The
+figures are those of the scan shift simulation on the routed netlists of
+commit 1a9e3a2. In scan all core-rooted registers are clocked by
 ``clk_core``, through separate trees. A lockup latch is placed wherever a
 chain passes from one tree to another (a lane's ``clk_core`` and ``clk_half``
 trees, or the top's core and divided trees). Each lane has one, where chain 7
