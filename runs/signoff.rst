@@ -62,6 +62,14 @@ its floorplan with the new grid and run again::
   figures: bench_shot_cycles=256 bench_columns=32 synth_cells=28679 die_area_um2=72076 core_area_um2=70851 cell_area_um2=6767.9 wire_length_um=4.0257e+05 power_mw=114.39 period_ns=0.7407 setup_slack_ns=0.065339 hold_slack_ns=0.002617 timed_endpoints=26170 exceptions=26 excepted_endpoints=424 max_delays_ns=15.741 shot_rate_product=8192
   SIGNOFF PASS dss: 30 passed; not applicable: frozen, antenna, rebuilt, record
 
+The static drop at the top was 1.56% on VDD (at the lanes) and 1.65% on VSS
+(at the factor store) in an earlier whole run, over the top's 1.5% share, with
+M7 straps at a 5.376 um pitch and M8 straps at 21.6 um. Both pitches were
+halved, and the drop is now 0.70% on VDD and 0.86% on VSS::
+
+  drop/VDD: 0.70386 % (at most 1.5), 4.93 mV at clkbuf_sram_21 (216.162, 188.19)
+  drop/VSS: 0.85843 % (at most 1.5), 6.01 mV at clkbuf_5_1__f_clk_core (245.106, 174.96)
+
 Lane
 ----
 
