@@ -153,7 +153,9 @@ Figures
      - 0 / 0
      - 0 / 0
 
-The deck ran on a sample of windows (145 of the top's 722), as the command
-chooses them; a different draw was not run. Power and the drop through the
+The deck runs on a sample of windows, as the command chooses them (145 of
+the top's 722 and 36 of the lane's 63). A second draw, ``signoff run
+signoff/NAME.toml --only drc --seed 2``, also passed at both levels, so 290
+of the top's windows have been checked. Power and the drop through the
 SRAMs rest on the specification's SRAM figures, and timing through them on
 their typical-only views, so those figures are estimates.
