@@ -106,3 +106,9 @@ load_ff = 4.0
 figure = "shot_rate_product"
 value = "bench_shot_cycles * bench_columns"
 max = 8192
+
+# outline at RTL freeze: 379.728 x 189.81 um, set by the four lanes in a row
+# at 63% utilization, 12 um channels and the 2:1 ratio
+[[goal]]
+figure = "die_area_um2"
+max = 72077

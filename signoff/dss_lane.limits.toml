@@ -35,3 +35,8 @@ name = ["*"]
 modes = ["scan"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.300]
+
+# outline at RTL freeze: 80.244 x 68.58 um, at 63% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 5504
