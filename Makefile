@@ -141,29 +141,40 @@ route-top: cts-top
 abstract-top: route-top
 	$(call stage,dss,abstract,$(call stamp,dss,final) $(call stamp,dss_lane,abstract) flow/abstract.tcl,$(THREADS),$(BUILD)/dss/abstract/dss_fast.lib,\
 	  mkdir -p $(BUILD)/dss/abstract && \
-	  $(call corner_view,dss,slow,$(SLOW_CELL_LIBS) $(TOP_MACRO_LIBS) $(CURDIR)/$(LANE_VIEWS)/dss_lane_slow.lib,LEF=$(CURDIR)/$(BUILD)/dss/abstract/dss.lef) && \
+	  $(call corner_view,dss,slow,$(SLOW_CELL_LIBS) $(TOP_MACRO_LIBS) $(CURDIR)/$(LANE_VIEWS)/dss_lane_slow.lib,LEF=$(CURDIR)/$(BUILD)/dss/abstract/dss.lef FREE_TRACK_LAYER=M7) && \
 	  $(call corner_view,dss,fast,$(FAST_CELL_LIBS) $(TOP_MACRO_LIBS) $(CURDIR)/$(LANE_VIEWS)/dss_lane_fast.lib) && \
 	  $(call corner_view,dss,typical,$(TYPICAL_CELL_LIBS) $(TOP_MACRO_LIBS) $(CURDIR)/$(LANE_VIEWS)/dss_lane_typical.lib))
 
 dss_lane_HANDOFF_LIBS = $(LANE_MACRO_LIBS)
 dss_HANDOFF_LIBS = $(TOP_MACRO_LIBS) $(CURDIR)/$(LANE_VIEWS)/dss_lane_slow.lib
 
-# hand-off views of both levels: GDS, LEF, Liberty for each corner, netlist, parasitics and
-# the constraints of both modes
+# hand-off views of both levels: GDS, LEF, Liberty for each corner, netlist, parasitics, the
+# scan chains' order and the constraints of both modes; beside them the clock report and the
+# divider simulation, and the file list, which fails the target when any file is missing
 HANDOFF := $(BUILD)/handoff
+CLOCK_REPORT := $(BUILD)/timing_scripts/clock_report
 handoff: abstract-lane abstract-top
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/results
 	for level in dss_lane dss; do \
 	  results=$(BUILD)/$$level/results/asap7/$$level/base; \
-	  rm -rf $(HANDOFF)/$$level && mkdir -p $(HANDOFF)/$$level && \
-	  cp $(BUILD)/$$level/final.gds $(BUILD)/$$level/abstract/$$level.lef $(BUILD)/$$level/abstract/$${level}_*.lib $(HANDOFF)/$$level/ && \
+	  mkdir -p $(HANDOFF)/$$level && \
+	  cp $(BUILD)/$$level/final.gds $(HANDOFF)/$$level/$$level.gds && \
+	  cp $(BUILD)/$$level/abstract/$$level.lef $(BUILD)/$$level/abstract/$${level}_*.lib $(HANDOFF)/$$level/ && \
 	  cp $$results/6_final.v $(HANDOFF)/$$level/$$level.v && cp $$results/6_final.spef $(HANDOFF)/$$level/$$level.spef && \
-	  mv $(HANDOFF)/$$level/final.gds $(HANDOFF)/$$level/$$level.gds || exit 1; \
+	  cp $(BUILD)/$$level/reports/asap7/$$level/base/scan_chains.tsv $(HANDOFF)/$$level/$$level.scan_chains.tsv || exit 1; \
 	done
 	$(foreach level,dss_lane dss,$(foreach mode,func scan,\
 	  $(call flow_script,$(level),flow/handoff_sdc.tcl,logs/handoff_$(mode).log,DATABASE=$(CURDIR)/$(call results,$(level))/6_final.odb \
 	    CORNER_LIBS='$(SLOW_CELL_LIBS) $($(level)_HANDOFF_LIBS)' SDC=$(CURDIR)/constraints/$(level).$(mode).sdc \
 	    RESOLVED_SDC=$(CURDIR)/$(HANDOFF)/$(level)/$(level).$(mode).sdc) &&)) true
-	ls -l $(HANDOFF)/*
+	-THREADS=$(THREADS) CLOCK_REPORT_DIR=$(CLOCK_REPORT) scripts/clock_report.sh
+	-for corner in slow fast; do \
+	  cp $(CLOCK_REPORT)/$$corner/clock_report.txt $(HANDOFF)/results/clock_report_$$corner.txt; \
+	  cp $(CLOCK_REPORT)/$$corner/clock_pairs.tsv $(HANDOFF)/results/clock_pairs_$$corner.tsv; done
+	-scripts/divider_sim.sh rtl && cp $(BUILD)/checks/divider_sim/rtl/run.log $(HANDOFF)/results/divider_sim_rtl.log
+	-scripts/divider_sim.sh netlist $(TOP_FINAL) $(LANE_FINAL) && \
+	  cp $(BUILD)/checks/divider_sim/netlist_base/run.log $(HANDOFF)/results/divider_sim_netlist.log
+	scripts/handoff_list.sh $(HANDOFF)
 
 # equivalence of each level's routed netlist, scan stitched, with its RTL
 dss_lane_EQUIV_LIBS := $(LANE_MACRO_LIBS)

@@ -34,3 +34,60 @@ write_timing_model $::env(LIBERTY)
 if {[info exists ::env(LEF)]} {
   write_abstract_lef -bloat_occupied_layers $::env(LEF)
 }
+
+# The abstract covers each used layer whole, which would close the M7 tracks that the floorplan
+# reserves for the chip. The M7 cover is split so that each reserved track keeps a channel as
+# wide as the track pitch less half a wire on each side: a chip wire on the track then stands
+# a legal spacing from the cover, and the block's shapes on the next tracks stay covered.
+if {[info exists ::env(LEF)] && [info exists ::env(FREE_TRACK_LAYER)]} {
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer $::env(FREE_TRACK_LAYER)]
+  set micron [$block getDbUnitsPerMicron]
+  lassign [[$block findTrackGrid $layer] getGridX] first second
+  set pitch [expr {$second - $first}]
+  set half_width [expr {[$layer getWidth] / 2}]
+  set die [$block getDieArea]
+
+  set centres {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] eq $layer && [$box yMin] == [$die yMin] && [$box yMax] == [$die yMax]} {
+      lappend centres [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+  }
+  if {[llength $centres] == 0} {
+    error "abstract: no reserved track on [$layer getName]"
+  }
+
+  set rects {}
+  set left [$die xMin]
+  foreach centre [lsort -integer $centres] {
+    set right [expr {$centre - $pitch + $half_width}]
+    if {$right > $left} {
+      lappend rects [format "     RECT  %.3f %.3f %.3f %.3f ;" [expr {double($left) / $micron}] \
+        [expr {double([$die yMin]) / $micron}] [expr {double($right) / $micron}] [expr {double([$die yMax]) / $micron}]]
+    }
+    set left [expr {$centre + $pitch - $half_width}]
+  }
+  if {$left < [$die xMax]} {
+    lappend rects [format "     RECT  %.3f %.3f %.3f %.3f ;" [expr {double($left) / $micron}] \
+      [expr {double([$die yMin]) / $micron}] [expr {double([$die xMax]) / $micron}] [expr {double([$die yMax]) / $micron}]]
+  }
+
+  set channel [open $::env(LEF)]
+  set text [read $channel]
+  close $channel
+  set whole [format "    LAYER %s ;\n     RECT  0 0 %s %s ;\n" [$layer getName] \
+    [expr {double([$die xMax]) / $micron}] [expr {double([$die yMax]) / $micron}]]
+  set whole [string map {.0\  \  .0\; \;} $whole]
+  set start [string first $whole $text]
+  if {$start < 0} {
+    error "abstract: the whole-outline cover of [$layer getName] was not found in $::env(LEF)"
+  }
+  set opened "    LAYER [$layer getName] ;\n[join $rects \n]\n"
+  set text [string replace $text $start [expr {$start + [string length $whole] - 1}] $opened]
+  set channel [open $::env(LEF) w]
+  puts -nonewline $channel $text
+  close $channel
+  puts "abstract: [llength $centres] reserved [$layer getName] tracks left open in the cover"
+}
