@@ -7,15 +7,17 @@ LANE_FINAL := $(BUILD)/dss_lane/results/asap7/dss_lane/base/6_final.v
 # testbench, for quick runs while working; sign-off runs the same bench itself
 BENCH_DIR := $(BUILD)/bench
 BENCH_TESTS := workload core_reset ring_reset underrun strobe256 slow_strobe \
-  backpressure commit edges double_strobe reload framing
+  backpressure commit edges double_strobe reload framing scan_mode
 BENCH_FILES := $(RTL) $(wildcard macros/*.v) tb/cells/icg_model.v model/dss_model.sv tb/dss_tb.sv
 CLK_CORE_NS := 0.7407
 
 .PHONY: signoff-layout tools-check bench bench-build check-constraints check-floorplan check-floorplan-faults \
   divider-sim divider-sim-netlist reset-sim reset-sim-fault early signoff-function ci ci-checks \
-  scan-sim scan-sim-faults clock-report flat-timing signoff signoff-lane signoff-top
+  scan-sim scan-sim-faults clock-report flat-timing signoff signoff-lane signoff-top signoff-layout-lane \
+  signoff-layout-top netlist-checks placed-checks check-floorplan-final handoff-faults cell-growth
 
 $(BENCH_DIR)/obj/dss_tb: $(BENCH_FILES)
+	mkdir -p $(BENCH_DIR)
 	verilator --binary --timing -j $(THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	  -Wno-TIMESCALEMOD --top-module dss_tb -Mdir $(BENCH_DIR)/obj -o dss_tb $(BENCH_FILES) \
 	  > $(BENCH_DIR).build.log 2>&1 || (tail -20 $(BENCH_DIR).build.log; exit 1)
@@ -36,6 +38,15 @@ check-constraints: $(BUILD)/dss/synth.v $(BUILD)/dss_lane/synth.v
 check-floorplan:
 	scripts/check_floorplan.sh dss_lane $(BUILD)/dss_lane/placed.def
 	scripts/check_floorplan.sh dss $(BUILD)/dss/placed.def
+
+# the hand-off folder's list, refusing copies with a file missing, emptied or failed
+handoff-faults:
+	sh tests/cases/handoff_faults.sh
+
+# the same targets on the final layouts, where the SLVT share is judged after every repair
+check-floorplan-final:
+	scripts/check_floorplan.sh dss_lane $(BUILD)/dss_lane/final.def
+	scripts/check_floorplan.sh dss $(BUILD)/dss/final.def
 
 check-floorplan-faults:
 	sh tests/cases/floorplan_faults.sh
@@ -67,31 +78,56 @@ clock-report:
 flat-timing:
 	THREADS=$(THREADS) scripts/flat_timing.sh
 
+# the top's cells by kind, as the flow added them to the synthesized netlist or removed them
+CELL_GROWTH := $(BUILD)/checks/cell_growth
+
+cell-growth:
+	@mkdir -p $(CELL_GROWTH) && rm -f $(CELL_GROWTH)/dss.txt
+	$(call flow_script,dss,scripts/cell_growth.tcl,$(CURDIR)/$(CELL_GROWTH)/dss.log,\
+	  CELL_GROWTH_DATABASE=$(CURDIR)/$(TOP)/6_final.odb CELL_GROWTH_NETLIST=$(CURDIR)/$(BUILD)/dss/synth.v \
+	  CELL_GROWTH_TABLE=$(CURDIR)/$(CELL_GROWTH)/dss.txt) || { grep '^FAIL' $(CELL_GROWTH)/dss.log || tail -5 $(CELL_GROWTH)/dss.log; exit 1; }
+	@cat $(CELL_GROWTH)/dss.txt
+
 # sign-off subsets
+# beside the flow in CI, so on six cores
 signoff-function:
-	signoff run signoff/dss_lane.toml -j $(THREADS) --only lock,design,bench
-	signoff run signoff/dss.toml -j $(THREADS) --only lock,design,bench,coverage,mutants
+	signoff run signoff/dss_lane.toml -j 6 --only lock,design,bench
+	signoff run signoff/dss.toml -j 6 --only lock,design,bench,coverage,mutants
 
 early:
-	signoff run signoff/dss_lane.toml --early $(BUILD)/dss_lane/placed.def
-	signoff run signoff/dss.toml --early $(BUILD)/dss/placed.def
+	signoff run signoff/dss_lane.toml -j 4 --early $(BUILD)/dss_lane/placed.def
+	signoff run signoff/dss.toml -j 4 --early $(BUILD)/dss/placed.def
 
 # the routed layout at each level, judged by sign-off's own layout and timing checks
-signoff-layout:
-	for level in $(LEVELS); do signoff run signoff/$$level.toml -j $(THREADS) \
-	  --only placement,macros,grid,routing,slack,constrained,sdc,exceptions || exit 1; done
+LAYOUT_CHECKS := placement,macros,grid,routing,slack,constrained,sdc,exceptions
 
-# whole sign-off runs, one level at a time
+signoff-layout: signoff-layout-lane signoff-layout-top
+
+signoff-layout-lane:
+	signoff run signoff/dss_lane.toml -j 4 --only $(LAYOUT_CHECKS)
+
+signoff-layout-top:
+	signoff run signoff/dss.toml -j $(THREADS) --only $(LAYOUT_CHECKS)
+
+# whole sign-off runs, one level at a time; RELEASE=1 applies the release bars
+SIGNOFF_FLAGS := $(if $(RELEASE),--release)
+
 signoff-lane:
-	signoff run signoff/dss_lane.toml -j $(THREADS)
+	signoff run signoff/dss_lane.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 signoff-top:
-	signoff run signoff/dss.toml -j $(THREADS)
+	signoff run signoff/dss.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
-# every level from its sources to GDS and the hand-off views, the sign-off command at each level,
-# and the project's own scripts; a failed step does not stop the later ones
-SIGNOFF_STEPS := tools-check views all pictures handoff signoff-lane signoff-top scan-sim scan-sim-faults \
-  clock-report flat-timing reset-sim reset-sim-netlist reset-sim-fault divider-sim divider-sim-netlist
+# the own checks on the routed netlists, on four cores beside the top's sign-off
+netlist-checks:
+	STEP_MAKE_ARGS=THREADS=4 scripts/ci_steps.sh scan-sim scan-sim-faults flat-timing reset-sim-netlist \
+	  check-floorplan check-floorplan-final check-floorplan-faults check-constraints cell-growth
+
+# every level from its sources to GDS and the hand-off views with the clock report and the
+# divider simulations, the sign-off command at each level, and the project's own scripts; a
+# failed step does not stop the later ones
+SIGNOFF_STEPS := tools-check views all pictures handoff handoff-faults signoff-lane signoff-top+netlist-checks \
+  reset-sim reset-sim-fault
 
 signoff:
 	scripts/ci_steps.sh $(SIGNOFF_STEPS)
@@ -100,8 +136,13 @@ tools-check:
 	tools/check_tools.sh
 
 # everything that CI runs, in order; a failed step does not stop the later ones
-CI_STEPS := tools-check views signoff-function ci-flow early check-floorplan check-floorplan-faults \
-  check-constraints reset-sim reset-sim-fault divider-sim signoff-layout
+# The function checks run beside the flow, and the lane's layout checks and the checks on the
+# placed designs beside the top's layout checks.
+CI_STEPS := tools-check views signoff-function+ci-flow signoff-layout-top+placed-checks
+
+placed-checks:
+	scripts/ci_steps.sh signoff-layout-lane early check-floorplan check-floorplan-faults check-constraints \
+	  reset-sim reset-sim-fault divider-sim
 
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)
