@@ -7,7 +7,7 @@ LANE_FINAL := $(BUILD)/dss_lane/results/asap7/dss_lane/base/6_final.v
 # testbench, for quick runs while working; sign-off runs the same bench itself
 BENCH_DIR := $(BUILD)/bench
 BENCH_TESTS := workload core_reset ring_reset underrun strobe256 slow_strobe \
-  backpressure commit edges double_strobe reload framing scan_mode
+  backpressure commit edges double_strobe reload framing
 BENCH_FILES := $(RTL) $(wildcard macros/*.v) tb/cells/icg_model.v model/dss_model.sv tb/dss_tb.sv
 CLK_CORE_NS := 0.7407
 

@@ -364,6 +364,7 @@ module dss_tb;
   bit          ring_monitor_on = 1'b0;
   longint      ring_reset_assert_edge = 0;
   longint      ring_reset_release_edge = -1000;
+  int          ring_reset_latency = 3;
   bit          ring_reset_low = 1'b1;
 
   bit          ring_reset_request = 1'b0;
@@ -374,13 +375,14 @@ module dss_tb;
   int          ring_gap_fixed = -1;
 
   // 0 executed, 1 not executed, 2 either; the frame's bytes are sampled on edges start + 1 to start + 4,
-  // and the node leaves reset on the fourth edge after the pin rises, which is release edge + 3
+  // and the node leaves reset on the fourth edge after the pin rises (release edge + 3), or on the
+  // second in scan mode, where the synchronizer is bypassed
   function automatic int ring_execution_expected(longint start);
     longint command_edge;
     command_edge = start + 2;
     if (ring_reset_low)
       return (ring_reset_assert_edge + 1 <= start + 1) ? 1 : 2;
-    if (command_edge > ring_reset_release_edge + 3)
+    if (command_edge > ring_reset_release_edge + ring_reset_latency)
       return 0;
     if (ring_reset_assert_edge + 1 <= start + 1)
       return 1;
@@ -454,6 +456,7 @@ module dss_tb;
       rst_ring_n = 1'b1;
       ring_reset_low = 1'b0;
       ring_reset_release_edge = ring_edge + 1;
+      ring_reset_latency = (scan_mode === 1'b1) ? 1 : 3;
       if (ring_release_send_offset >= 0)
         ring_send_edge = ring_edge + ring_release_send_offset;
       else
@@ -622,6 +625,9 @@ module dss_tb;
   bit      core_reset_request = 1'b0;
   bit      core_release_request = 1'b0;
   bit      ports_held_closed = 1'b0;
+  bit      scan_in_noise = 1'b1;
+  logic [63:0] scan_noise = 64'h9e3779b97f4a7c15;
+  logic    scan_mode_before = 1'b0;
 
   frame_record frames [$];
   int      frames_limit = 0;
@@ -973,6 +979,10 @@ module dss_tb;
     end
     if (strobe_taken_edge == core_edge && shot_ready !== 1'b0)
       fail("shot_ready still high after the edge that took a strobe");
+    // the edge on which scan_mode falls is not judged, because the netlist's chain gates settle after it
+    if (scan_mode === 1'b0 && scan_mode_before === 1'b0 && scan_out !== 36'd0)
+      fail($sformatf("scan_out %09x while scan_mode is low", scan_out));
+    scan_mode_before = scan_mode;
 
     // a streaming shot and a queued one leave no room; the last few words let the queue move up
     if (shot_ready === 1'b1 && !core_reset_low
@@ -1207,6 +1217,15 @@ module dss_tb;
     drive_tile();
     drive_density();
     drive_strobe();
+
+    // scan_in noise has a generator of its own, so the $urandom sequence of the other stimulus is
+    // the same with and without it
+    if (scan_in_noise) begin
+      scan_noise ^= scan_noise << 13;
+      scan_noise ^= scan_noise >> 7;
+      scan_noise ^= scan_noise << 17;
+      scan_in = scan_noise[35:0];
+    end
   end
 
   task automatic finish_run();
@@ -1495,6 +1514,9 @@ module dss_tb;
     longint sum;
     int first;
     int figure;
+
+    // scan_in stays still, so that the activity for power is that of function mode
+    scan_in_noise = 1'b0;
     start_run(workload_config());
     start_traffic(14, STROBE_ASAP);
     wait_shots(28, 30000);
@@ -1630,9 +1652,11 @@ module dss_tb;
 
   task automatic run_ring_reset();
     config_t first_config;
+    config_t after_scan_config;
     ring_frame_t response;
     int ids [$];
     logic [7:0] value;
+    logic [7:0] status;
     int id;
     first_config = workload_config();
     first_config.k0 = 8'd100;
@@ -1704,6 +1728,66 @@ module dss_tb;
     wait_shots(18, 12000);
     check_all_correct(18);
     check_status(sticky_expected(0, 0, 0, 0), sticky_mask(), "after the ring reset");
+
+    // capture mode (scan_mode high, scan_en low) with the core held in reset
+    assert_core_reset();
+    frames_limit = 2;
+    core_cycles(8);
+    scan_mode = 1'b1;
+    core_cycles(8);
+
+    // ring reset in capture mode, with frames for this block and the next ones
+    assert_ring_reset();
+    ring_cycles(3);
+    ids.delete();
+    ids.push_back(ring_post({8'd0, ring_command(1'b1), ADDRESS_GAIN, 8'h77}));
+    ids.push_back(ring_post({8'd0, ring_command(1'b0), ADDRESS_ID, 8'h00}));
+    ids.push_back(ring_post({8'd1, ring_command(1'b1), ADDRESS_GAIN, 8'h42}));
+    ids.push_back(ring_post({8'd3, ring_command(1'b0), ADDRESS_CONTROL, 8'h00}));
+    foreach (ids[k]) begin
+      ring_wait(ids[k], response);
+      if (response.hop == 8'hff && response.command[7:6] !== 2'b01)
+        fail($sformatf("capture mode: frame %08x for this block during the ring reset not marked", response));
+    end
+    ring_cycles(6);
+
+    // the synchronizer takes its output from the pin, so only the two pipeline stages remain: a
+    // command byte on the second edge after the pin rises is refused, on the third it is executed
+    ring_write_across_release(0, 8'h3a);
+    register_read(ADDRESS_GAIN, value);
+    if (value !== 8'h00)
+      fail($sformatf("capture mode: GAIN reads %02x after a write on the second ring edge after rst_ring_n rose, which must be refused",
+                     value));
+    assert_ring_reset();
+    ring_cycles(6);
+    ring_write_across_release(1, 8'h5c);
+    register_read(ADDRESS_GAIN, value);
+    if (value !== 8'h5c)
+      fail($sformatf("capture mode: GAIN reads %02x after a write on the third ring edge after rst_ring_n rose, so the ring reset was not taken from the pin",
+                     value));
+
+    // both resets after scan, then the first commit and traffic
+    core_cycles(1);
+    scan_mode = 1'b0;
+    assert_ring_reset();
+    ring_cycles(6);
+    release_ring_reset();
+    core_cycles(8);
+    ports_held_closed = 1'b1;
+    release_core_reset();
+    core_cycles(400);
+    read_status(status);
+    if (status[STATUS_RELOAD] !== 1'b1 || status[STATUS_LOADED] !== 1'b0)
+      fail($sformatf("STATUS reads %02x after scan while the core waits for a commit", status));
+    ports_held_closed = 1'b0;
+    after_scan_config = random_config();
+    after_scan_config.blank = 1'b0;
+    write_config(after_scan_config);
+    commit();
+    wait_status_bit(STATUS_LOADED, 1'b1, 100);
+    wait_shots(4, 8000);
+    check_all_correct(4);
+    check_status(sticky_expected(0, 0, 0, 0), sticky_mask(), "after scan");
   endtask
 
   task automatic run_underrun();
