@@ -549,9 +549,11 @@ The held registers take the live registers when a transfer starts, not when
 the commit is written. A commit made while a transfer is busy therefore also
 carries live writes made after it, up to the start of its transfer.
 
-Seven of the 30 mutants that sign-off draws survive the testbench. Five
+Of the mutants that sign-off draws at the top, four of the 30 over all
+modules and three of the 20 in control logic survive the testbench. Five
 change nothing at the block's ports and ring registers, one matters only in
-scan mode, and one, a density map restarted by ``dens_sof``, only delays
+capture mode with the resets released, which the specification leaves
+undefined, and one, a density map restarted by ``dens_sof``, only delays
 ``dens_ready`` by one ``clk_quarter`` cycle, which the density rate allows
 (Mutant survivors in runs/).
 
@@ -659,12 +661,12 @@ Clocks
      - 8 ps
    * - ``clk_half``
      - clock gate on ``clk_core``, one edge in two
-     - 1481.5 ps
+     - 1481.4 ps
      - 44 ps, 22 ps to the other ratios
      - 8 ps
    * - ``clk_quarter``
      - clock gate on ``clk_core``, one edge in four
-     - 2963.0 ps
+     - 2962.8 ps
      - 89 ps, 22 ps to the other ratios
      - 8 ps
    * - ``clk_ring``
@@ -1757,8 +1759,9 @@ start three tracks apart, each on the first track after a reserved one, and
 the pitch of 42 tracks, a multiple of three, keeps every reserved track free.
 With M7 at 5.376 um and M8 at 21.6 um, twice the present pitches, the top's
 static IR check read 1.56% on VDD at the lanes and 1.65% on VSS at the factor
-store, over the top's 1.5% share, so both pitches were halved. The drop on the
-present grid is not yet recorded in runs/.
+store, over the top's 1.5% share, so both pitches were halved. On the present
+grid the top's whole sign-off reads 0.70% on VDD and 0.86% on VSS (Whole
+sign-off in runs/).
 
 Sign-off
 --------
@@ -1839,8 +1842,10 @@ Testbench runs
 ~~~~~~~~~~~~~~
 
 The self-checking testbench compares the outputs with the reference model. In
-each run the memory models flag a word read and written on one edge, and the
-six-edge latency is checked whenever a strobe finds no shot streaming.
+each run the memory models flag a word read and written on one edge, the
+six-edge latency is checked whenever a strobe finds no shot streaming, and
+every ``scan_out`` must be 0 on each edge while ``scan_mode`` is low. Every run
+except the workload drives random values on ``scan_in`` in function mode.
 
 .. list-table::
    :header-rows: 1
@@ -1852,7 +1857,7 @@ six-edge latency is checked whenever a strobe finds no shot streaming.
    * - ``+test=core_reset``
      - ``rst_core_n`` alone in mid-traffic after two commits and with a commit during the reset, the reload, and an access in the first cycle after release
    * - ``+test=ring_reset``
-     - ``rst_ring_n`` alone in mid-traffic after one commit, ring frames for this block and further blocks during the reset, and an access in the first cycle after release
+     - ``rst_ring_n`` alone in mid-traffic after one commit, ring frames for this block and further blocks during the reset, and an access in the first cycle after release, then a ring reset in capture mode (``scan_mode`` high, ``scan_en`` low, core in reset) released past the bypassed synchronizer, and both resets and the first commit after scan
    * - ``+test=underrun``
      - a late shot, the blanked shot, the sticky status, the skipped pass and the alignment of the following shots
    * - ``+test=strobe256``

@@ -1,15 +1,17 @@
 Mutant survivors
 ================
 
-The top's whole sign-off draws 30 mutants from the synthesized netlist, 20 of
-them in control logic, and the testbench caught 26 and 17 of them (86.7% and
-85%, against bars of 85% and 70%). The seven survivors were each reproduced
-on a scratch copy of the RTL, restricted to the named lane instance where the
-fault sits in one lane, and run through all twelve testbench runs. Every one
-passed, and the runs that exercise the fault were repeated with seeds 2 to 7
-without a failure. Messages added to the scratch copy showed each fault being
+The top's whole sign-off draws 30 mutants over all modules and 20 more in
+control logic, and the testbench caught 26 of the 30 and 17 of the 20
+(86.7% and 85%, against bars of 85% and 70%). The seven survivors, four of
+the first draw and three of the second, were each reproduced on a scratch
+copy of the RTL, restricted to the named lane instance where the fault sits
+in one lane, and run through all twelve testbench runs. Every one passed,
+and the runs that exercise the fault were repeated with seeds 2 to 7 without
+a failure. Messages added to the scratch copy showed each fault being
 triggered in those runs. No check was found that the specification supports
-and that any of them would fail, so the testbench is unchanged.
+and that any of them would fail, so the testbench was left unchanged for
+them. Mutant 16 has since had a further attempt, described after the tables.
 
 .. list-table::
    :header-rows: 1
@@ -57,10 +59,10 @@ and that any of them would fail, so the testbench is unchanged.
        meets a read of the same word.
    * - 16
      - the quarter-rate clock gate's test enable stuck at 0
-     - The pin follows ``scan_mode``, which the functional testbench holds low.
-       The fault matters only in scan mode, where the dividers must be
-       bypassed. The divider simulation covers that mode, and the mutant run
-       does not use it.
+     - The pin follows ``scan_mode``. While a reset is held both gates pass
+       every edge anyway, so the fault shows only in capture mode with the
+       resets released, for which the specification defines no behaviour at
+       the ports. The divider simulation sees it (see below).
 
 The lane's own sign-off draws its mutants in ``u_lane0`` and runs the same
 testbench. It caught all 30 and 17 of its 20 control mutants. Its three
@@ -97,3 +99,32 @@ Mutant 107 rests on behaviour that the specification leaves open. Fixing the
 ``dens_ready`` timing after a restart exactly would let a test see it, and is
 left open with the other known weaknesses. The analysis above was done by
 reasoning and by the scratch runs. It is not a proof of equivalence.
+
+Mutant 16 and capture mode
+--------------------------
+
+The testbench had no run with ``scan_mode`` high. The ``ring_reset`` run now
+ends in capture mode (``scan_mode`` high, ``scan_en`` low, the core held in
+reset): frames for this block during a ring reset leave marked not
+executed, a write whose command byte arrives on the second ring edge after
+``rst_ring_n`` rises is refused and one on the third is executed, which
+holds only with the synchronizer bypassed, and both resets and a first
+commit after scan bring traffic back. Every run also requires each
+``scan_out`` to be 0 while ``scan_mode`` is low, and all runs but the
+workload drive random ``scan_in`` in function mode. On scratch copies of the
+RTL, a reset synchronizer without its scan bypass fails ``ring_reset``, and
+``scan_out`` tied to ``scan_in`` fails eleven runs.
+
+Mutant 16 still passes all twelve runs. The sign-off bench is limited to
+twelve runs that use the ports only, because the same bench runs on the
+flattened netlists. Nothing at the ports shows ``clk_quarter`` while a reset
+is held, since both gates then pass every edge. With the resets released in
+capture mode, the specification gives no port behaviour, and the block must
+be reset after scan before use. On a scratch copy, traffic in that state
+broke the memories' read-and-write rule on both the unmodified RTL and the
+mutant, at different times, and with no traffic the port traces of the two
+were equal. A port check there would only record what this RTL happens to
+do, so none was added. The divider simulation, which watches the gate
+outputs inside the block, fails on the mutant ("clk_half rose 1 times and
+clk_quarter 0 times, expected 1 and 1" at the first core edge in scan, 66 of
+894 core edges wrong) and passes on the unmodified RTL.
