@@ -33,9 +33,11 @@ flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 flow_script = (cd $(BUILD)/$(1) && env $(4) $(LAYPNR) -no_init -threads $(THREADS) -exit $(CURDIR)/$(2) > $(3) 2>&1)
 
 # $(call picture,def,lefs,png,width): openroad draws, since the router writes no image, and
-# the picture is cut to 48 colours to stay small
+# the picture is cut to 48 colours to stay small; without date chunks a rebuilt picture of the
+# same layout equals the committed one
 picture = QT_QPA_PLATFORM=offscreen PICTURE_WIDTH='$(4)' PICTURE_DEF='$(1)' PICTURE_LEFS='$(2)' PICTURE_PNG='$(abspath $(3))' \
-  $(OPENROAD) -no_init -no_splash -exit scripts/picture.tcl > $(BUILD)/picture.log 2>&1 && $(CONVERT) $(3) -colors 48 $(3)
+  $(OPENROAD) -no_init -no_splash -exit scripts/picture.tcl > $(BUILD)/picture.log 2>&1 && \
+  $(CONVERT) $(3) -colors 48 -define png:exclude-chunks=date,time $(3)
 
 # $(call gds_pins,in,out): pin shapes copied onto the drawn layers
 gds_pins = GDS_IN='$(1)' GDS_OUT='$(2)' $(KLAYOUT) -zz -r scripts/gds_pins.py
