@@ -1,0 +1,444 @@
+Murray-DSS integration notes
+============================
+
+Murray-DSS (module ``dss``) is placed on the data-path chip as a hard block of
+379.728 x 189.81 um, and each chip carries eight. It contains four hardened lanes
+(``dss_lane``, 80.244 x 68.58 um) in a row along its south edge and a strip of
+shared logic and SRAMs above them. The chip sees 641 signal pins, supply pins
+on M8, and two clocks, ``clk_core`` at 1.35 GHz and ``clk_ring`` at 200 MHz.
+The behaviour at the pins is specified in Murray-DSS interface, and the
+structure, clocking and budgets in Murray-DSS plan.
+
+Views
+-----
+
+``make handoff`` writes ``build/handoff/`` from the routed layouts. It holds
+one folder for each level, ``dss`` and ``dss_lane``, with the files below
+(``LEVEL`` is the folder's name). The lane's views are those that the top was
+built and timed with. The chip needs only the ``dss`` views, and the lane's
+serve timing across the hierarchy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``LEVEL.gds``
+     - layout, with the lanes merged into the top's
+   * - ``LEVEL.lef``
+     - abstract with pins, supply pins and obstructions
+   * - ``LEVEL_slow.lib``, ``LEVEL_fast.lib``
+     - timing views at the slow corner (SS, 0.63 V, 100 C) and the fast corner (FF)
+   * - ``LEVEL_typical.lib``
+     - timing view at the typical corner (0.7 V), for power analysis
+   * - ``LEVEL.v``
+     - routed netlist with the scan chains, each lane one instance in ``dss.v``
+   * - ``LEVEL.spef``
+     - parasitics extracted from the routed layout
+   * - ``LEVEL.scan_chains.tsv``
+     - the order of each scan chain from ``scan_in`` to ``scan_out``, one flop a line
+   * - ``LEVEL.func.sdc``, ``LEVEL.scan.sdc``
+     - the constraints of each mode as the timer resolves them
+
+Each corner's Liberty view is written in a session of its own, so that no
+corner borrows another's cell data. The view is written from the function-mode
+constraints without their driving cells, because the driver belongs to the
+level above and would be counted into every arc. The clocks are propagated
+with no source latency, so the arcs start at the block's clock pins and carry
+the insertion behind them. ``scan_mode`` is left free, so one view serves both
+modes and keeps the scan arcs.
+
+``build/handoff/results/`` holds the two results that go with the views
+(Results and estimates). The clock report at each corner is in
+``clock_report_slow.txt`` and ``clock_report_fast.txt``, with its register
+pairs, their arrivals and bounds in ``clock_pairs_slow.tsv`` and
+``clock_pairs_fast.tsv``. The divider simulation's logs are
+``divider_sim_rtl.log`` and ``divider_sim_netlist.log``.
+
+``build/handoff/FILES.txt`` lists every file with its size and SHA-256
+checksum, under the commit that it was built from and whether the checkout
+had local changes. The target fails, and writes no list, if any file is
+missing or empty, or if a clock report or divider log lacks its pass line.
+
+Pins
+----
+
+Signal pins on the north and south edges are on M5, and pins on the west edge
+are on M4. The east
+edge has no pins. Positions are in um from the block's south-west corner,
+along the edge, and pins are spread evenly over each span.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Ports
+     - Pins
+     - Edge, layer
+     - Span (um)
+   * - tile, west half
+     - ``tile_valid``, ``tile_sof``, ``tile_ready``, ``tile_data[127:0]``
+     - 131
+     - north, M5
+     - x = 113.9 to 188.9
+   * - core clock
+     - ``clk_core``
+     - 1
+     - north, M5
+     - x = 189.9, the centre
+   * - tile, east half
+     - ``tile_data[255:128]``
+     - 128
+     - north, M5
+     - x = 190.9 to 265.8
+   * - density
+     - ``dens_valid``, ``dens_sof``, ``dens_sol``, ``dens_ready``, ``dens_data[15:0]``
+     - 20
+     - north, M5
+     - x = 273.4 to 311.4
+   * - slot, lane ``l``
+     - ``slot_valid[l]``, ``slot_start[l]``, ``slot_data[64l+63:64l]``
+     - 66 a lane, 264
+     - south, M5
+     - x = 23.7 to 79.9, 115.7 to 171.9, 207.7 to 263.9 and 299.7 to 355.9 for lanes 0 to 3
+   * - shot, reset and ring
+     - ``shot_strobe``, ``shot_ready``, ``rst_core_n``, ``rst_ring_n``, ``clk_ring``, ``ring_in_*``, ``ring_out_*``
+     - 23
+     - west, M4
+     - y = 132.9 to 180.3, in that order upward
+   * - scan
+     - ``scan_in[35:0]``, ``scan_out[35:0]``, ``scan_mode``, ``scan_en``
+     - 74
+     - west, M4
+     - y = 75.9 to 129.1
+
+Each lane's slot word leaves under that lane, so a serializer abutting the
+south edge below lane ``l`` finds ``slot_valid[l]``, ``slot_start[l]`` and
+then ``slot_data[64l]`` to ``slot_data[64l+63]`` from west to east. The scan pins hold the lanes' chains lowest, those of lane 3
+first, then chains 32 to 35, ``scan_mode`` and ``scan_en`` at the top of the
+span.
+
+The lanes' pins are inside the block. In the lane's views they are on M5,
+``slot_valid``, ``slot_start`` and ``slot_data[63:0]`` on the south edge and
+the rest on the north edge, with ``clk_core`` and ``clk_half`` at its centre.
+
+Clocks and resets
+-----------------
+
+The chip drives two clocks into the block. ``clk_half`` and ``clk_quarter``
+are made inside the block by clock gates on ``clk_core`` and are not supplied
+from outside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Period
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``clk_core``
+     - north, centre
+     - 740.7 ps, from the chip PLL
+     - 22 ps
+     - 8 ps
+   * - ``clk_ring``
+     - west
+     - 5 ns, asynchronous to ``clk_core``
+     - 150 ps
+     - 8 ps
+
+The setup uncertainty is the source jitter, 3% of the period, and the chip's
+clock must stay within it. The block's constraints take each clock as an
+ideal edge at its pin with no source latency, and its timing starts there.
+The block's insertion from the pin to its registers is carried in the arcs of
+the Liberty views, and its ceilings and measured figures are given under
+Results and estimates. The tree places the mean arrival of the top's registers within
+12 ps of the lanes' pin arrival plus 140 ps, about 330 ps after the
+``clk_core`` pin at the slow corner (Clock trees in the plan).
+
+Every input, the clock pins included, is modelled as driven by
+``BUFx2_ASAP7_75t_R``, which adds 29.6 ps at the slow corner before the
+block's tree (clock report of release 1.0). The chip must drive ``clk_core`` and
+``clk_ring`` at least as strongly, since the tree was balanced and its
+insertion measured with that driver. In ``scan`` both clocks run at 10 ns.
+
+Each reset pin asserts asynchronously and is released through a two-flop
+synchronizer and two pipeline registers on its clock. The logic behind it
+leaves reset on the fourth edge of that clock after the pin rises, and the
+lanes on the fifth ``clk_core`` edge. The registers take a synchronous reset,
+so the clock must run while the reset is low, and a reset must last at least
+four cycles of its clock (2.96 ns for ``rst_core_n``, 20 ns for ``rst_ring_n``).
+The chip may release either reset at any phase of the clocks. In ``scan``
+the synchronizers are bypassed and the resets are timed as data against the
+10 ns tester clocks.
+
+Each reset may be used alone. The ring node's forward stage has no reset, so
+the ring keeps passing frames through either reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - What the block does
+   * - ``rst_core_n`` alone
+     - The top's core, half-rate and quarter-rate logic and the four lanes return to reset. Both buffers are emptied, streaming stops at once with ``slot_valid`` low, counts restart and sticky status clears. After release the core asks the ring domain for a reload, and ``tile_ready``, ``dens_ready`` and ``shot_ready`` stay low until the configuration is loaded, about 69 core cycles after release when a commit has been made since the last ring reset. Otherwise they wait for the next commit.
+   * - ``rst_ring_n`` alone
+     - The ring node's registers and the configuration registers return to their reset values and the committed flag clears. Frames for this block leave with bit 6 (not executed) set. The core keeps running on its loaded configuration, and the status transfer restarts after release.
+   * - both
+     - As both rows above, and the core waits for the first commit.
+
+``slot_data`` is zero whenever ``slot_valid`` is low, except in the cycle in
+which a core reset reaches the lanes, so the serializers must qualify the
+slot word by ``slot_valid``. Resets, reloads and commits are specified in
+Murray-DSS interface (Resets, Configuration commit).
+
+Port budgets
+------------
+
+Budgets count from the mean clock arrival at the top's registers on the
+port's clock. Each input is driven by ``BUFx2_ASAP7_75t_R`` and each output
+is loaded with 4 fF. An input budget is the time after the reference edge by
+which the chip must present the data at the pin, and an output budget is the
+time that the chip's path from the pin to its capturing register may take,
+setup included. The minimum delay is 0 on every port. Inputs must therefore
+hold until the reference edge, and outputs hold until it. Budgets are met at
+the slow corner with 5% OCV and checked for hold at both corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Clock
+     - Input and output delay, ``func``
+     - ``scan``
+   * - tile
+     - ``tile_valid``, ``tile_sof``, ``tile_data``, ``tile_ready``
+     - ``clk_core``
+     - 330 ps
+     - 3 ns
+   * - density
+     - ``dens_valid``, ``dens_sof``, ``dens_sol``, ``dens_data``, ``dens_ready``
+     - ``clk_core``
+     - 300 ps
+     - 3 ns
+   * - shot
+     - ``shot_strobe``, ``shot_ready``
+     - ``clk_core``
+     - 300 ps
+     - 3 ns
+   * - slot
+     - ``slot_valid``, ``slot_start``, ``slot_data``
+     - ``clk_core``
+     - 260 ps (the serializers abut)
+     - 3 ns
+   * - ring
+     - ``ring_in_*``, ``ring_out_*``
+     - ``clk_ring``
+     - 2.5 ns
+     - 3 ns
+   * - scan chains
+     - ``scan_in``, ``scan_out``
+     - ``clk_core``, and ``clk_ring`` for chain 35
+     - 260 ps, constant behind the chain gates
+     - 3 ns
+   * - resets
+     - ``rst_core_n``, ``rst_ring_n``
+     - asynchronous
+     - none, bounded inside the block by one period of the pin's clock
+     - 3 ns
+
+The ring runs from one block's ``ring_out_*`` to the next block's
+``ring_in_*``. Where no register of the chip stands between them, both blocks'
+budgets fall on the same wire, so that path must be timed at the chip from the
+Liberty views. The lanes' budgets, which the top meets inside the block, are
+derived in the plan (Lane port budgets).
+
+Scan
+----
+
+The block has 36 scan chains on ``scan_in[35:0]`` and ``scan_out[35:0]``. In
+``scan`` mode ``scan_mode`` holds the dividers' clock gates open, so every
+register on the core side is clocked by ``clk_core``, and chain 35 is clocked
+by ``clk_ring``. Both clocks shift at 100 MHz (10 ns) with ``scan_en`` high,
+and ``scan_en`` reaches the flops over a buffer tree timed at that rate.
+Lengths are those of the routed netlists (scan shift simulation of release 1.0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Part
+     - Clock trees in the chain
+     - Flops a chain
+     - Lockup latches
+   * - ``8l`` to ``8l+7``, for lane ``l`` = 0 to 3
+     - lane ``u_lane<l>``
+     - the lane's ``clk_core`` and ``clk_half``
+     - 280 to 283
+     - one, in chain ``8l+7``
+   * - 32 to 34
+     - top, core-rooted logic
+     - ``clk_core``, ``clk_half``, ``clk_quarter``
+     - 1,742 to 1,743
+     - where a chain passes between trees
+   * - 35
+     - top, ring domain
+     - ``clk_ring``
+     - 207
+     - none
+
+The four lanes are one layout, so chain ``8l+k`` has the same length in every
+lane. The order of every chain, flop by flop with its clock net, is handed off
+as ``dss.scan_chains.tsv`` and ``dss_lane.scan_chains.tsv``. A scan flop
+passes its inverted output to the next, so a bit leaves a chain of odd length
+inverted. The longest chain loads in about 17.4 us.
+
+In function mode ``scan_mode`` and ``scan_en`` must be held low. ``scan_mode``
+then closes an AND gate at the head and at the tail of every chain, so every
+``scan_out`` is 0 and nothing on ``scan_in`` reaches a register.
+
+After scan, and before functional use, both resets must be asserted for at
+least four cycles of their clocks. Chain 35 loads the ring domain as well, so
+the configuration must then be committed again over the ring.
+
+Chip above
+----------
+
+The lanes route on M1 to M6 and leave M7 free. The top routes on M1 to M7,
+and its grid has M1 and M2 rails, M5 and M6 straps, M7 straps on
+the tracks that the block keeps, and M8 straps. The block uses no layer above
+M8.
+
+Every third M7 track is left free for the chip's rasterizer buses overhead.
+M7 runs north to south at a 64 nm pitch. Counted from the first track of the
+block's M7 grid, tracks 0, 3, 6 and so on are blocked in the floorplan over
+the block's full height, 1,978 of the 5,933 tracks across it. The block must
+be placed so that its M7 grid falls on the chip's. The M7 straps start on the
+first track after a reserved one, and their pitch of 42 tracks keeps every
+reserved track free. The top's abstract LEF covers each used layer over the
+whole outline, but on M7 its cover leaves a 96 nm channel centred on every
+reserved track, so a 32 nm chip wire on that track stands the layer's 32 nm
+spacing from the cover, and the block's wires on the tracks beside it stay
+covered.
+
+The block's supply pins are its ``VDD`` and ``VSS`` straps on M8. They run
+east to west over the block's full width, 1.6 um wide and 1.6 um apart, with
+a VDD and VSS pair every 10.8 um, and the chip connects to them alone. The
+lanes' supply pins, their M6 straps (0.288 um wide, a pair every 5.4 um), are
+joined inside the block to the M7 straps that cross them.
+
+The specification's static drop of 3% per rail is shared between the levels,
+1.5% in the top from its M8 pins to the lanes' pins and its own cells, and
+1.5% in each lane from its M6 pins. Both shares are checked from ideal
+supplies at the pins, so the chip's drop to the block's M8 straps is not part
+of them. The block's worst figures are 0.86% in the top (VSS) and 0.52%
+in a lane (VSS) (release sign-off), at the specified SRAM power.
+
+Results and estimates
+---------------------
+
+The figures in this section come from the clean rebuild of release 1.0,
+commit 2ec7248 (Clean rebuild and release 1.0 in runs/). The block is signed
+off at both levels with slack of +65.3 ps (top) and
++14.6 ps (lane) for setup at the slow corner and +2.6 ps and +1.1 ps for hold
+at the fast corner (release sign-off). Timed flat across the hierarchy,
+it has +57.5 ps of setup at the slow corner and +3.2 ps of hold at the fast
+corner (flat timing of release 1.0).
+
+The clock report reads the routed top and lanes flat with the function-mode
+constraints, one session at each corner. It measures the insertion of each
+clock against its ceiling, the skew within each of the top's domains and of
+one clock across the lane boundary, the skew at every register pair between
+ratios against its bound, and the arrival of ``clk_core`` and ``clk_half`` at
+each lane's pins against the lane's window of 190 +- 15 ps. Latencies count
+from the clock pin after its driver and through the clock gate for the
+divided clocks. Figures are in ps (clock report of release 1.0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slow
+     - Fast
+     - Bound
+   * - ``clk_core`` / ``clk_half`` / ``clk_quarter`` insertion, top
+     - 347.1 / 334.0 / 356.3
+     - 177.7 / 186.1 / 205.2
+     - 380 / 450 / 450
+   * - ``clk_core`` / ``clk_half`` insertion, lanes
+     - 374.6 / 339.8
+     - 219.5 / 206.2
+     - 650 / 765
+   * - skew within ``clk_core`` / ``clk_half`` / ``clk_quarter`` / ``clk_ring``, top
+     - 39.5 / 26.3 / 46.2 / 13.0
+     - 14.9 / 22.7 / 36.2 / 9.1
+     - 60
+   * - worst pair of one clock across the lane boundary (836 pairs)
+     - 59.4
+     - 51.9
+     - 120
+   * - worst pair between ratios in the top
+     - 37.7
+     - 36.3
+     - 60
+   * - worst pair between ratios with a lane register (3,321 pairs in all)
+     - 40.4
+     - 41.3
+     - 120
+   * - lane pins, arrival
+     - 182.5 to 185.1
+     - 112.0 to 114.1
+     - 190 +- 15, slow corner
+   * - ``clk_core`` against ``clk_half`` at one lane's pins
+     - 1.7
+     - 1.3
+     - 30
+
+Every bound is met at both corners. The report leaves out pairs with
+``clk_ring``, which is asynchronous, and the ``scan`` mode.
+
+The divider simulation runs the block from reset, through two scan sessions
+with shift and capture cycles, and through a reset after each. It checks that
+``clk_half`` and ``clk_quarter`` both rise on the first ``clk_core`` edge
+after the release and then on every second and fourth edge, and that both
+follow ``clk_core`` while ``scan_mode`` is high. It passes on the RTL and on
+the routed netlists (divider simulation of release 1.0). The crossings between ratios
+are timed with no synchronizer, so they rely on this alignment.
+
+The kit's SRAMs have a typical timing view only. Their clock-to-output of
+218 ps is derated by 10% early and late at every corner, and all timing
+through the SRAMs, the block's Liberty arcs and slack included, is an
+estimate. The SRAM power is the specification's 4 mW for each 256x128 and
+2.5 mW for each smaller SRAM, 81 mW for the block's 30 SRAMs, not a figure
+from the kit. The power at the workload (114.4 mW for the top and 15.2 mW for
+a lane, release sign-off) and the static drop rest on it and are
+estimates.
+
+Known weaknesses
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Weakness
+     - Where it is recorded
+   * - After an underrun the stream recovers only as fast as the density map latency allows, about 2,700 core cycles after a 1,200-cycle tile stall.
+     - Known weaknesses in the plan
+   * - Each lane queues one strobe, so back-to-back shots have no margin, and a strobe while ``shot_ready`` is low is ignored and sets ``strobe_lost``. At the full rate the slot writer trails the reader by 251 core cycles, five short of an underrun.
+     - Known weaknesses in the plan
+   * - The skip credit counts cycles with an underrun pulse, not shots, and a commit made during a busy transfer carries later live writes.
+     - Known weaknesses in the plan
+   * - Four of the top's 30 mutants and three of its 20 control mutants survive the testbench, and three of the lane's 20 control mutants. One survivor rests on the ``dens_ready`` timing after a ``dens_sof`` restart, which the specification leaves open, and one, the quarter-rate gate's test enable stuck at 0, shows only in capture mode with the resets released, which the divider simulation covers.
+     - Mutant survivors in runs/
+   * - The top's global route leaves one or two gcell edges one track over the router's reserve, at the line buffers' pin channels. The detailed route and the route eco close it with no violation.
+     - Top global routing overflow in runs/
+   * - Hold at the lane's pins is met by 1.1 ps at the fast corner (``cov_data[115]``), against a minimum input delay that counts on the top's launching flops.
+     - Lane port hold and Whole sign-off in runs/
+   * - The ``clk_quarter`` registers sit about 25 ps behind the other clocks', because their gate takes the tree's root buffer, and their skew is the largest in the top (46.2 ps against 60 ps).
+     - Clock trees in the plan, Clock report with lane spines in runs/
+   * - The rule deck runs on a sample of windows, 145 of the top's 722 in the release run. Two earlier draws of 290 windows passed as well.
+     - Whole sign-off in runs/
+   * - The clock report reads the function mode only, and flat timing lists the three worst paths of each view, not the worst inside the lanes.
+     - Clock report with lane spines and Flat timing with lane spines in runs/
