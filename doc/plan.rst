@@ -1836,7 +1836,8 @@ does not measure.
      - both rise on the same core edge
 
 The hand-off carries the block and lane abstracts, the constraints of both
-modes, the skew report and the divider simulation.
+modes, the skew report and the divider simulation. ``make handoff`` writes
+them with a file list, and the integration notes describe them.
 
 Testbench runs
 ~~~~~~~~~~~~~~
