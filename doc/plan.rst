@@ -1837,7 +1837,7 @@ does not measure.
 
 The hand-off carries the block and lane abstracts, the constraints of both
 modes, the skew report and the divider simulation. ``make handoff`` writes
-them with a file list, and the integration notes describe them.
+them with a file list, as described in Murray-DSS integration notes (Views).
 
 Testbench runs
 ~~~~~~~~~~~~~~
