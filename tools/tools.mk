@@ -8,6 +8,7 @@ KLAYOUT := klayout
 EQCHECK := eqcheck
 
 SYNTH_SCRIPT := tools/synth.tcl
+ROUTER_HOOKS := tools/router_hooks.tcl
 EQUIV_SCRIPT := tools/equiv.tcl
 
 # $(call synthesize,top,sdc,macro libraries,black boxes,netlist): reports beside the netlist
@@ -23,7 +24,7 @@ synthesize = mkdir -p $(dir $(5))reports/synth $(dir $(5))logs $(dir $(5))stages
 # runs the flow's do- targets, which redo their step whatever the file dates say
 flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/$(BUILD)/$(1) \
-  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
+  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) ROUTER_HOOKS=$(CURDIR)/$(ROUTER_HOOKS) \
   SYNTH_NETLIST_FILES=$(CURDIR)/$(BUILD)/$(1)/synth.v \
   SDC_FILE=$(CURDIR)/$($(1)_SDC) \
   -o $(call results,$(1))/1_2_yosys.v -o $(call results,$(1))/1_2_yosys.sdc \

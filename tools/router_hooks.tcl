@@ -1,0 +1,28 @@
+# settings of the router's own, which the flow's hook scripts take from here by
+# `router_hook STEP` so that they keep to OpenROAD's commands themselves; the
+# flow macro of tools.mk names this file in ROUTER_HOOKS
+
+proc router_hook {step} {
+  switch -- $step {
+    global_place {
+      # noise cures: the router buffers nets into or over hardened blocks and
+      # nets that neighbours may disturb, for a crosstalk that no limit of the
+      # specification asks about and that sign-off does not time. At the top
+      # they took 3,979 buffers at placement and 15,668 after global routing
+      # once the placement kept no early repair. NOISE_CURES = 0 turns them
+      # off; the setting is kept in the database for the later steps
+      if {[info exists ::env(NOISE_CURES)] && $::env(NOISE_CURES) == 0} {
+        set_signoff_parts -noise_cures 0
+        puts "router hook: noise cures off"
+      }
+    }
+    global_route {
+      # long nets that miss setup may take wider wires and the next tracks,
+      # where those are free: the lanes' scan ports cross the die to the west edge
+      set_opt_config -wide_late_nets 2
+    }
+    default {
+      error "router_hook: no step $step"
+    }
+  }
+}
