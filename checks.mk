@@ -14,7 +14,8 @@ CLK_CORE_NS := 0.7407
 .PHONY: signoff-layout tools-check bench bench-build check-constraints check-floorplan check-floorplan-faults \
   divider-sim divider-sim-netlist reset-sim reset-sim-fault early signoff-function ci ci-checks \
   scan-sim scan-sim-faults clock-report flat-timing signoff signoff-lane signoff-top signoff-layout-lane \
-  signoff-layout-top netlist-checks placed-checks check-floorplan-final handoff-faults cell-growth
+  signoff-layout-top netlist-checks placed-checks check-floorplan-final handoff-faults cell-growth \
+  stage-figures power-breakdown
 
 $(BENCH_DIR)/obj/dss_tb: $(BENCH_FILES)
 	mkdir -p $(BENCH_DIR)
@@ -88,6 +89,20 @@ cell-growth:
 	  CELL_GROWTH_TABLE=$(CURDIR)/$(CELL_GROWTH)/dss.txt) || { grep '^FAIL' $(CELL_GROWTH)/dss.log || tail -5 $(CELL_GROWTH)/dss.log; exit 1; }
 	@cat $(CELL_GROWTH)/dss.txt
 
+# each level's cells, area and slack at each saved stage of the flow, and the power of
+# each level's own cells by kind from the last sign-off run's listing
+STAGE_FIGURES := $(BUILD)/checks/stage_figures
+
+stage-figures:
+	@mkdir -p $(STAGE_FIGURES)
+	BUILD=$(BUILD) ROUTER=$(LAYPNR) THREADS=2 scripts/stage_figures.sh dss_lane $(STAGE_FIGURES)
+	BUILD=$(BUILD) ROUTER=$(LAYPNR) THREADS=2 scripts/stage_figures.sh dss $(STAGE_FIGURES)
+
+power-breakdown:
+	@mkdir -p $(STAGE_FIGURES)
+	$(foreach level,$(LEVELS),python3 scripts/power_breakdown.py $(BUILD)/signoff/$(level)/power/instances.tsv \
+	  $(BUILD)/signoff/$(level)/report.json $(STAGE_FIGURES)/$(level).power.txt &&) true
+
 # sign-off subsets
 # beside the flow in CI, so on six cores
 signoff-function:
@@ -109,8 +124,9 @@ signoff-layout-lane:
 signoff-layout-top:
 	signoff run signoff/dss.toml -j $(THREADS) --only $(LAYOUT_CHECKS)
 
-# whole sign-off runs, one level at a time; RELEASE=1 applies the release bars
-SIGNOFF_FLAGS := $(if $(RELEASE),--release)
+# whole sign-off runs, one level at a time; RELEASE=1 applies the release bars, RECORD=1 writes
+# the figures to runs/signoff.csv
+SIGNOFF_FLAGS := $(if $(RELEASE),--release)$(if $(RECORD), --record)
 
 signoff-lane:
 	signoff run signoff/dss_lane.toml -j $(THREADS) $(SIGNOFF_FLAGS)

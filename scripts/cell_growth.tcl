@@ -57,6 +57,16 @@ proc family {master_name} {
   return $base
 }
 
+# the logic function of a cell: the clock inverters (CKINVDC) are inverters,
+# which repair may size a kept inverter to
+proc function {master_name} {
+  set base [family $master_name]
+  if {$base eq "CKINVDC"} {
+    return INV
+  }
+  return $base
+}
+
 proc is_register {master_name} {
   regexp {^(DFF|SDF|DLL|DHL|ICG)} [family $master_name]
 }
@@ -157,7 +167,8 @@ set kinds {
   hold {hold}
   {clock tree} {clkbuf_leaf clkbuf_sram clkbuf clkload clkdelay spine_delay spine tree_delay}
   scan {scan_lockup scan_gate scan_in_buffer scan_out_buffer}
-  {port buffers} {input output}
+  {port buffers} {input output port_buffer}
+  {planned trees} {tree}
 }
 set patterns {
   rebuffer {^rebuffer\d+$} split {^split\d+$} clone {^clone\d+$} load_slew {^load_slew\d+$}
@@ -167,7 +178,8 @@ set patterns {
   spine_delay {^spine_delay_\d+_\d+$} spine {^spine_\d+_(root|trunk|branch_\d+)$} tree_delay {^tree_delay_\d+$}
   scan_lockup {^scan_lockup_\d+$} scan_gate {^scan_gate_\d+$}
   scan_in_buffer {^scan_in_buffer_\d+$} scan_out_buffer {^scan_out_buffer_\d+$}
-  input {^input\d+$} output {^output\d+$}
+  input {^input\d+$} output {^output\d+$} port_buffer {^port_buffer_\d+$}
+  tree {^tree_\d+_\d+_}
 }
 
 proc classify {name master} {
@@ -242,7 +254,7 @@ foreach inst [$block getInsts] {
     incr resized
     if {[family $before] eq "DFFHQN" && [family $master_name] eq "SDFH"} {
       incr swapped
-    } elseif {[family $before] ne [family $master_name]} {
+    } elseif {[function $before] ne [function $master_name]} {
       lappend changed "$name ($before to $master_name)"
     }
     continue
@@ -290,7 +302,7 @@ say [format $row_format kind prefix cells "area (um2)"]
 set added_count 0
 set added_area 0.0
 set other_rows {}
-foreach kind {{setup and design repair} hold {clock tree} scan {port buffers} {tie cells} other} {
+foreach kind {{setup and design repair} hold {clock tree} scan {port buffers} {planned trees} {tie cells} other} {
   set rows {}
   dict for {key value} $added_by_kind {
     if {[lindex $key 0] eq $kind} {
