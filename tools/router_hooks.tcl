@@ -1,6 +1,7 @@
 # settings of the router's own, which the flow's hook scripts take from here by
 # `router_hook STEP` so that they keep to OpenROAD's commands themselves; the
-# flow macro of tools.mk names this file in ROUTER_HOOKS
+# flow macro of tools.mk names this file in ROUTER_HOOKS. A step either sets
+# what the database keeps or returns options for the step's own command
 
 proc router_hook {step} {
   switch -- $step {
@@ -20,6 +21,17 @@ proc router_hook {step} {
       # long nets that miss setup may take wider wires and the next tracks,
       # where those are free: the lanes' scan ports cross the die to the west edge
       set_opt_config -wide_late_nets 2
+    }
+    clock_tree_repair {
+      # extra options of the timing repair after the clock tree: where
+      # FEW_CELL_REPAIR is 1, setup repair changes only the cells of failing
+      # paths; otherwise, once one path falls under its aim, the router sizes
+      # every cell together for slack and area (RSZ-9969), which at the top
+      # added about 1,000 buffers on paths that met
+      if {[info exists ::env(FEW_CELL_REPAIR)] && $::env(FEW_CELL_REPAIR) == 1} {
+        return {-few_cells}
+      }
+      return {}
     }
     default {
       error "router_hook: no step $step"
