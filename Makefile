@@ -23,7 +23,10 @@ results = $(BUILD)/$(1)/results/asap7/$(1)/base
 # Stages are redone by content, not by file dates. A stage's digest covers the
 # files it reads, the previous stage's digest and its settings; it is stored
 # beside the stage's output once the stage has passed, and the stage is run
-# again whenever the digest or the output is missing or differs.
+# again whenever the digest or the output is missing or differs. The thread count is
+# not a setting: the router's results don't depend on it (both levels routed at 4 and
+# at 8 threads gave byte-identical final DEFs), and checks that run with fewer threads
+# beside a sign-off run must not redo a stage that the sign-off is reading.
 # $(call stage,level,name,inputs,settings,output,commands)
 define stage
 @mkdir -p $(BUILD)/$(1)/stamps
@@ -45,7 +48,7 @@ all: route-lane abstract-lane route-top
 # the routed database's last router violations, mended by a scripted eco that writes the
 # database the final stage reads
 # $(call route_eco,level,results)
-route_eco = $(call stage,$(1),eco,$(call stamp,$(1),route) flow/route_eco.tcl,$(THREADS),$(2)/5_route.odb,\
+route_eco = $(call stage,$(1),eco,$(call stamp,$(1),route) flow/route_eco.tcl,,$(2)/5_route.odb,\
   $(call flow_script,$(1),flow/route_eco.tcl,logs/route_eco.log,ECO_INPUT=$(CURDIR)/$(2)/5_route_unfixed.odb \
     ECO_OUTPUT=$(CURDIR)/$(2)/5_route.odb ECO_DRC_BEFORE=$(CURDIR)/$(BUILD)/$(1)/reports/asap7/$(1)/base/5_route_drc_unfixed.rpt \
     ECO_DRC=$(CURDIR)/$(BUILD)/$(1)/reports/asap7/$(1)/base/5_route_drc.rpt) && tail -2 $(BUILD)/$(1)/logs/route_eco.log)
@@ -66,18 +69,19 @@ synth-lane:
 place-lane: synth-lane
 	$(call stage,dss_lane,place,$(call stamp,dss_lane,synth) $(dss_lane_SDC) $(LANE_FLOW) \
 	  $(wildcard flow/dss_lane/*.tcl) flow/scan/swap.tcl flow/scan/stitch.tcl flow/strap_clearance.tcl flow/place_repair.tcl flow/place_report.tcl flow/slack_table.tcl,\
-	  $(THREADS),$(LANE)/3_place.odb,\
+	  ,$(LANE)/3_place.odb,\
 	  mkdir -p $(LANE) && cp $(BUILD)/dss_lane/synth.v $(LANE)/1_2_yosys.v && cp $(dss_lane_SDC) $(LANE)/1_2_yosys.sdc && \
 	  $(call flow,dss_lane,do-1_synth do-floorplan do-place) && \
 	  $(call flow_script,dss_lane,flow/write_def.tcl,logs/write_def.log,DATABASE=$(CURDIR)/$(LANE)/3_place.odb DEF=$(CURDIR)/$(BUILD)/dss_lane/placed.def))
 
 cts-lane: place-lane
-	$(call stage,dss_lane,cts,$(call stamp,dss_lane,place) flow/clock_tree_pre.tcl flow/clock_tree_post.tcl flow/shift_enable.tcl,,$(LANE)/4_cts.odb,\
+	$(call stage,dss_lane,cts,$(call stamp,dss_lane,place) flow/clock_tree_pre.tcl flow/clock_tree_post.tcl flow/shift_enable.tcl \
+	  $(ROUTER_HOOKS),,$(LANE)/4_cts.odb,\
 	  $(call flow,dss_lane,do-cts))
 
 # global and detailed routing, fill, the final database and GDS
 route-lane: cts-lane
-	$(call stage,dss_lane,route,$(call stamp,dss_lane,cts) flow/global_route_pre.tcl,,$(LANE)/5_route_unfixed.odb,\
+	$(call stage,dss_lane,route,$(call stamp,dss_lane,cts) flow/global_route_pre.tcl $(ROUTER_HOOKS),,$(LANE)/5_route_unfixed.odb,\
 	  $(call flow,dss_lane,do-route) && cp $(LANE)/5_route.odb $(LANE)/5_route_unfixed.odb && \
 	  cp $(BUILD)/dss_lane/reports/asap7/dss_lane/base/5_route_drc.rpt $(BUILD)/dss_lane/reports/asap7/dss_lane/base/5_route_drc_unfixed.rpt)
 	$(call route_eco,dss_lane,$(LANE))
@@ -94,7 +98,7 @@ corner_view = $(call flow_script,$(1),flow/abstract.tcl,logs/abstract_$(2).log,D
   LIBERTY=$(CURDIR)/$(BUILD)/$(1)/abstract/$(1)_$(2).lib $(4))
 
 abstract-lane: route-lane
-	$(call stage,dss_lane,abstract,$(call stamp,dss_lane,final) flow/abstract.tcl,$(THREADS),$(BUILD)/dss_lane/abstract/dss_lane_fast.lib,\
+	$(call stage,dss_lane,abstract,$(call stamp,dss_lane,final) flow/abstract.tcl,,$(BUILD)/dss_lane/abstract/dss_lane_fast.lib,\
 	  mkdir -p $(BUILD)/dss_lane/abstract && \
 	  $(call corner_view,dss_lane,slow,$(SLOW_CELL_LIBS) $(LANE_MACRO_LIBS),LEF=$(CURDIR)/$(BUILD)/dss_lane/abstract/dss_lane.lef) && \
 	  $(call corner_view,dss_lane,fast,$(FAST_CELL_LIBS) $(LANE_MACRO_LIBS)) && \
@@ -116,18 +120,20 @@ synth-top: abstract-lane
 
 place-top: synth-top
 	$(call stage,dss,place,$(call stamp,dss,synth) $(dss_SDC) $(TOP_FLOW) $(LANE_ABSTRACT) \
-	  $(wildcard flow/dss/*.tcl) flow/scan/swap.tcl flow/scan/stitch.tcl flow/strap_clearance.tcl flow/place_repair.tcl flow/place_report.tcl flow/slack_table.tcl,\
-	  $(THREADS),$(TOP)/3_place.odb,\
+	  $(wildcard flow/dss/*.tcl) flow/scan/swap.tcl flow/scan/stitch.tcl flow/strap_clearance.tcl flow/place_repair.tcl flow/place_report.tcl flow/slack_table.tcl \
+	  flow/fanout_tree.tcl $(ROUTER_HOOKS),\
+	  ,$(TOP)/3_place.odb,\
 	  mkdir -p $(TOP) && cp $(BUILD)/dss/synth.v $(TOP)/1_2_yosys.v && cp $(dss_SDC) $(TOP)/1_2_yosys.sdc && \
 	  $(call flow,dss,do-1_synth do-floorplan do-place LANE_VIEWS=$(CURDIR)/$(LANE_VIEWS)) && \
 	  $(call flow_script,dss,flow/write_def.tcl,logs/write_def.log,DATABASE=$(CURDIR)/$(TOP)/3_place.odb DEF=$(CURDIR)/$(BUILD)/dss/placed.def))
 
 cts-top: place-top
-	$(call stage,dss,cts,$(call stamp,dss,place) flow/clock_tree_pre.tcl flow/clock_tree_post.tcl flow/shift_enable.tcl,,$(TOP)/4_cts.odb,\
+	$(call stage,dss,cts,$(call stamp,dss,place) flow/clock_tree_pre.tcl flow/clock_tree_post.tcl flow/shift_enable.tcl \
+	  flow/dss/scan_port_hold.tcl $(ROUTER_HOOKS),,$(TOP)/4_cts.odb,\
 	  $(call flow,dss,do-cts LANE_VIEWS=$(CURDIR)/$(LANE_VIEWS)))
 
 route-top: cts-top
-	$(call stage,dss,route,$(call stamp,dss,cts) flow/global_route_pre.tcl,,$(TOP)/5_route_unfixed.odb,\
+	$(call stage,dss,route,$(call stamp,dss,cts) flow/global_route_pre.tcl $(ROUTER_HOOKS),,$(TOP)/5_route_unfixed.odb,\
 	  $(call flow,dss,do-route LANE_VIEWS=$(CURDIR)/$(LANE_VIEWS)) && cp $(TOP)/5_route.odb $(TOP)/5_route_unfixed.odb && \
 	  cp $(BUILD)/dss/reports/asap7/dss/base/5_route_drc.rpt $(BUILD)/dss/reports/asap7/dss/base/5_route_drc_unfixed.rpt)
 	$(call route_eco,dss,$(TOP))
@@ -139,7 +145,7 @@ route-top: cts-top
 
 # the top's abstract for the chip, with the lanes' views of the same corner
 abstract-top: route-top
-	$(call stage,dss,abstract,$(call stamp,dss,final) $(call stamp,dss_lane,abstract) flow/abstract.tcl,$(THREADS),$(BUILD)/dss/abstract/dss_fast.lib,\
+	$(call stage,dss,abstract,$(call stamp,dss,final) $(call stamp,dss_lane,abstract) flow/abstract.tcl,,$(BUILD)/dss/abstract/dss_fast.lib,\
 	  mkdir -p $(BUILD)/dss/abstract && \
 	  $(call corner_view,dss,slow,$(SLOW_CELL_LIBS) $(TOP_MACRO_LIBS) $(CURDIR)/$(LANE_VIEWS)/dss_lane_slow.lib,LEF=$(CURDIR)/$(BUILD)/dss/abstract/dss.lef FREE_TRACK_LAYER=M7) && \
 	  $(call corner_view,dss,fast,$(FAST_CELL_LIBS) $(TOP_MACRO_LIBS) $(CURDIR)/$(LANE_VIEWS)/dss_lane_fast.lib) && \

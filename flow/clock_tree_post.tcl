@@ -152,12 +152,23 @@ puts "clock tree: $trunks trunk nets at double width and spacing"
 set ::clock_tree_built 1
 read_sdc $::env(FUNCTIONAL_SDC)
 source $::env(FLOW_DIR)/shift_enable.tcl
+# a level's own additions for hold repair, which the later steps read from
+# the constraints written with this step (the top's scan port hold)
+if {[info exists ::env(HOLD_CONSTRAINTS_TCL)]} {
+  source $::env(HOLD_CONSTRAINTS_TCL)
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 source $::env(FLOW_DIR)/slack_table.tcl
 slack_table $::env(REPORTS_DIR)/4_cts_slack_before_repair.txt
-repair_timing_helper
+# the router's own options for this repair, if any (ROUTER_HOOKS)
+set repair_options {}
+if {[info exists ::env(ROUTER_HOOKS)]} {
+  source $::env(ROUTER_HOOKS)
+  set repair_options [router_hook clock_tree_repair]
+}
+repair_timing_helper {*}$repair_options
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

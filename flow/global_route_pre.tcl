@@ -1,6 +1,9 @@
-# long nets that miss setup may take wider wires and the next tracks, where
-# those are free: the lanes' scan ports cross the die to the west edge
-set_opt_config -wide_late_nets 2
+# the router's own settings for global routing (wide late nets)
+if {![info exists ::env(ROUTER_HOOKS)]} {
+  utl::error FLW 950 "ROUTER_HOOKS names no file of router settings"
+}
+source $::env(ROUTER_HOOKS)
+router_hook global_route
 
 # global routing keeps 15% of each layer back, not the platform's quarter,
 # under which the top read 74 M6 edges over capacity at the lanes' pin mouths

@@ -40,6 +40,31 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.65
 export SCAN_CHAINS = 32 3 {clk_core} 35 1 {clk_ring}
 
+# placement and repair (see runs/recovery.rst): timing-driven placement keeps
+# none of the repair passes that it makes while the cells are still bunched
+# (16,370 buffers at release 1.0), and the router's noise cures on nets into and
+# over the lanes and SRAMs are off, since no limit asks for them
+export GPL_KEEP_OVERFLOW = 0
+export NOISE_CURES = 0
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/dss/pre_global_place.tcl
+# after global placement: the scan stitch, with each lockup latch beside the
+# last flop of the tree that the chain leaves, buffers
+# on the output ports that a lane drives, and a planned tree for scan_en
+# (flow/fanout_tree.tcl)
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/dss/post_global_place.tcl
+export SCAN_LOCKUP_SHARE = 0
+export PORT_BUFFER_CELL = BUFx4f_ASAP7_75t_R
+export TREE_MIN_LOADS = 1000
+export TREE_FANOUT = 48
+export TREE_LEAF_CELL = BUFx2_ASAP7_75t_R
+export TREE_CELL = BUFx4f_ASAP7_75t_R
+
+# clock tree and after: hold repair also covers scan mode's port hold
+export HOLD_CONSTRAINTS_TCL = $(FLOW_DIR)/dss/scan_port_hold.tcl
+export SCAN_PORT_HOLD_PS = 15
+# the repair after the clock tree changes only the cells of failing paths
+export FEW_CELL_REPAIR = 1
+
 # lane clock pins: matched spines from beside each source, which reach the pins at about
 # 190 ps at the slow corner once routed, as the lane's constraints take it; their runs
 # along the lane row lie just inside the strip, above the channel's feed buses; the top's

@@ -225,7 +225,14 @@ foreach {first_index chain_count roots} $::env(SCAN_CHAINS) {
         [$latch findITerm D] connect $source
         [$latch findITerm CLK] connect $source_clock
         [$latch findITerm Q] connect $latch_out
-        scan_place_near $latch $x $y
+        # placed SCAN_LOCKUP_SHARE of the way from the last flop of the old tree to the next
+        # flop (1, beside the next flop, where it is not set); nearer the last flop the
+        # half-cycle path into the latch, timed with the launching clock's own uncertainty,
+        # gets less of the distance and the path out of it more
+        set share [expr {[info exists ::env(SCAN_LOCKUP_SHARE)] ? $::env(SCAN_LOCKUP_SHARE) : 1.0}]
+        lassign $source_xy last_x last_y
+        scan_place_near $latch [expr {$last_x + round($share * ($x - $last_x))}] \
+          [expr {$last_y + round($share * ($y - $last_y))}]
         set source $latch_out
         incr lockup_count
         incr lockups
@@ -238,6 +245,7 @@ foreach {first_index chain_count roots} $::env(SCAN_CHAINS) {
       }
       set source_tree $tree
       set source_clock [[$inst findITerm CLK] getNet]
+      set source_xy [list $x $y]
       puts $order_file "$index\t$position\t[$inst getName]\t$tree"
       incr position
     }
