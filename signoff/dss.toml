@@ -107,3 +107,15 @@ build = "cp tests/cases/dss.func.half_uncertainty.sdc constraints/dss.func.sdc"
 command = "tclsh scripts/check_constraints.tcl"
 says = "clk_half own setup uncertainty: 22"
 needs = ["build/dss/synth.v", "build/dss_lane/synth.v"]
+
+# release 1.1 targets of the top's own, beside the locked limits (Release 1.1 recovery in
+# runs/): cell area 10% under release 1.0's 6,767.9 um2, and power at the workload 1.26 mW
+# (10% of the top's own 12.65 mW) under release 1.0's 114.39 mW. Routed run E14 met both
+# (5,129 um2; 11.30 mW in the top's own cells, 113.04 mW with the lanes and SRAMs)
+[[goal]]
+figure = "cell_area_um2"
+max = 6090
+
+[[goal]]
+figure = "power_mw"
+max = 113.1
