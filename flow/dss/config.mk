@@ -48,9 +48,8 @@ export GPL_KEEP_OVERFLOW = 0
 export NOISE_CURES = 0
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/dss/pre_global_place.tcl
 # after global placement: the scan stitch, with each lockup latch beside the
-# last flop of the tree that the chain leaves, buffers
-# on the output ports that a lane drives, and a planned tree for scan_en
-# (flow/fanout_tree.tcl)
+# last flop of the tree that the chain leaves, buffers on the output ports that
+# a lane drives, and a planned tree for scan_en (flow/fanout_tree.tcl)
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/dss/post_global_place.tcl
 export SCAN_LOCKUP_SHARE = 0
 export PORT_BUFFER_CELL = BUFx4f_ASAP7_75t_R
