@@ -140,10 +140,11 @@ netlist-checks:
 	  check-floorplan check-floorplan-final check-floorplan-faults check-constraints cell-growth
 
 # every level from its sources to GDS and the hand-off views with the clock report and the
-# divider simulations, the sign-off command at each level, and the project's own scripts; a
-# failed step does not stop the later ones
+# divider simulations, the sign-off command at each level, and the project's own scripts, then
+# the figures by stage and the power by kind from that run; a failed step does not stop the
+# later ones
 SIGNOFF_STEPS := tools-check views all pictures handoff handoff-faults signoff-lane signoff-top+netlist-checks \
-  reset-sim reset-sim-fault
+  reset-sim reset-sim-fault stage-figures power-breakdown
 
 signoff:
 	scripts/ci_steps.sh $(SIGNOFF_STEPS)
