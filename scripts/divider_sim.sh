@@ -35,7 +35,8 @@ netlist)
   defines=-DDSS_NETLIST
 
   # the kit's combinational models, its flop re-implementation and our own
-  # sequential models, copied for each threshold voltage the netlists use
+  # sequential models, in every drive that repair may size them to, copied for
+  # each threshold voltage the netlists use
   kit=$FLOW_HOME/platforms/asap7/verilog/stdcell
   mkdir -p "$work/cells"
   cat "$kit"/asap7sc7p5t_AO_RVT_TT_201020.v "$kit"/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
@@ -61,6 +62,12 @@ module SDFHx4_ASAP7_75t_R (output reg QN, input D, input SE, input SI, input CLK
   always @(posedge CLK) QN <= !(SE ? SI : D);
 endmodule
 module DLLx1_ASAP7_75t_R (output reg Q, input D, input CLK);
+  always @(CLK or D) if (!CLK) Q = D;
+endmodule
+module DLLx2_ASAP7_75t_R (output reg Q, input D, input CLK);
+  always @(CLK or D) if (!CLK) Q = D;
+endmodule
+module DLLx3_ASAP7_75t_R (output reg Q, input D, input CLK);
   always @(CLK or D) if (!CLK) Q = D;
 endmodule
 EOF
