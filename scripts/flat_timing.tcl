@@ -127,15 +127,26 @@ proc is_buffer {instance} {
     [[[lindex $outputs 0] liberty_port] function] eq [get_name [[lindex $inputs 0] liberty_port]]}]
 }
 
-proc buffer_tree_loads {net} {
+# repair also carries a signal through pairs of inverters
+proc is_inverter {instance} {
+  set inputs [get_pins -of_objects $instance -filter "direction == input"]
+  set outputs [get_pins -of_objects $instance -filter "direction == output"]
+  return [expr {[llength $inputs] == 1 && [llength $outputs] == 1 &&
+    [[[lindex $outputs 0] liberty_port] function] eq "![get_name [[lindex $inputs 0] liberty_port]]"}]
+}
+
+# the loads behind a net's buffers and inverters, each with the number of
+# inverters before it, modulo 2
+proc buffer_tree_loads {net {inverted 0}} {
   set found {}
   foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
     if {![$pin is_leaf]} continue
     set instance [$pin instance]
-    if {[is_buffer $instance]} {
-      lappend found {*}[buffer_tree_loads [[lindex [get_pins -of_objects $instance -filter "direction == output"] 0] net]]
+    if {[is_buffer $instance] || [is_inverter $instance]} {
+      set next [expr {($inverted + [is_inverter $instance]) % 2}]
+      lappend found {*}[buffer_tree_loads [[lindex [get_pins -of_objects $instance -filter "direction == output"] 0] net] $next]
     } else {
-      lappend found $pin
+      lappend found [list $pin $inverted]
     }
   }
   return $found
@@ -157,7 +168,7 @@ proc source_port {pin} {
       return ""
     }
     set instance [$driver instance]
-    if {![is_buffer $instance]} {
+    if {![is_buffer $instance] && ![is_inverter $instance]} {
       return ""
     }
     set net [[lindex [get_pins -of_objects $instance -filter "direction == input"] 0] net]
@@ -172,7 +183,8 @@ sta::worst_slack -max
 # clock gates held open
 # OpenSTA passes no rising edge through a clock gate whose enable is held at 1 by case analysis,
 # which would leave every register behind the gate untimed in scan. The constant is therefore
-# moved from the port onto the other cells that its buffer tree reaches.
+# moved from the port onto the other cells that its tree of buffers and inverters reaches,
+# inverted behind an odd number of inverters.
 set gates [clock_gates]
 set held_ports {}
 foreach gate $gates {
@@ -202,9 +214,10 @@ foreach port $held_ports {
   set port_pin [[sta::top_instance] find_pin $port]
   set value [sta::pin_case_logic_value $port_pin]
   unset_case_analysis [get_ports $port]
-  foreach load [buffer_tree_loads [[$port_pin term] net]] {
+  foreach entry [buffer_tree_loads [[$port_pin term] net]] {
+    lassign $entry load inverted
     if {[lsearch $gates [$load instance]] < 0} {
-      set_case_analysis $value $load
+      set_case_analysis [expr {$inverted ? 1 - $value : $value}] $load
     }
   }
   puts "case analysis of $port moved onto its loads, off the clock gates"
