@@ -189,3 +189,87 @@ checks by their make target.
      - The held registers are written only by a commit. A ring reset clears
        the committed flag, and a reload is answered only while it is set.
      - ``+test=reload``
+
+Release 1.1 recovery
+--------------------
+
+The release 1.1 recovery work (taking back the top's repair buffers and their
+power after release 1.0, with the testbench and model locked) was reviewed
+before it began, from the requirements, the locked limits and release 1.0's
+records, for ways in which it could lead to a broken or unsignable release.
+That gave J1 to J5. The runs named are those of Release 1.1 recovery and of
+release 1.1's whole sign-off runs in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - J1
+     - With the area and power targets set as goals from the start, a best
+       figure short of a target fails the goals check, and under
+       ``--release`` a pending row no longer leaves an item open, so the
+       release would fail for a target that the project set itself.
+     - high
+     - A target becomes a goal in ``signoff/dss.toml`` only once a routed
+       run has met it. A target still missed after three different attempts
+       keeps a goal at its best figure and stands as a row of the project's
+       own in ``signoff/pending`` and in the README; if nothing was gained,
+       release 1.0 stays the release.
+     - the goals check of the release 1.1 run (``cell_area_um2``,
+       ``power_mw``), and its pending list
+   * - J2
+     - The record check holds each main figure within 2% of
+       ``runs/signoff.csv``, and ``--record`` is refused with ``--release``,
+       while this work moves the top's cell area by far more than 2%. A
+       clean release run of a commit that still carries release 1.0's record
+       fails, and renewing the record afterwards changes the commit that was
+       rebuilt. A clone with no locked limits beside it leaves the lock
+       uncompared.
+     - high
+     - Whole runs with ``--record`` in the working checkout first, lane then
+       top, with each moved figure explained and the record committed; then
+       the clean clone of that commit, placed beside the working checkout so
+       that the lock is compared.
+     - the record and lock checks of the release 1.1 run
+   * - J3
+     - Release 1.0's placement database holds 47,670 cells and 17,756 repair
+       cells, its final one 53,129 and 21,488, so an idea judged at
+       placement against the final figures reads 5,459 cells better while
+       changing nothing. Hold buffers come only with the clock tree and
+       global route, and the top's own cells draw 12.6 mW of the 114.4 mW.
+     - high
+     - Release 1.0's figures are taken at each stage from its stage
+       databases, and each idea is compared with the same stage; hold is
+       judged from the clock tree on; kept ideas are confirmed in routed runs
+       with the sign-off command's slack and power checks; the power target
+       is stated against the top's own share.
+     - ``make stage-figures`` on release 1.0 and on each run (Baseline by
+       stage and Ideas judged in Release 1.1 recovery), ``make
+       power-breakdown``
+   * - J4
+     - The wide nets are the vertical filter's tap select, where two of the
+       top's four surviving mutants sit. At 26 of 30 the top is at the
+       mutant bar, so one new survivor fails ``mutants``, and with the
+       testbench locked no better test is allowed.
+     - high
+     - No RTL change in release 1.1. The select nets were judged with a
+       planned buffer tree (not kept, since repair took them with fewer
+       buffers once its causes were gone), and synthesis was left as it was.
+     - the mutants check of the release 1.1 run
+   * - J5
+     - Kinds of added cells are read from name prefixes, so a tree of the
+       same buffers under another prefix cuts the repair count without
+       removing a cell. Mapping the 5,186 full adders as two XOR2x1 and a
+       MAJx2 would add about 1,400 um2 while the count improved.
+     - medium
+     - The count is a record, not a target: the targets are cell area and
+       power. Planned trees are counted as a kind of their own, and the
+       adder mapping was judged by area first and not run, since the
+       adders' buffers were gone once the placement kept no early repair.
+     - cell area at the top in the release 1.1 run, and the cell count by
+       kind (Top cell growth, release 1.1)

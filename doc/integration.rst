@@ -158,8 +158,8 @@ Results and estimates. The tree places the mean arrival of the top's registers w
 ``clk_core`` pin at the slow corner (Clock trees in the plan).
 
 Every input, the clock pins included, is modelled as driven by
-``BUFx2_ASAP7_75t_R``, which adds 29.6 ps at the slow corner before the
-block's tree (clock report of release 1.0). The chip must drive ``clk_core`` and
+``BUFx2_ASAP7_75t_R``, which adds 28.9 ps at the slow corner before the
+block's tree (clock report of release 1.1). The chip must drive ``clk_core`` and
 ``clk_ring`` at least as strongly, since the tree was balanced and its
 insertion measured with that driver. In ``scan`` both clocks run at 10 ns.
 
@@ -262,8 +262,10 @@ The block has 36 scan chains on ``scan_in[35:0]`` and ``scan_out[35:0]``. In
 ``scan`` mode ``scan_mode`` holds the dividers' clock gates open, so every
 register on the core side is clocked by ``clk_core``, and chain 35 is clocked
 by ``clk_ring``. Both clocks shift at 100 MHz (10 ns) with ``scan_en`` high,
-and ``scan_en`` reaches the flops over a buffer tree timed at that rate.
-Lengths are those of the routed netlists (scan shift simulation of release 1.0).
+and ``scan_en`` reaches the flops over a buffer tree timed at that rate (at
+the top a planned tree of 117 buffers, with the repair's buffers behind its
+leaves). Lengths are those of the routed netlists (scan shift simulation of
+release 1.1).
 
 .. list-table::
    :header-rows: 1
@@ -339,13 +341,13 @@ in a lane (VSS) (release sign-off), at the specified SRAM power.
 Results and estimates
 ---------------------
 
-The figures in this section come from the clean rebuild of release 1.0,
-commit 2ec7248 (Clean rebuild and release 1.0 in runs/). The block is signed
-off at both levels with slack of +65.3 ps (top) and
-+14.6 ps (lane) for setup at the slow corner and +2.6 ps and +1.1 ps for hold
-at the fast corner (release sign-off). Timed flat across the hierarchy,
-it has +57.5 ps of setup at the slow corner and +3.2 ps of hold at the fast
-corner (flat timing of release 1.0).
+The figures in this section come from the whole sign-off run of release 1.1
+(Release 1.1 record in Whole sign-off, runs/). The block is signed off at both
+levels with slack of +75.9 ps (top) and +14.6 ps (lane) for setup at the
+slow corner and +5.8 ps and +1.1 ps for hold at the fast corner (release
+sign-off). Timed flat across the hierarchy, it has +63.9 ps of setup at
+the slow corner and +6.4 ps of hold at the fast corner (flat timing of
+release 1.1). The lane is the layout of release 1.0, unchanged.
 
 The clock report reads the routed top and lanes flat with the function-mode
 constraints, one session at each corner. It measures the insertion of each
@@ -354,7 +356,7 @@ one clock across the lane boundary, the skew at every register pair between
 ratios against its bound, and the arrival of ``clk_core`` and ``clk_half`` at
 each lane's pins against the lane's window of 190 +- 15 ps. Latencies count
 from the clock pin after its driver and through the clock gate for the
-divided clocks. Figures are in ps (clock report of release 1.0).
+divided clocks. Figures are in ps (clock report of release 1.1).
 
 .. list-table::
    :header-rows: 1
@@ -364,36 +366,36 @@ divided clocks. Figures are in ps (clock report of release 1.0).
      - Fast
      - Bound
    * - ``clk_core`` / ``clk_half`` / ``clk_quarter`` insertion, top
-     - 347.1 / 334.0 / 356.3
-     - 177.7 / 186.1 / 205.2
+     - 315.5 / 343.8 / 338.7
+     - 165.3 / 198.5 / 180.8
      - 380 / 450 / 450
    * - ``clk_core`` / ``clk_half`` insertion, lanes
-     - 374.6 / 339.8
-     - 219.5 / 206.2
+     - 374.2 / 337.1
+     - 219.6 / 206.4
      - 650 / 765
    * - skew within ``clk_core`` / ``clk_half`` / ``clk_quarter`` / ``clk_ring``, top
-     - 39.5 / 26.3 / 46.2 / 13.0
-     - 14.9 / 22.7 / 36.2 / 9.1
+     - 33.3 / 27.5 / 40.4 / 10.8
+     - 21.2 / 33.7 / 19.8 / 5.5
      - 60
    * - worst pair of one clock across the lane boundary (836 pairs)
-     - 59.4
-     - 51.9
+     - 80.8
+     - 70.8
      - 120
    * - worst pair between ratios in the top
-     - 37.7
-     - 36.3
+     - 37.9
+     - 37.6
      - 60
    * - worst pair between ratios with a lane register (3,321 pairs in all)
-     - 40.4
-     - 41.3
+     - 48.7
+     - 60.7
      - 120
    * - lane pins, arrival
-     - 182.5 to 185.1
-     - 112.0 to 114.1
+     - 179.3 to 184.1
+     - 111.8 to 114.1
      - 190 +- 15, slow corner
    * - ``clk_core`` against ``clk_half`` at one lane's pins
+     - 4.4
      - 1.7
-     - 1.3
      - 30
 
 Every bound is met at both corners. The report leaves out pairs with
@@ -404,7 +406,7 @@ with shift and capture cycles, and through a reset after each. It checks that
 ``clk_half`` and ``clk_quarter`` both rise on the first ``clk_core`` edge
 after the release and then on every second and fourth edge, and that both
 follow ``clk_core`` while ``scan_mode`` is high. It passes on the RTL and on
-the routed netlists (divider simulation of release 1.0). The crossings between ratios
+the routed netlists (divider simulation of release 1.1). The crossings between ratios
 are timed with no synchronizer, so they rely on this alignment.
 
 The kit's SRAMs have a typical timing view only. Their clock-to-output of
@@ -412,9 +414,10 @@ The kit's SRAMs have a typical timing view only. Their clock-to-output of
 through the SRAMs, the block's Liberty arcs and slack included, is an
 estimate. The SRAM power is the specification's 4 mW for each 256x128 and
 2.5 mW for each smaller SRAM, 81 mW for the block's 30 SRAMs, not a figure
-from the kit. The power at the workload (114.4 mW for the top and 15.2 mW for
-a lane, release sign-off) and the static drop rest on it and are
-estimates.
+from the kit. The power at the workload (113.0 mW for the top and 15.2 mW
+for a lane, release sign-off) and the static drop rest on it and are
+estimates. The SRAMs' figure in the power check also counts the switching of
+the top's wires at the SRAM outputs (0.31 mW in release 1.1).
 
 Known weaknesses
 ----------------
@@ -432,12 +435,18 @@ Known weaknesses
      - Known weaknesses in the plan
    * - Four of the top's 30 mutants and three of its 20 control mutants survive the testbench, and three of the lane's 20 control mutants. One survivor rests on the ``dens_ready`` timing after a ``dens_sof`` restart, which the specification leaves open, and one, the quarter-rate gate's test enable stuck at 0, shows only in capture mode with the resets released, which the divider simulation covers.
      - Mutant survivors in runs/
-   * - The top's global route leaves one or two gcell edges one track over the router's reserve, at the line buffers' pin channels. The detailed route and the route eco close it with no violation.
+   * - The top's global route leaves 14 gcell edges one track over the router's reserve (two in release 1.0), at the line buffers' pin channels. The detailed route closes it with no violation.
      - Top global routing overflow in runs/
    * - Hold at the lane's pins is met by 1.1 ps at the fast corner (``cov_data[115]``), against a minimum input delay that counts on the top's launching flops.
      - Lane port hold and Whole sign-off in runs/
-   * - The ``clk_quarter`` registers sit about 25 ps behind the other clocks', because their gate takes the tree's root buffer, and their skew is the largest in the top (46.2 ps against 60 ps).
+   * - The ``clk_quarter`` gate takes the tree's root buffer, and ``clk_quarter`` has the largest skew in the top at the slow corner (40.4 ps against 60 ps). One clock across the lane boundary reaches 80.8 ps of its 120 ps (release 1.0: 59.4 ps), since the top's ``clk_core`` tree is shorter in release 1.1.
      - Clock trees in the plan, Clock report with lane spines in runs/
+   * - The sign-off command's RTL check leaves 468 of the top's 19,283 compare points (the factor unit's ``denominators``) and 714 of the lane's 7,436 (the dose unit's ``dose_value``) to 20,000 random cycles. The project's equivalence check proves the routed netlists at every output and macro input, with registers free, not each of those registers' next state.
+     - Known weaknesses in the plan
+   * - Release 1.1 meets its power aim at the top by 0.06 mW, and the clock tree's size moved its power by up to 0.12 mW between layouts that differed little.
+     - Known weaknesses in the plan, Release 1.1 recovery in runs/
+   * - The planned ``scan_en`` tree has ``BUFx2`` leaves of up to 48 loads; repair added 123 buffers behind them, so the tree did not take the place of the repair buffers.
+     - Top cell growth, release 1.1 in runs/
    * - The rule deck runs on a sample of windows, 145 of the top's 722 in the release run. Two earlier draws of 290 windows passed as well.
      - Whole sign-off in runs/
    * - The clock report reads the function mode only, and flat timing lists the three worst paths of each view, not the worst inside the lanes.

@@ -557,6 +557,27 @@ undefined, and one, a density map restarted by ``dens_sof``, only delays
 ``dens_ready`` by one ``clk_quarter`` cycle, which the density rate allows
 (Mutant survivors in runs/).
 
+The sign-off command's RTL check proves each level's synthesized netlist
+against the RTL point by point, but not all points: 468 of the top's 19,283
+(the factor unit's ``denominators``) and 714 of the lane's 7,436 (the dose
+unit's ``dose_value``) rest on 20,000 random cycles in 64 runs, with no
+difference found. The project's own equivalence check (``make equiv``)
+proves each routed netlist equal to the RTL at every output and every macro
+input (276 and 2,688 at the top, 69 and 584 in the lane), with registers
+free rather than paired, the RTL starting in whichever state serves,
+``scan_en`` held at 0 and glitches not looked for. It covers what those registers do at the pins, but not each
+register's next state on its own.
+
+Release 1.1 meets its power aim at the top by 0.06 mW (113.04 mW against
+113.1 mW). Between the recovery runs, small changes of placement moved the
+clock tree between 272 and 374 cells and its power by up to 0.12 mW, so a
+later layout change can cross the aim. The SRAMs' figure in the power check
+counts the switching of the top's wires at the SRAM outputs; with fewer
+buffers there it rose from 41.19 to 41.31 mW, while the SRAMs' specified
+41.0 mW is unchanged. The planned tree of ``scan_en`` has ``BUFx2`` leaves of
+up to 48 loads, which the router's slew estimate finds too weak, so repair
+added 123 buffers behind them (Top cell growth, release 1.1).
+
 Memories
 --------
 

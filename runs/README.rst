@@ -213,8 +213,172 @@ and their timing comes from extracted parasitics.
      - 0
      - 37,424 (53%)
 
+   * - :doc:`signoff` (Release 1.1 record)
+     - lane
+     - whole sign-off with the record, SIGNOFF PASS, layout of release 1.0
+     - 17,197
+     - +14.6
+     - 0
+     - +1.1 (fast)
+     - 0
+     - 0
+     - 3,413 (66%)
+   * - :doc:`signoff` (Release 1.1 record)
+     - top
+     - whole sign-off with the record, SIGNOFF PASS, goals of release 1.1 met
+     - 44,695
+     - +75.9
+     - 0
+     - +5.8 (fast)
+     - 14
+     - 0
+     - 35,786 (51%)
+   * - :doc:`recovery` (E1)
+     - top
+     - routed (flow); placement keeps no early repair: kept, with E4
+     - 62,236
+     - +51.9 (flow)
+     - 0
+     - +8.2 (flow)
+     -
+     - 0
+     - 37,294 (53%)
+   * - :doc:`recovery` (E2)
+     - top
+     - global route stopped: stock power recovery cannot run on two corners; not kept
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - :doc:`recovery` (E3)
+     - top
+     - routed (flow); E1 with spend_slack: not kept, 34 um2 for 5 ps
+     - 61,721
+     - +46.7 (flow)
+     - 0
+     - +5.0 (flow)
+     -
+     - 0
+     - 37,261 (53%)
+   * - :doc:`recovery` (E4)
+     - top
+     - routed, partial sign-off; E1 with noise cures off: kept (electrical failed at 15 lane-driven ports, mended in E7)
+     - 43,913
+     - +33.5
+     - 0
+     - +3.8 (fast)
+     -
+     - 0
+     - 35,756 (50%)
+   * - :doc:`recovery` (E5)
+     - top
+     - routed (flow); E4 with spend_slack: not kept, more area
+     - 44,598
+     - +45.7 (flow)
+     - 0
+     - +4.6 (flow)
+     -
+     - 0
+     - 35,808 (51%)
+   * - :doc:`recovery` (E6)
+     - top
+     - routed (flow); E4 with trees on all nets over 200 loads: not kept, more cells and less slack
+     - 44,090
+     - +66.4 (flow)
+     - 0
+     - +7.3 (flow)
+     -
+     - 0
+     - 35,767 (50%)
+   * - :doc:`recovery` (E7)
+     - top
+     - detailed routing stopped after 15 min without converging; port buffers and scan_en tree: kept
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - :doc:`recovery` (E8)
+     - top
+     - routed, partial sign-off; E7 with own power recovery: not kept, nothing recovered (scan-mode hold failed)
+     - 44,201
+     - +47.0
+     - 0
+     - -14.9 (scan, slow)
+     -
+     - 0
+     - 35,762 (50%)
+   * - :doc:`recovery` (E9)
+     - top
+     - routed (flow); recovery with 40 ps margin: not kept, nothing recovered
+     - 44,277
+     - +56.5 (flow)
+     - 0
+     - +3.4 (flow)
+     -
+     - 0
+     - 35,768 (50%)
+   * - :doc:`recovery` (E10)
+     - top
+     - routed, partial sign-off; E7 with scan-mode port hold: kept (setup +13.2 ps short of the aim)
+     - 44,409
+     - +13.2
+     - 0
+     - +2.9 (fast)
+     -
+     - 0
+     - 35,774 (50%)
+   * - :doc:`recovery` (E11)
+     - top
+     - routed, partial sign-off; E10 with trees at shared SRAM pins: not kept, 113.38 mW
+     - 45,315
+     - +80.9
+     - 0
+     - +5.0 (fast)
+     -
+     - 0
+     - 35,856 (51%)
+   * - :doc:`recovery` (E12)
+     - top
+     - routed, partial sign-off; E10 with lockup latches at the launching flop: kept, with E14
+     - 45,279
+     - +67.7
+     - 0
+     - +6.4 (fast)
+     -
+     - 0
+     - 35,829 (51%)
+   * - :doc:`recovery` (E13)
+     - top
+     - routed, partial sign-off; latches half way: not kept, one slew over its limit
+     - 44,631
+     - +90.1
+     - 0
+     - +2.5 (fast)
+     -
+     - 0
+     - 35,784 (51%)
+   * - :doc:`recovery` (E14)
+     - top
+     - routed, partial sign-off; E12 with few-cell repair after the tree: kept, the flow of release 1.1
+     - 44,695
+     - +75.9
+     - 0
+     - +5.8 (fast)
+     -
+     - 0
+     - 35,786 (51%)
+
 Rows marked flow give the flow's own final timing, in which the test inputs
-are free, rather than sign-off's.
+are free, rather than sign-off's. The rows of Release 1.1 recovery (E1 to E14)
+are the top's flow runs that judged each idea, kept or not, with the reason in
+the row; their partial sign-off runs ran the slack, electrical, power and
+clock checks alone. Overflow is not given for them.
 
 Cell counts include the SRAMs, and at the placed and routed stages taps (1,217
 in the lane, 10,644 at the top), repair buffers, clock buffers and the scan
@@ -222,8 +386,10 @@ lockup latches, but not fill. The top's counts count each lane as one block.
 
 Records of the project's own scripts on the routed levels, which are not
 flow runs: :doc:`clock_report`, :doc:`clock_report_spines`,
-:doc:`flat_timing`, :doc:`flat_timing_spines`, :doc:`mutant_survivors` and
-:doc:`top_cell_growth`.
+:doc:`flat_timing`, :doc:`flat_timing_spines`, :doc:`mutant_survivors`,
+:doc:`top_cell_growth` and :doc:`top_cell_growth_1_1`. :doc:`recovery` holds
+release 1.0's figures by stage and power by kind, and the ideas of release 1.1
+with their runs.
 
 The pictures ``dss_lane.png`` and ``dss.png`` show the routed levels without
 their supply straps. They are generated by ``make pictures`` from each level's

@@ -1,20 +1,20 @@
 name,figure,value
 dss,bench_columns,32
 dss,bench_shot_cycles,256
-dss,cell_area_um2,6767.92
+dss,cell_area_um2,5129.42
 dss,core_area_um2,70850.6
 dss,die_area_um2,72076.2
 dss,excepted_endpoints,424
 dss,exceptions,26
-dss,hold_slack_ns,0.002617
+dss,hold_slack_ns,0.005775
 dss,max_delays_ns,15.7407
 dss,period_ns,0.7407
-dss,power_mw,114.392
-dss,setup_slack_ns,0.065339
+dss,power_mw,113.046
+dss,setup_slack_ns,0.07586
 dss,shot_rate_product,8192
 dss,synth_cells,28679
 dss,timed_endpoints,26170
-dss,wire_length_um,402573
+dss,wire_length_um,385356
 dss_lane,bench_columns,32
 dss_lane,bench_shot_cycles,256
 dss_lane,cell_area_um2,2254.05

@@ -159,3 +159,55 @@ signoff/NAME.toml --only drc --seed 2``, also passed at both levels, so 290
 of the top's windows have been checked. Power and the drop through the
 SRAMs rest on the specification's SRAM figures, and timing through them on
 their typical-only views, so those figures are estimates.
+
+Release 1.1 record
+------------------
+
+With the flow of release 1.1 (Release 1.1 recovery), ``make signoff
+RECORD=1`` ran the sign-off command with ``--record`` at the lane and then at
+the top in the working checkout, on layouts whose final DEFs equal those of
+run E14 (top) and of release 1.0 (lane) byte for byte. Both levels ended in
+SIGNOFF PASS, the lock compared, and the top's four goals (shot rate, die area,
+cell area at most 6,090 um2, power at most 113.1 mW) passed. The record in
+``runs/signoff.csv`` was renewed from it. The lane's 14 figures are unchanged.
+The top's figures that moved, and why:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+     - Why it moved
+   * - ``cell_area_um2``
+     - 6,767.92
+     - 5,129.42
+     - the placement keeps no timing-driven repair and the router's noise
+       cures are off: 1,419 repair cells where there were 21,488
+   * - ``power_mw``
+     - 114.392
+     - 113.046
+     - the top's own cells draw 11.30 mW (12.65); the repair buffers' share
+       fell by 2.94 mW, and the drivers that now charge their own wires draw
+       1.4 mW more (Power by kind in Release 1.1 recovery)
+   * - ``setup_slack_ns``
+     - 0.065339
+     - 0.07586
+     - the worst path is now the one out of lockup latch ``scan_lockup_1``
+       into ``u_reset_pipe.lane_rst_n[0]``; the latches stand beside the
+       flop that launches into them, so the half-cycle path into each latch
+       no longer binds
+   * - ``hold_slack_ns``
+     - 0.002617
+     - 0.005775
+     - hold repair now also covers scan mode's port hold, and the worst end is
+       ``u_factor_fetch.fac_valid[3]`` at the fast corner
+   * - ``wire_length_um``
+     - 402,573
+     - 385,356
+     - fewer repair buffers, whose connections went to and from the nets'
+       paths
+
+The static drop at the top rose from 0.86% to 1.00% (VSS, at most 1.5%), and
+the mutants, coverage and RTL checks gave release 1.0's figures, since the RTL
+and the testbench are those of release 1.0.
