@@ -197,8 +197,9 @@ The release 1.1 recovery work (taking back the top's repair buffers and their
 power after release 1.0, with the testbench and model locked) was reviewed
 before it began, from the requirements, the locked limits and release 1.0's
 records, for ways in which it could lead to a broken or unsignable release.
-That gave J1 to J5. The runs named are those of Release 1.1 recovery and of
-release 1.1's whole sign-off runs in runs/.
+That gave J1 to J5. The runs named are those of Release 1.1 recovery, the
+Release 1.1 record in Whole sign-off, and Clean rebuild and release 1.1 in
+runs/.
 
 .. list-table::
    :header-rows: 1

@@ -341,8 +341,9 @@ in a lane (VSS) (release sign-off), at the specified SRAM power.
 Results and estimates
 ---------------------
 
-The figures in this section come from the whole sign-off run of release 1.1
-(Release 1.1 record in Whole sign-off, runs/). The block is signed off at both
+The figures in this section come from the clean rebuild of release 1.1,
+commit 0e8f782 (Clean rebuild and release 1.1 in runs/). The block is signed
+off at both
 levels with slack of +75.9 ps (top) and +14.6 ps (lane) for setup at the
 slow corner and +5.8 ps and +1.1 ps for hold at the fast corner (release
 sign-off). Timed flat across the hierarchy, it has +63.9 ps of setup at

@@ -233,6 +233,26 @@ and their timing comes from extracted parasitics.
      - 14
      - 0
      - 35,786 (51%)
+   * - :doc:`release_1_1`
+     - lane
+     - clean rebuild, release sign-off, SIGNOFF PASS
+     - 17,197
+     - +14.6
+     - 0
+     - +1.1 (fast)
+     - 0
+     - 0
+     - 3,413 (66%)
+   * - :doc:`release_1_1`
+     - top
+     - clean rebuild, release sign-off, SIGNOFF PASS, goals of release 1.1 met
+     - 44,695
+     - +75.9
+     - 0
+     - +5.8 (fast)
+     - 14
+     - 0
+     - 35,786 (51%)
    * - :doc:`recovery` (E1)
      - top
      - routed (flow); placement keeps no early repair: kept, with E4

@@ -267,12 +267,14 @@ The flow's logs and the cell count by kind name four causes at the top.
   bunched (overflow 0.47 and 0.19) and keeps both passes: 1,309 um2 and then
   65 um2, 29% over the netlist's area (GPL-0107, GPL-1013). These are 16,370
   of release 1.0's 17,018 ``rebuffer`` cells. The full adders' 8,101 buffers,
-  the inverters' 4,038 and the scan flops' 4,702 are mostly of this kind.
+  the inverters' 4,038 and the scan flops' 4,702 are mostly of this and the
+  next kind: with both taken away (E4) the full adders drive 11 repair
+  buffers, the inverters 448 and the scan flops 315.
 - After global routing, the router's repair buffers nets into or over the
   lanes and SRAMs for sharper edges (RSZ-9972, 3,435 nets in release 1.0),
   and nets that neighbours may disturb. These noise cures answer a crosstalk
-  that no limit of the specification asks about and that sign-off does not
-  time. Once placement keeps no early repair they take 15,668 buffers (run
+  that no limit of the specification asks about; the sign-off command's
+  slack, slew and capacitance checks pass without them (E4, E14). Once placement keeps no early repair they take 15,668 buffers (run
   E1 below); with them off, repair after global routing adds 121.
 - ``scan_en`` reaches 5,435 scan flops and the four lanes; repair chained
   589 buffers along it in release 1.0.
@@ -535,7 +537,8 @@ earlier minimum input delays, so its hold figures for release 1.1 are read
 against those.
 
 Power by kind, release 1.1 beside release 1.0 (the top's own cells, from the
-sign-off listing, ``make power-breakdown``):
+sign-off listing of release 1.1's clean rebuild, ``make power-breakdown``,
+whose listing equals that of the whole run with the record):
 
 .. list-table::
    :header-rows: 1

@@ -8,9 +8,10 @@ taps, 100,540 decap cells and 18,918 fill cells. The flow added 5,383 cells
 and removed 29, so the cell count grew by 18.7% and the cell area by 20%, from
 4,259 to 5,129 um2 (release 1.0: 85% and 59%, to 6,768 um2). The figures come
 from ``make cell-growth`` and ``make stage-figures`` on the final and stage
-databases of release 1.1's whole sign-off run (Release 1.1 record in Whole
-sign-off); the layout is the one of run E14 in Release 1.1 recovery, whose
-final DEF it equals byte for byte. Kinds are read from the names that each step gives its
+databases of release 1.1's clean rebuild (Clean rebuild and release 1.1),
+which gave the same counts as the whole run with the record before it; the
+layout is the one of run E14 in Release 1.1 recovery, whose final DEF it
+equals byte for byte. Kinds are read from the names that each step gives its
 cells, so the count is a record, not a target.
 
 Added cells by kind
