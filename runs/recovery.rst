@@ -265,7 +265,7 @@ The flow's logs and the cell count by kind name four causes at the top.
 
 - Timing-driven global placement repairs twice while the cells are still
   bunched (overflow 0.47 and 0.19) and keeps both passes: 1,309 um2 and then
-  65 um2, 29% over the netlist's area (GPL-0107, GPL-1013). These are 16,370
+  65 um2, 29% over the area of the cells it placed (GPL-0107, GPL-1013). These are 16,370
   of release 1.0's 17,018 ``rebuffer`` cells. The full adders' 8,101 buffers,
   the inverters' 4,038 and the scan flops' 4,702 are mostly of this and the
   next kind: with both taken away (E4) the full adders drive 11 repair
@@ -309,8 +309,9 @@ it.
        (``GPL_KEEP_OVERFLOW = 0``)
      - Placement 33,992 cells, 5,258.6 um2 (1.0: 47,670, 6,273.4); clock
        tree 35,662, 5,527.6 (48,854, 6,421.9); global route 51,574,
-       6,638.2 (53,129, 6,767.9): repair after global routing added 15,668
-       buffers on 14,238 nets, 15,404 of them nets into or over blocks.
+       6,638.2 (53,129, 6,767.9): repair after global routing found 15,404
+       nets into or over blocks that need sharper edges and added 15,668
+       buffers on 14,238 nets.
        Final flow setup +51.9 ps, hold +8.2 ps (fast)
      - yes, with E4
      - removes the cause at placement, but the noise cures take most of it
