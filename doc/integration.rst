@@ -444,7 +444,7 @@ Known weaknesses
      - Clock trees in the plan, Clock report with lane spines in runs/
    * - The sign-off command's RTL check leaves 468 of the top's 19,283 compare points (the factor unit's ``denominators``) and 714 of the lane's 7,436 (the dose unit's ``dose_value``) to 20,000 random cycles. The project's equivalence check proves the routed netlists at every output and macro input, with registers free, not each of those registers' next state.
      - Known weaknesses in the plan
-   * - Release 1.1 meets its power aim at the top by 0.06 mW, and the clock tree's size moved its power by up to 0.12 mW between layouts that differed little.
+   * - Release 1.1 meets its power aim at the top by 0.05 mW, and the clock tree's size moved its power by up to 0.12 mW between layouts that differed little.
      - Known weaknesses in the plan, Release 1.1 recovery in runs/
    * - The planned ``scan_en`` tree has ``BUFx2`` leaves of up to 48 loads; repair added 123 buffers behind them, so the tree did not take the place of the repair buffers.
      - Top cell growth, release 1.1 in runs/

@@ -568,7 +568,7 @@ free rather than paired, the RTL starting in whichever state serves,
 ``scan_en`` held at 0 and glitches not looked for. It covers what those registers do at the pins, but not each
 register's next state on its own.
 
-Release 1.1 meets its power aim at the top by 0.06 mW (113.04 mW against
+Release 1.1 meets its power aim at the top by 0.05 mW (113.05 mW against
 113.1 mW). Between the recovery runs, small changes of placement moved the
 clock tree between 272 and 374 cells and its power by up to 0.12 mW, so a
 later layout change can cross the aim. The SRAMs' figure in the power check

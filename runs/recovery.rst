@@ -608,4 +608,4 @@ The SRAM pins' row is the switching of the top's wires at the SRAM outputs,
 which sign-off counts with the SRAMs; the SRAMs' own specified 41.0 mW is
 unchanged, and their figure in the sign-off rises from 41.19 to 41.31 mW for
 that row alone. The lanes are unchanged. At the top the workload's power is
-113.04 mW (release 1.0: 114.39), against the aim of 113.1 mW.
+113.05 mW (release 1.0: 114.39), against the aim of 113.1 mW.
