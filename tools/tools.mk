@@ -11,10 +11,10 @@ SYNTH_SCRIPT := tools/synth.tcl
 ROUTER_HOOKS := tools/router_hooks.tcl
 EQUIV_SCRIPT := tools/equiv.tcl
 
-# $(call synthesize,top,sdc,macro libraries,black boxes,netlist): reports beside the netlist
+# $(call synthesize,top,sdc,macro libraries,black boxes,netlist[,rtl]): reports beside the netlist
 synthesize = mkdir -p $(dir $(5))reports/synth $(dir $(5))logs $(dir $(5))stages && \
   SYNTH_TOP='$(1)' SYNTH_NETLIST='$(5)' SYNTH_SDC='$(2)' SYNTH_MACRO_LIBS='$(3)' \
-  SYNTH_BLACKBOXES='$(4)' SYNTH_RTL='$(RTL)' SYNTH_CELL_LIBS='$(SLOW_CELL_LIBS)' \
+  SYNTH_BLACKBOXES='$(4)' SYNTH_RTL='$(if $(6),$(6),$(RTL))' SYNTH_CELL_LIBS='$(SLOW_CELL_LIBS)' \
   SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_SDC_DIR='$(SDC_HELPER_DIR)' \
   SYNTH_THREADS='$(THREADS)' SYNTH_REPORTS='$(dir $(5))reports/synth' SYNTH_STAGES='$(dir $(5))stages' \
   $(GATESYN) $(SYNTH_SCRIPT) > $(dir $(5))logs/synth.log 2>&1 || { tail -20 $(dir $(5))logs/synth.log; exit 1; }; \
@@ -43,9 +43,11 @@ picture = QT_QPA_PLATFORM=offscreen PICTURE_WIDTH='$(4)' PICTURE_DEF='$(1)' PICT
 # $(call gds_pins,in,out): pin shapes copied onto the drawn layers
 gds_pins = GDS_IN='$(1)' GDS_OUT='$(2)' $(KLAYOUT) -zz -r scripts/gds_pins.py
 
-# $(call equiv,level,netlist,black boxes): eqcheck's verdict on the netlist against the RTL
-equiv = EQUIV_LEVEL='$(1)' EQUIV_FOLDER='$(realpath $(BUILD))/$(1)/equiv' EQUIV_NETLIST='$(CURDIR)/$(2)' \
-  EQUIV_BLACKBOXES='$(3)' EQUIV_CLOCKS='$($(1)_CLOCKS)' EQUIV_RTL='$(RTL)' EQUIV_STAGES='$(realpath $(BUILD))/$(1)/stages' \
+# $(call equiv,level,netlist,black boxes[,build folder,rtl]): eqcheck's verdict on the netlist
+# against the RTL; the folder (default: the level's) holds the synthesis stages and the check
+equiv = EQUIV_LEVEL='$(1)' EQUIV_FOLDER='$(realpath $(BUILD))/$(or $(4),$(1))/equiv' EQUIV_NETLIST='$(CURDIR)/$(2)' \
+  EQUIV_BLACKBOXES='$(3)' EQUIV_CLOCKS='$($(1)_CLOCKS)' EQUIV_RTL='$(or $(5),$(RTL))' \
+  EQUIV_STAGES='$(realpath $(BUILD))/$(or $(4),$(1))/stages' \
   EQUIV_CELL_LIBS='$(SLOW_CELL_LIBS)' EQUIV_MACRO_LIBS='$($(1)_EQUIV_LIBS)' EQUIV_THREADS='$(THREADS)' EQUIV_BUDGET=1800 \
   tclsh $(EQUIV_SCRIPT)
 include tools/sim.mk
