@@ -163,3 +163,32 @@ placed-checks:
 
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)
+# coupling capacitance on the top's reset nets and on the nets into the lanes and SRAMs, for
+# this build's routed top and for that of the release it is compared with, which no clean
+# build holds; the base database and its lane views are given on the command line
+COUPLING_DIR ?= $(BUILD)/checks/coupling
+COUPLING_DATABASE ?= $(TOP)/6_final.odb
+COUPLING_VIEWS ?= $(LANE_VIEWS)
+COUPLING_NAME ?= current
+COUPLING_BASE_DATABASE ?=
+COUPLING_BASE_VIEWS ?= $(COUPLING_VIEWS)
+COUPLING_BASE_NAME ?= base
+COUPLING_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+
+# $(call coupling_run,database,lane views,folder)
+coupling_run = mkdir -p $(abspath $(3)) && \
+  $(call flow_script,dss,tools/coupling.tcl,$(abspath $(3))/coupling.log,COUPLING_DATABASE=$(abspath $(1)) \
+    COUPLING_OUTPUT=$(abspath $(3)) COUPLING_RULES=$(COUPLING_RULES) \
+    COUPLING_LIBS='$(SLOW_CELL_LIBS) $(TOP_MACRO_LIBS) $(abspath $(2))/dss_lane_slow.lib') && \
+  grep -E '^(design|reset|lane_inputs|sram_inputs):' $(3)/coupling.log || \
+  { grep '^FAIL' $(3)/coupling.log || tail -5 $(3)/coupling.log; exit 1; }
+
+.PHONY: coupling
+
+coupling:
+	@test -n "$(COUPLING_BASE_DATABASE)" || { echo "FAIL COUPLING_BASE_DATABASE names no database"; exit 1; }
+	@$(call coupling_run,$(COUPLING_BASE_DATABASE),$(COUPLING_BASE_VIEWS),$(COUPLING_DIR)/$(COUPLING_BASE_NAME))
+	@$(call coupling_run,$(COUPLING_DATABASE),$(COUPLING_VIEWS),$(COUPLING_DIR)/$(COUPLING_NAME))
+	python3 scripts/coupling_summary.py $(COUPLING_BASE_NAME)=$(COUPLING_DIR)/$(COUPLING_BASE_NAME) \
+	  $(COUPLING_NAME)=$(COUPLING_DIR)/$(COUPLING_NAME) > $(COUPLING_DIR)/summary.rst
+	@cat $(COUPLING_DIR)/summary.rst
