@@ -20,14 +20,15 @@ synthesize = mkdir -p $(dir $(5))reports/synth $(dir $(5))logs $(dir $(5))stages
   $(GATESYN) $(SYNTH_SCRIPT) > $(dir $(5))logs/synth.log 2>&1 || { tail -20 $(dir $(5))logs/synth.log; exit 1; }; \
   grep -E '^Note: \[FLOW-04[0-2]\]|^(cells|registers|area) ' $(dir $(5))logs/synth.log || true
 
-# the stock flow on the router, with the netlist of synthesis; $(call flow,level,targets)
-# runs the flow's do- targets, which redo their step whatever the file dates say
+# the stock flow on the router, with the netlist of synthesis; $(call flow,level,targets[,folder])
+# runs the flow's do- targets, which redo their step whatever the file dates say, in the
+# level's build folder or another
 flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/$(BUILD)/$(1) \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/$(BUILD)/$(or $(3),$(1)) \
   OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) ROUTER_HOOKS=$(CURDIR)/$(ROUTER_HOOKS) \
-  SYNTH_NETLIST_FILES=$(CURDIR)/$(BUILD)/$(1)/synth.v \
+  SYNTH_NETLIST_FILES=$(CURDIR)/$(BUILD)/$(or $(3),$(1))/synth.v \
   SDC_FILE=$(CURDIR)/$($(1)_SDC) \
-  -o $(call results,$(1))/1_2_yosys.v -o $(call results,$(1))/1_2_yosys.sdc \
+  -o $(BUILD)/$(or $(3),$(1))/results/asap7/$(1)/base/1_2_yosys.v -o $(BUILD)/$(or $(3),$(1))/results/asap7/$(1)/base/1_2_yosys.sdc \
   $(2)
 
 # $(call flow_script,level,script,log,environment): one session of the router on a stage database
