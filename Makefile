@@ -221,3 +221,4 @@ clean:
 	rm -rf $(BUILD)/dss_lane $(BUILD)/dss
 
 include checks.mk
+include eco.mk

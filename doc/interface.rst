@@ -312,6 +312,11 @@ Registers
      - read
      - 0
      - core status, refreshed continuously (table below)
+   * - 0x03
+     - ``REVISION``
+     - read
+     - 1
+     - interface revision, from release 1.2
    * - 0x10 to 0x14
      - ``KERNEL0`` to ``KERNEL4``
      - read, write
@@ -337,9 +342,32 @@ Registers
      - read, write
      - 0
      - bit 0 mirror, bit 1 blank, for all lanes
+   * - 0x21
+     - ``LANE_MIRROR``
+     - read, write
+     - 0
+     - bit n mirrors lane n, from release 1.2
+   * - 0x22
+     - ``LANE_BLANK``
+     - read, write
+     - 0
+     - bit n blanks lane n, from release 1.2
 
 Other addresses read 0 and ignore writes, and their frames are still marked
 done.
+
+A lane's mirror bit is the OR of ``LANE`` bit 0 and its own ``LANE_MIRROR``
+bit, and its blank bit is the OR of ``LANE`` bit 1 and its own ``LANE_BLANK``
+bit, so software that writes only ``LANE`` sees the same shots in every
+release. Bits 7 to 4 of ``LANE_MIRROR`` and ``LANE_BLANK`` read 0 and ignore
+writes. The per-lane bits are configuration like the other registers and take
+effect in the same way (see Configuration commit).
+
+Releases 1.0 and 1.1 have no ``REVISION``, ``LANE_MIRROR`` or ``LANE_BLANK``.
+Their addresses 0x03, 0x21 and 0x22 read 0 there, and writes to them are marked
+done with no effect. Both new registers also read 0 after a reset, so software
+must read ``REVISION`` (1 from release 1.2 on) to learn whether the per-lane
+bits exist.
 
 .. list-table:: ``STATUS`` bits
    :header-rows: 1
