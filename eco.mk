@@ -1,19 +1,21 @@
 # release 1.2: per-lane mirror and blank, as an ECO on release 1.1's routed top
 
 ECO := $(BUILD)/eco
-ECO_PATCHES := eco/rtl.patch
+ECO_PATCHES := eco/rtl.patch eco/tb.patch eco/model.patch
 ECO_RTL := $(addprefix $(ECO)/,$(RTL))
 
-.PHONY: eco eco-sources synth-eco eco-plan eco-edit eco-place eco-route eco-final eco-abstract
+.PHONY: pictures-eco eco-faults equiv-eco eco eco-sources synth-eco eco-plan eco-edit eco-place eco-route eco-final eco-abstract
 
-# patched copies of the RTL, the testbench and the model
+# patched copies of the RTL, the testbench and the model; the locked files stay as released
 eco-sources:
-	$(call stage,eco,sources,$(RTL) $(ECO_PATCHES),,$(ECO)/rtl/dss.sv,\
-	  rm -rf $(ECO)/rtl && cp -r rtl $(ECO)/rtl && patch -s -p1 -d $(ECO)/rtl < eco/rtl.patch)
+	$(call stage,eco,sources,$(RTL) $(wildcard tb/*.sv tb/cells/*.v) model/dss_model.sv $(ECO_PATCHES),,$(ECO)/model/dss_model.sv,\
+	  for part in rtl tb model; do \
+	    rm -rf $(ECO)/$$part && cp -r $$part $(ECO)/$$part && patch -s -p1 -d $(ECO)/$$part < eco/$$part.patch || exit 1; \
+	  done)
 
 # the patched RTL, synthesized with the script and settings of the top
 synth-eco: eco-sources abstract-lane
-	$(call stage,eco,synth,$(call stamp,eco,sources) $(dss_SDC) $(SYNTH_SCRIPT) $(TOP_MACRO_LIBS) $(LANE_VIEWS)/dss_lane_slow.lib,\
+	$(call stage,eco,synth,$(ECO_RTL) $(dss_SDC) $(SYNTH_SCRIPT) $(TOP_MACRO_LIBS) $(LANE_VIEWS)/dss_lane_slow.lib,\
 	  $(SLOW_CELL_LIBS) $(SYNTH_DONT_USE),$(ECO)/synth.v,\
 	  $(call synthesize,dss,$(dss_SDC),$(TOP_MACRO_LIBS) $(LANE_VIEWS)/dss_lane_slow.lib,dss_lane,$(ECO)/synth.v,$(ECO_RTL)))
 
@@ -23,7 +25,7 @@ ECO_LIBS := $(SLOW_CELL_LIBS) $(TOP_MACRO_LIBS) $(LANE_VIEWS)/dss_lane_slow.lib
 
 eco-plan: synth-eco synth-top
 	$(call stage,eco,plan,$(call stamp,eco,synth) $(call stamp,dss,synth) scripts/eco_cones.py,,$(ECO)/plan/plan.tcl,\
-	  mkdir -p $(ECO)/plan && python3 scripts/eco_cones.py $(BUILD)/dss/synth.v $(ECO)/synth.v $(ECO)/plan/plan.json \
+	  mkdir -p $(ECO)/plan && echo $(ECO_LIBS) > $(ECO)/plan/libraries.txt && python3 scripts/eco_cones.py $(BUILD)/dss/synth.v $(ECO)/synth.v $(ECO)/plan/plan.json \
 	    $(ECO)/plan/summary.txt $(ECO_LIBS) > $(ECO)/logs/plan.log 2>&1 || { tail -3 $(ECO)/logs/plan.log; exit 1; }; \
 	  head -9 $(ECO)/plan/summary.txt)
 
@@ -86,3 +88,16 @@ eco-abstract: eco-final abstract-lane
 	  $(call eco_view,typical,$(TYPICAL_CELL_LIBS) $(TOP_MACRO_LIBS) $(CURDIR)/$(LANE_VIEWS)/dss_lane_typical.lib))
 
 eco: eco-abstract
+
+# the eco netlist, scan stitched, against the patched RTL
+equiv-eco: eco-final
+	$(call equiv,dss,$(ECO_RESULTS)/6_final.v,dss_lane,eco,$(ECO_RTL))
+
+eco-faults: eco-plan eco-place
+	sh tests/cases/eco_faults.sh
+
+# the eco top's picture
+pictures-eco: runs/dss_eco.png
+
+runs/dss_eco.png: eco-final
+	$(call picture,$(ECO)/final.def,$(CELL_LEFS) $(TOP_MACRO_LEFS) $(LANE_VIEWS)/dss_lane.lef,$@,900)

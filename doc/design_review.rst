@@ -274,3 +274,72 @@ runs/.
        adders' buffers were gone once the placement kept no early repair.
      - cell area at the top in the release 1.1 run, and the cell count by
        kind (Top cell growth, release 1.1)
+
+Release 1.2 ECO
+---------------
+
+The release 1.2 job (per-lane mirror and blank as a functional ECO on release
+1.1's routed top) was reviewed before it began, from the requirements, the
+plan, the locked limits and the released project, for ways in which it could
+lead to a wrong function, a broken build or an unsignable release. That gave
+K1 to K5. The runs named are those of Release 1.2 ECO and Clean rebuild and
+release 1.2 in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - K1
+     - The bench already has the twelve runs that sign-off allows, and an
+       extra bench does not count at a release, so new checks in a
+       thirteenth run fail the ``design`` check of the ECO's configuration.
+     - high
+     - The new checks go into the existing ``commit``, ``core_reset``,
+       ``ring_reset`` and ``edges`` runs of the patched testbench, each
+       keeping every check it made before.
+     - the ECO's ``design`` and ``bench`` checks in the release 1.2 run
+   * - K2
+     - The kept items of ``[frozen]`` compare only the start database's
+       cells, so an added gate or buffer changes none of them, an ``except``
+       name that matches no change fails the check, and the table takes one
+       reason.
+     - high
+     - ``except`` holds the 53 start cells that the ECO removes and its 24
+       new registers, which are new clock sinks, under the table's reason,
+       written from the ECO's records by ``scripts/eco_except.py``. Other
+       added cells are counted by ``cells_added``.
+     - the ECO's ``frozen`` check
+   * - K3
+     - The ECO copies each changed register's whole fan-in cone under new
+       names, and reads of 0x21 and 0x22 change ``ring_out_data``, whose cone
+       is the register file's whole read mux. A bound of twice the synthesis
+       difference (93 cells) could be missed by a clean ECO.
+     - medium
+     - The bound is twice the 195 cells of the copied cones, counted by
+       ``scripts/eco_cones.py`` in the resynthesized netlist before the first
+       ECO run: 390.
+     - the ECO's ``goals`` check, with the derivation in Release 1.2 ECO
+   * - K4
+     - Both new registers reset to 0, an unused address reads 0 on release
+       1.1, and ``ID`` is the same, so a driver that takes a read of 0 as
+       "absent" takes every reset release 1.2 block for release 1.1, and on
+       release 1.1 a write to 0x22 is marked done with no effect.
+     - medium
+     - A read-only ``REVISION`` register at 0x03 reads 1 from release 1.2
+       on, specified in the interface and read back in the bench.
+     - the patched ``commit`` and ``edges`` runs' read-back of ``REVISION``
+   * - K5
+     - The top's core chains hold ``clk_core``, ``clk_half`` and
+       ``clk_quarter`` flops, and a new flop stitched by distance alone could
+       sit between two flops of another tree with no lockup latch.
+     - low
+     - Each new register follows the nearest chain flop on its own clock
+       port and takes that flop's clock net, so no chain changes tree at a
+       new register and no latch is needed.
+     - the floorplan and scan check and the scan shift simulation on the
+       ECO database

@@ -578,6 +578,20 @@ buffers there it rose from 41.19 to 41.31 mW, while the SRAMs' specified
 up to 48 loads, which the router's slew estimate finds too weak, so repair
 added 123 buffers behind them (Top cell growth, release 1.1).
 
+No check analyses noise or glitches. Sign-off's timing counts coupling
+capacitance as capacitance to ground, and release 1.1 turned off the router's
+noise cures at the top. Measured with the router's coupling report (Coupling
+in runs/), 165 of the 672 nets into the lanes carry more than half of their
+load and more than 10 fF as coupling in release 1.1, against none in release
+1.0, as do four reset nets and ten SRAM input nets. The next base release
+should shield the lane clock spines and the asynchronous reset nets, and give
+the flagged data nets repeaters or double spacing, and then measure again.
+
+These are open for the next base release, since release 1.2 keeps the base
+layout: the ``scan_en`` tree's weak leaves, the power margin of 0.05 mW, the
+coupling above, and spare cells. The base has none, so every functional ECO
+on it changes all layers.
+
 Memories
 --------
 
@@ -1906,3 +1920,53 @@ The RTL is frozen as of this version of the plan, and the outline under Area
 and outline with it. From here an RTL change needs a reason from a sign-off
 report, a review finding or a failing test. The reason is recorded in runs/ or
 in the design review (Murray-DSS design review).
+
+Release 1.2: per-lane mirror and blank
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 gives each lane its own mirror and blank bits in two new ring
+registers, ``LANE_MIRROR`` and ``LANE_BLANK``, and adds a read-only
+``REVISION`` register (see the interface). The configuration word grows from
+82 to 90 bits, the new bits above the old, and the lane feed's per-lane
+mirror and blank registers take the OR of the all-lane bit and the lane's own.
+The lane is unchanged. The change adds 24 registers to the top: eight live and
+eight held registers on ``clk_ring`` and eight bits of the core copy on
+``clk_core``.
+
+The frozen RTL, testbench and model stay as released, so that release 1.1
+still builds from them. The RTL, testbench and model changes are patches in
+``eco/`` that the build applies to copies, and release 1.2 is made as an ECO
+on release 1.1's routed top, in scripted stages (``eco.mk``):
+
+#. The patched RTL is synthesized with the top's script and settings.
+#. Every input of a register, macro or lane and every output port of the new
+   netlist is compared with the old one. Inputs whose cones differ in
+   structure are simulated on random values and the rest proved equal by a
+   combinational equivalence check, so that only the 12 register inputs whose
+   function changed (the lane feed's eight mirror and blank registers and four
+   bits of ``ring_out_data``) and the 24 new registers are taken. Their fan-in
+   cones, 195 cells of the new netlist, are the plan.
+#. The cones are copied into the routed database under new names, the new
+   registers are created as scan flops, the changed registers are moved onto
+   the copies, and the logic left without loads (53 cells) is removed.
+#. The new cells are placed in free sites beside the cells they connect to,
+   with every start cell locked. Each new register takes the clock net and
+   scan enable of the nearest chain flop on its clock port and follows it in
+   its chain, so no chain changes clock tree there and no lockup latch is
+   needed. Only the new and touched nets are repaired.
+#. The nets of the new cells and the start nets whose pins changed are routed
+   again with the rest of the wiring kept, the fill is placed again, and the
+   flow's finishing steps write the netlist, parasitics and the GDS with the
+   lanes merged. The hand-off views are written from this database.
+
+The base has no spare cells, so the ECO places new cells in the base layers
+and changes every layer, not only metal. A mask set for release 1.2 is
+therefore a full set.
+
+The ECO may add at most twice the cells of the copied cones (390), since each
+new cell is a cone cell, a new register or a buffer of the repair. No start
+cell may move, and the ECO keeps release 1.1's area and power aims, with
+0.05 mW more power for the new registers and their logic (about 0.035 mW at
+release 1.1's 1.4 uW a register). These are the goals of the ECO's sign-off
+configuration, beside the locked limits.
+
