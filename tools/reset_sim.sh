@@ -5,7 +5,8 @@
 #                                                                     build/dss/synth.v) with the
 #                                                                     lane's netlist, else its RTL
 # Poppy simulates in four states from X; the kit's own cell models run with
-# -nospecify, as Poppy reads their UDPs.
+# -nospecify, as Poppy reads their UDPs. Runs go into RESET_SIM_DIR and the bench
+# comes from TESTBENCH_DIR.
 set -e
 
 mode=rtl
@@ -28,7 +29,8 @@ while [ $# -gt 0 ]; do
 done
 
 FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
-work=build/checks/reset_sim/$mode${replacements:+_replaced}
+work=${RESET_SIM_DIR:-build/checks/reset_sim}/$mode${replacements:+_replaced}
+testbench=${TESTBENCH_DIR:-tb}
 seed=${SEED:-1}
 rm -rf "$work"
 mkdir -p "$work"
@@ -68,7 +70,7 @@ for vt in L SL; do
   sed -e "s/_ASAP7_75t_R\\b/_ASAP7_75t_$vt/g" "$work/cells/R.v" > "$work/cells/$vt.v"
 done
 
-printf '%s\n' $sources macros/*.v tb/dss_reset_tb.sv > "$work/files.f"
+printf '%s\n' $sources macros/*.v "$testbench"/dss_reset_tb.sv > "$work/files.f"
 status=0
 poppy sim -f "$work/files.f" -v "$work/cells/R.v" -v "$work/cells/L.v" -v "$work/cells/SL.v" \
   --top dss_reset_tb --seed "$seed" -nospecify --threads 4 --build-threads 4 \
