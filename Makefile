@@ -222,3 +222,4 @@ clean:
 
 include checks.mk
 include eco.mk
+include eco_checks.mk

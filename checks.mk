@@ -100,7 +100,7 @@ stage-figures:
 
 power-breakdown:
 	@mkdir -p $(STAGE_FIGURES)
-	$(foreach level,$(LEVELS),python3 scripts/power_breakdown.py $(BUILD)/signoff/$(level)/power/instances.tsv \
+	$(foreach level,$(LEVELS) dss_per_lane,python3 scripts/power_breakdown.py $(BUILD)/signoff/$(level)/power/instances.tsv \
 	  $(BUILD)/signoff/$(level)/report.json $(STAGE_FIGURES)/$(level).power.txt &&) true
 
 # sign-off subsets
@@ -139,12 +139,13 @@ netlist-checks:
 	STEP_MAKE_ARGS=THREADS=4 scripts/ci_steps.sh scan-sim scan-sim-faults flat-timing reset-sim-netlist \
 	  check-floorplan check-floorplan-final check-floorplan-faults check-constraints cell-growth
 
-# every level from its sources to GDS and the hand-off views with the clock report and the
-# divider simulations, the sign-off command at each level, and the project's own scripts, then
-# the figures by stage and the power by kind from that run; a failed step does not stop the
-# later ones
-SIGNOFF_STEPS := tools-check views all pictures handoff handoff-faults signoff-lane signoff-top+netlist-checks \
-  reset-sim reset-sim-fault stage-figures power-breakdown
+# every level from its sources to GDS, release 1.2's eco on the top, the hand-off views of
+# releases 1.1 and 1.2 with the clock report and the divider simulations, the sign-off command
+# at each level and on the eco, and the project's own scripts on both tops, then the figures by
+# stage and the power by kind from that run; a failed step does not stop the later ones
+SIGNOFF_STEPS := tools-check views all pictures eco pictures-eco handoff handoff-eco handoff-faults signoff-lane \
+  signoff-top+netlist-checks signoff-eco+eco-checks equiv-eco eco-faults reset-sim reset-sim-fault stage-figures \
+  power-breakdown
 
 signoff:
 	scripts/ci_steps.sh $(SIGNOFF_STEPS)
@@ -154,8 +155,9 @@ tools-check:
 
 # everything that CI runs, in order; a failed step does not stop the later ones
 # The function checks run beside the flow, and the lane's layout checks and the checks on the
-# placed designs beside the top's layout checks.
-CI_STEPS := tools-check views signoff-function+ci-flow signoff-layout-top+placed-checks
+# placed designs beside the top's layout checks, and last the eco with its
+# equivalence check, fault cases and sign-off subsets.
+CI_STEPS := tools-check views signoff-function+ci-flow signoff-layout-top+placed-checks eco-ci
 
 placed-checks:
 	scripts/ci_steps.sh signoff-layout-lane early check-floorplan check-floorplan-faults check-constraints \

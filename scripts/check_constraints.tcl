@@ -1,4 +1,7 @@
-# usage, from the repository root: tclsh scripts/check_constraints.tcl [-build FOLDER] [LEVEL.MODE.sdc ...]
+# usage, from the repository root:
+#   tclsh scripts/check_constraints.tcl [-build FOLDER] [-netlist LEVEL NETLIST] [-work FOLDER] [LEVEL.MODE.sdc ...]
+# a level's synthesized netlist is FOLDER/LEVEL/synth.v unless -netlist names another, and the
+# results go into FOLDER/constraints_check unless -work names another
 
 # inside the timer
 if {[info commands read_sdc] ne ""} {
@@ -47,12 +50,20 @@ set gates {
 }
 
 set build build
+set netlists {}
+set work {}
 set sdc_files {}
 for {set index 0} {$index < $argc} {incr index} {
   set word [lindex $argv $index]
   if {$word eq "-build"} {
     incr index
     set build [lindex $argv $index]
+  } elseif {$word eq "-netlist"} {
+    dict set netlists [lindex $argv $index+1] [lindex $argv $index+2]
+    incr index 2
+  } elseif {$word eq "-work"} {
+    incr index
+    set work [lindex $argv $index]
   } else {
     lappend sdc_files $word
   }
@@ -98,7 +109,9 @@ proc libraries {netlist} {
   return $libs
 }
 
-set work [file join $build constraints_check]
+if {$work eq ""} {
+  set work [file join $build constraints_check]
+}
 file mkdir $work
 
 foreach sdc $sdc_files {
@@ -109,7 +122,7 @@ foreach sdc $sdc_files {
     judge $sdc name 0 "names no known level and mode (LEVEL.MODE...sdc)"
     continue
   }
-  set netlist [file join $build $level synth.v]
+  set netlist [expr {[dict exists $netlists $level] ? [dict get $netlists $level] : [file join $build $level synth.v]}]
   if {![file exists $netlist]} {
     judge $sdc netlist 0 "$netlist is missing, so the SDC can't be read"
     continue

@@ -1,14 +1,15 @@
 #!/bin/sh
 # usage, from the repository root: scripts/check_floorplan.sh LEVEL [DEF [CONFIG]]
 # The flow's own settings are read through its make variables, so that defaults
-# and included files count as the flow sees them.
+# and included files count as the flow sees them. FLOORPLAN_CHECK_DIR names the
+# work folder.
 set -e
 
 level=$1
 def=${2:-build/$level/placed.def}
 config=${3:-flow/$level/config.mk}
 FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
-work=build/checks/floorplan_$level
+work=${FLOORPLAN_CHECK_DIR:-build/checks/floorplan_$level}
 
 if [ -z "$level" ]; then
   echo "usage: scripts/check_floorplan.sh LEVEL [DEF [CONFIG]]"

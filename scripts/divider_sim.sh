@@ -3,11 +3,13 @@
 #   scripts/divider_sim.sh                                   RTL
 #   scripts/divider_sim.sh netlist [TOP [LANE]]              top netlist (default build/dss/synth.v)
 #                                                            with the lane's netlist, else its RTL
+# runs go into DIVIDER_SIM_DIR and the benches come from TESTBENCH_DIR
 set -e
 
 mode=${1:-rtl}
 FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
-work=build/checks/divider_sim/$mode${2:+_$(basename "$(dirname "$2")")}
+work=${DIVIDER_SIM_DIR:-build/checks/divider_sim}/$mode${2:+_$(basename "$(dirname "$2")")}
+testbench=${TESTBENCH_DIR:-tb}
 seed=${SEED:-1}
 rm -rf "$work"
 mkdir -p "$work"
@@ -16,7 +18,7 @@ rtl_except_top=$(ls rtl/*.sv | grep -v -e '^rtl/dss_pkg.sv$' -e '^rtl/dss.sv$')
 case $mode in
 rtl)
   sources="rtl/dss_pkg.sv $rtl_except_top rtl/dss.sv"
-  cells=tb/cells/icg_model.v
+  cells=$testbench/cells/icg_model.v
   defines=
   ;;
 netlist)
@@ -41,7 +43,7 @@ netlist)
   mkdir -p "$work/cells"
   cat "$kit"/asap7sc7p5t_AO_RVT_TT_201020.v "$kit"/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
     "$kit"/asap7sc7p5t_OA_RVT_TT_201020.v "$kit"/asap7sc7p5t_SIMPLE_RVT_TT_201020.v \
-    "$kit"/dff.v "$kit"/empty.v tb/cells/icg_model.v > "$work/cells/regular.v"
+    "$kit"/dff.v "$kit"/empty.v "$testbench"/cells/icg_model.v > "$work/cells/regular.v"
   cat >> "$work/cells/regular.v" <<'EOF'
 module DFFASRHQNx1_ASAP7_75t_R (output reg QN, input D, input CLK, input RESETN, input SETN);
   always @(posedge CLK or negedge RESETN or negedge SETN)
@@ -86,7 +88,7 @@ esac
 if ! verilator --binary --timing -j 4 --top-module dss_divider_tb -Mdir "$work/obj" -o divider_tb \
     -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0" \
     --x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
-    $defines $sources macros/*.v $cells tb/dss_divider_tb.sv > "$work/build.log" 2>&1; then
+    $defines $sources macros/*.v $cells "$testbench"/dss_divider_tb.sv > "$work/build.log" 2>&1; then
   tail -20 "$work/build.log"
   echo "DIVIDER FAIL: the bench did not build ($work/build.log)"
   exit 1

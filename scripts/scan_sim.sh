@@ -3,7 +3,8 @@
 #   scripts/scan_sim.sh                                  both levels' final netlists
 #   scripts/scan_sim.sh lane [NETLIST]                   the lane alone
 #   scripts/scan_sim.sh top [NETLIST [LANE_NETLIST]]     the top with four lanes
-# chain lengths are checked against the stitch's reports (LANE_CHAINS, TOP_CHAINS)
+# chain lengths are checked against the stitch's reports (LANE_CHAINS, TOP_CHAINS); runs go
+# into SCAN_SIM_DIR and the benches come from TESTBENCH_DIR
 set -e
 
 FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
@@ -11,6 +12,7 @@ LANE_NETLIST=build/dss_lane/results/asap7/dss_lane/base/6_final.v
 TOP_NETLIST=build/dss/results/asap7/dss/base/6_final.v
 LANE_CHAINS=${LANE_CHAINS:-build/dss_lane/reports/asap7/dss_lane/base/scan_chains.tsv}
 TOP_CHAINS=${TOP_CHAINS:-build/dss/reports/asap7/dss/base/scan_chains.tsv}
+testbench=${TESTBENCH_DIR:-tb}
 seed=${SEED:-1}
 
 level=${1:-both}
@@ -42,7 +44,7 @@ name=$level
 if [ -n "$2" ]; then
   name=${level}_$(basename "$2" .v)
 fi
-work=build/scan_sim/$name
+work=${SCAN_SIM_DIR:-build/scan_sim}/$name
 rm -rf "$work"
 mkdir -p "$work/inputs" "$work/cells"
 
@@ -106,7 +108,7 @@ for file in asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v as
 done
 cat "$kit"/asap7sc7p5t_AO_RVT_TT_201020.v "$kit"/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
   "$kit"/asap7sc7p5t_OA_RVT_TT_201020.v "$kit"/asap7sc7p5t_SIMPLE_RVT_TT_201020.v "$kit"/empty.v \
-  tb/cells/sequential_models.v tb/cells/icg_model.v > "$work/cells/R.v"
+  "$testbench"/cells/sequential_models.v "$testbench"/cells/icg_model.v > "$work/cells/R.v"
 for vt in L SL; do
   sed -e "s/_ASAP7_75t_R\\b/_ASAP7_75t_$vt/g" "$work/cells/R.v" > "$work/cells/$vt.v"
 done
@@ -116,7 +118,7 @@ start=$(date +%s)
 if ! verilator --binary --timing -j 4 --top-module dss_scan_tb -Mdir "$work/obj" -o scan_tb \
     -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0" \
     --x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
-    $defines $sources macros/*.v $cells tb/dss_scan_tb.sv > "$work/build.log" 2>&1; then
+    $defines $sources macros/*.v $cells "$testbench"/dss_scan_tb.sv > "$work/build.log" 2>&1; then
   tail -20 "$work/build.log"
   fail "the testbench did not build ($work/build.log)"
 fi
