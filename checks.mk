@@ -13,7 +13,7 @@ CLK_CORE_NS := 0.7407
 
 .PHONY: signoff-layout tools-check bench bench-build check-constraints check-floorplan check-floorplan-faults \
   divider-sim divider-sim-netlist reset-sim reset-sim-fault early signoff-function ci ci-checks \
-  scan-sim scan-sim-faults clock-report flat-timing signoff signoff-lane signoff-top signoff-layout-lane \
+  scan-sim scan-sim-faults check-chain-order clock-report flat-timing signoff signoff-lane signoff-top signoff-layout-lane \
   signoff-layout-top netlist-checks placed-checks check-floorplan-final handoff-faults cell-growth \
   stage-figures power-breakdown
 
@@ -70,6 +70,11 @@ scan-sim:
 
 scan-sim-faults:
 	sh tests/cases/scan_faults.sh
+
+# each level's scan chain report against the chains that its routed netlist wires
+check-chain-order:
+	python3 scripts/check_chain_order.py $(LANE_FINAL) $(BUILD)/dss_lane/reports/asap7/dss_lane/base/scan_chains.tsv
+	python3 scripts/check_chain_order.py $(TOP_FINAL) $(BUILD)/dss/reports/asap7/dss/base/scan_chains.tsv
 
 # skew at every core-to-divided register pair and insertion delay, then timing across the
 # hierarchy, both on the routed levels with their parasitics
@@ -136,7 +141,7 @@ signoff-top:
 
 # the own checks on the routed netlists, on four cores beside the top's sign-off
 netlist-checks:
-	STEP_MAKE_ARGS=THREADS=4 scripts/ci_steps.sh scan-sim scan-sim-faults flat-timing reset-sim-netlist \
+	STEP_MAKE_ARGS=THREADS=4 scripts/ci_steps.sh scan-sim scan-sim-faults check-chain-order flat-timing reset-sim-netlist \
 	  check-floorplan check-floorplan-final check-floorplan-faults check-constraints cell-growth
 
 # every level from its sources to GDS, release 1.2's eco on the top, the hand-off views of

@@ -4,7 +4,7 @@ ECO := $(BUILD)/eco
 ECO_PATCHES := eco/rtl.patch eco/tb.patch eco/model.patch
 ECO_RTL := $(addprefix $(ECO)/,$(RTL))
 
-.PHONY: pictures-eco eco-faults equiv-eco eco eco-sources synth-eco eco-plan eco-edit eco-place eco-route eco-final eco-abstract
+.PHONY: handoff-eco eco-ci signoff-function-eco signoff-layout-eco signoff-eco pictures-eco eco-faults equiv-eco eco eco-sources synth-eco eco-plan eco-edit eco-place eco-route eco-final eco-abstract
 
 # patched copies of the RTL, the testbench and the model; the locked files stay as released
 eco-sources:
@@ -101,3 +101,47 @@ pictures-eco: runs/dss_eco.png
 
 runs/dss_eco.png: eco-final
 	$(call picture,$(ECO)/final.def,$(CELL_LEFS) $(TOP_MACRO_LEFS) $(LANE_VIEWS)/dss_lane.lef,$@,900)
+
+# the eco's whole sign-off, with the release bars under RELEASE=1
+signoff-eco:
+	signoff run signoff/dss_per_lane.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+
+# sign-off subsets of the eco, for CI
+signoff-function-eco:
+	signoff run signoff/dss_per_lane.toml -j 6 --only lock,design,bench,coverage,mutants
+
+signoff-layout-eco:
+	signoff run signoff/dss_per_lane.toml -j $(THREADS) --only $(LAYOUT_CHECKS),frozen
+
+# the eco from release 1.1's layout through its netlist check, its fault cases and the subsets
+eco-ci:
+	scripts/ci_steps.sh eco equiv-eco eco-faults signoff-function-eco signoff-layout-eco
+
+# release 1.2's hand-off: the lane's views and the eco top's, written from the eco database,
+# with the clock report and the divider simulations on the eco netlist
+HANDOFF_ECO := $(BUILD)/handoff_eco
+
+handoff-eco: eco-abstract abstract-lane
+	rm -rf $(HANDOFF_ECO) && mkdir -p $(HANDOFF_ECO)/results $(HANDOFF_ECO)/dss_lane $(HANDOFF_ECO)/dss
+	cp $(BUILD)/dss_lane/final.gds $(HANDOFF_ECO)/dss_lane/dss_lane.gds && \
+	  cp $(LANE_VIEWS)/dss_lane.lef $(LANE_VIEWS)/dss_lane_*.lib $(HANDOFF_ECO)/dss_lane/ && \
+	  cp $(LANE)/6_final.v $(HANDOFF_ECO)/dss_lane/dss_lane.v && cp $(LANE)/6_final.spef $(HANDOFF_ECO)/dss_lane/dss_lane.spef && \
+	  cp $(BUILD)/dss_lane/reports/asap7/dss_lane/base/scan_chains.tsv $(HANDOFF_ECO)/dss_lane/dss_lane.scan_chains.tsv
+	cp $(ECO)/final.gds $(HANDOFF_ECO)/dss/dss.gds && cp $(ECO)/abstract/dss.lef $(ECO)/abstract/dss_*.lib $(HANDOFF_ECO)/dss/ && \
+	  cp $(ECO_RESULTS)/6_final.v $(HANDOFF_ECO)/dss/dss.v && cp $(ECO_RESULTS)/6_final.spef $(HANDOFF_ECO)/dss/dss.spef && \
+	  cp $(ECO)/reports/eco/scan_chains.tsv $(HANDOFF_ECO)/dss/dss.scan_chains.tsv
+	$(foreach mode,func scan,\
+	  $(call flow_script,dss_lane,flow/handoff_sdc.tcl,logs/handoff_eco_$(mode).log,DATABASE=$(CURDIR)/$(LANE)/6_final.odb \
+	    CORNER_LIBS='$(SLOW_CELL_LIBS) $(dss_lane_HANDOFF_LIBS)' SDC=$(CURDIR)/constraints/dss_lane.$(mode).sdc \
+	    RESOLVED_SDC=$(CURDIR)/$(HANDOFF_ECO)/dss_lane/dss_lane.$(mode).sdc) && \
+	  $(call flow_script,eco,flow/handoff_sdc.tcl,logs/handoff_$(mode).log,DATABASE=$(CURDIR)/$(ECO_RESULTS)/6_final.odb \
+	    CORNER_LIBS='$(SLOW_CELL_LIBS) $(dss_HANDOFF_LIBS)' SDC=$(CURDIR)/constraints/dss.$(mode).sdc \
+	    RESOLVED_SDC=$(CURDIR)/$(HANDOFF_ECO)/dss/dss.$(mode).sdc) &&) true
+	-$(MAKE) --no-print-directory eco-clock-report && for corner in slow fast; do \
+	  cp $(ECO_CHECKS)/clock_report/$$corner/clock_report.txt $(HANDOFF_ECO)/results/clock_report_$$corner.txt; \
+	  cp $(ECO_CHECKS)/clock_report/$$corner/clock_pairs.tsv $(HANDOFF_ECO)/results/clock_pairs_$$corner.tsv; done
+	-DIVIDER_SIM_DIR=$(ECO_CHECKS)/divider_sim scripts/divider_sim.sh rtl && \
+	  cp $(ECO_CHECKS)/divider_sim/rtl/run.log $(HANDOFF_ECO)/results/divider_sim_rtl.log
+	-$(MAKE) --no-print-directory eco-divider-sim && \
+	  cp $(ECO_CHECKS)/divider_sim/netlist_base/run.log $(HANDOFF_ECO)/results/divider_sim_netlist.log
+	scripts/handoff_list.sh $(HANDOFF_ECO)

@@ -8,7 +8,7 @@ ECO_CHAINS = $(ECO)/reports/eco/scan_chains.tsv
 ECO_TESTBENCH = $(if $(wildcard $(ECO)/tb/.),$(ECO)/tb,tb)
 BASE_TOP_CHAINS = $(BUILD)/dss/reports/asap7/dss/base/scan_chains.tsv
 
-.PHONY: eco-checks eco-scan-sim eco-scan-sim-faults eco-clock-report eco-flat-timing eco-reset-sim eco-divider-sim \
+.PHONY: eco-checks eco-scan-sim eco-scan-sim-faults eco-check-chain-order eco-clock-report eco-flat-timing eco-reset-sim eco-divider-sim \
   eco-check-floorplan eco-check-constraints
 
 # scan shift through every chain of the eco top with four lanes
@@ -22,6 +22,10 @@ eco-scan-sim-faults:
 	  TESTBENCH_DIR=$(ECO_TESTBENCH) MISSING_FLOP="$$(awk -F'\t' 'NR == FNR { old[$$3] = 1; next } \
 	    FNR > 1 && !($$3 in old) { print $$3; exit }' $(BASE_TOP_CHAINS) $(ECO_CHAINS))" \
 	  sh tests/cases/scan_faults.sh top chains
+
+# the eco top's chain report against the chains that its netlist wires
+eco-check-chain-order:
+	python3 scripts/check_chain_order.py $(ECO_TOP_NETLIST) $(ECO_CHAINS)
 
 # skew, insertion delay and lane pin arrival on the eco top with its parasitics
 eco-clock-report:
@@ -50,7 +54,7 @@ eco-check-constraints:
 	  $(wildcard constraints/dss.*.sdc)
 
 # every check above in turn; a failed step does not stop the later ones
-ECO_CHECK_STEPS := eco-scan-sim eco-scan-sim-faults eco-clock-report eco-flat-timing eco-reset-sim eco-divider-sim \
+ECO_CHECK_STEPS := eco-scan-sim eco-scan-sim-faults eco-check-chain-order eco-clock-report eco-flat-timing eco-reset-sim eco-divider-sim \
   eco-check-floorplan eco-check-constraints
 
 eco-checks:

@@ -332,7 +332,7 @@ release 1.2 in runs/.
      - medium
      - A read-only ``REVISION`` register at 0x03 reads 1 from release 1.2
        on, specified in the interface and read back in the bench.
-     - the patched ``commit`` and ``edges`` runs' read-back of ``REVISION``
+     - the patched ``commit`` and ``ring_reset`` runs' read-back of ``REVISION``
    * - K5
      - The top's core chains hold ``clk_core``, ``clk_half`` and
        ``clk_quarter`` flops, and a new flop stitched by distance alone could

@@ -29,3 +29,19 @@ dss_lane,setup_slack_ns,0.014558
 dss_lane,synth_cells,13722
 dss_lane,timed_endpoints,9824
 dss_lane,wire_length_um,79711.9
+dss_per_lane,bench_columns,32
+dss_per_lane,bench_shot_cycles,256
+dss_per_lane,cell_area_um2,5148.99
+dss_per_lane,core_area_um2,70850.6
+dss_per_lane,die_area_um2,72076.2
+dss_per_lane,excepted_endpoints,456
+dss_per_lane,exceptions,26
+dss_per_lane,hold_slack_ns,0.005798
+dss_per_lane,max_delays_ns,15.7407
+dss_per_lane,period_ns,0.7407
+dss_per_lane,power_mw,113.074
+dss_per_lane,setup_slack_ns,0.074237
+dss_per_lane,shot_rate_product,8192
+dss_per_lane,synth_cells,28772
+dss_per_lane,timed_endpoints,26266
+dss_per_lane,wire_length_um,388287

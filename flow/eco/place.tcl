@@ -241,13 +241,13 @@ set file [open $reports/scan_chains.tsv w]
 puts $file "chain\tposition\tcell\tclock"
 set previous ""
 foreach entry $chains {
-  lassign $entry chain order name tree
+  lassign $entry chain - name tree
   if {$chain != $previous} {
-    set order 0
+    set position 0
     set previous $chain
   }
-  puts $file "$chain\t$order\t$name\t$tree"
-  incr order
+  puts $file "$chain\t$position\t$name\t$tree"
+  incr position
 }
 close $file
 

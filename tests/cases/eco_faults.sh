@@ -1,6 +1,6 @@
 # deliberate test bugs for the eco's own scripts: the cone plan must refuse two
-# equal netlists and a netlist that lost registers, and the except list must
-# refuse an empty record
+# equal netlists and a netlist that lost registers, the except list must refuse
+# an empty record, and the chain order check a report with two flops swapped
 # usage, from the repository root: sh tests/cases/eco_faults.sh
 
 faults=build/checks/eco_faults
@@ -40,6 +40,24 @@ cp build/eco/reports/eco/new_registers.txt $faults/empty_record/
 cp signoff/dss_per_lane.toml $faults/empty_record/config.toml
 expect_fail empty_record "$faults/empty_record/removed_cells.txt is empty" \
   python3 scripts/eco_except.py $faults/empty_record $faults/empty_record/config.toml
+
+awk -F'\t' 'BEGIN { OFS = "\t" } { line[NR] = $0; cell[NR] = $3 } END {
+  for (n = 1; n <= NR; n++) { if (n == 3 || n == 4) { split(line[n], field, "\t"); field[3] = cell[7 - n];
+    print field[1], field[2], field[3], field[4] } else print line[n] } }' \
+  build/dss/reports/asap7/dss/base/scan_chains.tsv > $faults/swapped_chains.tsv
+expect_fail_chain() {
+  log=$faults/swapped_chains.log
+  if python3 scripts/check_chain_order.py build/dss/results/asap7/dss/base/6_final.v $faults/swapped_chains.tsv > "$log" 2>&1; then
+    echo "NOT CAUGHT swapped_chains: the check passed ($log)"
+    missed=$((missed + 1))
+  elif line=$(grep -m 1 "^CHAIN ORDER FAIL: chain 32: position 1" "$log"); then
+    echo "caught swapped_chains: $line"
+  else
+    echo "NOT CAUGHT swapped_chains: it failed otherwise ($log)"
+    missed=$((missed + 1))
+  fi
+}
+expect_fail_chain
 
 if [ $missed -ne 0 ]; then
   echo "ECO FAULTS: $missed not caught"
