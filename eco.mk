@@ -145,3 +145,13 @@ handoff-eco: eco-abstract abstract-lane
 	-$(MAKE) --no-print-directory eco-divider-sim && \
 	  cp $(ECO_CHECKS)/divider_sim/netlist_base/run.log $(HANDOFF_ECO)/results/divider_sim_netlist.log
 	scripts/handoff_list.sh $(HANDOFF_ECO)
+
+# the eco's cells where they were placed, with the nets left out; selection needs the viewer
+pictures-eco: runs/dss_eco_cells.png
+
+runs/dss_eco_cells.png: eco-final
+	QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=700 PICTURE_DEF='$(ECO)/final.def' \
+	  PICTURE_LEFS='$(CELL_LEFS) $(TOP_MACRO_LEFS) $(LANE_VIEWS)/dss_lane.lef' PICTURE_PNG='$(abspath $@)' \
+	  $(OPENROAD) -gui -no_init -no_splash scripts/picture_eco.tcl > $(BUILD)/picture_eco.log 2>&1 && \
+	  grep -q '^picture:' $(BUILD)/picture_eco.log && \
+	  $(CONVERT) $@ -colors 48 -define png:exclude-chunks=date,time $@
