@@ -55,6 +55,16 @@ pairs, their arrivals and bounds in ``clock_pairs_slow.tsv`` and
 ``clock_pairs_fast.tsv``. The divider simulation's logs are
 ``divider_sim_rtl.log`` and ``divider_sim_netlist.log``.
 
+Release 1.2 is handed off by ``make handoff-eco`` in ``build/handoff_eco/``,
+with the same files. Its ``dss`` views are written from the ECO database
+(release 1.2's top, Release 1.2 ECO in runs/), and its results come from the
+clock report and divider simulation on the ECO netlist. Its ``dss_lane``
+views are release 1.1's. The pins, outline, supply pins and clock tree of the
+top are those of release 1.1, so a chip built with release 1.1's LEF takes
+release 1.2's GDS unchanged, but the GDS itself differs on every layer: the
+ECO placed 219 new cells in the base layers and rerouted 462 nets, since the
+base has no spare cells.
+
 ``build/handoff/FILES.txt`` lists every file with its size and SHA-256
 checksum, under the commit that it was built from and whether the checkout
 had local changes. The target fails, and writes no list, if any file is
@@ -159,7 +169,7 @@ Results and estimates. The tree places the mean arrival of the top's registers w
 
 Every input, the clock pins included, is modelled as driven by
 ``BUFx2_ASAP7_75t_R``, which adds 28.9 ps at the slow corner before the
-block's tree (clock report of release 1.1). The chip must drive ``clk_core`` and
+block's tree (clock report on the ECO, as in release 1.1). The chip must drive ``clk_core`` and
 ``clk_ring`` at least as strongly, since the tree was balanced and its
 insertion measured with that driver. In ``scan`` both clocks run at 10 ns.
 
@@ -265,7 +275,8 @@ by ``clk_ring``. Both clocks shift at 100 MHz (10 ns) with ``scan_en`` high,
 and ``scan_en`` reaches the flops over a buffer tree timed at that rate (at
 the top a planned tree of 117 buffers, with the repair's buffers behind its
 leaves). Lengths are those of the routed netlists (scan shift simulation of
-release 1.1).
+release 1.2, where the ECO's 24 registers joined chains 34 and 35; release
+1.1 had 1,742 to 1,743 and 207).
 
 .. list-table::
    :header-rows: 1
@@ -283,12 +294,12 @@ release 1.1).
    * - 32 to 34
      - top, core-rooted logic
      - ``clk_core``, ``clk_half``, ``clk_quarter``
-     - 1,742 to 1,743
+     - 1,742 to 1,750
      - where a chain passes between trees
    * - 35
      - top, ring domain
      - ``clk_ring``
-     - 207
+     - 223
      - none
 
 The four lanes are one layout, so chain ``8l+k`` has the same length in every
@@ -304,6 +315,19 @@ then closes an AND gate at the head and at the tail of every chain, so every
 After scan, and before functional use, both resets must be asserted for at
 least four cycles of their clocks. Chain 35 loads the ring domain as well, so
 the configuration must then be committed again over the ring.
+
+Ring registers
+--------------
+
+Release 1.2 adds three ring registers, specified in Murray-DSS interface.
+``LANE_MIRROR`` (0x21) and ``LANE_BLANK`` (0x22) set each lane's mirror and
+blank bit on its own, ORed with the all-lane bits of ``LANE``, and take effect
+with the rest of the configuration at the next commit and frame. ``REVISION``
+(0x03) reads 1. On releases 1.0 and 1.1 all three addresses read 0 and a write
+to them is marked done with no effect, and both new registers also read 0
+after a reset, so driver software must read ``REVISION`` before it relies on
+per-lane bits. Software that writes only ``LANE`` sees the same shots on every
+release.
 
 Chip above
 ----------
@@ -335,20 +359,22 @@ The specification's static drop of 3% per rail is shared between the levels,
 1.5% in the top from its M8 pins to the lanes' pins and its own cells, and
 1.5% in each lane from its M6 pins. Both shares are checked from ideal
 supplies at the pins, so the chip's drop to the block's M8 straps is not part
-of them. The block's worst figures are 0.86% in the top (VSS) and 0.52%
-in a lane (VSS) (release sign-off), at the specified SRAM power.
+of them. The block's worst figures are 1.02% in the top (VSS) and 0.52%
+in a lane (VSS) (release sign-off of the ECO and the lane), at the specified
+SRAM power.
 
 Results and estimates
 ---------------------
 
-The figures in this section come from the clean rebuild of release 1.1,
-commit 0e8f782 (Clean rebuild and release 1.1 in runs/). The block is signed
-off at both
-levels with slack of +75.9 ps (top) and +14.6 ps (lane) for setup at the
-slow corner and +5.8 ps and +1.1 ps for hold at the fast corner (release
-sign-off). Timed flat across the hierarchy, it has +63.9 ps of setup at
-the slow corner and +6.4 ps of hold at the fast corner (flat timing of
-release 1.1). The lane is the layout of release 1.0, unchanged.
+The figures in this section come from the clean rebuild of release 1.2,
+commit 0ed8e89 (Clean rebuild and release 1.2 in runs/), and are those of
+release 1.2's top, the ECO. The block is signed off with slack of +74.2 ps
+(top) and +14.6 ps (lane) for setup at the slow corner and +5.8 ps and
++1.1 ps for hold at the fast corner (release sign-off of the ECO and the
+lane; release 1.1's top had +75.9 ps and +5.8 ps). Timed flat across the
+hierarchy, it has +63.9 ps of setup at the slow corner and +6.4 ps of hold
+at the fast corner (flat timing on the ECO). The lane is the layout of
+release 1.0, unchanged.
 
 The clock report reads the routed top and lanes flat with the function-mode
 constraints, one session at each corner. It measures the insertion of each
@@ -357,7 +383,7 @@ one clock across the lane boundary, the skew at every register pair between
 ratios against its bound, and the arrival of ``clk_core`` and ``clk_half`` at
 each lane's pins against the lane's window of 190 +- 15 ps. Latencies count
 from the clock pin after its driver and through the clock gate for the
-divided clocks. Figures are in ps (clock report of release 1.1).
+divided clocks. Figures are in ps (clock report on the ECO).
 
 .. list-table::
    :header-rows: 1
@@ -367,28 +393,28 @@ divided clocks. Figures are in ps (clock report of release 1.1).
      - Fast
      - Bound
    * - ``clk_core`` / ``clk_half`` / ``clk_quarter`` insertion, top
-     - 315.5 / 343.8 / 338.7
-     - 165.3 / 198.5 / 180.8
+     - 315.6 / 345.2 / 339.3
+     - 165.3 / 199.2 / 181.1
      - 380 / 450 / 450
    * - ``clk_core`` / ``clk_half`` insertion, lanes
      - 374.2 / 337.1
      - 219.6 / 206.4
      - 650 / 765
    * - skew within ``clk_core`` / ``clk_half`` / ``clk_quarter`` / ``clk_ring``, top
-     - 33.3 / 27.5 / 40.4 / 10.8
-     - 21.2 / 33.7 / 19.8 / 5.5
+     - 33.3 / 27.5 / 40.8 / 18.7
+     - 21.2 / 33.7 / 20.0 / 9.7
      - 60
    * - worst pair of one clock across the lane boundary (836 pairs)
-     - 80.8
+     - 80.7
      - 70.8
      - 120
    * - worst pair between ratios in the top
-     - 37.9
-     - 37.6
+     - 38.7
+     - 38.0
      - 60
-   * - worst pair between ratios with a lane register (3,321 pairs in all)
-     - 48.7
-     - 60.7
+   * - worst pair between ratios with a lane register (3,329 pairs in all)
+     - 48.6
+     - 60.6
      - 120
    * - lane pins, arrival
      - 179.3 to 184.1
@@ -407,7 +433,7 @@ with shift and capture cycles, and through a reset after each. It checks that
 ``clk_half`` and ``clk_quarter`` both rise on the first ``clk_core`` edge
 after the release and then on every second and fourth edge, and that both
 follow ``clk_core`` while ``scan_mode`` is high. It passes on the RTL and on
-the routed netlists (divider simulation of release 1.1). The crossings between ratios
+the routed netlists, the ECO's among them (divider simulation of release 1.2). The crossings between ratios
 are timed with no synchronizer, so they rely on this alignment.
 
 The kit's SRAMs have a typical timing view only. Their clock-to-output of
@@ -415,10 +441,10 @@ The kit's SRAMs have a typical timing view only. Their clock-to-output of
 through the SRAMs, the block's Liberty arcs and slack included, is an
 estimate. The SRAM power is the specification's 4 mW for each 256x128 and
 2.5 mW for each smaller SRAM, 81 mW for the block's 30 SRAMs, not a figure
-from the kit. The power at the workload (113.0 mW for the top and 15.2 mW
+from the kit. The power at the workload (113.07 mW for the top and 15.2 mW
 for a lane, release sign-off) and the static drop rest on it and are
 estimates. The SRAMs' figure in the power check also counts the switching of
-the top's wires at the SRAM outputs (0.31 mW in release 1.1).
+the top's wires at the SRAM outputs (0.31 mW in releases 1.1 and 1.2).
 
 Known weaknesses
 ----------------
@@ -444,10 +470,16 @@ Known weaknesses
      - Clock trees in the plan, Clock report with lane spines in runs/
    * - The sign-off command's RTL check leaves 468 of the top's 19,283 compare points (the factor unit's ``denominators``) and 714 of the lane's 7,436 (the dose unit's ``dose_value``) to 20,000 random cycles. The project's equivalence check proves the routed netlists at every output and macro input, with registers free, not each of those registers' next state.
      - Known weaknesses in the plan
-   * - Release 1.1 meets its power aim at the top by 0.05 mW, and the clock tree's size moved its power by up to 0.12 mW between layouts that differed little.
+   * - Release 1.1 meets its power aim at the top by 0.05 mW, and the clock tree's size moved its power by up to 0.12 mW between layouts that differed little. Release 1.2 draws 113.07 mW against its 113.15 mW aim.
      - Known weaknesses in the plan, Release 1.1 recovery in runs/
    * - The planned ``scan_en`` tree has ``BUFx2`` leaves of up to 48 loads; repair added 123 buffers behind them, so the tree did not take the place of the repair buffers.
      - Top cell growth, release 1.1 in runs/
+   * - No check analyses noise or glitches, and the top's noise cures are off since release 1.1. In release 1.1's layout, which release 1.2 keeps, 165 of the 672 nets into the lanes, four reset nets and ten SRAM input nets carry over half of their load and over 10 fF as coupling, against none in release 1.0.
+     - Coupling in runs/, Known weaknesses in the plan
+   * - The base layout has no spare cells, so the release 1.2 ECO placed its cells in the base layers and every mask layer changed. The ``scan_en`` tree's weak leaves, the power margin and the coupling above stay open for the next base release.
+     - Release 1.2 in the plan, Release 1.2 ECO in runs/
+   * - The ECO's cone plan takes a cone as unchanged when random simulation and a combinational equivalence check agree at the shared boundary; the routed ECO netlist is then proved equal to the patched RTL. Two faults of the lane feed's per-lane bits (taken at every pass, or applied live) cannot be seen at the ports, since the lane holds mirror and blank from pass A's first beat.
+     - Release 1.2 ECO in runs/
    * - The rule deck runs on a sample of windows, 145 of the top's 722 in the release run. Two earlier draws of 290 windows passed as well.
      - Whole sign-off in runs/
    * - The clock report reads the function mode only, and flat timing lists the three worst paths of each view, not the worst inside the lanes.

@@ -93,9 +93,10 @@ Each stage writes its database under ``build/eco/results/asap7/dss/base``.
        resized, two cones rebuilt, no hold miss)
      - 27
    * - ``eco-route`` (``flow/eco/route.tcl``)
-     - 377 nets stripped and routed again with the rest kept; the detailed
-       router ended with no violation after three passes; the fill placed
-       again
+     - 377 nets stripped and routed again with the rest kept; the
+       incremental global route left two gcell edges two tracks over the
+       adjusted capacity, with free tracks, and the detailed router ended
+       with no violation after three passes; the fill placed again
      - 4
    * - ``eco-final``
      - the flow's final report, parasitics, netlist and the GDS with the lanes

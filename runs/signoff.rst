@@ -211,3 +211,62 @@ The top's figures that moved, and why:
 The static drop at the top rose from 0.86% to 1.00% (VSS, at most 1.5%), and
 the mutants, coverage and RTL checks gave release 1.0's figures, since the RTL
 and the testbench are those of release 1.0.
+
+Release 1.2 record
+------------------
+
+For release 1.2, ``make signoff-lane RECORD=1``, ``make signoff-top RECORD=1``
+and ``make signoff-eco RECORD=1`` ran the sign-off command with ``--record``
+at the lane, at release 1.1's top and on the ECO (Release 1.2 ECO), one after
+another in the working checkout. All three ended in SIGNOFF PASS. The lane's
+14 and the base top's 16 figures came out equal to release 1.1's, since both
+layouts are release 1.1's byte for byte, so their rows of ``runs/signoff.csv``
+did not change. The ECO's 16 figures are new rows under ``dss_per_lane``.
+Against the base top they moved as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 top
+     - Release 1.2 ECO
+     - Why it moved
+   * - ``cell_area_um2``
+     - 5,129.42
+     - 5,148.99
+     - 195 cone cells and 24 registers added, 53 cells of the old cones
+       removed
+   * - ``power_mw``
+     - 113.046
+     - 113.074
+     - the new registers (0.017 mW) and their clock (0.010 mW)
+   * - ``setup_slack_ns``
+     - 0.07586
+     - 0.074237
+     - the worst path, out of lockup latch ``scan_lockup_1`` into
+       ``u_reset_pipe.lane_rst_n[0]``, is unchanged, and the ``clk_half``
+       edge at the latch comes 1.7 ps later: the ``clk_core`` tree, which
+       also drives the half-rate clock gate, has eight new sinks
+   * - ``synth_cells``
+     - 28,679
+     - 28,772
+     - the resynthesized patched RTL
+   * - ``timed_endpoints``
+     - 26,170
+     - 26,266
+     - the new registers' data, scan and enable inputs
+   * - ``excepted_endpoints``
+     - 424
+     - 456
+     - the exceptions on the crossing from the held registers, which name
+       them by pattern, take in the eight new bits
+   * - ``wire_length_um``
+     - 385,356
+     - 388,287
+     - the 462 rerouted nets
+
+Hold (+5.8 ps at the fast corner, ``u_factor_fetch.fac_valid[3]``) and the
+die, core, period, port delay and throughput figures are unchanged. The
+mutants (26 of 30, 17 of 20 in control) and coverage (100% of lines, 99.7%
+of branches) of the patched RTL with the patched testbench meet release 1.1's
+bars with the same survivors.
