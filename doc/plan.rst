@@ -1808,7 +1808,11 @@ blocks, read through their LEF, GDS and timing views, and its run needs the
 lane's run to have passed on the same GDS and RTL. The design is signed off
 when one rebuild from a clean checkout gives SIGNOFF PASS at both levels and
 the project's checks pass. Until then each miss is listed with its figure as
-pending.
+pending. From release 1.2 the ECO on the top has a configuration of its own
+(``dss_per_lane``), which includes the top's limits, names the patched RTL,
+testbench and model, and adds the ``[frozen]`` table on release 1.1's top and
+the ECO's goals (Release 1.2 in this plan); release 1.1's top is still
+signed off as the ECO's start.
 
 The sign-off command judges these groups at each level:
 
