@@ -221,5 +221,3 @@ clean:
 	rm -rf $(BUILD)/dss_lane $(BUILD)/dss
 
 include checks.mk
-include eco.mk
-include eco_checks.mk

@@ -13,7 +13,7 @@ CLK_CORE_NS := 0.7407
 
 .PHONY: signoff-layout tools-check bench bench-build check-constraints check-floorplan check-floorplan-faults \
   divider-sim divider-sim-netlist reset-sim reset-sim-fault early signoff-function ci ci-checks \
-  scan-sim scan-sim-faults check-chain-order clock-report flat-timing signoff signoff-lane signoff-top signoff-layout-lane \
+  scan-sim scan-sim-faults check-chain-order chain-order-faults clock-report flat-timing signoff signoff-lane signoff-top signoff-layout-lane \
   signoff-layout-top netlist-checks placed-checks check-floorplan-final handoff-faults cell-growth \
   stage-figures power-breakdown
 
@@ -72,6 +72,9 @@ scan-sim-faults:
 	sh tests/cases/scan_faults.sh
 
 # each level's scan chain report against the chains that its routed netlist wires
+chain-order-faults:
+	sh tests/cases/chain_order_faults.sh
+
 check-chain-order:
 	python3 scripts/check_chain_order.py $(LANE_FINAL) $(BUILD)/dss_lane/reports/asap7/dss_lane/base/scan_chains.tsv
 	python3 scripts/check_chain_order.py $(TOP_FINAL) $(BUILD)/dss/reports/asap7/dss/base/scan_chains.tsv
@@ -105,7 +108,7 @@ stage-figures:
 
 power-breakdown:
 	@mkdir -p $(STAGE_FIGURES)
-	$(foreach level,$(LEVELS) dss_per_lane,python3 scripts/power_breakdown.py $(BUILD)/signoff/$(level)/power/instances.tsv \
+	$(foreach level,$(LEVELS),python3 scripts/power_breakdown.py $(BUILD)/signoff/$(level)/power/instances.tsv \
 	  $(BUILD)/signoff/$(level)/report.json $(STAGE_FIGURES)/$(level).power.txt &&) true
 
 # sign-off subsets
@@ -141,16 +144,15 @@ signoff-top:
 
 # the own checks on the routed netlists, on four cores beside the top's sign-off
 netlist-checks:
-	STEP_MAKE_ARGS=THREADS=4 scripts/ci_steps.sh scan-sim scan-sim-faults check-chain-order flat-timing reset-sim-netlist \
+	STEP_MAKE_ARGS=THREADS=4 scripts/ci_steps.sh scan-sim scan-sim-faults check-chain-order chain-order-faults flat-timing reset-sim-netlist \
 	  check-floorplan check-floorplan-final check-floorplan-faults check-constraints cell-growth
 
-# every level from its sources to GDS, release 1.2's eco on the top, the hand-off views of
-# releases 1.1 and 1.2 with the clock report and the divider simulations, the sign-off command
-# at each level and on the eco, and the project's own scripts on both tops, then the figures by
-# stage and the power by kind from that run; a failed step does not stop the later ones
-SIGNOFF_STEPS := tools-check views all pictures eco pictures-eco handoff handoff-eco handoff-faults signoff-lane \
-  signoff-top+netlist-checks signoff-eco+eco-checks equiv-eco eco-faults reset-sim reset-sim-fault stage-figures \
-  power-breakdown
+# every level from its sources to GDS, the hand-off views with the clock report and the
+# divider simulations, the sign-off command at each level, and the project's own scripts on
+# both levels, then the figures by stage and the power by kind from that run; a failed step
+# does not stop the later ones
+SIGNOFF_STEPS := tools-check views all pictures handoff handoff-faults signoff-lane \
+  signoff-top+netlist-checks reset-sim reset-sim-fault stage-figures power-breakdown
 
 signoff:
 	scripts/ci_steps.sh $(SIGNOFF_STEPS)
@@ -160,9 +162,8 @@ tools-check:
 
 # everything that CI runs, in order; a failed step does not stop the later ones
 # The function checks run beside the flow, and the lane's layout checks and the checks on the
-# placed designs beside the top's layout checks, and last the eco with its
-# equivalence check, fault cases and sign-off subsets.
-CI_STEPS := tools-check views signoff-function+ci-flow signoff-layout-top+placed-checks eco-ci
+# placed designs beside the top's layout checks.
+CI_STEPS := tools-check views signoff-function+ci-flow signoff-layout-top+placed-checks
 
 placed-checks:
 	scripts/ci_steps.sh signoff-layout-lane early check-floorplan check-floorplan-faults check-constraints \

@@ -196,6 +196,8 @@ module dss
     .read_skip(read_skip),
     .cfg_mirror(cfg_word[80]),
     .cfg_blank(cfg_word[81]),
+    .cfg_lane_mirror(cfg_word[85:82]),
+    .cfg_lane_blank(cfg_word[89:86]),
     .cov_valid(cov_valid),
     .cov_first(cov_first),
     .cov_pass(cov_pass),

@@ -16,6 +16,8 @@ module dss_control
 
   // register reset values in cfg_word packing
   localparam logic [CFG_BITS-1:0] RESET_CONFIG = {
+    4'd0,
+    4'd0,
     2'b00,
     8'd0,
     16'h1000,

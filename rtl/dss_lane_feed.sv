@@ -11,6 +11,8 @@ module dss_lane_feed
   input  logic read_skip,
   input  logic cfg_mirror,
   input  logic cfg_blank,
+  input  logic [LANES-1:0] cfg_lane_mirror,
+  input  logic [LANES-1:0] cfg_lane_blank,
   output logic [LANES-1:0] cov_valid,
   output logic [LANES-1:0] cov_first,
   output logic [LANES-1:0] cov_pass,
@@ -77,7 +79,8 @@ module dss_lane_feed
     cov_data <= {back_pair, front_pair};
   end
 
-  // lane configuration changes only with a pass-A start or skip
+  // lane configuration changes only with a pass-A start or skip; each lane is mirrored or
+  // blanked by the all-lane bit or by its own
   assign frame_start = (beat_first || beat_skip) && !beat_pass;
 
   always_ff @(posedge clk_half) begin
@@ -85,8 +88,8 @@ module dss_lane_feed
       lane_mirror <= '0;
       lane_blank <= '0;
     end else if (frame_start) begin
-      lane_mirror <= {LANES{cfg_mirror}};
-      lane_blank <= {LANES{cfg_blank}};
+      lane_mirror <= {LANES{cfg_mirror}} | cfg_lane_mirror;
+      lane_blank <= {LANES{cfg_blank}} | cfg_lane_blank;
     end
   end
 

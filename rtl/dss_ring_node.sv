@@ -103,6 +103,8 @@ module dss_ring_node
         REG_BASE_HI: live_config[71:64] <= ring_in_data;
         REG_GAIN: live_config[79:72] <= ring_in_data;
         REG_LANE: live_config[81:80] <= ring_in_data[1:0];
+        REG_LANE_MIRROR: live_config[85:82] <= ring_in_data[LANES-1:0];
+        REG_LANE_BLANK: live_config[89:86] <= ring_in_data[LANES-1:0];
         default: ;
       endcase
     end
@@ -146,6 +148,7 @@ module dss_ring_node
       REG_ID: read_data = ID_VALUE;
       REG_CONTROL: read_data = {6'd0, committed, commit_pending || transfer_busy};
       REG_STATUS: read_data = {1'b0, ring_status};
+      REG_REVISION: read_data = REVISION_VALUE;
       REG_KERNEL0: read_data = live_config[7:0];
       REG_KERNEL1: read_data = live_config[15:8];
       REG_KERNEL2: read_data = live_config[23:16];
@@ -157,6 +160,8 @@ module dss_ring_node
       REG_BASE_HI: read_data = live_config[71:64];
       REG_GAIN: read_data = live_config[79:72];
       REG_LANE: read_data = {6'd0, live_config[81:80]};
+      REG_LANE_MIRROR: read_data = {4'd0, live_config[85:82]};
+      REG_LANE_BLANK: read_data = {4'd0, live_config[89:86]};
       default: read_data = 8'd0;
     endcase
   end
