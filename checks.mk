@@ -183,15 +183,17 @@ COUPLING_BASE_VIEWS ?= $(COUPLING_VIEWS)
 COUPLING_BASE_NAME ?= base
 COUPLING_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 
-# $(call coupling_run,database,lane views,folder)
-coupling_run = mkdir -p $(abspath $(3)) && \
-  $(call flow_script,dss,tools/coupling.tcl,$(abspath $(3))/coupling.log,COUPLING_DATABASE=$(abspath $(1)) \
-    COUPLING_OUTPUT=$(abspath $(3)) COUPLING_RULES=$(COUPLING_RULES) \
-    COUPLING_LIBS='$(SLOW_CELL_LIBS) $(TOP_MACRO_LIBS) $(abspath $(2))/dss_lane_slow.lib') && \
-  grep -E '^(design|reset|lane_inputs|sram_inputs):' $(3)/coupling.log || \
-  { grep '^FAIL' $(3)/coupling.log || tail -5 $(3)/coupling.log; exit 1; }
+# $(call coupling_tables,level,database,libraries,folder)
+coupling_tables = mkdir -p $(abspath $(4)) && \
+  $(call flow_script,$(1),tools/coupling.tcl,$(abspath $(4))/coupling.log,COUPLING_DATABASE=$(abspath $(2)) \
+    COUPLING_OUTPUT=$(abspath $(4)) COUPLING_RULES=$(COUPLING_RULES) COUPLING_LIBS='$(3)') && \
+  grep -E '^(design|reset tree|reset synchronizers|reset|async_reset|lane_inputs|lane_clocks|sram_inputs|sram_clocks):' $(4)/coupling.log || \
+  { grep '^FAIL' $(4)/coupling.log || tail -5 $(4)/coupling.log; exit 1; }
 
-.PHONY: coupling
+# $(call coupling_run,database,lane views,folder)
+coupling_run = $(call coupling_tables,dss,$(1),$(SLOW_CELL_LIBS) $(TOP_MACRO_LIBS) $(abspath $(2))/dss_lane_slow.lib,$(3))
+
+.PHONY: coupling coupling-check coupling-check-lane coupling-check-top coupling-faults
 
 coupling:
 	@test -n "$(COUPLING_BASE_DATABASE)" || { echo "FAIL COUPLING_BASE_DATABASE names no database"; exit 1; }
@@ -200,3 +202,25 @@ coupling:
 	python3 scripts/coupling_summary.py $(COUPLING_BASE_NAME)=$(COUPLING_DIR)/$(COUPLING_BASE_NAME) \
 	  $(COUPLING_NAME)=$(COUPLING_DIR)/$(COUPLING_NAME) > $(COUPLING_DIR)/summary.rst
 	@cat $(COUPLING_DIR)/summary.rst
+
+# the coupling screen of each level against the specification's limits, on this build's final
+# databases or on those given on the command line
+COUPLING_CHECK_DIR ?= $(BUILD)/checks/coupling_check
+COUPLING_LANE_DATABASE ?= $(LANE)/6_final.odb
+COUPLING_TOP_DATABASE ?= $(TOP)/6_final.odb
+COUPLING_TOP_VIEWS ?= $(LANE_VIEWS)
+
+coupling-check:
+	@status=0; $(MAKE) --no-print-directory coupling-check-lane || status=1; \
+	  $(MAKE) --no-print-directory coupling-check-top || status=1; exit $$status
+
+coupling-check-lane:
+	@$(call coupling_tables,dss_lane,$(COUPLING_LANE_DATABASE),$(SLOW_CELL_LIBS) $(LANE_MACRO_LIBS),$(COUPLING_CHECK_DIR)/dss_lane)
+	python3 scripts/check_coupling.py dss_lane $(COUPLING_CHECK_DIR)/dss_lane
+
+coupling-check-top:
+	@$(call coupling_run,$(COUPLING_TOP_DATABASE),$(COUPLING_TOP_VIEWS),$(COUPLING_CHECK_DIR)/dss)
+	python3 scripts/check_coupling.py dss $(COUPLING_CHECK_DIR)/dss
+
+coupling-faults:
+	sh tests/cases/coupling_faults.sh
