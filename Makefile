@@ -68,14 +68,14 @@ synth-lane:
 # floorplan and placement: the flow's settings count here, so a change to any of them redoes the layout
 place-lane: synth-lane
 	$(call stage,dss_lane,place,$(call stamp,dss_lane,synth) $(dss_lane_SDC) $(LANE_FLOW) \
-	  $(wildcard flow/dss_lane/*.tcl) flow/scan/swap.tcl flow/scan/stitch.tcl flow/strap_clearance.tcl flow/place_repair.tcl flow/place_report.tcl flow/slack_table.tcl,\
+	  $(wildcard flow/dss_lane/*.tcl) flow/scan/swap.tcl flow/scan/stitch.tcl flow/strap_clearance.tcl flow/place_repair.tcl flow/place_report.tcl flow/slack_table.tcl flow/spares.tcl flow/spare_list.tcl,\
 	  ,$(LANE)/3_place.odb,\
 	  mkdir -p $(LANE) && cp $(BUILD)/dss_lane/synth.v $(LANE)/1_2_yosys.v && cp $(dss_lane_SDC) $(LANE)/1_2_yosys.sdc && \
 	  $(call flow,dss_lane,do-1_synth do-floorplan do-place) && \
 	  $(call flow_script,dss_lane,flow/write_def.tcl,logs/write_def.log,DATABASE=$(CURDIR)/$(LANE)/3_place.odb DEF=$(CURDIR)/$(BUILD)/dss_lane/placed.def))
 
 cts-lane: place-lane
-	$(call stage,dss_lane,cts,$(call stamp,dss_lane,place) flow/clock_tree_pre.tcl flow/clock_tree_post.tcl flow/shift_enable.tcl \
+	$(call stage,dss_lane,cts,$(call stamp,dss_lane,place) flow/clock_tree_pre.tcl flow/clock_tree_post.tcl flow/shift_enable.tcl flow/spare_flops.tcl flow/spare_list.tcl \
 	  $(ROUTER_HOOKS),,$(LANE)/4_cts.odb,\
 	  $(call flow,dss_lane,do-cts))
 
@@ -120,7 +120,7 @@ synth-top: abstract-lane
 
 place-top: synth-top
 	$(call stage,dss,place,$(call stamp,dss,synth) $(dss_SDC) $(TOP_FLOW) $(LANE_ABSTRACT) \
-	  $(wildcard flow/dss/*.tcl) flow/scan/swap.tcl flow/scan/stitch.tcl flow/strap_clearance.tcl flow/place_repair.tcl flow/place_report.tcl flow/slack_table.tcl \
+	  $(wildcard flow/dss/*.tcl) flow/scan/swap.tcl flow/scan/stitch.tcl flow/strap_clearance.tcl flow/place_repair.tcl flow/place_report.tcl flow/slack_table.tcl flow/spares.tcl flow/spare_list.tcl \
 	  flow/fanout_tree.tcl $(ROUTER_HOOKS),\
 	  ,$(TOP)/3_place.odb,\
 	  mkdir -p $(TOP) && cp $(BUILD)/dss/synth.v $(TOP)/1_2_yosys.v && cp $(dss_SDC) $(TOP)/1_2_yosys.sdc && \
@@ -128,7 +128,7 @@ place-top: synth-top
 	  $(call flow_script,dss,flow/write_def.tcl,logs/write_def.log,DATABASE=$(CURDIR)/$(TOP)/3_place.odb DEF=$(CURDIR)/$(BUILD)/dss/placed.def))
 
 cts-top: place-top
-	$(call stage,dss,cts,$(call stamp,dss,place) flow/clock_tree_pre.tcl flow/clock_tree_post.tcl flow/shift_enable.tcl \
+	$(call stage,dss,cts,$(call stamp,dss,place) flow/clock_tree_pre.tcl flow/clock_tree_post.tcl flow/shift_enable.tcl flow/spare_flops.tcl flow/spare_list.tcl \
 	  flow/dss/scan_port_hold.tcl $(ROUTER_HOOKS),,$(TOP)/4_cts.odb,\
 	  $(call flow,dss,do-cts LANE_VIEWS=$(CURDIR)/$(LANE_VIEWS)))
 
@@ -155,7 +155,7 @@ dss_lane_HANDOFF_LIBS = $(LANE_MACRO_LIBS)
 dss_HANDOFF_LIBS = $(TOP_MACRO_LIBS) $(CURDIR)/$(LANE_VIEWS)/dss_lane_slow.lib
 
 # hand-off views of both levels: GDS, LEF, Liberty for each corner, netlist, parasitics, the
-# scan chains' order and the constraints of both modes; beside them the clock report and the
+# scan chains' order, the spare cells and the constraints of both modes; beside them the clock report and the
 # divider simulation, and the file list, which fails the target when any file is missing
 HANDOFF := $(BUILD)/handoff
 CLOCK_REPORT := $(BUILD)/timing_scripts/clock_report
@@ -167,7 +167,8 @@ handoff: abstract-lane abstract-top
 	  cp $(BUILD)/$$level/final.gds $(HANDOFF)/$$level/$$level.gds && \
 	  cp $(BUILD)/$$level/abstract/$$level.lef $(BUILD)/$$level/abstract/$${level}_*.lib $(HANDOFF)/$$level/ && \
 	  cp $$results/6_final.v $(HANDOFF)/$$level/$$level.v && cp $$results/6_final.spef $(HANDOFF)/$$level/$$level.spef && \
-	  cp $(BUILD)/$$level/reports/asap7/$$level/base/scan_chains.tsv $(HANDOFF)/$$level/$$level.scan_chains.tsv || exit 1; \
+	  cp $(BUILD)/$$level/reports/asap7/$$level/base/scan_chains.tsv $(HANDOFF)/$$level/$$level.scan_chains.tsv && \
+	  cp $(BUILD)/$$level/reports/asap7/$$level/base/spares.tsv $(HANDOFF)/$$level/$$level.spares.tsv || exit 1; \
 	done
 	$(foreach level,dss_lane dss,$(foreach mode,func scan,\
 	  $(call flow_script,$(level),flow/handoff_sdc.tcl,logs/handoff_$(mode).log,DATABASE=$(CURDIR)/$(call results,$(level))/6_final.odb \

@@ -14,6 +14,7 @@ CLK_CORE_NS := 0.7407
 .PHONY: signoff-layout tools-check bench bench-build check-constraints check-floorplan check-floorplan-faults \
   divider-sim divider-sim-netlist reset-sim reset-sim-fault early signoff-function ci ci-checks \
   scan-sim scan-sim-faults check-chain-order chain-order-faults clock-report flat-timing signoff signoff-lane signoff-top signoff-layout-lane \
+  check-spares spare-faults \
   signoff-layout-top netlist-checks placed-checks check-floorplan-final handoff-faults cell-growth \
   stage-figures power-breakdown
 
@@ -76,8 +77,10 @@ chain-order-faults:
 	sh tests/cases/chain_order_faults.sh
 
 check-chain-order:
-	python3 scripts/check_chain_order.py $(LANE_FINAL) $(BUILD)/dss_lane/reports/asap7/dss_lane/base/scan_chains.tsv
-	python3 scripts/check_chain_order.py $(TOP_FINAL) $(BUILD)/dss/reports/asap7/dss/base/scan_chains.tsv
+	python3 scripts/check_chain_order.py $(LANE_FINAL) $(BUILD)/dss_lane/reports/asap7/dss_lane/base/scan_chains.tsv \
+	  $(BUILD)/dss_lane/reports/asap7/dss_lane/base/spares.tsv
+	python3 scripts/check_chain_order.py $(TOP_FINAL) $(BUILD)/dss/reports/asap7/dss/base/scan_chains.tsv \
+	  $(BUILD)/dss/reports/asap7/dss/base/spares.tsv
 
 # skew at every core-to-divided register pair and insertion delay, then timing across the
 # hierarchy, both on the routed levels with their parasitics
@@ -105,6 +108,17 @@ stage-figures:
 	@mkdir -p $(STAGE_FIGURES)
 	BUILD=$(BUILD) ROUTER=$(LAYPNR) THREADS=2 scripts/stage_figures.sh dss_lane $(STAGE_FIGURES)
 	BUILD=$(BUILD) ROUTER=$(LAYPNR) THREADS=2 scripts/stage_figures.sh dss $(STAGE_FIGURES)
+
+# spare cells at every saved stage of both levels against their spare lists, and the
+# faults that the spare check and the exemptions of the other checks must catch
+SPARE_CHECK := $(BUILD)/checks/spares
+
+check-spares:
+	BUILD=$(BUILD) ROUTER=$(LAYPNR) THREADS=$(THREADS) scripts/check_spares.sh dss_lane $(SPARE_CHECK)
+	BUILD=$(BUILD) ROUTER=$(LAYPNR) THREADS=$(THREADS) scripts/check_spares.sh dss $(SPARE_CHECK)
+
+spare-faults:
+	ROUTER=$(LAYPNR) THREADS=$(THREADS) sh tests/cases/spare_faults.sh
 
 power-breakdown:
 	@mkdir -p $(STAGE_FIGURES)
@@ -145,7 +159,7 @@ signoff-top:
 # the own checks on the routed netlists, on four cores beside the top's sign-off
 netlist-checks:
 	STEP_MAKE_ARGS=THREADS=4 scripts/ci_steps.sh scan-sim scan-sim-faults check-chain-order chain-order-faults flat-timing reset-sim-netlist \
-	  check-floorplan check-floorplan-final check-floorplan-faults check-constraints cell-growth
+	  check-floorplan check-floorplan-final check-floorplan-faults check-constraints cell-growth check-spares spare-faults
 
 # every level from its sources to GDS, the hand-off views with the clock report and the
 # divider simulations, the sign-off command at each level, and the project's own scripts on

@@ -120,7 +120,10 @@ if {[info exists ::env(CLOCK_BALANCE)] && [llength $::env(CLOCK_BALANCE)] > 1} {
 if {[llength $::block_clock_pins] > 0} {
   source $::env(BLOCK_CLOCK_TCL)
 }
+source $::env(FLOW_DIR)/spare_flops.tcl
 detailed_placement
+source $::env(FLOW_DIR)/spare_list.tcl
+spare_list $::env(REPORTS_DIR)/spares.tsv $::env(REPORTS_DIR)/spares_place.tsv
 
 # trunks: double width and spacing on every tree net that clocks no register or
 # macro, and on the lanes' spines

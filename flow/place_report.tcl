@@ -8,3 +8,7 @@ report_tns
 report_wns
 report_worst_slack -min
 report_design_area
+
+# spare gates as legalised, held in place from here on
+source $::env(FLOW_DIR)/spare_list.tcl
+spare_list $::env(REPORTS_DIR)/spares_place.tsv $::env(REPORTS_DIR)/spares_place.tsv

@@ -2,8 +2,9 @@
 """Compares a level's scan chain report with the chains that its routed netlist
 wires: each chain's flops, in order, from the gate at its scan input to the
 gate at its scan output, through buffers, inverters, delay cells and lockup latches.
+Every other scan flop of the netlist must be a spare flop of the level's spare list.
 
-usage: check_chain_order.py NETLIST.v CHAINS.tsv
+usage: check_chain_order.py NETLIST.v CHAINS.tsv SPARES.tsv
 """
 
 import re
@@ -40,8 +41,8 @@ def read_netlist(path):
 
 
 def main():
-    if len(sys.argv) != 3:
-        fail("usage: check_chain_order.py NETLIST.v CHAINS.tsv")
+    if len(sys.argv) != 4:
+        fail("usage: check_chain_order.py NETLIST.v CHAINS.tsv SPARES.tsv")
     instances = read_netlist(sys.argv[1])
     loads = {}
     for name, (cell, pins) in instances.items():
@@ -123,6 +124,25 @@ def main():
                     fail(f"chain {chain}: position {index} is {one} in the netlist and {other} in the report")
             fail(f"chain {chain}: the netlist wires {len(wired)} flops and the report lists {len(expected)}")
         checked += len(wired)
+
+    # scan flops on no chain: the spare list's flops alone
+    spares = set()
+    with open(sys.argv[3]) as source:
+        if source.readline().rstrip("\n").split("\t") != ["instance", "kind", "master", "x", "y", "group"]:
+            fail(f"{sys.argv[3]} has no spare list header")
+        for number, line in enumerate(source, 2):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 6:
+                fail(f"line {number} of {sys.argv[3]} is not a spare entry")
+            if fields[1] == "flop":
+                spares.add(fields[0])
+    chained = {cell for entries in report.values() for cell in entries}
+    loose = sorted(name for name, (cell, pins) in instances.items()
+                   if cell.startswith("SDF") and name not in chained and name not in spares)
+    exempted = sum(1 for name, (cell, pins) in instances.items() if cell.startswith("SDF") and name in spares)
+    print(f"chain order: {exempted} spare flops of {sys.argv[3]} exempted")
+    if loose:
+        fail(f"{len(loose)} scan flops are on no chain and in no spare list: {', '.join(loose[:5])}")
     print(f"CHAIN ORDER PASS: {len(report)} chains, {checked} flops in the order of the report")
 
 

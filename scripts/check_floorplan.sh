@@ -2,7 +2,7 @@
 # usage, from the repository root: scripts/check_floorplan.sh LEVEL [DEF [CONFIG]]
 # The flow's own settings are read through its make variables, so that defaults
 # and included files count as the flow sees them. FLOORPLAN_CHECK_DIR names the
-# work folder.
+# work folder, and CHECK_SPARES the level's spare list.
 set -e
 
 level=$1
@@ -44,5 +44,7 @@ export CHECK_LEFS="$(setting TECH_LEF) $(setting SC_LEF) $(setting ADDITIONAL_LE
 export CHECK_MAX_ROUTING_LAYER="$(setting MAX_ROUTING_LAYER)"
 export CHECK_HALO_X="$(setting MACRO_ROWS_HALO_X)"
 export CHECK_HALO_Y="$(setting MACRO_ROWS_HALO_Y)"
+export CHECK_SPARES="${CHECK_SPARES:-build/$level/reports/asap7/$level/base/spares.tsv}"
+[ -f "$CHECK_SPARES" ] || { echo "FAIL $level: $CHECK_SPARES is missing"; exit 1; }
 
 exec openroad -exit -no_init -no_splash -threads 4 scripts/check_floorplan.tcl

@@ -291,12 +291,33 @@ if {[catch {
     }
   }
 
-  # every flop on a chain, but for the reset synchronizers' asynchronous ones
+  # every flop on a chain, but for the reset synchronizers' asynchronous ones and
+  # the spare flops of the level's spare list
+  set spares [dict create]
+  set channel [open $::env(CHECK_SPARES)]
+  if {[gets $channel] ne "instance\tkind\tmaster\tx\ty\tgroup"} {
+    error "$::env(CHECK_SPARES) has no spare list header"
+  }
+  while {[gets $channel line] >= 0} {
+    set fields [split $line \t]
+    if {[llength $fields] != 6} {
+      error "$::env(CHECK_SPARES) holds a line that is no spare entry: $line"
+    }
+    if {[lindex $fields 1] eq "flop"} {
+      dict set spares [lindex $fields 0] 1
+    }
+  }
+  close $channel
   set loose {}
   set exempt 0
+  set spare_count 0
   foreach inst $cells {
     set master [$inst getMaster]
     if {![is_flop $master] || [dict exists $chained $inst]} {
+      continue
+    }
+    if {[dict exists $spares [$inst getName]]} {
+      incr spare_count
       continue
     }
     if {$level ne "dss_lane" && [is_asynchronous $master]} {
@@ -309,6 +330,7 @@ if {[catch {
   if {$exempt} {
     append words ", but for $exempt with an asynchronous reset, which have no scan twin"
   }
+  append words ", $spare_count spare flops of [file tail $::env(CHECK_SPARES)] exempted"
   judge [expr {![llength $loose]}] "flops chained" $words
 
 } message]} {

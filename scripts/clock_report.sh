@@ -36,7 +36,9 @@ cp -p "${TOP_NETLIST:-$top/6_final.v}" "$inputs/top.v" &&
   cp -p "${TOP_SPEF:-$top/6_final.spef}" "$inputs/top.spef" &&
   cp -p "${LANE_NETLIST:-$lane/6_final.v}" "$inputs/lane.v" &&
   cp -p "${LANE_SPEF:-$lane/6_final.spef}" "$inputs/lane.spef" &&
-  cp -p constraints/dss.func.sdc constraints/dss_lane.func.sdc "$inputs/" || exit 1
+  cp -p constraints/dss.func.sdc constraints/dss_lane.func.sdc "$inputs/" &&
+  cp -p "${TOP_SPARES:-$build/dss/reports/asap7/dss/base/spares.tsv}" "$inputs/top_spares.tsv" &&
+  cp -p "${LANE_SPARES:-$build/dss_lane/reports/asap7/dss_lane/base/spares.tsv}" "$inputs/lane_spares.tsv" || exit 1
 for view in "${TOP_NETLIST:-$top/6_final.v}" "${TOP_SPEF:-$top/6_final.spef}" \
   "${LANE_NETLIST:-$lane/6_final.v}" "${LANE_SPEF:-$lane/6_final.spef}"; do
   echo "$view $(date -r "$view" '+%Y-%m-%d %H:%M')"
@@ -58,6 +60,7 @@ for corner in $corners; do
   CORNER=$corner REPORT_DIR=$output/$corner TIMING_LIBS=$libs \
     TOP_NETLIST=$inputs/top.v TOP_SPEF=$inputs/top.spef LANE_NETLIST=$inputs/lane.v LANE_SPEF=$inputs/lane.spef \
     TOP_SDC=$inputs/dss.func.sdc LANE_SDC=$inputs/dss_lane.func.sdc \
+    TOP_SPARES=$inputs/top_spares.tsv LANE_SPARES=$inputs/lane_spares.tsv \
     sta -no_init -no_splash -threads "$threads" -exit scripts/clock_report.tcl \
     > "$output/$corner/clock_report.log" 2>&1 &
   eval "job_$corner=$!"

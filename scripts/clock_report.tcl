@@ -208,10 +208,40 @@ foreach clock [all_clocks] {
   dict set root_arrival [get_name $clock] [dict get $port_arrival [root_port $clock]]
 }
 
+# spare flops
+# Their clocks are tied low. Each level's spare list names them, the lane's under each lane.
+proc spare_flops {file prefixes} {
+  set names {}
+  set channel [open $file]
+  if {[gets $channel] ne "instance\tkind\tmaster\tx\ty\tgroup"} {
+    error "$file has no spare list header"
+  }
+  while {[gets $channel line] >= 0} {
+    set fields [split $line \t]
+    if {[llength $fields] != 6} {
+      error "$file holds a line that is no spare entry: $line"
+    }
+    if {[lindex $fields 1] eq "flop"} {
+      foreach prefix $prefixes {
+        dict set names $prefix[lindex $fields 0] 1
+      }
+    }
+  }
+  close $channel
+  return $names
+}
+set spares [dict merge [spare_flops [setting TOP_SPARES] {{}}] \
+  [spare_flops [setting LANE_SPARES] [lmap lane $lanes {string cat $lane /}]]]
+
 # sinks: register clock pins and the SRAMs' clock pins
-# Clock gates pass the clock on and are no sinks.
+# Clock gates pass the clock on and are no sinks, and spare flops are left out.
 set sink_pins {}
+set exempted 0
 foreach pin [all_registers -clock_pins] {
+  if {[dict exists $spares [get_full_name [$pin instance]]]} {
+    incr exempted
+    continue
+  }
   set gate 0
   foreach output [get_pins -of_objects [$pin instance] -filter "direction == output"] {
     if {[sta::is_clock $output]} {
@@ -221,6 +251,10 @@ foreach pin [all_registers -clock_pins] {
   if {!$gate} {
     lappend sink_pins $pin
   }
+}
+puts "clock report: $exempted spare flops exempted of [dict size $spares] listed"
+if {$exempted != [dict size $spares]} {
+  error "[expr {[dict size $spares] - $exempted}] spare flops of the spare lists are not registers of the design"
 }
 set memories {}
 foreach instance [get_cells -hierarchical *] {

@@ -39,7 +39,9 @@ mkdir -p "$inputs"
 cp -p "${TOP_NETLIST:-$top/6_final.v}" "$inputs/top.v" &&
   cp -p "${TOP_SPEF:-$top/6_final.spef}" "$inputs/top.spef" &&
   cp -p "${LANE_NETLIST:-$lane/6_final.v}" "$inputs/lane.v" &&
-  cp -p "${LANE_SPEF:-$lane/6_final.spef}" "$inputs/lane.spef" || exit 1
+  cp -p "${LANE_SPEF:-$lane/6_final.spef}" "$inputs/lane.spef" &&
+  cp -p "${TOP_SPARES:-$build/dss/reports/asap7/dss/base/spares.tsv}" "$inputs/top_spares.tsv" &&
+  cp -p "${LANE_SPARES:-$build/dss_lane/reports/asap7/dss_lane/base/spares.tsv}" "$inputs/lane_spares.tsv" || exit 1
 for corner in $corners; do
   cp -p "$abstract/dss_lane_$corner.lib" "$inputs/" || exit 1
 done
@@ -78,6 +80,7 @@ start_run() {
   MODE=$mode CORNER=$corner VIEW=$view REPORT_DIR=$folder TIMING_LIBS=$libs \
     TOP_NETLIST=$inputs/top.v TOP_SPEF=$inputs/top.spef LANE_NETLIST=$inputs/lane.v LANE_SPEF=$inputs/lane.spef \
     LANE_LIBERTY=$inputs/dss_lane_$corner.lib TOP_SDC=$inputs/dss.$mode.sdc \
+    TOP_SPARES=$inputs/top_spares.tsv LANE_SPARES=$inputs/lane_spares.tsv \
     sta -no_init -no_splash -threads "$threads" -exit scripts/flat_timing.tcl \
     > "$folder/flat_timing.log" 2>&1
 }

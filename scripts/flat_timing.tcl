@@ -223,16 +223,52 @@ foreach port $held_ports {
   puts "case analysis of $port moved onto its loads, off the clock gates"
 }
 
-# every register takes a clock edge
+# spare flops, with their clock tied low, from each level's spare list; in the
+# flat view the lane's own under each lane instance
+proc spare_flops {file prefixes} {
+  set names {}
+  set channel [open $file]
+  if {[gets $channel] ne "instance\tkind\tmaster\tx\ty\tgroup"} {
+    error "$file has no spare list header"
+  }
+  while {[gets $channel line] >= 0} {
+    set fields [split $line \t]
+    if {[llength $fields] != 6} {
+      error "$file holds a line that is no spare entry: $line"
+    }
+    if {[lindex $fields 1] eq "flop"} {
+      foreach prefix $prefixes {
+        dict set names $prefix[lindex $fields 0] 1
+      }
+    }
+  }
+  close $channel
+  return $names
+}
+set spares [spare_flops [setting TOP_SPARES] {{}}]
+if {$view eq "flat"} {
+  set spares [dict merge $spares [spare_flops [setting LANE_SPARES] [lmap lane $lanes {string cat $lane /}]]]
+}
+
+# every register but the spares takes a clock edge
 sta::worst_slack -max
 set unclocked 0
+set exempted 0
 foreach pin [all_registers -clock_pins] {
+  if {[dict exists $spares [get_full_name [$pin instance]]]} {
+    incr exempted
+    continue
+  }
   if {[llength [rising_clocks $pin]] == 0} {
     incr unclocked
     if {$unclocked <= 10} {
       puts "no clock edge: [get_full_name $pin]"
     }
   }
+}
+puts "spare flops exempted from the clock check: $exempted of [dict size $spares] listed"
+if {$exempted != [dict size $spares]} {
+  error "[expr {[dict size $spares] - $exempted}] spare flops of the spare lists are not registers of the design"
 }
 if {$unclocked > 0} {
   error "$unclocked register clock pins take no clock edge, so their paths are not timed"

@@ -11,7 +11,7 @@ missing=0
 expected() {
   for level in dss_lane dss; do
     for view in $level.gds $level.lef ${level}_slow.lib ${level}_typical.lib ${level}_fast.lib \
-        $level.v $level.spef $level.scan_chains.tsv $level.func.sdc $level.scan.sdc; do
+        $level.v $level.spef $level.scan_chains.tsv $level.spares.tsv $level.func.sdc $level.scan.sdc; do
       echo "$level/$view"
     done
   done

@@ -3,7 +3,8 @@
 #   scripts/scan_sim.sh                                  both levels' final netlists
 #   scripts/scan_sim.sh lane [NETLIST]                   the lane alone
 #   scripts/scan_sim.sh top [NETLIST [LANE_NETLIST]]     the top with four lanes
-# chain lengths are checked against the stitch's reports (LANE_CHAINS, TOP_CHAINS); runs go
+# chain lengths are checked against the stitch's reports (LANE_CHAINS, TOP_CHAINS), with the
+# spare flops of the levels' spare lists (LANE_SPARES, TOP_SPARES) on no chain; runs go
 # into SCAN_SIM_DIR and the benches come from TESTBENCH_DIR
 set -e
 
@@ -12,6 +13,8 @@ LANE_NETLIST=build/dss_lane/results/asap7/dss_lane/base/6_final.v
 TOP_NETLIST=build/dss/results/asap7/dss/base/6_final.v
 LANE_CHAINS=${LANE_CHAINS:-build/dss_lane/reports/asap7/dss_lane/base/scan_chains.tsv}
 TOP_CHAINS=${TOP_CHAINS:-build/dss/reports/asap7/dss/base/scan_chains.tsv}
+LANE_SPARES=${LANE_SPARES:-build/dss_lane/reports/asap7/dss_lane/base/spares.tsv}
+TOP_SPARES=${TOP_SPARES:-build/dss/reports/asap7/dss/base/spares.tsv}
 testbench=${TESTBENCH_DIR:-tb}
 seed=${SEED:-1}
 
@@ -54,31 +57,39 @@ fail() {
 }
 
 # inputs, copied so that a flow run meanwhile cannot mix two layouts
-for file in "$netlist" "$lane_netlist" "$LANE_CHAINS"; do
+for file in "$netlist" "$lane_netlist" "$LANE_CHAINS" "$LANE_SPARES"; do
   [ -f "$file" ] || fail "$file is missing"
 done
 cp "$lane_netlist" "$work/inputs/lane.v"
 cp "$LANE_CHAINS" "$work/inputs/lane_chains.tsv"
+cp "$LANE_SPARES" "$work/inputs/lane_spares.tsv"
 sources="$work/inputs/lane.v"
 if [ "$level" = top ]; then
   [ -f "$TOP_CHAINS" ] || fail "$TOP_CHAINS is missing"
+  [ -f "$TOP_SPARES" ] || fail "$TOP_SPARES is missing"
   cp "$netlist" "$work/inputs/top.v"
   cp "$TOP_CHAINS" "$work/inputs/top_chains.tsv"
+  cp "$TOP_SPARES" "$work/inputs/top_spares.tsv"
   sources="$work/inputs/top.v $sources"
 fi
 
-# a report from another run than the netlist would make every length check meaningless
+# a report from another run than the netlist would make every length check meaningless;
+# the spare flops that the level's spare list names are on no chain by design
 scan_flops() {
-  grep -cE '^ *SDFHx[0-9]+_ASAP7_75t_[A-Z]+ ' "$1" || true
+  awk -v spares="$2" 'BEGIN { while ((getline line < spares) > 0) { split(line, field, "\t"); if (field[2] == "flop") spare[field[1]] = 1 } }
+    /^ *SDFHx[0-9]+_ASAP7_75t_[A-Z]+ / { name = $2; sub(/^\\/, "", name); if (name in spare) exempt++; else flops++ }
+    END { print flops + 0, exempt + 0 }' "$1"
 }
 check_report() {
-  flops=$(scan_flops "$1")
+  spares=$3
+  set -- "$1" "$2" $(scan_flops "$1" "$spares")
   listed=$(($(wc -l < "$2") - 1))
-  if [ "$flops" -ne "$listed" ]; then
-    fail "$(basename "$1") holds $flops scan flops but its chain report lists $listed"
+  echo "$(basename "$1"): $4 spare flops of $(basename "$spares") exempted"
+  if [ "$3" -ne "$listed" ]; then
+    fail "$(basename "$1") holds $3 scan flops besides its spares but its chain report lists $listed"
   fi
 }
-check_report "$work/inputs/lane.v" "$work/inputs/lane_chains.tsv"
+check_report "$work/inputs/lane.v" "$work/inputs/lane_chains.tsv" "$work/inputs/lane_spares.tsv"
 
 # stitched length of every chain at scan_in, lane l's chain k being chain 8l+k at the top
 lane_counts() {
@@ -88,7 +99,7 @@ lane_counts() {
 if [ "$level" = lane ]; then
   lane_counts 0 > "$work/chains.txt"
 else
-  check_report "$work/inputs/top.v" "$work/inputs/top_chains.tsv"
+  check_report "$work/inputs/top.v" "$work/inputs/top_chains.tsv" "$work/inputs/top_spares.tsv"
   : > "$work/chains.txt"
   for lane in 0 1 2 3; do
     lane_counts $((lane * 8)) >> "$work/chains.txt"

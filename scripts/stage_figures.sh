@@ -97,5 +97,8 @@ for stage in $stages; do
   echo "$row" | tr ' ' '\t' >> $table
 done
 column -t $table
+
+# spare cells by kind at each saved stage
+scripts/check_spares.sh $level "$out" || status=1
 [ $status -eq 0 ] && echo "PASS $level figures by stage in $table" || echo "FAIL $level figures by stage"
 exit $status

@@ -34,3 +34,5 @@ foreach bterm [$block getBTerms] {
 puts "port buffers: $count output ports that a block drives"
 
 source $::env(FLOW_DIR)/fanout_tree.tcl
+
+source $::env(FLOW_DIR)/spares.tcl

@@ -24,6 +24,7 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
 export PLACE_DENSITY = 0.70
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/dss_lane/post_global_place.tcl
 export SCAN_CHAINS = 0 8 {clk_core clk_half}
 # scan_mode reaches only the chains' end gates here, so the flow times it free
 export FLOW_FREE_INPUTS = scan_en scan_mode

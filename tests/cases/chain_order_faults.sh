@@ -5,8 +5,9 @@
 faults=build/checks/chain_order_faults
 report=build/dss/reports/asap7/dss/base/scan_chains.tsv
 netlist=build/dss/results/asap7/dss/base/6_final.v
+spares=build/dss/reports/asap7/dss/base/spares.tsv
 mkdir -p "$faults"
-for input in $report $netlist; do
+for input in $report $netlist $spares; do
   if [ ! -f "$input" ]; then
     echo "NOT CAUGHT: $input is missing"
     exit 1
@@ -23,7 +24,7 @@ if cmp -s $faults/swapped_chains.tsv $report; then
 fi
 
 log=$faults/swapped_chains.log
-if python3 scripts/check_chain_order.py $netlist $faults/swapped_chains.tsv > "$log" 2>&1; then
+if python3 scripts/check_chain_order.py $netlist $faults/swapped_chains.tsv $spares > "$log" 2>&1; then
   echo "NOT CAUGHT swapped_chains: the check passed ($log)"
   exit 1
 elif line=$(grep -m 1 "^CHAIN ORDER FAIL: chain .*: position 1" "$log"); then

@@ -36,6 +36,7 @@ expect_refusal top_gds dss/dss.gds "rm dss/dss.gds"
 expect_refusal top_scan_sdc dss/dss.scan.sdc ": > dss/dss.scan.sdc"
 expect_refusal lane_spef dss_lane/dss_lane.spef "rm dss_lane/dss_lane.spef"
 expect_refusal top_chains dss/dss.scan_chains.tsv "rm dss/dss.scan_chains.tsv"
+expect_refusal lane_spares dss_lane/dss_lane.spares.tsv ": > dss_lane/dss_lane.spares.tsv"
 expect_refusal fast_pairs results/clock_pairs_fast.tsv "rm results/clock_pairs_fast.tsv"
 expect_refusal clock_miss results/clock_report_slow.txt \
   "sed -i 's/^clock report: every bound met/clock report: 1 misses/' results/clock_report_slow.txt"

@@ -1,0 +1,245 @@
+# Spare cells of one stage database against the level's spare list, in the router.
+#
+#   SPARES_LIST      the level's spare list (spares.tsv in its reports folder)
+#   SPARES_DATABASE  a stage's .odb, or a DEF read with SPARES_LEFS
+#   SPARES_STAGE     3_place, 4_cts, 5_route or 6_final; flops are built with the clock
+#                    tree, so at 3_place their sites must be held free instead
+#   SPARES_RESULT    optional output: the counts by kind, one tab-separated line
+#
+# Fails when a listed spare is missing, has another master, lies elsewhere, is not
+# dont_touch, has an input off its group's tie-low net or an output on a net, when a
+# tie-low net reaches anything but its group, when a spare is not listed, or when a
+# row site lies farther than 30 um from a group.
+
+foreach name {SPARES_LIST SPARES_DATABASE SPARES_STAGE} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    puts "SPARES FAIL: $name is not set"
+    exit 1
+  }
+}
+set stage $::env(SPARES_STAGE)
+if {$stage ni {3_place 4_cts 5_route 6_final}} {
+  puts "SPARES FAIL: no stage $stage"
+  exit 1
+}
+
+# spare list
+set entries {}
+if {[catch {open $::env(SPARES_LIST)} channel]} {
+  puts "SPARES FAIL: $::env(SPARES_LIST) cannot be read"
+  exit 1
+}
+set header [gets $channel]
+if {$header ne "instance\tkind\tmaster\tx\ty\tgroup"} {
+  puts "SPARES FAIL: $::env(SPARES_LIST) has no spare list header"
+  exit 1
+}
+set number 1
+while {[gets $channel line] >= 0} {
+  incr number
+  set fields [split $line \t]
+  if {[llength $fields] != 6 || ![string is double -strict [lindex $fields 3]] ||
+      ![string is double -strict [lindex $fields 4]] || ![string is integer -strict [lindex $fields 5]]} {
+    puts "SPARES FAIL: line $number of $::env(SPARES_LIST) is not a spare entry: $line"
+    exit 1
+  }
+  lappend entries $fields
+}
+close $channel
+if {[llength $entries] == 0} {
+  puts "SPARES FAIL: $::env(SPARES_LIST) lists no spare"
+  exit 1
+}
+
+# layout
+# DEF holds no dont_touch, so that is checked on databases alone
+set database $::env(SPARES_DATABASE)
+set from_def [string match *.def $database]
+if {$from_def} {
+  puts "spares: $database is a DEF, which does not record dont_touch"
+}
+if {[catch {
+  if {$from_def} {
+    foreach lef $::env(SPARES_LEFS) {
+      read_lef $lef
+    }
+    read_def $database
+  } else {
+    read_db $database
+  }
+} message]} {
+  puts "SPARES FAIL: $database cannot be read: $message"
+  exit 1
+}
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+set faults {}
+proc fault {text} {
+  lappend ::faults $text
+  if {[llength $::faults] <= 20} {
+    puts "SPARES FAULT: $text"
+  }
+}
+
+set held [dict create]
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  dict set held [list [$box xMin] [$box yMin]] 1
+}
+
+# each listed spare
+set listed [dict create]
+set members [dict create]
+set counts [dict create]
+set area 0.0
+set centres [dict create]
+foreach entry $entries {
+  lassign $entry name kind master x y group
+  dict set listed $name 1
+  set x [expr {round($x * $dbu)}]
+  set y [expr {round($y * $dbu)}]
+  if {$kind eq "flop" && $stage eq "3_place"} {
+    if {![dict exists $held [list $x $y]]} {
+      fault "the site of $name is not held at ([expr {$x / double($dbu)}], [expr {$y / double($dbu)}])"
+    }
+    continue
+  }
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    fault "$name ($kind) is removed"
+    continue
+  }
+  dict lappend members $group $inst
+  dict lappend centres $group [list $x $y]
+  if {[[$inst getMaster] getName] ne $master} {
+    fault "$name is resized from $master to [[$inst getMaster] getName]"
+  }
+  lassign [$inst getLocation] inst_x inst_y
+  if {$inst_x != $x || $inst_y != $y} {
+    fault [format "%s is moved from (%.3f, %.3f) to (%.3f, %.3f)" $name [expr {$x / double($dbu)}] \
+      [expr {$y / double($dbu)}] [expr {$inst_x / double($dbu)}] [expr {$inst_y / double($dbu)}]]
+  }
+  if {!$from_def && ![$inst isDoNotTouch]} {
+    fault "$name is not dont_touch"
+  }
+  set tie spare_${group}_tie
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    set pin [[$iterm getMTerm] getName]
+    set net_name [expr {$net eq "NULL" ? "no net" : [$net getName]}]
+    if {$kind eq "tielo" && [$iterm isOutputSignal]} {
+      if {$net_name ne $tie} {
+        fault "$name/$pin drives $net_name, not $tie"
+      }
+    } elseif {[$iterm isInputSignal] && $net_name ne $tie} {
+      fault "$name/$pin is connected to $net_name, not $tie"
+    } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
+      fault "$name/$pin is connected to $net_name"
+    }
+  }
+  dict incr counts $kind
+  set area [expr {$area + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight] / $dbu / $dbu}]
+}
+
+# each group's tie-low net reaches its own spares alone
+dict for {group insts} $members {
+  set net [$block findNet spare_${group}_tie]
+  if {$net eq "NULL"} {
+    fault "group $group has no tie-low net spare_${group}_tie"
+    continue
+  }
+  foreach bterm [$net getBTerms] {
+    fault "spare_${group}_tie reaches port [$bterm getName]"
+  }
+  foreach iterm [$net getITerms] {
+    if {[lsearch -exact $insts [$iterm getInst]] < 0} {
+      fault "spare_${group}_tie reaches [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+
+# spares the list does not know
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_\d+_} [$inst getName]] && ![dict exists $listed [$inst getName]]} {
+    fault "[$inst getName] is not in the spare list"
+  }
+}
+
+# reach: every row site within 30 um of a group's centre
+set group_centres {}
+dict for {group places} $centres {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach place $places {
+    set sum_x [expr {$sum_x + [lindex $place 0]}]
+    set sum_y [expr {$sum_y + [lindex $place 1]}]
+  }
+  lappend group_centres [list [expr {$sum_x / [llength $places]}] [expr {$sum_y / [llength $places]}]]
+}
+set farthest 0.0
+set farthest_site {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  set step [expr {40 * [[$row getSite] getWidth]}]
+  for {set x [$box xMin]} {$x <= [$box xMax] + $step - 1} {incr x $step} {
+    set x [expr {min($x, [$box xMax])}]
+    set nearest 1e30
+    foreach centre $group_centres {
+      set nearest [expr {min($nearest, hypot([lindex $centre 0] - $x, [lindex $centre 1] - $y))}]
+    }
+    if {$nearest > $farthest} {
+      set farthest $nearest
+      set farthest_site [list $x $y]
+    }
+  }
+}
+set farthest [expr {$farthest / $dbu}]
+if {$farthest > 30.0} {
+  fault [format "the row site at (%.1f, %.1f) lies %.1f um from the nearest spare group" \
+    [expr {[lindex $farthest_site 0] / $dbu}] [expr {[lindex $farthest_site 1] / $dbu}] $farthest]
+}
+
+# area: the spares' share of the cells, and the utilization with them, as the
+# cells' area over the core's less the macros'
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set inst_area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $inst_area}]
+  } elseif {[$master getType] ne "CORE_SPACER" && ![regexp {^(FILLER|DECAP)} [$master getName]]} {
+    set cell_area [expr {$cell_area + $inst_area}]
+  }
+}
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+set groups [llength $group_centres]
+set kinds {}
+foreach kind {flop nand2 nor2 inv and2 or2 xor2 aoi22 oai22 buf mux tielo} {
+  lappend kinds "$kind [expr {[dict exists $counts $kind] ? [dict get $counts $kind] : 0}]"
+}
+set total [tcl::mathop::+ 0 {*}[dict values $counts]]
+puts "spares $stage: $total in $groups groups: [join $kinds {, }]"
+puts [format "spares $stage: %.1f um2, %.2f%% of %.1f um2 of cells; farthest row site %.1f um from a group" \
+  $area [expr {100.0 * $area / $cell_area}] $cell_area $farthest]
+puts [format "utilization $stage: %.1f%% with the spares (%.1f um2 of cells over %.1f um2 of core less %.1f um2 of macros)" \
+  [expr {100.0 * $cell_area / ($core_area - $macro_area)}] $cell_area $core_area $macro_area]
+
+if {[info exists ::env(SPARES_RESULT)] && $::env(SPARES_RESULT) ne ""} {
+  set channel [open $::env(SPARES_RESULT) w]
+  puts $channel [join [list $stage $total $groups {*}[lmap item $kinds {lindex $item 1}] [format %.1f $area] \
+    [format %.1f $farthest] [llength $faults]] \t]
+  close $channel
+}
+if {[llength $faults]} {
+  puts "SPARES FAIL $stage: [llength $faults] faults in $database"
+  exit 1
+}
+puts "SPARES PASS $stage: [llength $entries] listed spares in place, tied low and unconnected"
+exit 0
