@@ -51,4 +51,11 @@ equiv = EQUIV_LEVEL='$(1)' EQUIV_FOLDER='$(realpath $(BUILD))/$(or $(4),$(1))/eq
   EQUIV_STAGES='$(realpath $(BUILD))/$(or $(4),$(1))/stages' \
   EQUIV_CELL_LIBS='$(SLOW_CELL_LIBS)' EQUIV_MACRO_LIBS='$($(1)_EQUIV_LIBS)' EQUIV_THREADS='$(THREADS)' EQUIV_BUDGET=1800 \
   tclsh $(EQUIV_SCRIPT)
+
+# $(call coupled_extraction,database,spef): the routed database extracted again with every
+# coupling kept by its pair of nets, for timing with switching neighbours
+COUPLED_EXTRACTION_SCRIPT := tools/coupled_extraction.tcl
+coupled_extraction = $(call flow_script,dss,$(COUPLED_EXTRACTION_SCRIPT),$(abspath $(2)).log,\
+  EXTRACTION_DATABASE=$(abspath $(1)) EXTRACTION_RULES=$(COUPLING_RULES) EXTRACTION_SPEF=$(abspath $(2))) || \
+  { grep '^FAIL' $(2).log || tail -5 $(2).log; exit 1; }
 include tools/sim.mk
