@@ -9,3 +9,9 @@ router_hook global_route
 # under which the top read 74 M6 edges over capacity at the lanes' pin mouths
 # and the tile SRAM channels; the detailed router closed them cleanly
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.15
+
+# the top's feed repeaters again, for drivers that the repair moved after global placement
+if {[info exists ::env(REPEATER_RUN)]} {
+  source $::env(FLOW_DIR)/dss/feed_repeaters.tcl
+  detailed_placement
+}

@@ -169,6 +169,7 @@ set kinds {
   scan {scan_lockup scan_gate scan_in_buffer scan_out_buffer}
   {port buffers} {input output port_buffer}
   {planned trees} {tree}
+  {feed repeaters} {feed_repeater}
 }
 set patterns {
   rebuffer {^rebuffer\d+$} split {^split\d+$} clone {^clone\d+$} load_slew {^load_slew\d+$}
@@ -179,7 +180,7 @@ set patterns {
   scan_lockup {^scan_lockup_\d+$} scan_gate {^scan_gate_\d+$}
   scan_in_buffer {^scan_in_buffer_\d+$} scan_out_buffer {^scan_out_buffer_\d+$}
   input {^input\d+$} output {^output\d+$} port_buffer {^port_buffer_\d+$}
-  tree {^tree_\d+_\d+_}
+  tree {^tree_(\d+|port)_\d+_} feed_repeater {^feed_repeater\d+$}
 }
 
 proc classify {name master} {
@@ -302,7 +303,7 @@ say [format $row_format kind prefix cells "area (um2)"]
 set added_count 0
 set added_area 0.0
 set other_rows {}
-foreach kind {{setup and design repair} hold {clock tree} scan {port buffers} {planned trees} {tie cells} other} {
+foreach kind {{setup and design repair} hold {clock tree} scan {port buffers} {planned trees} {feed repeaters} {tie cells} other} {
   set rows {}
   dict for {key value} $added_by_kind {
     if {[lindex $key 0] eq $kind} {

@@ -23,14 +23,15 @@ KINDS = [
     ("clock tree", r"^(clkbuf_|clkload\d|clkdelay_|spine_|tree_delay_)"),
     ("scan", r"^scan_(lockup|gate|in_buffer|out_buffer)_\d+$"),
     ("port buffers", r"^((input|output)\d+|port_buffer_\d+)$"),
-    ("planned trees", r"^tree_\d+_\d+_"),
+    ("planned trees", r"^tree_(\d+|port)_\d+_"),
+    ("feed repeaters", r"^feed_repeater\d+$"),
 ]
 REGISTER = re.compile(r"^(DFF|SDF|DLL|DHL|ICG)")
 TIE = re.compile(r"^TIE(HI|LO)")
 PHYSICAL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 MACRO = re.compile(r"^(fakeram|fakeregfile|dss_lane)")
 ORDER = ["clock tree", "registers", "combinational logic", "repair", "hold",
-         "planned trees", "port buffers", "tie cells", "scan", "physical", "SRAM pins"]
+         "planned trees", "feed repeaters", "port buffers", "tie cells", "scan", "physical", "SRAM pins"]
 
 
 def kind_of(instance, cell):

@@ -5,7 +5,9 @@
 # without wires and placement on estimated wires, both at the slow corner with
 # ideal clocks; from the clock tree on, with the tree, at
 # the slow and the fast corner; the global route stage on its routes, and the
-# final stage on its extracted parasitics.
+# final stage on its extracted parasitics. Beside them stands the count of repair
+# buffers on the scan_en tree, which must be 0 at every stage of a level whose
+# flow plans that tree (the top).
 #
 #   scripts/stage_figures.sh LEVEL OUT_DIR
 #
@@ -33,8 +35,8 @@ cell_libs() {
 }
 case $level in
   dss) macros="fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64"; layers=M2-M7
-       lane_views=$(realpath "$build/dss_lane/abstract") ;;
-  dss_lane) macros="fakeregfile_128x64"; lane_views=""; layers=M2-M6 ;;
+       lane_views=$(realpath "$build/dss_lane/abstract"); planned_tree=1 ;;
+  dss_lane) macros="fakeregfile_128x64"; lane_views=""; layers=M2-M6; planned_tree=0 ;;
   *) echo "FAIL unknown level $level"; exit 1 ;;
 esac
 corner_libs() {
@@ -72,7 +74,7 @@ for pid in "${pids[@]}"; do wait $pid || status=1; done
 
 # one row a stage; a figure that a session did not write fails the table
 table=$out/$level.stages.tsv
-printf 'stage\tcells\tarea_um2\trepair_cells\trepair_um2\thold_cells\thold_um2\tclock_cells\tsetup_slow_ps\thold_slow_ps\thold_fast_ps\n' > $table
+printf 'stage\tcells\tarea_um2\trepair_cells\trepair_um2\thold_cells\thold_um2\tclock_cells\tsetup_slow_ps\thold_slow_ps\thold_fast_ps\tscan_en_repair\n' > $table
 field() { awk -F'\t' -v k=$2 '{for (i = 1; i < NF; i += 2) if ($i == k) print $(i + 1)}' $1 2>/dev/null; }
 # a kind's cells and area: the sum of its prefixes' rows
 kind() { awk -v k="$2" 'index($0, k" ") == 1 && $0 !~ / all / && NF >= 4 {c += $(NF-1); a += $NF} END {printf "%d %.2f\n", c, a}' $1 2>/dev/null; }
@@ -83,16 +85,19 @@ for stage in $stages; do
   hold=$(kind $cells "hold")
   clock=$(kind $cells "clock tree" | cut -d' ' -f1)
   setup=$(field $out/$level/$stage.slow.tsv setup_ps)
+  scan_repair=$(field $out/$level/$stage.slow.tsv scan_en_repair)
   hold_slow=$(field $out/$level/$stage.slow.tsv hold_ps)
   hold_fast=-
   case $stage in
     2_floorplan|3_place) hold_slow=- ;;
     *) hold_fast=$(field $out/$level/$stage.fast.tsv hold_ps) ;;
   esac
-  row="$stage ${final:-} ${repair:-0 0} ${hold:-0 0} ${clock:-0} ${setup:-} ${hold_slow:-} ${hold_fast:-}"
+  row="$stage ${final:-} ${repair:-0 0} ${hold:-0 0} ${clock:-0} ${setup:-} ${hold_slow:-} ${hold_fast:-} ${scan_repair:-}"
   set -- $row
-  if [ $# -ne 11 ] || [ -z "$final" ] || [ -z "$setup" ] || [ -z "$hold_fast" ] || [ -z "$hold_slow" ]; then
+  if [ $# -ne 12 ] || [ -z "$final" ] || [ -z "$setup" ] || [ -z "$hold_fast" ] || [ -z "$hold_slow" ] || [ -z "$scan_repair" ]; then
     echo "FAIL $level $stage: a figure is missing ($row)"; status=1
+  elif [ $planned_tree -eq 1 ] && [ "$scan_repair" != 0 ]; then
+    echo "FAIL $level $stage: $scan_repair repair buffers on the scan_en tree"; status=1
   fi
   echo "$row" | tr ' ' '\t' >> $table
 done

@@ -9,6 +9,10 @@
 #   STAGE_LAYERS    the level's signal layers, for global_route (M2-M7)
 #   STAGE_RESULT    output: one line of tab-separated figures
 #
+# The line also counts the repair buffers on the scan_en tree: buffers and
+# inverters that are not tree_* cells of the planned tree and take their input
+# from a net reached from the scan_en port through buffers and inverters.
+#
 # A missing input, an unread file or a stage with no timed endpoint is a
 # failure (exit 1), never an empty figure.
 
@@ -97,10 +101,53 @@ proc failing {delay} {
   llength [find_timing_paths -path_delay $delay -group_path_count 100000 -endpoint_path_count 1 -slack_max -0.01]
 }
 
+proc repeater {inst} {
+  set cell [get_lib_cells -of_objects [sta::db_inst_to_sta $inst]]
+  expr {$cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter])}
+}
+
+proc scan_enable_repair {} {
+  set block [ord::get_db_block]
+  set port [$block findBTerm scan_en]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    puts "FAIL the port scan_en is missing or unconnected"
+    exit 1
+  }
+  set queue [list [$port getNet]]
+  set seen [dict create]
+  set repair {}
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [[$inst getMaster] isBlock] || ![repeater $inst]} {
+        continue
+      }
+      if {![string match tree_* [$inst getName]]} {
+        lappend repair [$inst getName]
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  if {[llength $repair] > 0} {
+    puts "scan_en tree: [llength $repair] repair buffers, [join [lrange [lsort $repair] 0 9] {, }]"
+  }
+  return [llength $repair]
+}
+
 report_checks -path_delay max -group_path_count 3 -format end
 report_checks -path_delay min -group_path_count 3 -format end
 set block [ord::get_db_block]
 set file [open $::env(STAGE_RESULT) w]
-puts $file "setup_ps\t[worst max]\tsetup_failing\t[failing max]\thold_ps\t[worst min]\thold_failing\t[failing min]"
+puts $file "setup_ps\t[worst max]\tsetup_failing\t[failing max]\thold_ps\t[worst min]\thold_failing\t[failing min]\tscan_en_repair\t[scan_enable_repair]"
 close $file
 puts "PASS [exec cat $::env(STAGE_RESULT)]"

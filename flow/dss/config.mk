@@ -49,14 +49,25 @@ export NOISE_CURES = 0
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/dss/pre_global_place.tcl
 # after global placement: the scan stitch, with each lockup latch beside the
 # last flop of the tree that the chain leaves, buffers on the output ports that
-# a lane drives, and a planned tree for scan_en (flow/fanout_tree.tcl)
+# a lane drives, a planned tree for scan_en (flow/fanout_tree.tcl) and
+# repeaters on the long feed nets into the lanes and SRAMs (feed_repeaters.tcl)
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/dss/post_global_place.tcl
 export SCAN_LOCKUP_SHARE = 0
 export PORT_BUFFER_CELL = BUFx4f_ASAP7_75t_R
 export TREE_MIN_LOADS = 1000
 export TREE_FANOUT = 48
-export TREE_LEAF_CELL = BUFx2_ASAP7_75t_R
-export TREE_CELL = BUFx4f_ASAP7_75t_R
+export TREE_UPPER_FANOUT = 6
+export TREE_HOP = 80
+export TREE_LEAF_SPAN = 100
+export TREE_CELLS = BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R \
+  BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R
+# sized at placement to 70% of the slow corner's slew and capacitance limits,
+# which leaves room for routed wires over the placement's estimate
+export TREE_LIMIT_SHARE = 0.7
+# pieces of at most 40 um east-west: 10 fF at 0.245 fF of coupling per um of
+# routed wire, the most on any net into the lanes of releases 1.1 and 2.0
+export REPEATER_RUN = 40
+export REPEATER_CELL = BUFx2_ASAP7_75t_R
 
 # clock tree and after: hold repair also covers scan mode's port hold
 export HOLD_CONSTRAINTS_TCL = $(FLOW_DIR)/dss/scan_port_hold.tcl

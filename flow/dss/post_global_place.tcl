@@ -1,5 +1,6 @@
 # the top after global placement: the scan chains, a buffer on each output port
-# that a lane's pin drives, and the planned trees of the widest nets
+# that a lane's pin drives, the planned trees of the widest nets, and repeaters
+# on the long feed nets into the lanes and SRAMs
 
 source $::env(FLOW_DIR)/scan/stitch.tcl
 
@@ -34,5 +35,6 @@ foreach bterm [$block getBTerms] {
 puts "port buffers: $count output ports that a block drives"
 
 source $::env(FLOW_DIR)/fanout_tree.tcl
+source $::env(FLOW_DIR)/dss/feed_repeaters.tcl
 
 source $::env(FLOW_DIR)/spares.tcl
