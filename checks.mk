@@ -16,7 +16,7 @@ CLK_CORE_NS := 0.7407
   scan-sim scan-sim-faults check-chain-order chain-order-faults clock-report flat-timing signoff signoff-lane signoff-top signoff-layout-lane \
   check-spares spare-faults \
   signoff-layout-top netlist-checks placed-checks check-floorplan-final handoff-faults cell-growth \
-  stage-figures power-breakdown
+  stage-figures stage-figures-faults power-breakdown coupled-timing coupled-timing-faults
 
 $(BENCH_DIR)/obj/dss_tb: $(BENCH_FILES)
 	mkdir -p $(BENCH_DIR)
@@ -90,6 +90,24 @@ clock-report:
 flat-timing:
 	THREADS=$(THREADS) scripts/flat_timing.sh
 
+# setup with every coupling counted twice to ground and hold with none of it, per level and
+# flat in both modes, beside the same timing on the flow's parasitics; COUPLED_LANE, COUPLED_TOP
+# (results folders) and COUPLED_LANE_VIEWS point it at another build
+COUPLED_TIMING_DIR ?= $(BUILD)/checks/coupled_timing
+COUPLED_LANE ?= $(LANE)
+COUPLED_TOP ?= $(TOP)
+COUPLED_LANE_VIEWS ?= $(LANE_VIEWS)
+
+coupled-timing:
+	@mkdir -p $(COUPLED_TIMING_DIR)/parasitics
+	@$(call coupled_extraction,$(COUPLED_LANE)/6_final.odb,$(COUPLED_TIMING_DIR)/parasitics/dss_lane.spef)
+	@$(call coupled_extraction,$(COUPLED_TOP)/6_final.odb,$(COUPLED_TIMING_DIR)/parasitics/dss.spef)
+	BUILD=$(BUILD) COUPLED_TIMING_DIR=$(COUPLED_TIMING_DIR) LANE_RESULTS=$(COUPLED_LANE) TOP_RESULTS=$(COUPLED_TOP) \
+	  LANE_VIEWS=$(COUPLED_LANE_VIEWS) THREADS=$(THREADS) scripts/coupled_timing.sh
+
+coupled-timing-faults:
+	THREADS=$(THREADS) sh tests/cases/coupled_timing_faults.sh
+
 # the top's cells by kind, as the flow added them to the synthesized netlist or removed them
 CELL_GROWTH := $(BUILD)/checks/cell_growth
 
@@ -119,6 +137,10 @@ check-spares:
 
 spare-faults:
 	ROUTER=$(LAYPNR) THREADS=$(THREADS) sh tests/cases/spare_faults.sh
+
+# the figures by stage refusing a repair buffer on the top's scan_en tree
+stage-figures-faults:
+	ROUTER=$(LAYPNR) THREADS=2 sh tests/cases/scan_enable_faults.sh
 
 power-breakdown:
 	@mkdir -p $(STAGE_FIGURES)
@@ -166,7 +188,7 @@ netlist-checks:
 # both levels, then the figures by stage and the power by kind from that run; a failed step
 # does not stop the later ones
 SIGNOFF_STEPS := tools-check views all pictures handoff handoff-faults signoff-lane \
-  signoff-top+netlist-checks reset-sim reset-sim-fault stage-figures power-breakdown
+  signoff-top+netlist-checks reset-sim reset-sim-fault stage-figures stage-figures-faults power-breakdown
 
 signoff:
 	scripts/ci_steps.sh $(SIGNOFF_STEPS)

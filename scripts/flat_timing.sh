@@ -1,5 +1,5 @@
 #!/bin/bash
-# usage: scripts/flat_timing.sh   (MODES, CORNERS and VIEWS narrow the runs)
+# usage: scripts/flat_timing.sh   (MODES, CORNERS and VIEWS narrow the runs; VIEWS=lane times the lane alone)
 set -u
 cd "$(dirname "$0")/.."
 
@@ -13,8 +13,9 @@ views=${VIEWS:-flat abstract}
 kit=$FLOW_HOME/platforms/asap7/lib/NLDM
 top=$build/dss/results/asap7/dss/base
 lane=$build/dss_lane/results/asap7/dss_lane/base
-abstract=$build/dss_lane/abstract
+abstract=${LANE_VIEWS:-$build/dss_lane/abstract}
 liberty=$build/timing_scripts/liberty
+constraints=${CONSTRAINTS_DIR:-constraints}
 
 # liberty
 # The timer is given plain copies, written under a temporary name so that runs side by side
@@ -46,7 +47,7 @@ for corner in $corners; do
   cp -p "$abstract/dss_lane_$corner.lib" "$inputs/" || exit 1
 done
 for mode in $modes; do
-  cp -p "constraints/dss.$mode.sdc" "$inputs/" || exit 1
+  cp -p "$constraints/dss.$mode.sdc" "$constraints/dss_lane.$mode.sdc" "$inputs/" || exit 1
 done
 for view in "${TOP_NETLIST:-$top/6_final.v}" "${TOP_SPEF:-$top/6_final.spef}" \
   "${LANE_NETLIST:-$lane/6_final.v}" "${LANE_SPEF:-$lane/6_final.spef}"; do
@@ -79,7 +80,7 @@ start_run() {
   rm -f "$folder/flat_timing.txt" "$folder/figures.tsv"
   MODE=$mode CORNER=$corner VIEW=$view REPORT_DIR=$folder TIMING_LIBS=$libs \
     TOP_NETLIST=$inputs/top.v TOP_SPEF=$inputs/top.spef LANE_NETLIST=$inputs/lane.v LANE_SPEF=$inputs/lane.spef \
-    LANE_LIBERTY=$inputs/dss_lane_$corner.lib TOP_SDC=$inputs/dss.$mode.sdc \
+    LANE_LIBERTY=$inputs/dss_lane_$corner.lib TOP_SDC=$inputs/dss.$mode.sdc LANE_SDC=$inputs/dss_lane.$mode.sdc \
     TOP_SPARES=$inputs/top_spares.tsv LANE_SPARES=$inputs/lane_spares.tsv \
     sta -no_init -no_splash -threads "$threads" -exit scripts/flat_timing.tcl \
     > "$folder/flat_timing.log" 2>&1

@@ -18,44 +18,53 @@ file mkdir $report_dir
 
 # design
 # The flat view reads each lane's netlist and parasitics in place of its Liberty abstract. The
-# abstract view is the top alone, as its own sign-off times it.
+# abstract view is the top alone, as its own sign-off times it, and the lane view is the lane
+# alone with its own constraints.
 foreach library [setting TIMING_LIBS] {
   read_liberty $library
 }
-if {$view eq "flat"} {
-  if {[llength [get_lib_cells -quiet */dss_lane]] > 0} {
-    error "a Liberty view of dss_lane is loaded, so the lanes would not be timed flat"
-  }
+if {$view eq "lane"} {
   read_verilog [setting LANE_NETLIST]
-} elseif {$view eq "abstract"} {
-  read_liberty [setting LANE_LIBERTY]
+  link_design dss_lane
+  read_spef [setting LANE_SPEF]
+  set constraints [setting LANE_SDC]
 } else {
-  error "VIEW is flat or abstract, not $view"
-}
-read_verilog [setting TOP_NETLIST]
-link_design dss
-
-set lanes {}
-foreach instance [get_cells *] {
-  if {[get_property $instance ref_name] ne "dss_lane"} continue
-  if {[$instance is_leaf] != ($view eq "abstract")} {
-    error "[get_full_name $instance] is not linked to the lane's [expr {$view eq "flat" ? "netlist" : "abstract"}]"
+  if {$view eq "flat"} {
+    if {[llength [get_lib_cells -quiet */dss_lane]] > 0} {
+      error "a Liberty view of dss_lane is loaded, so the lanes would not be timed flat"
+    }
+    read_verilog [setting LANE_NETLIST]
+  } elseif {$view eq "abstract"} {
+    read_liberty [setting LANE_LIBERTY]
+  } else {
+    error "VIEW is flat, abstract or lane, not $view"
   }
-  lappend lanes [get_full_name $instance]
-}
-if {[llength $lanes] == 0} {
-  error "the top holds no dss_lane instance"
-}
+  read_verilog [setting TOP_NETLIST]
+  link_design dss
 
-read_spef [setting TOP_SPEF]
-if {$view eq "flat"} {
-  foreach lane $lanes {
-    read_spef -path $lane [setting LANE_SPEF]
+  set lanes {}
+  foreach instance [get_cells *] {
+    if {[get_property $instance ref_name] ne "dss_lane"} continue
+    if {[$instance is_leaf] != ($view eq "abstract")} {
+      error "[get_full_name $instance] is not linked to the lane's [expr {$view eq "flat" ? "netlist" : "abstract"}]"
+    }
+    lappend lanes [get_full_name $instance]
   }
+  if {[llength $lanes] == 0} {
+    error "the top holds no dss_lane instance"
+  }
+
+  read_spef [setting TOP_SPEF]
+  if {$view eq "flat"} {
+    foreach lane $lanes {
+      read_spef -path $lane [setting LANE_SPEF]
+    }
+  }
+  set constraints [setting TOP_SDC]
 }
 
 set ::clock_tree_built 1
-read_sdc [setting TOP_SDC]
+read_sdc $constraints
 set_propagated_clock [all_clocks]
 
 # parasitics
@@ -245,7 +254,11 @@ proc spare_flops {file prefixes} {
   close $channel
   return $names
 }
-set spares [spare_flops [setting TOP_SPARES] {{}}]
+if {$view eq "lane"} {
+  set spares [spare_flops [setting LANE_SPARES] {{}}]
+} else {
+  set spares [spare_flops [setting TOP_SPARES] {{}}]
+}
 if {$view eq "flat"} {
   set spares [dict merge $spares [spare_flops [setting LANE_SPARES] [lmap lane $lanes {string cat $lane /}]]]
 }
@@ -293,12 +306,11 @@ proc path_clock {path} {
 }
 
 say "flat timing, $mode mode, $corner corner, $view"
-set inputs {TOP_NETLIST TOP_SPEF TOP_SDC}
-if {$view eq "flat"} {
-  lappend inputs LANE_NETLIST LANE_SPEF
-} else {
-  lappend inputs LANE_LIBERTY
-}
+set inputs [dict get {
+  flat {TOP_NETLIST TOP_SPEF TOP_SDC LANE_NETLIST LANE_SPEF}
+  abstract {TOP_NETLIST TOP_SPEF TOP_SDC LANE_LIBERTY}
+  lane {LANE_NETLIST LANE_SPEF LANE_SDC}
+} $view]
 foreach input $inputs {
   say "  [string tolower $input]: [dated [setting $input]]"
 }
@@ -321,8 +333,10 @@ foreach check {setup hold} side {max min} {
     set path [$end path]
     set start [$path start_path]
     say "  [number [sta::time_sta_ui [$end slack]]] ps  [get_full_name [$start pin]] ([path_clock $start]) to [get_full_name [$end pin]] ([get_name [$end target_clk]])"
-    with_output_to_variable text { sta::report_path_end $end }
-    puts $channel $text
+    # with_output_to_variable runs its body in a scope of its own, where $end is unknown
+    sta::redirect_string_begin
+    sta::report_path_end $end
+    puts $channel [sta::redirect_string_end]
   }
   if {$worst < 0} {
     lappend negative $check

@@ -1,0 +1,386 @@
+Timing with coupling
+====================
+
+The flow's parasitics keep only the couplings above the extraction's threshold
+and fold the rest into ground, and the timer then counts every coupling once
+as a capacitance to ground. In release 1.2's lane the flow's SPEF holds
+3,605 fF of its 13,547 fF of wire as coupling (26.6%), and at its top 23,419 of
+66,634 fF (35.1%). The routed databases were therefore extracted again with
+the same rules and every coupling listed by its pair of nets, which gives
+10,796 fF (79.7%) in the lane and 50,505 fF (75.8%) at the top. Each level was
+then timed twice more: setup at the slow corner with each coupling counted
+twice to ground, as for a neighbour that switches the other way, and hold at
+the fast corner with no coupling at all.
+
+What was run
+------------
+
+``make coupled-timing`` extracts the final database of each level with the
+router (``tools/coupled_extraction.tcl``), writes from each extraction a copy
+with the couplings doubled and one without them (``scripts/coupled_spef.py``),
+checks the wire capacitance (``scripts/coupled_capacitance.tcl``) and times
+every reading with the flat timing script, on four threads:
+
+.. code-block:: sh
+
+   make coupled-timing THREADS=4 COUPLED_TIMING_DIR=build/checks/coupled_r12 \
+     COUPLED_LANE=$R12/build/dss_lane/results/asap7/dss_lane/base \
+     COUPLED_TOP=$R12/build/eco/results/asap7/dss/base \
+     COUPLED_LANE_VIEWS=$R12/build/dss_lane/abstract
+   make coupled-timing THREADS=4
+
+``$R12`` is a checkout of release 1.2's commit (0ed8e89) with its build. The first run reads release 1.2: the lane of release 1.1, which release 1.2
+keeps, and the routed top of the 1.2 ECO with its own final SPEF. The second
+reads the first base of release 2.0 as built from the current sources
+(``build/``). The 2.0 lane is byte for byte the lane of
+release 1.2 (the same final DEF, netlist and SPEF), so its figures are the
+same in both runs.
+
+OpenSTA 3.1.0's ``read_spef -coupling_reduction_factor`` acts only at 0. With
+0.5 and 2 the lane read the same 13,546.8 fF of wire as with 1, so the scaled
+copies are written by the script: each coupling becomes a capacitance to
+ground on its own net's node, times 2 or times 0. Each coupling is listed
+under both of its nets, so both nets receive it.
+
+Timing uses the flat timing script (Flat timing) with three views: the
+lane alone with its own constraints, the top with the lanes' Liberty
+abstracts, and the top flat with the four lane netlists and their parasitics.
+Each view is timed in ``func`` and ``scan`` with the constraints of that mode,
+which carry the 5% OCV derates, and at the slow corner (SS) for setup and the
+fast corner (FF) for hold. The same sessions on the flow's own SPEF give the
+comparison.
+
+Wire capacitance
+----------------
+
+The timer reads the flow's SPEF and then the coupled extraction, each with
+its couplings counted once to ground, and compares the wire capacitance of
+every net. Both come from the same database and rules file, and the
+extraction only lists its couplings differently, so each net may differ only
+by the rounding of the files' six significant digits. The check fails when the
+design totals differ by more than 0.01%, or when a net has wire in the
+extraction only. The bound is ten times the rounding and still catches the
+10 fF that one net flagged by the coupling screen would lose (0.015% of the
+top's wire, 0.074% of the lane's). The same session checks the doubled and
+the uncoupled copies net by net against the extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Wire (fF)
+     - Coupling, flow SPEF (fF)
+     - Coupling, extraction (fF)
+     - Totals differ
+     - Net ratios, extraction over flow
+   * - lane, 1.2 and 2.0
+     - 13,546.8
+     - 3,605.1
+     - 10,796.2
+     - 0.0000%
+     - 0.99998 to 1.00001
+   * - top, 1.2 (ECO)
+     - 66,633.5
+     - 23,418.5
+     - 50,505.1
+     - 0.0000%
+     - 0.99998 to 1.00002
+   * - top, 2.0 base
+     - 65,303.2
+     - 22,403.6
+     - 49,335.6
+     - 0.0000%
+     - 0.99999 to 1.00001
+
+The extreme ratios all belong to nets of about 0.02 fF.
+
+Release 1.2
+-----------
+
+Slack in ps. The coupled column is setup with doubled coupling at the slow
+corner and hold without coupling at the fast corner, and the plain column the
+same check on the flow's SPEF. Failing endpoints are those of the coupled
+reading.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Mode
+     - Check
+     - Coupled
+     - Plain
+     - Change
+     - Failing
+   * - lane
+     - func
+     - setup
+     - -23.2
+     - +16.3
+     - -39.5
+     - 8
+   * - lane
+     - func
+     - hold
+     - -9.8
+     - +2.0
+     - -11.8
+     - 8
+   * - lane
+     - scan
+     - setup
+     - +4,546.6
+     - +4,558.1
+     - -11.5
+     - 0
+   * - lane
+     - scan
+     - hold
+     - -9.8
+     - +2.0
+     - -11.8
+     - 8
+   * - top
+     - func
+     - setup
+     - -103.9
+     - +81.1
+     - -185.0
+     - 40
+   * - top
+     - func
+     - hold
+     - -7.8
+     - +6.4
+     - -14.2
+     - 48
+   * - top
+     - scan
+     - setup
+     - +4,392.9
+     - +4,423.8
+     - -30.9
+     - 0
+   * - top
+     - scan
+     - hold
+     - -7.8
+     - +6.4
+     - -14.2
+     - 48
+   * - flat
+     - func
+     - setup
+     - -103.9
+     - +63.9
+     - -167.8
+     - 74
+   * - flat
+     - func
+     - hold
+     - -7.8
+     - +6.4
+     - -14.2
+     - 46
+   * - flat
+     - scan
+     - setup
+     - +4,392.9
+     - +4,423.8
+     - -30.9
+     - 0
+   * - flat
+     - scan
+     - hold
+     - -7.8
+     - +6.4
+     - -14.2
+     - 46
+
+Release 1.2 misses in both modes at both levels::
+
+  setup: worst slack -103.9 ps, total negative slack -1306.1 ps, violating endpoints 40
+    -103.9 ps  u_tile_buffer.tile_data_sampled[69]$_DFF_P_/QN (clk_core) to u_tile_buffer.u_ram0.u_macro/wd_in[69] (clk_core)
+    -95.8 ps  u_tile_buffer.tile_data_sampled[69]$_DFF_P_/QN (clk_core) to u_tile_buffer.u_ram2.u_macro/wd_in[69] (clk_core)
+    -65.5 ps  u_tile_buffer.tile_data_sampled[186]$_DFF_P_/QN (clk_core) to u_tile_buffer.u_ram0.u_macro/wd_in[58] (clk_core)
+
+Top setup. The misses end on the tile SRAMs' write data, the nets that the
+coupling screen flagged into ``u_ram0`` (Coupling record). On the worst path
+two ``INVx1`` repeaters and a ``BUFx2`` drive the long write data net and take
+202, 145 and 145 ps at the slow corner with the coupling doubled. The fix is
+to size those drivers for their coupled load (``INVx4`` or larger, or one
+``BUFx4`` in place of the inverter pair) and to give the flagged write data and
+address nets into the tile SRAMs a repeater near half their length, as the
+plan already asks of the flagged nets. The flat view adds the lane misses to
+the top's and finds no other path.
+
+Lane setup. Eight endpoints fail, all ``u_interpolator.scale_factor`` bits
+fed by ``u_interpolator.window[35]`` and ``window[23]``. The window bit fans
+out through ``rebuffer1095`` (``BUFx2``), ``rebuffer765`` (``INVx3``) and
+``rebuffer1351`` (``BUFx3``), whose loads grow from 17.5, 21.6 and 17.8 fF to
+25.9, 29.7 and 25.0 fF once coupling is doubled, and the path arrives 164 ps
+later at the adder chain. The fix is to upsize these three drivers (a
+``BUFx6f`` for the ``BUFx2``) or split the window bit's 23 loads into two
+trees, and to set the lane's setup repair margin from the coupled reading.
+
+Hold. Without coupling, hold falls by 12 to 14 ps, which is more than the
+flow's 8 ps hold margin leaves. In the lane the misses are the ``clk_half``
+input ports into their first registers (``cov_skip`` to ``u_input.in_skip``
+at -9.8 ps, ``cov_data[114]`` and ``[115]`` into ``u_input.in_coverage``), at
+the top the tile SRAMs' write data from ``tile_data_sampled`` through one
+``OAI22x1`` (-7.8 ps into ``u_ram1``). The fix is hold buffers on these two
+groups of paths for 15 ps more margin, since both are short paths into an
+input register or an SRAM pin where the only delay is wire.
+
+Release 2.0 base
+----------------
+
+The lane is the one of release 1.2, with the same figures. The new top misses
+in the same places, with fewer setup endpoints (19 against 40 at the top alone)
+and a slightly worse hold::
+
+  setup: worst slack -98.7 ps, total negative slack -835.5 ps, violating endpoints 19
+    -98.7 ps  u_tile_buffer.tile_data_sampled[213]$_DFF_P_/QN (clk_core) to u_tile_buffer.u_ram0.u_macro/wd_in[85] (clk_core)
+    -93.5 ps  u_tile_buffer.tile_data_sampled[208]$_DFF_P_/QN (clk_core) to u_tile_buffer.u_ram0.u_macro/wd_in[80] (clk_core)
+  hold: worst slack -9.3 ps, total negative slack -143.6 ps, violating endpoints 44
+    -9.3 ps  u_tile_buffer.tile_data_sampled[131]$_DFF_P_/QN (clk_core) to u_tile_buffer.u_ram0.u_macro/wd_in[3] (clk_core)
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Mode
+     - Check
+     - Coupled
+     - Plain
+     - Change
+     - Failing
+   * - lane
+     - func
+     - setup
+     - -23.2
+     - +16.3
+     - -39.5
+     - 8
+   * - lane
+     - func
+     - hold
+     - -9.8
+     - +2.0
+     - -11.8
+     - 8
+   * - lane
+     - scan
+     - setup
+     - +4,546.6
+     - +4,558.1
+     - -11.5
+     - 0
+   * - lane
+     - scan
+     - hold
+     - -9.8
+     - +2.0
+     - -11.8
+     - 8
+   * - top
+     - func
+     - setup
+     - -98.7
+     - +88.4
+     - -187.1
+     - 19
+   * - top
+     - func
+     - hold
+     - -9.3
+     - +8.6
+     - -17.9
+     - 44
+   * - top
+     - scan
+     - setup
+     - +4,393.4
+     - +4,406.9
+     - -13.5
+     - 0
+   * - top
+     - scan
+     - hold
+     - -9.3
+     - +8.6
+     - -17.9
+     - 44
+   * - flat
+     - func
+     - setup
+     - -98.7
+     - +63.9
+     - -162.6
+     - 52
+   * - flat
+     - func
+     - hold
+     - -9.3
+     - +8.6
+     - -17.9
+     - 43
+   * - flat
+     - scan
+     - setup
+     - +4,393.4
+     - +4,406.9
+     - -13.5
+     - 0
+   * - flat
+     - scan
+     - hold
+     - -9.3
+     - +8.6
+     - -17.9
+     - 43
+
+The worst setup path again drives ``u_ram0``'s write data through two
+``INVx1`` repeaters (``rebuffer11430`` and ``rebuffer11431``, 158 and 181 ps)
+and an ``OAI22x1`` (137 ps), so the same fixes apply: drivers sized for the
+coupled load and a repeater near half the length of the flagged nets into the
+tile SRAMs, and 15 ps more hold margin on the tile SRAMs' write data and on
+the lane's ``clk_half`` input registers. The base is not final. It has no
+spare cells and none of the coupling treatment of the plan yet, so these
+figures are the starting point for that work.
+
+Checks of the scripts
+---------------------
+
+``make coupled-timing`` fails on both layouts above, on the negative slack
+that the table lists. ``tests/cases/coupled_timing_faults.sh`` (``make
+coupled-timing-faults``) copies parts of a finished run with one fault each,
+and every copy was caught (run on release 1.2's folder):
+
+- couplings of the first nets of the lane's extraction dropped, 10 fF in all:
+  ``totals differ by -0.0739%, bound 0.01%`` and the capacitance check fails
+- the lane's extraction cut off inside a net: the script stops with ``ends
+  inside the net *100``
+- one run's ``figures.tsv`` deleted: the table stops because the file is
+  missing
+- a worst path line garbled: the table stops on the line it cannot parse
+- the lane's ``clk_half`` made 100 ps shorter and timed again on the flow's
+  SPEF: the table fails with ``lane func slow setup plain -720.9 ps``
+
+The flat timing script's path file (``paths.txt``) had been empty in every
+session, because its report ran in a scope that did not know the path. It now
+holds the worst paths.
+
+Not checked
+-----------
+
+- Hold at the slow corner without coupling, and setup at the fast corner with
+  doubled coupling, were not timed.
+- Couplings between the top's wires and the lane's own wires are in neither
+  extraction, because each level is extracted alone and the top sees the lane
+  as an abstract.
+- Doubling every coupling is a bound for opposite switching on every net at
+  once. No timing windows and no noise or glitch analysis were run. The
+  clock nets are doubled too, on the launch and capture sides alike.
+- The ``scan`` setup figures rest on the 10 ns shift clock and are far from
+  any limit, so they show only the size of the effect.
