@@ -33,6 +33,15 @@ proc router_hook {step} {
       }
       return {}
     }
+    held_routes_begin {
+      # the top's held nets are routed one at a time with every other net
+      # special, and the router names each open special net (DRT-9828) at
+      # every such route, some 40,000 names a time
+      suppress_message DRT 9828
+    }
+    held_routes_end {
+      unsuppress_message DRT 9828
+    }
     default {
       error "router_hook: no step $step"
     }
