@@ -87,6 +87,19 @@ export SPINE_CHANNEL_OFFSET = 14
 export LANE_INNER_LATENCY = 140
 export TOP_BALANCED_CLOCKS = clk_core clk_half clk_quarter
 
+# routing: after global routing and its repair, the lane spines and the reset
+# synchronizers' reset nets are routed alone on M5 and M6 and held as special wires,
+# with VSS wires beside them, while the rest is routed (held_nets.tcl). Their runs
+# keep 3 um above the lanes, since the grid's M5 straps, which the shields join, start
+# 2.4 um above them. They are ordinary nets again before the fillers are placed
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/dss/held_nets.tcl
+export HELD_LAYERS = M5-M6
+export HELD_LANE_CLEARANCE = 3
+export SHIELD_NET = VSS
+export SHIELD_MIN_LENGTH = 2
+export PRE_FILLCELL_TCL = $(FLOW_DIR)/dss/held_nets_restore.tcl
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/dss/final_pre.tcl
+
 # the routed lane's GDS goes into the top's
 export LANE_GDS ?= $(PROJECT_DIR)/build/dss_lane/final.gds
 export ADDITIONAL_GDS = $(LANE_GDS)
