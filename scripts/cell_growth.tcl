@@ -170,6 +170,7 @@ set kinds {
   {port buffers} {input output port_buffer}
   {planned trees} {tree}
   {feed repeaters} {feed_repeater}
+  {spare cells} {spare}
 }
 set patterns {
   rebuffer {^rebuffer\d+$} split {^split\d+$} clone {^clone\d+$} load_slew {^load_slew\d+$}
@@ -181,9 +182,13 @@ set patterns {
   scan_in_buffer {^scan_in_buffer_\d+$} scan_out_buffer {^scan_out_buffer_\d+$}
   input {^input\d+$} output {^output\d+$} port_buffer {^port_buffer_\d+$}
   tree {^tree_(\d+|port)_\d+_} feed_repeater {^feed_repeater\d+$}
+  spare {^spare_\d+_[a-z0-9]+_\d+$}
 }
 
 proc classify {name master} {
+  if {[regexp [dict get $::patterns spare] $name]} {
+    return [list {spare cells} spare]
+  }
   if {[$master getType] in {CORE_TIEHIGH CORE_TIELOW}} {
     return [list {tie cells} [family [$master getName]]]
   }
@@ -218,6 +223,7 @@ set kept [dict create]
 set final 0
 set final_area 0.0
 set final_registers 0
+set spare_flops 0
 set resized 0
 set swapped 0
 set changed {}
@@ -242,10 +248,13 @@ foreach inst [$block getInsts] {
   }
   incr final
   set final_area [expr {$final_area + [area $master]}]
+  set name [unescape [$inst getName]]
   if {[is_register $master_name]} {
     incr final_registers
+    if {[regexp [dict get $patterns spare] $name]} {
+      incr spare_flops
+    }
   }
-  set name [unescape [$inst getName]]
   if {[dict exists $synthesized $name]} {
     set before [dict get $synthesized $name]
     dict set kept $name 1
@@ -303,7 +312,7 @@ say [format $row_format kind prefix cells "area (um2)"]
 set added_count 0
 set added_area 0.0
 set other_rows {}
-foreach kind {{setup and design repair} hold {clock tree} scan {port buffers} {planned trees} {feed repeaters} {tie cells} other} {
+foreach kind {{setup and design repair} hold {clock tree} scan {port buffers} {planned trees} {feed repeaters} {spare cells} {tie cells} other} {
   set rows {}
   dict for {key value} $added_by_kind {
     if {[lindex $key 0] eq $kind} {
@@ -370,17 +379,17 @@ if {$statements != [dict size $synthesized]} {
   fail "the netlist repeats [expr {$statements - [dict size $synthesized]}] cell names"
 }
 
-# the flow removes no register and adds none but lockup latches
+# the flow removes no register and adds none but lockup latches and spare flops
 set lockups 0
 if {[dict exists $added_by_kind {scan scan_lockup}]} {
   set lockups [lindex [dict get $added_by_kind {scan scan_lockup}] 0]
 }
-say "registers: $synthesized_registers synthesized, $kept_registers kept, $lockups lockup latches added, database $final_registers"
+say "registers: $synthesized_registers synthesized, $kept_registers kept, $lockups lockup latches and $spare_flops spare flops added, database $final_registers"
 if {$kept_registers != $synthesized_registers} {
   fail "[expr {$synthesized_registers - $kept_registers}] synthesized registers are not in the database"
 }
-if {$synthesized_registers + $lockups != $final_registers} {
-  fail "registers do not reconcile: $synthesized_registers synthesized + $lockups lockup latches, database $final_registers"
+if {$synthesized_registers + $lockups + $spare_flops != $final_registers} {
+  fail "registers do not reconcile: $synthesized_registers synthesized + $lockups lockup latches + $spare_flops spare flops, database $final_registers"
 }
 if {[llength $changed] > 0} {
   fail "[llength $changed] kept cells changed function, first [lindex $changed 0]"
