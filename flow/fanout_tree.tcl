@@ -297,6 +297,15 @@ foreach tree $trees {
   }
   set buffers [llength [concat {*}$levels]]
   incr total $buffers
+
+  # the sized tree is kept as built: once one path fails, the placement's repair
+  # sizes every cell together and at the first trial of release 2.0 it put 221
+  # buffers on this tree, so its buffers and nets are dont_touch
+  set_dont_touch [get_nets [$net getName]]
+  foreach buffer [concat {*}$levels] {
+    set_dont_touch [get_cells [$buffer getName]]
+    set_dont_touch [get_nets [[[$buffer findITerm Y] getNet] getName]]
+  }
   puts [format "planned tree: %s sized, %s, worst %.1f fF and %.0f ps" [$net getName] \
     [join [lmap cell [lsort [array names cells]] {expr {"$cells($cell) $cell"}}] {, }] $worst_capacitance $worst_slew]
 }

@@ -22,6 +22,8 @@ if {$load eq ""} {
   puts "FAIL no scan flop below a leaf of the scan_en tree"
   exit 1
 }
+# the flow keeps the tree dont_touch, which the fault lifts on this leaf only
+unset_dont_touch [get_nets -of_objects $load]
 insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $load -buffer_name fault_buffer -net_name fault_net
 write_db $::env(FAULT_OUTPUT)
 puts "fault: a buffer before [get_full_name $load]"

@@ -22,6 +22,10 @@ done
 rm "$faults/build/dss/results/asap7/dss/base/6_final.odb"
 ln -s "$(realpath build/dss/synth.v)" "$faults/build/dss/synth.v"
 ln -s "$(realpath build/dss_lane/abstract)" "$faults/build/dss_lane/abstract"
+mkdir -p "$faults/build/dss/reports/asap7/dss/base"
+for list in spares.tsv spares_place.tsv; do
+  ln -s "$(realpath build/dss/reports/asap7/dss/base/$list)" "$faults/build/dss/reports/asap7/dss/base/$list"
+done
 FAULT_LIBS="$(ls $libs/asap7sc7p5t_*_[LRS]*VT_SS_nldm_2[12]*.lib*)" FAULT_INPUT=$results/6_final.odb \
   FAULT_OUTPUT=$faults/build/dss/results/asap7/dss/base/6_final.odb \
   $router -no_init -exit tests/cases/scan_enable_fault.tcl > "$faults/fault.log" 2>&1
