@@ -10,8 +10,10 @@ router_hook global_route
 # and the tile SRAM channels; the detailed router closed them cleanly
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.15
 
-# the top's feed repeaters again, for drivers that the repair moved after global placement
+# the top's feed repeaters again, for drivers that the repair moved after global
+# placement, and its asynchronous pins' tie cells beside their flops
 if {[info exists ::env(REPEATER_RUN)]} {
   source $::env(FLOW_DIR)/dss/feed_repeaters.tcl
   detailed_placement
+  source $::env(FLOW_DIR)/dss/reset_ties.tcl
 }

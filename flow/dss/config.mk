@@ -95,6 +95,10 @@ export TOP_BALANCED_CLOCKS = clk_core clk_half clk_quarter
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/dss/held_nets.tcl
 export HELD_LAYERS = M5-M6
 export HELD_LANE_CLEARANCE = 3
+# the grid's VSS straps on M5 end 0.25 um inside the core's north edge, and a shield
+# stands two M6 tracks out from its run with its via's pad beyond; runs along the
+# core's north and south edges keep 1 um inside it
+export HELD_EDGE_CLEARANCE = 1
 export SHIELD_NET = VSS
 export SHIELD_MIN_LENGTH = 2
 export PRE_FILLCELL_TCL = $(FLOW_DIR)/dss/held_nets_restore.tcl

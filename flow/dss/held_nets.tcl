@@ -312,6 +312,17 @@ set core [$block getCoreArea]
 set lane_band [odb::dbObstruction_create $block [$tech findLayer M6] [$core xMin] $lane_top \
   [$core xMax] [expr {$lane_top + round($::env(HELD_LANE_CLEARANCE) * $dbu)}]]
 
+# the shield net's straps also stop short of the core's north and south edges,
+# so runs keep HELD_EDGE_CLEARANCE inside them, where a shield on the outer
+# side still finds straps to join
+set die [$block getDieArea]
+set edge_clearance [expr {round($::env(HELD_EDGE_CLEARANCE) * $dbu)}]
+set edge_bands [list \
+  [odb::dbObstruction_create $block [$tech findLayer M6] [$die xMin] [expr {[$core yMax] - $edge_clearance}] \
+    [$die xMax] [$die yMax]] \
+  [odb::dbObstruction_create $block [$tech findLayer M6] [$die xMin] [$die yMin] \
+    [$die xMax] [expr {[$core yMin] + $edge_clearance}]]]
+
 # shield vias stand apart by more than the cut spacing, also where two shields
 # run on neighbouring tracks
 set via_points {}
@@ -409,7 +420,9 @@ foreach net $held {
         if {$kind == 1 && $o_across_high > $band_low && $o_across_low < $band_high} {
           continue
         }
-        set keep [expr {$kind in {1 4} ? $spacing : 2 * $spacing}]
+        # a wide strap wants the spacing table's wider figure
+        set keep [expr {$kind in {1 4} ? $spacing : max(2 * $spacing,
+          [$layer getSpacing [expr {$o_across_high - $o_across_low}] [expr {$o_run_high - $o_run_low}]])}]
         if {$o_across_high + $keep > $band_low && $o_across_low - $keep < $band_high} {
           lappend cuts [list [expr {$o_run_low - $keep - 2 * $spacing}] [expr {$o_run_high + $keep + 2 * $spacing}]]
         }
@@ -492,6 +505,9 @@ foreach net $specials {
   }
 }
 odb::dbObstruction_destroy $lane_band
+foreach band $edge_bands {
+  odb::dbObstruction_destroy $band
+}
 router_hook held_routes_end
 $block setMinRoutingLayer [lindex $signal_layers 0]
 $block setMaxRoutingLayer [lindex $signal_layers 1]
