@@ -229,7 +229,7 @@ coupling_tables = mkdir -p $(abspath $(4)) && \
 # $(call coupling_run,database,lane views,folder)
 coupling_run = $(call coupling_tables,dss,$(1),$(SLOW_CELL_LIBS) $(TOP_MACRO_LIBS) $(abspath $(2))/dss_lane_slow.lib,$(3))
 
-.PHONY: coupling coupling-check coupling-check-lane coupling-check-top coupling-faults
+.PHONY: coupling coupling-check coupling-check-lane coupling-check-top coupling-faults held-nets-faults
 
 coupling:
 	@test -n "$(COUPLING_BASE_DATABASE)" || { echo "FAIL COUPLING_BASE_DATABASE names no database"; exit 1; }
@@ -260,3 +260,8 @@ coupling-check-top:
 
 coupling-faults:
 	sh tests/cases/coupling_faults.sh
+
+# the top's held-net step must stop on a database without held nets, on a held net that its
+# route leaves unwired and on a held route with a router violation
+held-nets-faults:
+	ROUTER=$(LAYPNR) ROUTER_HOOKS=$(ROUTER_HOOKS) THREADS=$(THREADS) sh tests/cases/held_nets_faults.sh

@@ -432,7 +432,11 @@ foreach net $held {
         if {$to - $from < $minimum_run} {
           continue
         }
+        # a run two tracks from an earlier one shares the shield between them,
+        # whose vias already stand where this shield's would; the track next to
+        # this run must still be kept free
         set crossings {}
+        set shared {}
         foreach strap [dict get $strap_boxes $other_layer] {
           lassign [across_and_along $horizontal $strap] span_low span_high place_low place_high
           if {$span_low > $shield_centre - [dict get $pad_reach $other_layer] ||
@@ -450,16 +454,22 @@ foreach net $held {
           }
           set crowded 0
           foreach placed $via_points {
+            if {$placed eq $point} {
+              set crowded 2
+              break
+            }
             if {abs([lindex $placed 0] - [lindex $point 0]) < $via_clearance &&
                 abs([lindex $placed 1] - [lindex $point 1]) < $via_clearance} {
               set crowded 1
             }
           }
-          if {!$crowded} {
+          if {$crowded == 0} {
             lappend crossings $at
+          } elseif {$crowded == 2} {
+            lappend shared $at
           }
         }
-        if {[llength $crossings] == 0} {
+        if {[llength $crossings] == 0 && [llength $shared] == 0} {
           continue
         }
         if {$horizontal} {
