@@ -185,10 +185,12 @@ netlist-checks:
 
 # every level from its sources to GDS, the hand-off views with the clock report and the
 # divider simulations, the sign-off command at each level, and the project's own scripts on
-# both levels, then the figures by stage and the power by kind from that run; a failed step
-# does not stop the later ones
+# both levels (equivalence, the coupling screen and timing with coupling among them), then the
+# figures by stage and the power by kind from that run; a failed step does not stop the later
+# ones
 SIGNOFF_STEPS := tools-check views all pictures handoff handoff-faults signoff-lane \
-  signoff-top+netlist-checks reset-sim reset-sim-fault stage-figures stage-figures-faults power-breakdown
+  signoff-top+netlist-checks equiv coupling-check coupling-faults held-nets-faults coupled-timing \
+  reset-sim reset-sim-fault stage-figures stage-figures-faults power-breakdown
 
 signoff:
 	scripts/ci_steps.sh $(SIGNOFF_STEPS)
