@@ -42,6 +42,12 @@ proc router_hook {step} {
     held_routes_end {
       unsuppress_message DRT 9828
     }
+    routed_repair {
+      # extra options of the setup repair on a routed layout: only a few cells change
+      # at a time, and no cell moves, so that the clock tree and the wires of every
+      # other net stay as routed
+      return {-few_cells -skip_cell_moves}
+    }
     default {
       error "router_hook: no step $step"
     }
