@@ -48,18 +48,51 @@ all: route-lane abstract-lane route-top
 # the routed database's last router violations, mended by a scripted eco that writes the
 # database the final stage reads
 # $(call route_eco,level,results)
-route_eco = $(call stage,$(1),eco,$(call stamp,$(1),route) flow/route_eco.tcl,,$(2)/5_route.odb,\
+route_eco = $(call stage,$(1),eco,$(call stamp,$(1),route) flow/route_eco.tcl,,$(2)/5_route_eco.odb,\
   $(call flow_script,$(1),flow/route_eco.tcl,logs/route_eco.log,ECO_INPUT=$(CURDIR)/$(2)/5_route_unfixed.odb \
-    ECO_OUTPUT=$(CURDIR)/$(2)/5_route.odb ECO_DRC_BEFORE=$(CURDIR)/$(BUILD)/$(1)/reports/asap7/$(1)/base/5_route_drc_unfixed.rpt \
+    ECO_OUTPUT=$(CURDIR)/$(2)/5_route_eco.odb ECO_DRC_BEFORE=$(CURDIR)/$(BUILD)/$(1)/reports/asap7/$(1)/base/5_route_drc_unfixed.rpt \
     ECO_DRC=$(CURDIR)/$(BUILD)/$(1)/reports/asap7/$(1)/base/5_route_drc.rpt) && tail -2 $(BUILD)/$(1)/logs/route_eco.log)
+
+# timing repair of the routed database against its own coupled extraction, setup at the slow
+# corner with every coupling doubled and hold at the fast corner without coupling, in a scripted
+# eco round that writes the database the final stage reads. The repair times those parasitics
+# directly, so the margins cover only what its own reroute and flat timing change. Setup keeps
+# 10 ps for the reroute of the changed nets, which moved a repaired lane's slack by 5 ps. Hold
+# keeps 8 ps in the lane for flat timing, which reads hold inside a lane 4 to 6 ps worse than
+# the lane alone, and 3 ps at the top, whose own paths read the same flat and on the abstracts
+# $(call coupled_round,level,results,hold margin,round,input,output)
+coupled_round = $(call coupled_extraction,$(2)/$(5),$(BUILD)/$(1)/coupled/$(1)_$(4).spef) && \
+  python3 scripts/coupled_spef.py $(BUILD)/$(1)/coupled/$(1)_$(4).spef 2 $(BUILD)/$(1)/coupled/$(1)_$(4).doubled.spef \
+    0 $(BUILD)/$(1)/coupled/$(1)_$(4).uncoupled.spef && \
+  $(call flow_script,$(1),flow/coupled_repair.tcl,logs/coupled_repair_$(4).log,REPAIR_INPUT=$(CURDIR)/$(2)/$(5) \
+    REPAIR_OUTPUT=$(CURDIR)/$(2)/$(6) REPAIR_SDC=$(CURDIR)/$($(1)_SDC) REPAIR_SLOW_LIBS='$($(1)_SLOW_LIBS)' REPAIR_FAST_LIBS='$($(1)_FAST_LIBS)' \
+    REPAIR_SLOW_SPEF=$(CURDIR)/$(BUILD)/$(1)/coupled/$(1)_$(4).doubled.spef \
+    REPAIR_FAST_SPEF=$(CURDIR)/$(BUILD)/$(1)/coupled/$(1)_$(4).uncoupled.spef \
+    REPAIR_SETUP_MARGIN=$(COUPLED_SETUP_MARGIN) REPAIR_HOLD_MARGIN=$(3) DONT_USE='$(SYNTH_DONT_USE)' \
+    REPAIR_DRC=$(CURDIR)/$(BUILD)/$(1)/reports/asap7/$(1)/base/5_route_drc_coupled_$(4).rpt \
+    REPAIR_RC=$(PLATFORM_DIR)/setRC.tcl REPAIR_LAYERS=$($(1)_LAYERS) ROUTER_HOOKS=$(CURDIR)/$(ROUTER_HOOKS)) && \
+  grep '^coupled repair' $(BUILD)/$(1)/logs/coupled_repair_$(4).log
+
+# two rounds, since the first round's own reroute cost the top 18 ps of setup with the
+# couplings doubled, more than the margin, and a second round on its extraction closed it
+# $(call coupled_repair,level,results,hold margin)
+COUPLED_SETUP_MARGIN := 10
+coupled_repair = $(call stage,$(1),coupled,$(call stamp,$(1),eco) flow/coupled_repair.tcl $(COUPLED_EXTRACTION_SCRIPT) \
+  scripts/coupled_spef.py $(ROUTER_HOOKS) $($(1)_SDC) $($(1)_SLOW_LIBS) $($(1)_FAST_LIBS),$(COUPLED_SETUP_MARGIN) $(3) $(SYNTH_DONT_USE),$(2)/5_route.odb,\
+  mkdir -p $(BUILD)/$(1)/coupled && \
+  $(call coupled_round,$(1),$(2),$(3),1,5_route_eco.odb,5_route_coupled_1.odb) && \
+  $(call coupled_round,$(1),$(2),$(3),2,5_route_coupled_1.odb,5_route.odb))
 
 # lane
 dss_lane_SDC := constraints/dss_lane.func.sdc
 dss_lane_CLOCKS := clk_core clk_half
+dss_lane_LAYERS := M2-M6
 LANE := $(call results,dss_lane)
 LANE_MACRO_LIBS := $(LIB_DIR)/fakeregfile_128x64.lib
 LANE_MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 LANE_FLOW := flow/common.mk flow/dss_lane/config.mk
+dss_lane_SLOW_LIBS = $(SLOW_CELL_LIBS) $(LANE_MACRO_LIBS)
+dss_lane_FAST_LIBS = $(FAST_CELL_LIBS) $(LANE_MACRO_LIBS)
 
 synth-lane:
 	$(call stage,dss_lane,synth,$(RTL) $(dss_lane_SDC) $(SYNTH_SCRIPT) $(LANE_MACRO_LIBS),$(SLOW_CELL_LIBS) $(SYNTH_DONT_USE),$(BUILD)/dss_lane/synth.v,\
@@ -85,7 +118,8 @@ route-lane: cts-lane
 	  $(call flow,dss_lane,do-route) && cp $(LANE)/5_route.odb $(LANE)/5_route_unfixed.odb && \
 	  cp $(BUILD)/dss_lane/reports/asap7/dss_lane/base/5_route_drc.rpt $(BUILD)/dss_lane/reports/asap7/dss_lane/base/5_route_drc_unfixed.rpt)
 	$(call route_eco,dss_lane,$(LANE))
-	$(call stage,dss_lane,final,$(call stamp,dss_lane,eco) flow/final_pre.tcl flow/final_post.tcl scripts/gds_pins.py,,$(BUILD)/dss_lane/final.gds,\
+	$(call coupled_repair,dss_lane,$(LANE),8)
+	$(call stage,dss_lane,final,$(call stamp,dss_lane,coupled) flow/final_pre.tcl flow/final_post.tcl scripts/gds_pins.py,,$(BUILD)/dss_lane/final.gds,\
 	  $(call flow,dss_lane,do-finish do-gds) && \
 	  $(call flow_script,dss_lane,flow/write_def.tcl,logs/write_def.log,DATABASE=$(CURDIR)/$(LANE)/6_final.odb DEF=$(CURDIR)/$(BUILD)/dss_lane/final.def) && \
 	  cp $(LANE)/6_final.odb $(BUILD)/dss_lane/final.odb && \
@@ -107,12 +141,15 @@ abstract-lane: route-lane
 # top, with the lanes as blocks of their abstract
 dss_SDC := constraints/dss.func.sdc
 dss_CLOCKS := clk_core clk_ring
+dss_LAYERS := M2-M7
 TOP := $(call results,dss)
 LANE_VIEWS := $(BUILD)/dss_lane/abstract
 LANE_ABSTRACT := $(foreach view,dss_lane.lef dss_lane_slow.lib dss_lane_fast.lib,$(LANE_VIEWS)/$(view))
 TOP_MACRO_LIBS := $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeregfile_128x64.lib $(LIB_DIR)/fakeregfile_64x64.lib
 TOP_MACRO_LEFS := $(foreach sram,fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(sram).lef)
 TOP_FLOW := flow/common.mk flow/dss/config.mk
+dss_SLOW_LIBS = $(SLOW_CELL_LIBS) $(TOP_MACRO_LIBS) $(CURDIR)/$(LANE_VIEWS)/dss_lane_slow.lib
+dss_FAST_LIBS = $(FAST_CELL_LIBS) $(TOP_MACRO_LIBS) $(CURDIR)/$(LANE_VIEWS)/dss_lane_fast.lib
 
 synth-top: abstract-lane
 	$(call stage,dss,synth,$(RTL) $(dss_SDC) $(SYNTH_SCRIPT) $(TOP_MACRO_LIBS) $(LANE_VIEWS)/dss_lane_slow.lib,$(SLOW_CELL_LIBS) $(SYNTH_DONT_USE),$(BUILD)/dss/synth.v,\
@@ -137,7 +174,8 @@ route-top: cts-top
 	  $(call flow,dss,do-route LANE_VIEWS=$(CURDIR)/$(LANE_VIEWS)) && cp $(TOP)/5_route.odb $(TOP)/5_route_unfixed.odb && \
 	  cp $(BUILD)/dss/reports/asap7/dss/base/5_route_drc.rpt $(BUILD)/dss/reports/asap7/dss/base/5_route_drc_unfixed.rpt)
 	$(call route_eco,dss,$(TOP))
-	$(call stage,dss,final,$(call stamp,dss,eco) $(BUILD)/dss_lane/final.gds flow/final_pre.tcl flow/final_post.tcl scripts/gds_pins.py,,$(BUILD)/dss/final.gds,\
+	$(call coupled_repair,dss,$(TOP),3)
+	$(call stage,dss,final,$(call stamp,dss,coupled) $(BUILD)/dss_lane/final.gds flow/final_pre.tcl flow/final_post.tcl scripts/gds_pins.py,,$(BUILD)/dss/final.gds,\
 	  $(call flow,dss,do-finish do-gds LANE_VIEWS=$(CURDIR)/$(LANE_VIEWS) LANE_GDS=$(CURDIR)/$(BUILD)/dss_lane/final.gds) && \
 	  $(call flow_script,dss,flow/write_def.tcl,logs/write_def.log,DATABASE=$(CURDIR)/$(TOP)/6_final.odb DEF=$(CURDIR)/$(BUILD)/dss/final.def) && \
 	  cp $(TOP)/6_final.odb $(BUILD)/dss/final.odb && \

@@ -16,7 +16,7 @@ CLK_CORE_NS := 0.7407
   scan-sim scan-sim-faults check-chain-order chain-order-faults clock-report flat-timing signoff signoff-lane signoff-top signoff-layout-lane \
   check-spares spare-faults \
   signoff-layout-top netlist-checks placed-checks check-floorplan-final handoff-faults cell-growth \
-  stage-figures stage-figures-faults power-breakdown coupled-timing coupled-timing-faults
+  stage-figures stage-figures-faults power-breakdown coupled-timing coupled-timing-faults coupled-repair-faults
 
 $(BENCH_DIR)/obj/dss_tb: $(BENCH_FILES)
 	mkdir -p $(BENCH_DIR)
@@ -107,6 +107,12 @@ coupled-timing:
 
 coupled-timing-faults:
 	THREADS=$(THREADS) sh tests/cases/coupled_timing_faults.sh
+
+# the coupled repair stage refusing a rerouted dont_touch net
+coupled-repair-faults:
+	REPAIR_SLOW_LIBS='$(dss_lane_SLOW_LIBS)' REPAIR_FAST_LIBS='$(dss_lane_FAST_LIBS)' REPAIR_RC=$(PLATFORM_DIR)/setRC.tcl \
+	  DONT_USE='$(SYNTH_DONT_USE)' ROUTER_HOOKS=$(CURDIR)/$(ROUTER_HOOKS) ROUTER=$(LAYPNR) THREADS=$(THREADS) \
+	  sh tests/cases/coupled_repair_faults.sh
 
 # the top's cells by kind, as the flow added them to the synthesized netlist or removed them
 CELL_GROWTH := $(BUILD)/checks/cell_growth

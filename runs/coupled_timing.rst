@@ -349,6 +349,209 @@ the lane's ``clk_half`` input registers. The base is not final. It has no
 spare cells and none of the coupling treatment of the plan yet, so these
 figures are the starting point for that work.
 
+Release 2.0 repair
+------------------
+
+The flow now repairs the routed database of each level against its own
+coupled extraction before the final stage (``flow/coupled_repair.tcl``, the
+``coupled`` stage of the Makefile). The stage extracts the database after the
+route eco with every coupling kept, writes the doubled and uncoupled copies,
+and reads them in a router session for the slow and the fast corner, with the
+level's functional constraints. It removes the fillers, repairs setup and then
+hold, legalizes the new and resized cells with every other cell locked,
+removes the wires of each net whose pins changed, routes again incrementally
+and in detail, and fills again. The stage fails on a router violation, an
+unrouted net, or a dont_touch net (spare ties) whose wires changed.
+
+The repair times the coupled parasitics directly, so its margins do not carry
+the measured gaps between plain and coupled timing (up to 187 ps of setup and
+18 ps of hold). Setup keeps 10 ps for the reroute, which moved the repaired
+lane's slack by 5 ps. Hold keeps 8 ps in the lane, for flat timing that reads
+hold inside a lane 4 to 6 ps worse than the lane alone, and 3 ps at the top,
+whose own paths read the same flat and on the abstracts.
+
+The first 2.0 base (spares, feed repeaters and the sized ``scan_en`` tree)
+missed as follows before the stage::
+
+  lane setup: worst slack -32.0 ps, violating endpoints 10
+    u_interpolator.window[24]$_DFF_P_/QN (clk_half) to u_interpolator.scale_factor[95]$_DFF_P_/D (clk_half)
+  lane hold: worst slack -8.1 ps, violating endpoints 6
+    cov_skip (clk_half) to u_input.in_skip$_SDFF_PP0_/D (clk_half)
+  top setup: worst slack -67.4 ps, violating endpoints 22
+    u_tile_buffer.tile_data_sampled[98]$_DFF_P_/QN (clk_core) to u_tile_buffer.u_ram2.u_macro/wd_in[98] (clk_core)
+  top hold: worst slack -14.3 ps, violating endpoints 101
+    u_tile_buffer.tile_data_sampled[202]$_DFF_P_/QN (clk_core) to u_tile_buffer.u_ram2.u_macro/wd_in[74] (clk_core)
+
+The worst top path drives the write data through two ``INVx1`` cells of the
+placement repair (172 and 114 ps), an ``OAI22x1`` (141 ps) and a feed repeater
+(``BUFx2``, 131 ps). A stronger ``REPEATER_CELL`` would shorten only the last
+of the four stages and place the whole top again, and a larger
+``HOLD_SLACK_MARGIN`` would pad every hold path of the level, while the misses
+lie on a few dozen endpoints. The repair stage alone was therefore chosen.
+
+In the lane the stage resized 13 cells for setup (2 larger, 11 to a faster
+threshold voltage) and added 272 hold buffers with 92 cells resized, on the
+``clk_half`` input registers and the slot store. The top, placed again on the
+repaired lane's abstract, read -11.3 ps of setup and -9.6 ps of hold in the
+stage before repair. It resized 18 cells for setup and added 501 hold buffers
+on the tile SRAMs' write data, with 31 cells resized. Both routes ended with
+no violation, and the wires of every dont_touch net (4 in the lane, 50 at the
+top) are unchanged.
+
+Slack in ps, setup at the slow corner with couplings doubled and hold at the fast corner
+without coupling, first base against the repaired build (``make coupled-timing``). The
+plain column is the repaired build on the flow's own SPEF. The first base was timed
+with the same scripts on its lane and its top with the lanes' abstracts, not flat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Mode
+     - Check
+     - First base
+     - Failing before
+     - Repaired
+     - Failing after
+     - Plain, repaired
+   * - lane
+     - func
+     - setup
+     - -32.0
+     - 10
+     - +10.0
+     - 0
+     - +25.7
+   * - lane
+     - func
+     - hold
+     - -8.1
+     - 6
+     - +2.0
+     - 0
+     - +2.4
+   * - lane
+     - scan
+     - setup
+     - +4,510.4
+     - 0
+     - +4,510.1
+     - 0
+     - +4,534.4
+   * - lane
+     - scan
+     - hold
+     - -8.1
+     - 6
+     - +0.5
+     - 0
+     - +2.4
+   * - top
+     - func
+     - setup
+     - -67.4
+     - 22
+     - -6.3
+     - 4
+     - +72.5
+   * - top
+     - func
+     - hold
+     - -14.3
+     - 101
+     - +1.9
+     - 0
+     - +10.3
+   * - top
+     - scan
+     - setup
+     - +4,333.8
+     - 0
+     - +4,355.0
+     - 0
+     - +4,384.8
+   * - top
+     - scan
+     - hold
+     - -14.3
+     - 101
+     - +1.9
+     - 0
+     - +10.3
+   * - flat
+     - func
+     - setup
+     - not timed
+     - 
+     - -6.3
+     - 4
+     - +64.2
+   * - flat
+     - func
+     - hold
+     - not timed
+     - 
+     - +1.9
+     - 0
+     - +10.3
+   * - flat
+     - scan
+     - setup
+     - not timed
+     - 
+     - +4,355.0
+     - 0
+     - +4,384.8
+   * - flat
+     - scan
+     - hold
+     - not timed
+     - 
+     - +1.9
+     - 0
+     - +10.3
+
+Standard cells, without fillers and macros:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells before
+     - Area before (um2)
+     - Cells after
+     - Area after (um2)
+   * - lane
+     - 17,277
+     - 2,293.0
+     - 17,549
+     - 2,315.6
+   * - top
+     - 46,911
+     - 5,653.5
+     - 46,825
+     - 5,658.3
+
+One round leaves the top 6.3 ps short of setup with the couplings doubled, on
+four endpoints of the tile SRAMs (``beat_count[0]`` into ``u_ram3``'s
+``addr_in[0]``, and ``tile_data_sampled[212]`` into ``wd_in[84]`` of ``u_ram0``
+and ``u_ram2``), where the stage itself had read +12.1 ps before its reroute.
+The same script run once more on the repaired top database, outside the make
+flow, read -6.3 ps before and +13.4 ps after its setup repair, resized 27
+cells and added 320 (mostly hold buffers), and the result timed at +15.2 ps of
+setup and +2.1 ps of hold on the abstracts in ``func`` mode. The stage does
+one round only, so the top still misses in this build.
+
+Plain timing at the final stage stays met: the lane at +26.6 ps setup (slow)
+and +3.9 ps hold (fast), the top at +72.5 ps setup and +4.8 ps hold.
+
+At the workload (sign-off's ``power`` check, typical corner) the repaired top
+draws 52.37 mW, of which 41.31 mW in the SRAMs and 11.06 mW in its own cells,
+and each repaired lane 15.24 mW, so the block draws about 113.3 mW against the
+plan's aim of 113.4 mW. At the mean power of each level's hold buffers, the
+stage's own buffers take about 0.09 mW at the top and 0.04 mW in each lane. The
+first base's power was not measured, so the change is this estimate only.
+
 Checks of the scripts
 ---------------------
 
@@ -366,6 +569,11 @@ and every copy was caught (run on release 1.2's folder):
 - a worst path line garbled: the table stops on the line it cannot parse
 - the lane's ``clk_half`` made 100 ps shorter and timed again on the flow's
   SPEF: the table fails with ``lane func slow setup plain -720.9 ps``
+
+``tests/cases/coupled_repair_faults.sh`` (``make coupled-repair-faults``) runs
+the lane's coupled repair on its database with the wires of one spare tie net
+removed. The stage's route wires it anew, and the stage fails with
+``coupled repair: 0 router violations, 1 dont_touch nets rerouted``.
 
 The flat timing script's path file (``paths.txt``) had been empty in every
 session, because its report ran in a scope that did not know the path. It now
