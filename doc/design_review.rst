@@ -343,3 +343,82 @@ release 1.2 in runs/.
        new register and no latch is needed.
      - the floorplan and scan check and the scan shift simulation on the
        ECO database
+
+Release 2.0 base
+----------------
+
+The release 2.0 job (a new base of both levels with release 1.2's function,
+spare cells, treated coupling and sized ``scan_en`` leaves) was reviewed
+before it began, from the requirements, the plan and the released project,
+for faults between the parts. That gave L1 to L5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - L1
+     - CI ends with release 1.2's ECO, which applies ``eco/*.patch`` to
+       sources that already hold them, so ``patch`` refuses, and the ECO's
+       start, release 1.1's top, is no longer built.
+     - high
+     - The landing that folds the patches into the sources takes the ECO
+       out of CI and ``make signoff`` and deletes its patches, stages and
+       configuration, which stay with release 1.2's commit.
+     - CI of the folding landing (``make ci``)
+   * - L2
+     - The lock holds release 1.2's testbench and model while main held
+       release 1.0's, so the lock check fails until the fold lands, and a
+       clean rebuild of an older release beside the new lock fails its lock
+       check.
+     - high
+     - The folding landing makes ``tb/`` and ``model/`` equal to the lock,
+       compared with ``cmp`` and with the ECO's patched copies. The README
+       says that releases 1.0 to 1.2 are re-signed from their commits with
+       their own testbench and model as the lock.
+     - ``signoff run --only lock`` in CI; the releases table
+   * - L3
+     - Repair removes or resizes unprotected hand-placed flops, a
+       ``dont_touch`` flop stops the tree builder, and flops on no chain with
+       a tied clock fail the chain, flat timing and clock checks. The kit may
+       have no 2:1 mux cell.
+     - high
+     - Spare gates are placed after global placement and spare flops after
+       the clock tree, in sites held by placement blockages, each set
+       ``dont_touch`` and fixed at once. The scan shift, chain order,
+       floorplan, clock report and flat timing checks exempt exactly the
+       level's spare list and print the count, and an ``AO22x1`` stands for
+       the mux.
+     - ``make check-spares`` at every saved stage of both levels, and
+       ``make spare-faults``
+   * - L4
+     - The flow's SPEF holds less than half the coupling, so a factor of 2
+       on it understates the setup effect and a factor of 0 overstates hold,
+       with the lane at +14.6 ps setup and +1.1 ps hold. The power aim used
+       0.3 uW a buffer where a repeater on a switching feed bit takes about
+       0.44 uW, and a fresh layout of five blocks moves the whole figure by
+       tenths of a mW.
+     - high
+     - A separate extraction keeps every coupling by its pair of nets, its
+       wire capacitance is checked net by net against the flow's, and each
+       level is timed alone and flat with couplings doubled at the slow
+       corner and dropped at the fast one, and a coupled repair stage at
+       both levels mends what that finds. The power aim is 113.4 mW,
+       derived in Release 2.0 in the plan.
+     - Timing with coupling in runs/, on release 1.2 and on 2.0, and the
+       top's goals and power by kind
+   * - L5
+     - Three adjacent M7 tracks always include a reserved one, so a shielded
+       spine on M7 takes a reserved track. No router command draws shields,
+       and double spacing alone cannot bring a reset net with 7.56 fF of
+       coupling under a share of 0.3.
+     - medium
+     - The spines and the synchronizers' reset nets are routed first on M5
+       and M6 and shielded by VSS special wires tied to the grid, with the
+       track between obstructed, and M7 is not used.
+     - the floorplan check's M7 item and the coupling screen
+       (``make coupling-check``)

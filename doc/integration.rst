@@ -55,7 +55,7 @@ pairs, their arrivals and bounds in ``clock_pairs_slow.tsv`` and
 ``clock_pairs_fast.tsv``. The divider simulation's logs are
 ``divider_sim_rtl.log`` and ``divider_sim_netlist.log``.
 
-Release 1.2 is handed off by ``make handoff-eco`` in ``build/handoff_eco/``,
+Release 1.2 was handed off by ``make handoff-eco`` at its commit, in ``build/handoff_eco/``,
 with the same files. Its ``dss`` views are written from the ECO database
 (release 1.2's top, Release 1.2 ECO in runs/), and its results come from the
 clock report and divider simulation on the ECO netlist. Its ``dss_lane``
@@ -316,6 +316,55 @@ After scan, and before functional use, both resets must be asserted for at
 least four cycles of their clocks. Chain 35 loads the ring domain as well, so
 the configuration must then be committed again over the ring.
 
+Spare cells
+-----------
+
+From release 2.0 both levels carry spare cells for changes in metal alone.
+``dss.spares.tsv`` and ``dss_lane.spares.tsv`` in the hand-off list each spare
+with its kind, cell, place and group. A group holds these cells, all RVT:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - In a group
+   * - scan flop
+     - ``SDFHx1``
+     - 2
+   * - NAND2, NOR2, inverter
+     - ``NAND2x1``, ``NOR2x1``, ``INVx1``
+     - 2 each
+   * - AND2, OR2, XOR2
+     - ``AND2x2``, ``OR2x2``, ``XOR2x1``
+     - 1 each
+   * - AOI22, OAI22
+     - ``AOI22x1``, ``OAI22x1``
+     - 1 each
+   * - buffer
+     - ``BUFx4f``
+     - 1
+   * - 2:1 mux, as an AND-OR
+     - ``AO22x1``
+     - 1
+   * - tie-low
+     - ``TIELOx1``
+     - 1
+
+The lane has 4 groups and the top 50, so that every row site lies within
+30 um of a group. Every input of a group is tied to its ``TIELOx1``, the
+outputs are open, and the flops are on no clock net and no scan chain. The
+spares are ``dont_touch`` and fixed in the databases.
+
+A metal-only change takes the nearest spares of the kinds it needs. Their
+inputs are moved from the tie net to the new logic and their outputs connected,
+and only the changed nets are routed again, with every cell left in place, so
+the base layers do not change. A spare flop used in this way needs a clock from
+the nearest leaf of its domain's tree, and it stays out of the scan chains
+unless the change also stitches it into one. After such a change the spare
+list must be written again, since the project's checks exempt exactly the
+spares listed.
+
 Ring registers
 --------------
 
@@ -472,12 +521,14 @@ Known weaknesses
      - Known weaknesses in the plan
    * - Release 1.1 meets its power aim at the top by 0.05 mW, and the clock tree's size moved its power by up to 0.12 mW between layouts that differed little. Release 1.2 draws 113.07 mW against its 113.15 mW aim.
      - Known weaknesses in the plan, Release 1.1 recovery in runs/
-   * - The planned ``scan_en`` tree has ``BUFx2`` leaves of up to 48 loads; repair added 123 buffers behind them, so the tree did not take the place of the repair buffers.
-     - Top cell growth, release 1.1 in runs/
+   * - In releases 1.1 and 1.2 the planned ``scan_en`` tree had ``BUFx2`` leaves of up to 48 loads, and repair added 123 buffers behind them. From release 2.0 the tree's buffers are sized for their loads and kept ``dont_touch``, and the stage figures count no repair buffer on it.
+     - Top cell growth, release 1.1 in runs/, Release 2.0 in the plan
    * - No check analyses noise or glitches, and the top's noise cures are off since release 1.1. In release 1.1's layout, which release 1.2 keeps, 165 of the 672 nets into the lanes, four reset nets and ten SRAM input nets carry over half of their load and over 10 fF as coupling, against none in release 1.0.
      - Coupling in runs/, Known weaknesses in the plan
-   * - The base layout has no spare cells, so the release 1.2 ECO placed its cells in the base layers and every mask layer changed. The ``scan_en`` tree's weak leaves, the power margin and the coupling above stay open for the next base release.
+   * - Release 1.2's base has no spare cells, so its ECO placed its cells in the base layers and every mask layer changed. Release 2.0 carries spares at both levels (Spare cells).
      - Release 1.2 in the plan, Release 1.2 ECO in runs/
+   * - Release 2.0 is not signed off yet. In its working build the coupling screen still fails two nets at the top after the coupled repair's reroute, the top has about 1,400 feed repeaters against the 200 that its power aim allows for, and its power at the workload has not been measured on the final layouts.
+     - README, Coupling screen on release 1.2 and on the 2.0 base and Timing with coupling in runs/
    * - The ECO's cone plan takes a cone as unchanged when random simulation and a combinational equivalence check agree at the shared boundary; the routed ECO netlist is then proved equal to the patched RTL. Two faults of the lane feed's per-lane bits (taken at every pass, or applied live) cannot be seen at the ports, since the lane holds mirror and blank from pass A's first beat.
      - Release 1.2 ECO in runs/
    * - The rule deck runs on a sample of windows, 145 of the top's 722 in the release run. Two earlier draws of 290 windows passed as well.

@@ -587,10 +587,14 @@ load and more than 10 fF as coupling in release 1.1, against none in release
 should shield the lane clock spines and the asynchronous reset nets, and give
 the flagged data nets repeaters or double spacing, and then measure again.
 
-These are open for the next base release, since release 1.2 keeps the base
+These were open for the next base release, since release 1.2 keeps the base
 layout: the ``scan_en`` tree's weak leaves, the power margin of 0.05 mW, the
-coupling above, and spare cells. The base has none, so every functional ECO
-on it changes all layers.
+coupling above, and spare cells. Release 2.0 (Release 2.0: a new base of both
+levels) takes them up. In its working build the repeater rule places about
+1,400 repeaters at the top, seven times the 200 that the power aim allows
+for, the spares take 1.9% of the top's standard-cell area rather than the
+1% first estimated, and the coupled repair's reroute can move a shielded
+spine's neighbours again, so the coupling screen must be run after it.
 
 Memories
 --------
@@ -1808,11 +1812,9 @@ blocks, read through their LEF, GDS and timing views, and its run needs the
 lane's run to have passed on the same GDS and RTL. The design is signed off
 when one rebuild from a clean checkout gives SIGNOFF PASS at both levels and
 the project's checks pass. Until then each miss is listed with its figure as
-pending. From release 1.2 the ECO on the top has a configuration of its own
-(``dss_per_lane``), which includes the top's limits, names the patched RTL,
-testbench and model, and adds the ``[frozen]`` table on release 1.1's top and
-the ECO's goals (Release 1.2 in this plan); release 1.1's top is still
-signed off as the ECO's start.
+pending. Release 1.2's ECO on the top had a configuration of its own, with
+a ``[frozen]`` table on release 1.1's top and the ECO's goals (Release 1.2 in
+this plan); it stays with release 1.2's commit.
 
 The sign-off command judges these groups at each level:
 
@@ -1937,8 +1939,8 @@ The lane is unchanged. The change adds 24 registers to the top: eight live and
 eight held registers on ``clk_ring`` and eight bits of the core copy on
 ``clk_core``.
 
-The frozen RTL, testbench and model stay as released, so that release 1.1
-still builds from them. The RTL, testbench and model changes are patches in
+For release 1.2 the frozen RTL, testbench and model stayed as released, so
+that release 1.1 still built from them. The RTL, testbench and model changes are patches in
 ``eco/`` that the build applies to copies, and release 1.2 is made as an ECO
 on release 1.1's routed top, in scripted stages (``eco.mk``):
 
@@ -1974,3 +1976,77 @@ cell may move, and the ECO keeps release 1.1's area and power aims, with
 release 1.1's 1.4 uW a register). These are the goals of the ECO's sign-off
 configuration, beside the locked limits.
 
+
+Release 2.0: a new base of both levels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 places and routes both levels again from RTL. Its function is
+release 1.2's: the patches of release 1.2 are part of the RTL, testbench and
+model, and ``REVISION`` still reads 1. The layout changes close the items that
+releases 1.1 and 1.2 left to the next base.
+
+Spare cells are placed at both levels for later metal-only changes. A group
+holds two scan flops (``SDFHx1``), two each of ``NAND2x1``, ``NOR2x1`` and
+``INVx1``, one each of ``AND2x2``, ``OR2x2``, ``XOR2x1``, ``AOI22x1``,
+``OAI22x1``, ``BUFx4f`` and ``AO22x1`` (the kit has no 2:1 mux cell with a
+layout), and a ``TIELOx1`` whose output ties every input of the group. The
+outputs are left open, and the flops are on no scan chain and no clock net.
+Groups lie on a square grid of 39.6 um pitch, which leaves no point farther
+than 28 um from a node, 2 um inside the 30 um reach for legalization. Nodes
+inside a lane or an SRAM are dropped, every row site still out of reach gets
+a group of its own, and groups keep clear of the lanes, the SRAM halos and a
+band of 5 um around the spine runs. The gates are placed after global
+placement, the flops after the clock tree in sites held free by placement
+blockages until then, and both are set ``dont_touch`` and fixed at once,
+since the repair removes or resizes unprotected cells and the tree builder
+stops at a ``dont_touch`` flop. The lane has 4 groups and the top 50. At the
+top the reach also has to cover the channels between the lanes and the slot
+band, so the spares there take about 1.9% of the standard-cell area rather
+than the 1% first estimated; they are 0.3% of the top's area with its SRAMs
+and lanes.
+
+The top's lane clock spines and the reset synchronizers' reset nets are
+routed first, after global routing, each alone on M5 and M6, and held as
+special wires while the rest is routed. VSS wires two tracks out on both sides
+of each run, with the track between them obstructed, are tied by vias to the
+straps they cross. The held nets become ordinary routed nets again before the
+fillers are placed, and the shields stay. No router command draws shields,
+and the router's noise cures stay off. Runs keep 3 um above the lanes, where
+the M5 straps that the shields join begin.
+
+Each data input of a lane or an SRAM whose driver lies more than 40 um away
+east or west gets ``BUFx2`` repeaters at most 40 um apart, after global
+placement and again before global routing. Every net flagged in releases 1.1
+and 2.0 had an east-west run of 45 um or more, at up to 0.245 fF of coupling
+per um of wire, and 40 um is 10 fF at that rate.
+
+The planned ``scan_en`` tree's buffers are each chosen as the smallest cell
+that keeps its net under 70% of the slow corner's slew and capacitance limits
+on the placement's wire estimate, so that the repair adds no buffer to the
+tree. The stage figures count the repair buffers on the tree after every stage
+and fail on any.
+
+The coupling screen (``make coupling-check``) and timing with coupling
+(``make coupled-timing``) run on every base layout. The screen fails a net
+into a lane, an SRAM or on the reset tree over a coupling share of 0.5 and
+10 fF of coupling, and a clock net into a lane or a net into an asynchronous
+reset pin over a share of 0.3. Timing with coupling extracts each level again
+with every coupling kept by its pair of nets, checks the wire capacitance
+against the flow's, and times setup at the slow corner with each coupling
+doubled to ground and hold at the fast corner with none, for the lane alone,
+the top on the lanes' views and the top flat, in both modes.
+
+Both levels then repair the routed layout against that measure. A stage
+between the route eco and the final stage extracts the database with every
+coupling kept, repairs setup at the slow corner with the couplings doubled and
+hold at the fast corner without them, legalizes only the changed cells,
+reroutes the touched nets and fills again, in two rounds. Setup keeps 10 ps for
+the reroute. Hold keeps 8 ps in the lane, for flat timing, which reads hold
+inside a lane 4 to 6 ps worse than the lane alone, and 3 ps at the top, whose
+own paths read the same flat and on the lanes' views. The stage fails on a
+router violation, an unrouted net, or a ``dont_touch`` net whose wires moved
+(spare ties and the held nets), so the shields and spares stay as placed.
+
+The top's goals are a cell area of at most 6,090 um2 and power at the workload
+of at most 113.4 mW: release 1.2's 113.07 mW, 0.09 mW for about 200 repeaters
+at 0.44 uW each, and 0.24 mW for placing five blocks afresh.

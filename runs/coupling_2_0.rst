@@ -239,3 +239,67 @@ What is not analysed
 As in the Coupling record, the figures are capacitances and not noise margins.
 The top sees the lanes and SRAMs as abstracts, and the fast corner's pin loads
 are not used.
+
+Cures in the working build
+--------------------------
+
+The cures of Release 2.0 in the plan were then added one by one and the screen
+run on the top after each, on the working checkout's build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Lane inputs
+     - SRAM inputs
+     - Reset tree
+     - Lane clocks
+     - Asynchronous resets
+   * - first 2.0 base (commit cc8eb14)
+     - 155
+     - 3
+     - 7
+     - 4
+     - 0
+   * - spares, feed repeaters, sized ``scan_en`` tree, held and shielded
+       spines and synchronizer resets (commit 31ed434)
+     - 0
+     - 1
+     - 5
+     - 2
+     - 3
+   * - reset tree repeaters, tie cells beside their flops, held routes
+       inside the core's edges (commit 05ceaeb)
+     - 0
+     - 0
+     - 1
+     - 2
+     - 0
+   * - shared shields of neighbouring spine runs (commit 824c0f0)
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - coupled repair stage, two rounds (commit 3e3151c)
+     - 0
+     - 0
+     - 0
+     - 1
+     - 1
+
+The build of commit 824c0f0 passed the screen at both levels. The clk_half
+branches had read 0.35 because the clk_half and clk_core branches run four
+tracks apart and share the shield between them, whose via points the step had
+taken as crowded, so it drew neither that shield nor the blockage of the track
+beside the clock, and ``cov_data`` nets took that track. The synchronizers'
+reset nets had taken the core's topmost M6 tracks, beyond the ends of the M5
+straps, so their north shields had no strap to join.
+
+The coupled repair then failed the screen on two nets. ``spine_0_branch_2_y``
+reads 0.345 against 0.3, with 2.16 fF to ``net12320``, which the repair's
+reroute brought beside the branch. ``net14579`` is a net that the repair made
+by putting a hold buffer before ``u_ring_reset_sync``'s ``RESETN`` pins, and
+reads 0.333 of 1.34 fF. Both are open: the repair's reroute must keep the
+held nets' neighbouring tracks blocked, and the hold repair must leave the
+synchronizers' reset nets alone or the held-net step must run after it.

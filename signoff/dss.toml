@@ -108,14 +108,14 @@ command = "tclsh scripts/check_constraints.tcl"
 says = "clk_half own setup uncertainty: 22"
 needs = ["build/dss/synth.v", "build/dss_lane/synth.v"]
 
-# release 1.1 targets of the top's own, beside the locked limits (Release 1.1 recovery in
-# runs/): cell area 10% under release 1.0's 6,767.9 um2, and power at the workload 1.26 mW
-# (10% of the top's own 12.65 mW) under release 1.0's 114.39 mW. Routed run E14 met both
-# (5,129 um2; 11.30 mW in the top's own cells, 113.04 mW with the lanes and SRAMs)
+# targets of the top's own, beside the locked limits. Cell area stays at release 1.1's aim, 10%
+# under release 1.0's 6,767.9 um2. Power at the workload is release 1.2's 113.07 mW, plus 0.09 mW
+# for about 200 repeaters at 0.44 uW each (a repeater on a switching feed bit) and 0.24 mW for
+# placing five blocks afresh (Release 2.0 in the plan)
 [[goal]]
 figure = "cell_area_um2"
 max = 6090
 
 [[goal]]
 figure = "power_mw"
-max = 113.1
+max = 113.4
