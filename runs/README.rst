@@ -294,6 +294,29 @@ and their timing comes from extracted parasitics.
      - 2
      - 0
      - 35,806 (51%)
+   * - :doc:`coupling_2_0`, :doc:`coupled_timing`
+     - lane, release 2.0 working build (commit 3e3151c)
+     - GDS (flow), spares, coupled repair; no whole sign-off yet; cells as the
+       stage figures count them
+     - 16,369
+     - +26.4
+     - 0
+     - +3.9 (fast)
+     - 0
+     - 0
+     - 3,417 (66%)
+   * - :doc:`coupling_2_0`, :doc:`coupled_timing`
+     - top, release 2.0 working build (commit 3e3151c)
+     - GDS (flow), spares, held and shielded nets, feed repeaters, coupled
+       repair; coupling screen fails two nets; no whole sign-off yet; cells
+       as the stage figures count them
+     - 36,747
+     - +73.0
+     - 0
+     - +7.9 (fast)
+     - 13
+     - 0
+     - 35,973 (51%)
    * - :doc:`recovery` (E1)
      - top
      - routed (flow); placement keeps no early repair: kept, with E4
@@ -447,14 +470,16 @@ lockup latches, but not fill. The top's counts count each lane as one block.
 
 Records of the project's own scripts on the routed levels, which are not
 flow runs: :doc:`clock_report`, :doc:`clock_report_spines`,
-:doc:`flat_timing`, :doc:`flat_timing_spines`, :doc:`coupling`, :doc:`mutant_survivors`,
+:doc:`flat_timing`, :doc:`flat_timing_spines`, :doc:`coupling`, :doc:`coupling_2_0`,
+:doc:`coupled_timing`, :doc:`mutant_survivors`,
 :doc:`top_cell_growth` and :doc:`top_cell_growth_1_1`. :doc:`recovery` holds
 release 1.0's figures by stage and power by kind, and the ideas of release 1.1
 with their runs.
 
-The pictures ``dss_lane.png`` and ``dss.png`` show the routed levels without
-their supply straps, and ``dss_eco.png`` release 1.2's top. They are generated
-by ``make pictures`` and ``make pictures-eco`` from each level's final DEF.
+The pictures ``dss_lane.png`` and ``dss.png`` show the routed levels of the
+release 2.0 working build (commit 3e3151c) without their supply straps, and
+``dss_eco.png`` release 1.2's top. ``make pictures`` draws the first two from
+each level's final DEF, and release 1.2's commit drew the third.
 
 ``signoff.csv`` is written by the sign-off command (``signoff run
 signoff/NAME.toml --record``) at the end of a whole run, and a later whole run
