@@ -52,10 +52,11 @@ equiv = EQUIV_LEVEL='$(1)' EQUIV_FOLDER='$(realpath $(BUILD))/$(or $(4),$(1))/eq
   EQUIV_CELL_LIBS='$(SLOW_CELL_LIBS)' EQUIV_MACRO_LIBS='$($(1)_EQUIV_LIBS)' EQUIV_THREADS='$(THREADS)' EQUIV_BUDGET=1800 \
   tclsh $(EQUIV_SCRIPT)
 
-# $(call coupled_extraction,database,spef): the routed database extracted again with every
-# coupling kept by its pair of nets, for timing with switching neighbours
+# $(call coupled_extraction,database,spef[,level]): the routed database extracted again with
+# every coupling kept by its pair of nets, for timing with switching neighbours; the session
+# runs in the level's build folder (default the top's)
 COUPLED_EXTRACTION_SCRIPT := tools/coupled_extraction.tcl
-coupled_extraction = $(call flow_script,dss,$(COUPLED_EXTRACTION_SCRIPT),$(abspath $(2)).log,\
+coupled_extraction = $(call flow_script,$(or $(3),dss),$(COUPLED_EXTRACTION_SCRIPT),$(abspath $(2)).log,\
   EXTRACTION_DATABASE=$(abspath $(1)) EXTRACTION_RULES=$(COUPLING_RULES) EXTRACTION_SPEF=$(abspath $(2))) || \
   { grep '^FAIL' $(2).log || tail -5 $(2).log; exit 1; }
 include tools/sim.mk
