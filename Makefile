@@ -61,7 +61,7 @@ route_eco = $(call stage,$(1),eco,$(call stamp,$(1),route) flow/route_eco.tcl,,$
 # keeps 8 ps in the lane for flat timing, which reads hold inside a lane 4 to 6 ps worse than
 # the lane alone, and 3 ps at the top, whose own paths read the same flat and on the abstracts
 # $(call coupled_round,level,results,hold margin,round,input,output)
-coupled_round = $(call coupled_extraction,$(2)/$(5),$(BUILD)/$(1)/coupled/$(1)_$(4).spef) && \
+coupled_round = $(call coupled_extraction,$(2)/$(5),$(BUILD)/$(1)/coupled/$(1)_$(4).spef,$(1)) && \
   python3 scripts/coupled_spef.py $(BUILD)/$(1)/coupled/$(1)_$(4).spef 2 $(BUILD)/$(1)/coupled/$(1)_$(4).doubled.spef \
     0 $(BUILD)/$(1)/coupled/$(1)_$(4).uncoupled.spef && \
   $(call flow_script,$(1),flow/coupled_repair.tcl,logs/coupled_repair_$(4).log,REPAIR_INPUT=$(CURDIR)/$(2)/$(5) \

@@ -100,7 +100,7 @@ COUPLED_LANE_VIEWS ?= $(LANE_VIEWS)
 
 coupled-timing:
 	@mkdir -p $(COUPLED_TIMING_DIR)/parasitics
-	@$(call coupled_extraction,$(COUPLED_LANE)/6_final.odb,$(COUPLED_TIMING_DIR)/parasitics/dss_lane.spef)
+	@$(call coupled_extraction,$(COUPLED_LANE)/6_final.odb,$(COUPLED_TIMING_DIR)/parasitics/dss_lane.spef,dss_lane)
 	@$(call coupled_extraction,$(COUPLED_TOP)/6_final.odb,$(COUPLED_TIMING_DIR)/parasitics/dss.spef)
 	BUILD=$(BUILD) COUPLED_TIMING_DIR=$(COUPLED_TIMING_DIR) LANE_RESULTS=$(COUPLED_LANE) TOP_RESULTS=$(COUPLED_TOP) \
 	  LANE_VIEWS=$(COUPLED_LANE_VIEWS) THREADS=$(THREADS) scripts/coupled_timing.sh
