@@ -592,3 +592,59 @@ Not checked
   clock nets are doubled too, on the launch and capture sides alike.
 - The ``scan`` setup figures rest on the 10 ns shift clock and are far from
   any limit, so they show only the size of the effect.
+
+Working build with every cure
+-----------------------------
+
+``make coupled-timing`` on the working checkout's build of commit 3e3151c
+(spares, held and shielded nets, feed repeaters, the sized ``scan_en`` tree and
+two rounds of the coupled repair at both levels) met every view but one. Slack
+in ps, with coupling against the flow's own SPEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Mode
+     - Check
+     - With coupling
+     - Plain
+   * - lane
+     - func
+     - setup, slow
+     - +9.9
+     - +25.9
+   * - lane
+     - func and scan
+     - hold, fast
+     - +1.9 and +0.7
+     - +2.4
+   * - top on the lanes' views
+     - func
+     - setup, slow
+     - +15.3
+     - +73.1
+   * - top on the lanes' views
+     - func and scan
+     - hold, fast
+     - +2.4
+     - +11.9
+   * - flat
+     - func
+     - setup, slow
+     - -2.8, one endpoint
+     - +69.4
+   * - flat
+     - func and scan
+     - hold, fast
+     - +2.4
+     - +11.0
+
+Scan-mode setup passes by more than 4.3 ns in every view. The one miss is
+flat only: ``u_lane3/u_shot_sequencer.shot_ready`` into the top's
+``u_strobe_fanout.lane_ready_sampled[3]``, a path that crosses the lane's
+boundary, so neither level's repair stage sees its coupled delay as a whole.
+The top's repair times the lane through its Liberty view, which is written
+from the lane's plain parasitics. It stays open, with the lane's view written
+from the doubled extraction, or a setup margin on the lanes' output paths at
+the top, as the fixes to weigh.
