@@ -99,6 +99,8 @@ export HELD_LANE_CLEARANCE = 3
 # stands two M6 tracks out from its run with its via's pad beyond; runs along the
 # core's north and south edges keep 1 um inside it
 export HELD_EDGE_CLEARANCE = 1
+# a held net from a buffer within this of all its loads gets this run (held_nets.tcl)
+export HELD_MIN_RUN = 10
 export SHIELD_NET = VSS
 export SHIELD_MIN_LENGTH = 2
 export PRE_FILLCELL_TCL = $(FLOW_DIR)/dss/held_nets_restore.tcl

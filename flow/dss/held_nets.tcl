@@ -56,6 +56,101 @@ if {$spine_count == 0 || [llength $held] == $spine_count} {
 }
 puts "held nets: $spine_count spine nets, [expr {[llength $held] - $spine_count}] reset nets"
 
+# A held net from a buffer of the reset path whose loads all lie within
+# HELD_MIN_RUN of it, such as a hold buffer beside a synchronizer, has more of
+# its capacitance in the via stacks at its ends, among unshielded neighbours,
+# than in its run. The buffer moves that far towards its own driver, so that
+# the shielded run sets the net's share; the net before it is held too.
+proc pin_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  return [list $x $y]
+}
+set min_run [expr {round($::env(HELD_MIN_RUN) * [$block getDbUnitsPerMicron])}]
+proc held_reach {net driver} {
+  lassign [pin_xy [$driver findITerm Y]] x0 y0
+  set reach 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [pin_xy $iterm] x1 y1
+      set reach [expr {max($reach, abs($x1 - $x0) + abs($y1 - $y0))}]
+    }
+  }
+  return $reach
+}
+# The short held nets' buffers: each is put beyond its loads by the run,
+# first on the side of its own driver and, where the legalizer cannot keep it
+# there (an SRAM beside a synchronizer), on the other sides in turn.
+set short {}
+foreach net $held {
+  set driver [driver_inst $net]
+  if {$driver eq "" || [string match spine_* [$driver getName]] ||
+      ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+    continue
+  }
+  set input_net [[$driver findITerm A] getNet]
+  set source [driver_inst $input_net]
+  if {[held_reach $net $driver] >= $min_run || $source eq ""} {
+    continue
+  }
+  lappend short [list $net $driver $input_net $source]
+}
+set moved_short 0
+foreach entry $short {
+  lassign $entry net driver input_net source
+  foreach iterm [$source getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] eq $input_net} {
+      lassign [pin_xy $iterm] xs ys
+    }
+  }
+  set count 0
+  set x_sum 0
+  set y_sum 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [pin_xy $iterm] x y
+      incr x_sum $x
+      incr y_sum $y
+      incr count
+    }
+  }
+  set xl [expr {$x_sum / $count}]
+  set yl [expr {$y_sum / $count}]
+  set sides {}
+  # a fifth more than the run, for the pins' places inside the cells
+  set target [expr {round(1.2 * $min_run)}]
+  foreach way {{-1 0} {1 0} {0 -1} {0 1}} {
+    set x [expr {$xl + [lindex $way 0] * $target}]
+    set y [expr {$yl + [lindex $way 1] * $target}]
+    lappend sides [list [expr {abs($xs - $x) + abs($ys - $y)}] $x $y]
+  }
+  lassign [$driver getLocation] x_old y_old
+  set placed 0
+  foreach side [lsort -integer -index 0 $sides] {
+    lassign $side distance x y
+    $driver setPlacementStatus PLACED
+    $driver setLocation $x $y
+    detailed_placement
+    if {[held_reach $net $driver] >= $min_run} {
+      set placed 1
+      break
+    }
+    $driver setLocation $x_old $y_old
+    detailed_placement
+  }
+  if {!$placed} {
+    utl::error FLW 969 "held nets: [$net getName] from [$driver getName] could not be given a run of $::env(HELD_MIN_RUN) um"
+  }
+  incr moved_short
+}
+check_placement
+foreach net $held {
+  set driver [driver_inst $net]
+  if {$driver ne "" && ![string match spine_* [$driver getName]] && [regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+    puts "held nets: [$net getName] from [$driver getName] reaches [format %.1f [expr {double([held_reach $net $driver]) / [$block getDbUnitsPerMicron]}]] um"
+  }
+}
+puts "held nets: $moved_short buffers moved to give their held nets a run of $::env(HELD_MIN_RUN) um"
+
 # the held nets' cells keep their size and place, since the wires end on their pins
 foreach net $held {
   set_dont_touch [get_nets [$net getName]]
@@ -90,63 +185,9 @@ if {![info exists ::env(ROUTER_HOOKS)]} {
 source $::env(ROUTER_HOOKS)
 router_hook held_routes_begin
 
-# each held net's wiring is kept in a property as the path that built it, and
-# its shapes become special wires
-proc wire_path {wire} {
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  set path {}
-  while {1} {
-    set opcode [$decoder next]
-    switch -- $opcode {
-      0 {
-        lappend path [list path [[$decoder getLayer] getName] [$decoder getWireType]]
-      }
-      1 {
-        lappend path [list junction [[$decoder getLayer] getName] [$decoder getWireType] [$decoder getJunctionValue] [$decoder getJunctionId]]
-      }
-      2 {
-        lappend path [list short [[$decoder getLayer] getName] [$decoder getWireType] [$decoder getJunctionValue] [$decoder getJunctionId]]
-      }
-      3 {
-        lappend path [list virtual [[$decoder getLayer] getName] [$decoder getWireType] [$decoder getJunctionValue] [$decoder getJunctionId]]
-      }
-      4 {
-        lappend path [list point {*}[$decoder getPoint] [$decoder getJunctionId]]
-      }
-      5 {
-        lappend path [list point_ext {*}[$decoder getPoint_ext] [$decoder getJunctionId]]
-      }
-      6 {
-        lappend path [list via [[$decoder getVia] getName] [$decoder getJunctionId]]
-      }
-      7 {
-        lappend path [list tech_via [[$decoder getTechVia] getName] [$decoder getJunctionId]]
-      }
-      8 {
-        lappend path [list rect {*}[$decoder getRect]]
-      }
-      9 {
-        set iterm [$decoder getITerm]
-        lappend path [list iterm [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
-      }
-      10 {
-        lappend path [list bterm [[$decoder getBTerm] getName]]
-      }
-      11 {
-        set rule [$decoder getRule]
-        lappend path [list rule [[$rule getNonDefaultRule] getName] [[$rule getLayer] getName]]
-      }
-      12 {
-        break
-      }
-      default {
-        utl::error FLW 962 "held nets: wire opcode $opcode is not known"
-      }
-    }
-  }
-  return $path
-}
+# each held net's wiring is kept in a property as the path that built it
+# (flow/wire_path.tcl), and its shapes become special wires
+source $::env(FLOW_DIR)/wire_path.tcl
 
 # shapes by kind: 0 of a block, a pin or an obstruction, 1 of the shield net,
 # 2 of a held net, 3 of the other supply net, 4 a track kept free beside a run

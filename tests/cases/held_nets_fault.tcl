@@ -1,5 +1,5 @@
 # the held-net step on a copy of a clock-tree database, with one fault put in
-# before it runs: FAULT is no_held, unwired or violation
+# before it runs: FAULT is no_held, unwired, short_run or violation
 foreach library $::env(FAULT_LIBS) {
   read_liberty $library
 }
@@ -24,6 +24,34 @@ switch -- $::env(FAULT) {
       }
     }
     puts "fault: spine_0_root_y left with its driver alone"
+  }
+  short_run {
+    # a buffer beside u_core_reset_sync's flops drives their RESETN pins, and the case
+    # asks for a run longer than the die
+    set loads {}
+    foreach inst [$block getInsts] {
+      if {[string match u_core_reset_sync.* [$inst getName]] && [$inst findITerm RESETN] ne "NULL"} {
+        lappend loads [$inst findITerm RESETN]
+      }
+    }
+    if {$loads eq ""} {
+      puts "FAIL no RESETN pin of u_core_reset_sync in the database"
+      exit 1
+    }
+    set net [[lindex $loads 0] getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] fault_short_buffer]
+    set output [odb::dbNet_create $block fault_short_net]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    lassign [[[lindex $loads 0] getInst] getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    detailed_placement
+    puts "fault: fault_short_buffer beside u_core_reset_sync's flops, and a run of $::env(HELD_MIN_RUN) um asked for"
   }
   violation {
     # a VDD wire over u_lane0's clk_core pin shorts the pin that a spine branch ends on
