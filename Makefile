@@ -65,10 +65,10 @@ coupled_round = $(call coupled_extraction,$(2)/$(5),$(BUILD)/$(1)/coupled/$(1)_$
   python3 scripts/coupled_spef.py $(BUILD)/$(1)/coupled/$(1)_$(4).spef 2 $(BUILD)/$(1)/coupled/$(1)_$(4).doubled.spef \
     0 $(BUILD)/$(1)/coupled/$(1)_$(4).uncoupled.spef && \
   $(call flow_script,$(1),flow/coupled_repair.tcl,logs/coupled_repair_$(4).log,REPAIR_INPUT=$(CURDIR)/$(2)/$(5) \
-    REPAIR_OUTPUT=$(CURDIR)/$(2)/$(6) REPAIR_SDC=$(CURDIR)/$($(1)_SDC) REPAIR_SLOW_LIBS='$($(1)_SLOW_LIBS)' REPAIR_FAST_LIBS='$($(1)_FAST_LIBS)' \
+    REPAIR_OUTPUT=$(CURDIR)/$(2)/$(6) REPAIR_SDC=$(CURDIR)/$($(1)_SDC) REPAIR_SLOW_LIBS='$(or $($(1)_COUPLED_SLOW_LIBS),$($(1)_SLOW_LIBS))' REPAIR_FAST_LIBS='$(or $($(1)_COUPLED_FAST_LIBS),$($(1)_FAST_LIBS))' \
     REPAIR_SLOW_SPEF=$(CURDIR)/$(BUILD)/$(1)/coupled/$(1)_$(4).doubled.spef \
     REPAIR_FAST_SPEF=$(CURDIR)/$(BUILD)/$(1)/coupled/$(1)_$(4).uncoupled.spef \
-    REPAIR_SETUP_MARGIN=$(COUPLED_SETUP_MARGIN) REPAIR_HOLD_MARGIN=$(3) DONT_USE='$(SYNTH_DONT_USE)' \
+    REPAIR_SETUP_MARGIN=$(COUPLED_SETUP_MARGIN) REPAIR_HOLD_MARGIN=$(3) DONT_USE='$(SYNTH_DONT_USE)' HOLD_DELAY_CELLS='$($(1)_HOLD_DELAY_CELLS)' \
     REPAIR_DRC=$(CURDIR)/$(BUILD)/$(1)/reports/asap7/$(1)/base/5_route_drc_coupled_$(4).rpt \
     REPAIR_RC=$(PLATFORM_DIR)/setRC.tcl REPAIR_LAYERS=$($(1)_LAYERS) ROUTER_HOOKS=$(CURDIR)/$(ROUTER_HOOKS)) && \
   grep '^coupled repair' $(BUILD)/$(1)/logs/coupled_repair_$(4).log
@@ -77,8 +77,8 @@ coupled_round = $(call coupled_extraction,$(2)/$(5),$(BUILD)/$(1)/coupled/$(1)_$
 # couplings doubled, more than the margin, and a second round on its extraction closed it
 # $(call coupled_repair,level,results,hold margin)
 COUPLED_SETUP_MARGIN := 10
-coupled_repair = $(call stage,$(1),coupled,$(call stamp,$(1),eco) flow/coupled_repair.tcl $(COUPLED_EXTRACTION_SCRIPT) \
-  scripts/coupled_spef.py $(ROUTER_HOOKS) $($(1)_SDC) $($(1)_SLOW_LIBS) $($(1)_FAST_LIBS),$(COUPLED_SETUP_MARGIN) $(3) $(SYNTH_DONT_USE),$(2)/5_route.odb,\
+coupled_repair = $(call stage,$(1),coupled,$(call stamp,$(1),eco) flow/coupled_repair.tcl flow/wire_path.tcl $(COUPLED_EXTRACTION_SCRIPT) \
+  scripts/coupled_spef.py $(ROUTER_HOOKS) $($(1)_SDC) $(or $($(1)_COUPLED_SLOW_LIBS),$($(1)_SLOW_LIBS)) $(or $($(1)_COUPLED_FAST_LIBS),$($(1)_FAST_LIBS)),$(COUPLED_SETUP_MARGIN) $(3) $(SYNTH_DONT_USE),$(2)/5_route.odb,\
   mkdir -p $(BUILD)/$(1)/coupled && \
   $(call coupled_round,$(1),$(2),$(3),1,5_route_eco.odb,5_route_coupled_1.odb) && \
   $(call coupled_round,$(1),$(2),$(3),2,5_route_coupled_1.odb,5_route.odb))
@@ -87,6 +87,9 @@ coupled_repair = $(call stage,$(1),coupled,$(call stamp,$(1),eco) flow/coupled_r
 dss_lane_SDC := constraints/dss_lane.func.sdc
 dss_lane_CLOCKS := clk_core clk_half
 dss_lane_LAYERS := M2-M6
+# the lane's hold repair, after the tree and in the coupled repair, may use the delay cells
+# (flow/dss_lane/config.mk)
+dss_lane_HOLD_DELAY_CELLS := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 LANE := $(call results,dss_lane)
 LANE_MACRO_LIBS := $(LIB_DIR)/fakeregfile_128x64.lib
 LANE_MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
@@ -131,12 +134,21 @@ corner_view = $(call flow_script,$(1),flow/abstract.tcl,logs/abstract_$(2).log,D
   SPEF=$(CURDIR)/$(call results,$(1))/6_final.spef SDC=$(CURDIR)/$($(1)_SDC) CORNER_LIBS='$(3)' \
   LIBERTY=$(CURDIR)/$(BUILD)/$(1)/abstract/$(1)_$(2).lib $(4))
 
+# Beside the three corners, two views from the lane's coupled extraction: the slow corner with
+# every coupling doubled and the fast one with none. The top's coupled repair reads them, so that
+# a path out of a lane is repaired on the lane's share of the same reading as flat timing's.
+LANE_COUPLED := $(BUILD)/dss_lane/abstract/coupled
 abstract-lane: route-lane
-	$(call stage,dss_lane,abstract,$(call stamp,dss_lane,final) flow/abstract.tcl,,$(BUILD)/dss_lane/abstract/dss_lane_fast.lib,\
-	  mkdir -p $(BUILD)/dss_lane/abstract && \
+	$(call stage,dss_lane,abstract,$(call stamp,dss_lane,final) flow/abstract.tcl $(COUPLED_EXTRACTION_SCRIPT) scripts/coupled_spef.py,,$(BUILD)/dss_lane/abstract/dss_lane_fast_uncoupled.lib,\
+	  mkdir -p $(BUILD)/dss_lane/abstract $(LANE_COUPLED) && \
 	  $(call corner_view,dss_lane,slow,$(SLOW_CELL_LIBS) $(LANE_MACRO_LIBS),LEF=$(CURDIR)/$(BUILD)/dss_lane/abstract/dss_lane.lef) && \
 	  $(call corner_view,dss_lane,fast,$(FAST_CELL_LIBS) $(LANE_MACRO_LIBS)) && \
-	  $(call corner_view,dss_lane,typical,$(TYPICAL_CELL_LIBS) $(LANE_MACRO_LIBS)))
+	  $(call corner_view,dss_lane,typical,$(TYPICAL_CELL_LIBS) $(LANE_MACRO_LIBS)) && \
+	  $(call coupled_extraction,$(LANE)/6_final.odb,$(LANE_COUPLED)/dss_lane.spef,dss_lane) && \
+	  python3 scripts/coupled_spef.py $(LANE_COUPLED)/dss_lane.spef 2 $(LANE_COUPLED)/dss_lane.doubled.spef \
+	    0 $(LANE_COUPLED)/dss_lane.uncoupled.spef && \
+	  $(call corner_view,dss_lane,slow_doubled,$(SLOW_CELL_LIBS) $(LANE_MACRO_LIBS),SPEF=$(CURDIR)/$(LANE_COUPLED)/dss_lane.doubled.spef) && \
+	  $(call corner_view,dss_lane,fast_uncoupled,$(FAST_CELL_LIBS) $(LANE_MACRO_LIBS),SPEF=$(CURDIR)/$(LANE_COUPLED)/dss_lane.uncoupled.spef))
 
 # top, with the lanes as blocks of their abstract
 dss_SDC := constraints/dss.func.sdc
@@ -150,6 +162,8 @@ TOP_MACRO_LEFS := $(foreach sram,fakeram_256x128 fakeregfile_128x64 fakeregfile_
 TOP_FLOW := flow/common.mk flow/dss/config.mk
 dss_SLOW_LIBS = $(SLOW_CELL_LIBS) $(TOP_MACRO_LIBS) $(CURDIR)/$(LANE_VIEWS)/dss_lane_slow.lib
 dss_FAST_LIBS = $(FAST_CELL_LIBS) $(TOP_MACRO_LIBS) $(CURDIR)/$(LANE_VIEWS)/dss_lane_fast.lib
+dss_COUPLED_SLOW_LIBS = $(SLOW_CELL_LIBS) $(TOP_MACRO_LIBS) $(CURDIR)/$(LANE_VIEWS)/dss_lane_slow_doubled.lib
+dss_COUPLED_FAST_LIBS = $(FAST_CELL_LIBS) $(TOP_MACRO_LIBS) $(CURDIR)/$(LANE_VIEWS)/dss_lane_fast_uncoupled.lib
 
 synth-top: abstract-lane
 	$(call stage,dss,synth,$(RTL) $(dss_SDC) $(SYNTH_SCRIPT) $(TOP_MACRO_LIBS) $(LANE_VIEWS)/dss_lane_slow.lib,$(SLOW_CELL_LIBS) $(SYNTH_DONT_USE),$(BUILD)/dss/synth.v,\
@@ -157,7 +171,7 @@ synth-top: abstract-lane
 
 place-top: synth-top
 	$(call stage,dss,place,$(call stamp,dss,synth) $(dss_SDC) $(TOP_FLOW) $(LANE_ABSTRACT) \
-	  $(wildcard flow/dss/*.tcl) flow/scan/swap.tcl flow/scan/stitch.tcl flow/strap_clearance.tcl flow/place_repair.tcl flow/place_report.tcl flow/slack_table.tcl flow/spares.tcl flow/spare_list.tcl \
+	  $(wildcard flow/dss/*.tcl) flow/wire_path.tcl flow/scan/swap.tcl flow/scan/stitch.tcl flow/strap_clearance.tcl flow/place_repair.tcl flow/place_report.tcl flow/slack_table.tcl flow/spares.tcl flow/spare_list.tcl \
 	  flow/fanout_tree.tcl $(ROUTER_HOOKS),\
 	  ,$(TOP)/3_place.odb,\
 	  mkdir -p $(TOP) && cp $(BUILD)/dss/synth.v $(TOP)/1_2_yosys.v && cp $(dss_SDC) $(TOP)/1_2_yosys.sdc && \
@@ -203,7 +217,7 @@ handoff: abstract-lane abstract-top
 	  results=$(BUILD)/$$level/results/asap7/$$level/base; \
 	  mkdir -p $(HANDOFF)/$$level && \
 	  cp $(BUILD)/$$level/final.gds $(HANDOFF)/$$level/$$level.gds && \
-	  cp $(BUILD)/$$level/abstract/$$level.lef $(BUILD)/$$level/abstract/$${level}_*.lib $(HANDOFF)/$$level/ && \
+	  cp $(BUILD)/$$level/abstract/$$level.lef $(foreach corner,slow typical fast,$(BUILD)/$$level/abstract/$${level}_$(corner).lib) $(HANDOFF)/$$level/ && \
 	  cp $$results/6_final.v $(HANDOFF)/$$level/$$level.v && cp $$results/6_final.spef $(HANDOFF)/$$level/$$level.spef && \
 	  cp $(BUILD)/$$level/reports/asap7/$$level/base/scan_chains.tsv $(HANDOFF)/$$level/$$level.scan_chains.tsv && \
 	  cp $(BUILD)/$$level/reports/asap7/$$level/base/spares.tsv $(HANDOFF)/$$level/$$level.spares.tsv || exit 1; \

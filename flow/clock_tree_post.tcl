@@ -171,7 +171,15 @@ if {[info exists ::env(ROUTER_HOOKS)]} {
   source $::env(ROUTER_HOOKS)
   set repair_options [router_hook clock_tree_repair]
 }
+# delay cells, which the platform's dont_use list bars with the other xp cells,
+# serve the hold repair here (HOLD_DELAY_CELLS)
+if {[info exists ::env(HOLD_DELAY_CELLS)]} {
+  unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+}
 repair_timing_helper {*}$repair_options
+if {[info exists ::env(HOLD_DELAY_CELLS)]} {
+  set_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -112,7 +112,13 @@ global_route -start_incremental
 repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning \
   {*}[router_hook routed_repair]
 slack_line "after setup repair"
+if {[info exists ::env(HOLD_DELAY_CELLS)] && $::env(HOLD_DELAY_CELLS) ne ""} {
+  unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+}
 repair_timing -hold -setup_margin $::env(REPAIR_SETUP_MARGIN) -hold_margin $::env(REPAIR_HOLD_MARGIN)
+if {[info exists ::env(HOLD_DELAY_CELLS)] && $::env(HOLD_DELAY_CELLS) ne ""} {
+  set_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+}
 slack_line "after hold repair"
 
 # placement of the new and resized cells
@@ -158,9 +164,26 @@ foreach net [$block getNets] {
 }
 puts "coupled repair: wires of $destroyed nets removed"
 
+# The router moves routed wires of any kind to make way, dont_touch ones too, but routes
+# around special wires and leaves special nets as they are: the dont_touch nets stand as
+# special wires while it runs (flow/wire_path.tcl), and are routed nets again afterwards.
+source [file join [file dirname [info script]] wire_path.tcl]
+set held_for_route {}
+foreach name [array names held_wires] {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    hold_wires $net
+    lappend held_for_route $net
+  }
+}
+
 # routing
 global_route -end_incremental
 detailed_route -output_drc $::env(REPAIR_DRC) -verbose 1
+foreach net $held_for_route {
+  release_wires $net
+}
+puts "coupled repair: [llength $held_for_route] dont_touch nets held as special wires while routing"
 
 # fill and supplies
 if {[llength $fillers] > 0} {

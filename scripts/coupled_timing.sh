@@ -27,7 +27,7 @@ fail() {
 }
 
 case " $steps " in *" timing "*) levels="dss_lane dss" ;; esac
-inputs="$views/dss_lane_slow.lib $views/dss_lane_fast.lib"
+inputs="$views/dss_lane_slow.lib $views/dss_lane_fast.lib $views/dss_lane_slow_doubled.lib $views/dss_lane_fast_uncoupled.lib"
 for level in $levels; do
   case $level in
     dss_lane) inputs="$inputs $lane/6_final.v $lane/6_final.spef $parasitics/dss_lane.spef" ;;
@@ -80,16 +80,18 @@ done
 # timing
 # Each reading is timed by the flat timing script: the lane alone, the top with the lanes'
 # abstracts and the whole block flat, in both modes.
+# The top on views reads the lane's view of the same reading (dss_lane_slow_doubled.lib for the
+# doubled couplings, dss_lane_fast_uncoupled.lib for none).
 run_timing() {
-  local name=$1 corners=$2 top_spef=$3 lane_spef=$4
-  BUILD=$build FLAT_TIMING_DIR=$output/$name MODES="func scan" CORNERS="$corners" VIEWS="lane abstract flat" \
+  local name=$1 corners=$2 top_spef=$3 lane_spef=$4 suffix=$5
+  LANE_VIEW_SUFFIX=$suffix BUILD=$build FLAT_TIMING_DIR=$output/$name MODES="func scan" CORNERS="$corners" VIEWS="lane abstract flat" \
     THREADS=$threads JOBS=$jobs LANE_VIEWS=$views TOP_NETLIST=$top/6_final.v LANE_NETLIST=$lane/6_final.v \
     TOP_SPEF=$top_spef LANE_SPEF=$lane_spef scripts/flat_timing.sh > "$output/$name.log" 2>&1
 }
 case " $steps " in *" timing "*) ;; *) exit $status ;; esac
-run_timing plain "slow fast" "$top/6_final.spef" "$lane/6_final.spef"
-run_timing doubled slow "$parasitics/dss.doubled.spef" "$parasitics/dss_lane.doubled.spef"
-run_timing uncoupled fast "$parasitics/dss.uncoupled.spef" "$parasitics/dss_lane.uncoupled.spef"
+run_timing plain "slow fast" "$top/6_final.spef" "$lane/6_final.spef" ""
+run_timing doubled slow "$parasitics/dss.doubled.spef" "$parasitics/dss_lane.doubled.spef" _doubled
+run_timing uncoupled fast "$parasitics/dss.uncoupled.spef" "$parasitics/dss_lane.uncoupled.spef" _uncoupled
 
 python3 scripts/coupled_timing_table.py "$output" || status=1
 exit $status

@@ -43,8 +43,10 @@ cp -p "${TOP_NETLIST:-$top/6_final.v}" "$inputs/top.v" &&
   cp -p "${LANE_SPEF:-$lane/6_final.spef}" "$inputs/lane.spef" &&
   cp -p "${TOP_SPARES:-$build/dss/reports/asap7/dss/base/spares.tsv}" "$inputs/top_spares.tsv" &&
   cp -p "${LANE_SPARES:-$build/dss_lane/reports/asap7/dss_lane/base/spares.tsv}" "$inputs/lane_spares.tsv" || exit 1
+# LANE_VIEW_SUFFIX picks the lane's views of another reading of its parasitics, such as
+# dss_lane_slow_doubled.lib; they are copied under the corner's plain name
 for corner in $corners; do
-  cp -p "$abstract/dss_lane_$corner.lib" "$inputs/" || exit 1
+  cp -p "$abstract/dss_lane_$corner${LANE_VIEW_SUFFIX:-}.lib" "$inputs/dss_lane_$corner.lib" || exit 1
 done
 for mode in $modes; do
   cp -p "$constraints/dss.$mode.sdc" "$constraints/dss_lane.$mode.sdc" "$inputs/" || exit 1

@@ -33,3 +33,6 @@ export FLOW_FREE_INPUTS = scan_en scan_mode
 # clk_core tree is delayed at its pin to meet clk_half's mean latency
 export CLOCK_BALANCE = clk_core clk_half
 export CLOCK_DELAY_CELL = BUFx4f_ASAP7_75t_R
+# the hold repair after the tree may use the delay cells, which cost less power per unit of
+# delay than the buffers it otherwise stacks (flow/clock_tree_post.tcl)
+export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
