@@ -16,7 +16,7 @@ CLK_CORE_NS := 0.7407
   scan-sim scan-sim-faults check-chain-order chain-order-faults clock-report flat-timing signoff signoff-lane signoff-top signoff-layout-lane \
   check-spares spare-faults \
   signoff-layout-top netlist-checks placed-checks check-floorplan-final handoff-faults cell-growth \
-  stage-figures stage-figures-faults power-breakdown coupled-timing coupled-timing-faults coupled-repair-faults
+  stage-figures stage-figures-faults power-breakdown power-breakdown-fault coupled-timing coupled-timing-faults coupled-repair-faults
 
 $(BENCH_DIR)/obj/dss_tb: $(BENCH_FILES)
 	mkdir -p $(BENCH_DIR)
@@ -148,10 +148,21 @@ spare-faults:
 stage-figures-faults:
 	ROUTER=$(LAYPNR) THREADS=2 sh tests/cases/scan_enable_faults.sh
 
+# The top's own cells are bound by release 1.2's 11.33 mW plus the feed repeaters' measured cost
+# (Release 2.0 in the plan); power-breakdown-fault shows the bound failing at a lower base.
+dss_OWN_POWER_BOUND := --own-bound 11.33
 power-breakdown:
 	@mkdir -p $(STAGE_FIGURES)
 	$(foreach level,$(LEVELS),python3 scripts/power_breakdown.py $(BUILD)/signoff/$(level)/power/instances.tsv \
-	  $(BUILD)/signoff/$(level)/report.json $(STAGE_FIGURES)/$(level).power.txt &&) true
+	  $(BUILD)/signoff/$(level)/report.json $(STAGE_FIGURES)/$(level).power.txt $($(level)_OWN_POWER_BOUND) &&) true
+
+power-breakdown-fault:
+	@mkdir -p $(BUILD)/checks; if python3 scripts/power_breakdown.py $(BUILD)/signoff/dss/power/instances.tsv $(BUILD)/signoff/dss/report.json \
+	  --own-bound 5 > $(BUILD)/checks/power_breakdown_fault.txt 2>&1; then \
+	  echo "NOT CAUGHT: the own-cells bound passed at 5 mW"; exit 1; \
+	elif grep -q '^FAIL own cells draw' $(BUILD)/checks/power_breakdown_fault.txt; then \
+	  echo "caught: $$(grep '^FAIL own cells' $(BUILD)/checks/power_breakdown_fault.txt)"; \
+	else echo "NOT CAUGHT: the script failed without naming the bound"; cat $(BUILD)/checks/power_breakdown_fault.txt; exit 1; fi
 
 # sign-off subsets
 # beside the flow in CI, so on six cores
@@ -196,7 +207,7 @@ netlist-checks:
 # ones
 SIGNOFF_STEPS := tools-check views all pictures handoff handoff-faults signoff-lane \
   signoff-top+netlist-checks equiv coupling-check coupling-faults held-nets-faults coupled-timing \
-  reset-sim reset-sim-fault stage-figures stage-figures-faults power-breakdown
+  reset-sim reset-sim-fault stage-figures stage-figures-faults power-breakdown power-breakdown-fault
 
 signoff:
 	scripts/ci_steps.sh $(SIGNOFF_STEPS)

@@ -2,7 +2,11 @@
 """Power of a level's own cells by kind, from the sign-off power check's listing
 of instances (build/signoff/LEVEL/power/instances.tsv) and its report.
 
-    power_breakdown.py LISTING REPORT_JSON [OUT]
+    power_breakdown.py LISTING REPORT_JSON [OUT] [--own-bound MW]
+
+With --own-bound, the level's own cells may draw at most MW plus what its feed
+repeaters draw, and the script fails above that (the top's bound is release
+1.2's own cells plus the repeaters' measured cost, Release 2.0 in the plan).
 
 Kinds go by the names that each flow step gives its cells, as in
 scripts/cell_growth.tcl, and by the cell: registers are flops, latches and
@@ -50,8 +54,19 @@ def kind_of(instance, cell):
 
 
 def main():
-    listing, report_path = sys.argv[1], sys.argv[2]
-    out = sys.argv[3] if len(sys.argv) > 3 else None
+    args = sys.argv[1:]
+    bound = None
+    if "--own-bound" in args:
+        at = args.index("--own-bound")
+        try:
+            bound = float(args[at + 1])
+        except (IndexError, ValueError):
+            sys.exit("FAIL --own-bound takes a power in mW")
+        del args[at:at + 2]
+    if len(args) not in (2, 3):
+        sys.exit("FAIL usage: power_breakdown.py LISTING REPORT_JSON [OUT] [--own-bound MW]")
+    listing, report_path = args[0], args[1]
+    out = args[2] if len(args) > 2 else None
     totals = {}
     failures = []
     with open(listing) as handle:
@@ -85,10 +100,20 @@ def main():
     lines.append(f"{'own cells':24s} {sum(c for c, _ in totals.values()):7d} {listed:8.3f}")
     lines.append(f"{'blocks and SRAMs':24s} {'':7s} {figures['macro_power_mw']:8.3f}")
     lines.append(f"{'total':24s} {'':7s} {figures['power_mw']:8.3f}")
+    checks = ["the kinds add up to the report's power of the level's own cells"]
+    if bound is not None:
+        repeaters = totals.get("feed repeaters", (0, 0.0))[1]
+        limit = bound + repeaters
+        if listed > limit:
+            failures.append(f"own cells draw {listed:.3f} mW, over {bound:g} mW plus the feed repeaters' "
+                            f"{repeaters:.3f} mW ({limit:.3f} mW)")
+        else:
+            checks.append(f"own cells {listed:.3f} mW within {bound:g} mW plus the feed repeaters' "
+                          f"{repeaters:.3f} mW ({limit:.3f} mW)")
     for failure in failures:
         lines.append(f"FAIL {failure}")
     if not failures:
-        lines.append("PASS the kinds add up to the report's power of the level's own cells")
+        lines.extend(f"PASS {check}" for check in checks)
     text = "\n".join(lines)
     print(text)
     if out:
