@@ -408,9 +408,12 @@ for faults between the parts. That gave L1 to L5.
        level is timed alone and flat with couplings doubled at the slow
        corner and dropped at the fast one, and a coupled repair stage at
        both levels mends what that finds. The power aim is 113.4 mW,
-       derived in Release 2.0 in the plan.
-     - Timing with coupling in runs/, on release 1.2 and on 2.0, and the
-       top's goals and power by kind
+       derived in Release 2.0 in the plan, and ``make power-breakdown``
+       fails the top's own cells over 11.33 mW plus its feed repeaters.
+     - Timing with coupling in runs/, on release 1.2 and on 2.0 (the top's
+       ``tile_data`` inputs still miss in the release build, in the pending
+       list), the top's goals in its sign-off run, and ``make
+       power-breakdown`` with ``make power-breakdown-fault``
    * - L5
      - Three adjacent M7 tracks always include a reserved one, so a shielded
        spine on M7 takes a reserved track. No router command draws shields,
@@ -421,4 +424,6 @@ for faults between the parts. That gave L1 to L5.
        and M6 and shielded by VSS special wires tied to the grid, with the
        track between obstructed, and M7 is not used.
      - the floorplan check's M7 item and the coupling screen
-       (``make coupling-check``)
+       (``make coupling-check``), which passes the spines and the
+       synchronizers' reset nets in the release build and fails one SRAM
+       input (pending list)

@@ -2020,6 +2020,15 @@ placement and again before global routing. Every net flagged in releases 1.1
 and 2.0 had an east-west run of 45 um or more, at up to 0.245 fF of coupling
 per um of wire, and 40 um is 10 fF at that rate.
 
+A held reset net whose buffer lies within 10 um of all its loads, such as a
+hold buffer beside a synchronizer, has most of its capacitance in the via
+stacks at its ends, among neighbours that no shield covers, and read a share
+of 0.33 in the first build. Its buffer is moved 12 um from its loads, towards
+its own driver where the legalizer allows, so that the shielded run sets the
+share. The obstructions beside the held runs stay until the final stage, and
+the coupled repair's reroute holds the held nets as special wires, so that no
+later route comes between a held net and its shield.
+
 The planned ``scan_en`` tree's buffers are each chosen as the smallest cell
 that keeps its net under 70% of the slow corner's slew and capacitance limits
 on the placement's wire estimate, so that the repair adds no buffer to the
@@ -2045,7 +2054,19 @@ the reroute. Hold keeps 8 ps in the lane, for flat timing, which reads hold
 inside a lane 4 to 6 ps worse than the lane alone, and 3 ps at the top, whose
 own paths read the same flat and on the lanes' views. The stage fails on a
 router violation, an unrouted net, or a ``dont_touch`` net whose wires moved
-(spare ties and the held nets), so the shields and spares stay as placed.
+(spare ties and the held nets), so the shields and spares stay as placed. The
+top's repair reads two further views of the lane, written from the lane's own
+extraction with every coupling kept, one at the slow corner with the couplings
+doubled and one at the fast corner without them. On the plain views a path
+from a lane's output into the top read 2.8 ps short flat after the repair had
+closed it on the views.
+
+The lane's hold repair, after the clock tree and in the coupled repair, may
+use the kit's delay cells (``HB1xp67`` to ``HB4xp67``), which the platform
+otherwise keeps from use. They give a hold repair's delay in fewer cells and
+at less power than stacked buffers. At the top they are not used, because their
+weak drive on the longer top nets cost more setup than the repair could win
+back.
 
 The top's goals are a cell area of at most 6,090 um2 and power at the workload
 of at most 113.4 mW: release 1.2's 113.07 mW, 0.09 mW for about 200 repeaters

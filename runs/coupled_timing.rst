@@ -648,3 +648,95 @@ The top's repair times the lane through its Liberty view, which is written
 from the lane's plain parasitics. It stays open, with the lane's view written
 from the doubled extraction, or a setup margin on the lanes' output paths at
 the top, as the fixes to weigh.
+
+Release 2.0 build
+-----------------
+
+The build of commit 5a503d4 adds three changes to the one above: the top's
+coupled repair reads the lane's views written from the lane's own coupled
+extraction (doubled at the slow corner, none at the fast one), the coupled
+repair's reroute holds the ``dont_touch`` nets as special wires, and the lane's
+hold repair may use the ``HB`` delay cells. ``make coupled-timing THREADS=4``
+on that build fails. Slack in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Mode
+     - Check
+     - With coupling
+     - Plain
+   * - lane
+     - func
+     - setup, slow
+     - +8.7
+     - +25.6
+   * - lane
+     - func and scan
+     - hold, fast
+     - +2.9 and -1.0
+     - +3.2 and +2.6
+   * - top on the lanes' views
+     - func
+     - setup, slow
+     - -29.4, 8 endpoints
+     - +54.9
+   * - top on the lanes' views
+     - func and scan
+     - hold, fast
+     - -8.4, 2 endpoints
+     - +9.7
+   * - flat
+     - func
+     - setup, slow
+     - -46.8, 15 endpoints
+     - +35.6
+   * - flat
+     - func and scan
+     - hold, fast
+     - +2.8
+     - +9.7
+
+The path out of ``u_lane3`` that failed before now meets flat timing, and the
+earlier build of the same changes without the delay cells read +10.0 ps flat
+and +15.1 ps on the views. Every top failure here is a ``tile_data`` input
+into ``u_tile_buffer.tile_data_sampled``, for setup and hold alike:
+
+.. code-block:: text
+
+   330.00  762.23 ^ input external delay
+    60.20  822.43 ^ tile_data[112] (in)
+   126.31  948.74 ^ input808/Y (BUFx2_ASAP7_75t_R)
+    99.30 1048.04 ^ hold14280/Y (BUFx2_ASAP7_75t_R)
+    54.88 1102.91 ^ hold14281/Y (BUFx4_ASAP7_75t_R)
+           -29.40   slack (VIOLATED)
+
+The ``tile_data`` pins lie over the tile SRAMs ``u_ram2`` and ``u_ram1``,
+which reach to within 0.1 um of the core's north edge, so the input buffers
+stand in the channels beside them. ``input808`` sits 15 um west of its pin and
+drives 54 um east across ``u_ram2`` and ``u_ram1`` to the hold buffers at the
+sampling register, beside the rest of the bus. The port net and that wire carry
+15.6 and 22.9 fF with coupling doubled, against 9.2 and 13.4 fF in the flow's
+parasitics, and the path's arrival moves by about 100 ps between the two
+readings. The ports' budgets leave a narrower window than that once hold
+buffers are in, so the coupled repair met setup (+5.9 ps) only to lose it to
+hold (-12.1 ps left), and the second round's reroute then took setup to
+-29.4 ps. The lane's scan-mode miss is ``scan_in[2]`` into its chain's head,
+which no repair times, since the repairs read the function mode.
+
+Further attempt
+~~~~~~~~~~~~~~~
+
+A build in a second checkout of the same commit added, for the top, twice the
+spacing on M4 to M7 for the 1,493 nets from the 256 ``tile_data`` ports through
+their input and hold buffers to the sampling registers, a repeater half way to
+the driver for SRAM inputs on nets that span more than 40 um, and a third
+coupled round for the lane that repaired hold alone in scan mode. The lane's
+scan round took its worst scan hold from +1.0 to +13.2 ps with 11 cells. The
+top's first coupled round then read -129.7 ps of setup on the tile SRAMs'
+``ce_in`` and address pins, whose nets had gained repeaters and lost tracks to
+the spaced bus, ended at -35.7 ps, and its reroute left four router violations,
+at which the stage stops. None of it was kept, and the top's coupled timing
+stays open, in the pending list with its best figure, the build of commit
+3e3151c (every view met but flat setup, -2.8 ps).

@@ -287,6 +287,14 @@ run on the top after each, on the working checkout's build:
      - 0
      - 1
      - 1
+   * - blockages beside held runs kept, held nets held through the coupled
+       repair's reroute, short held nets given a run, lane delay cells
+       (commit 5a503d4)
+     - 0
+     - 1
+     - 0
+     - 0
+     - 0
 
 The build of commit 824c0f0 passed the screen at both levels. The clk_half
 branches had read 0.35 because the clk_half and clk_core branches run four
@@ -303,3 +311,42 @@ by putting a hold buffer before ``u_ring_reset_sync``'s ``RESETN`` pins, and
 reads 0.333 of 1.34 fF. Both are open: the repair's reroute must keep the
 held nets' neighbouring tracks blocked, and the hold repair must leave the
 synchronizers' reset nets alone or the held-net step must run after it.
+
+Release 2.0 build
+-----------------
+
+The blockages of the tracks beside the held runs are now kept until the final
+stage, and the coupled repair holds the ``dont_touch`` nets as special wires
+while it reroutes, so no net comes between a spine and its shield. The
+synchronizers' hold buffers, which stood beside their flops, are moved 12 um
+away (``HELD_MIN_RUN``), so their held nets reach 11.8 um. In the build of
+commit 5a503d4 the spines read at most 0.289 (``spine_0_branch_2_y``) and the
+asynchronous reset nets 0.185, and the lane passes. The top fails one SRAM
+input:
+
+.. code-block:: text
+
+   dss sram_inputs: 1742 nets into the SRAMs, 1 with share over 0.5 and coupling over 10 fF
+     FAIL _07294_: coupling 11.34 fF of 19.88 fF, share 0.570, driver _35796_/Y (AO32x2_ASAP7_75t_SL), loads u_tile_buffer.u_ram1.u_macro/addr_in[7], worst aggressors net14492 1.08, net14434 1.00, net14506 0.89
+   COUPLING FAIL dss: sram_inputs 1
+
+Its driver lies 21.5 um west and 13.5 um south of the SRAM pin, under the
+40 um at which the feed repeaters start, but the net also feeds the first
+repeater of another SRAM input 30 um to the west, so its wire is about 80 um
+long. The repeater rule looks at each pin's distance to its driver and not at
+the length of the whole net.
+
+Two further rules were tried in a second checkout. A repeater half way to the
+driver for every SRAM input on a net whose pins span more than 40 um put 248
+repeaters in, passed the SRAM inputs, and failed a reset net instead
+(``net12194``, 10.37 fF, 0.536), driven by a buffer that the repair after
+global routing had added with loads 52 um away. Running the feed repeaters
+again after that repair left another reset net over the limit (``net12196``,
+10.20 fF, 0.529), whose loads all lie within 36 um of its driver while its pins
+span 54 um. A rule that splits such reset nets half way to their far loads was
+written, but the build that carried it stopped in the coupled repair on router
+violations (Release 2.0 build, in the timing with coupling record), so it was
+never screened. The repeaters on the SRAM address nets cost their paths up to
+70 ps of setup with coupling, more than the coupled repair could recover, so
+none of these rules was kept. The screen stays open in the pending list, with
+one net over the limit in the release build.
