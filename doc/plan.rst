@@ -1802,6 +1802,14 @@ store, over the top's 1.5% share, so both pitches were halved. On the present
 grid the top's whole sign-off reads 0.70% on VDD and 0.86% on VSS (Whole
 sign-off in runs/).
 
+The clock root region, in the channel between the two middle tile SRAMs, holds
+the clock dividers, the reset pipeline and the trees' root buffers. The SRAMs'
+2 um halos leave one M5 pair of the regular pitch in that channel, so each
+rail there reaches the grid through a single via stack. In release 2.0's first
+whole sign-off the VSS rail just below the region carried 0.2 mA through its
+stack and read 1.63%. The top adds two M5 pairs in that channel, a quarter of
+its clear width in from each side, over the core's full height.
+
 Sign-off
 --------
 

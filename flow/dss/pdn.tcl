@@ -13,6 +13,28 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(STRAP_PITCH) -offset $::env(STRAP_OFFSET)
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
+# The clock root region between the middle tile SRAMs holds the clock
+# dividers, the reset pipeline and the trees' root buffers, and the SRAMs'
+# halos leave only one strap pair of the pitch in its channel, so every rail
+# there fed its cells through one via stack, and the VSS rail under the region
+# dropped 1.63%. Two more pairs, a quarter of the clear channel in from each
+# side, give each rail three stacks.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set clock_root [$block findRegion clock_root]
+if {$clock_root eq "NULL"} {
+  utl::error FLW 970 "power grid: no clock_root region"
+}
+set root_box [lindex [$clock_root getBoundaries] 0]
+set core_left [[$block getCoreArea] xMin]
+set clear_left [expr {[$root_box xMin] + 2 * $dbu}]
+set clear_right [expr {[$root_box xMax] - 2 * $dbu}]
+foreach fraction {0.25 0.75} {
+  set strap_x [expr {$clear_left + $fraction * ($clear_right - $clear_left)}]
+  add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(STRAP_PITCH) \
+    -offset [format %.3f [expr {($strap_x - $core_left) / $dbu}]] -number_of_straps 1
+}
+
 # M7 straps are one track wide and start on a track, so each covers that track
 # and the next; VDD and VSS start three tracks apart on tracks 1 and 4 of each
 # group of three, and a pitch of 42 tracks keeps every reserved track free. At
