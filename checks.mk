@@ -16,7 +16,8 @@ CLK_CORE_NS := 0.7407
   scan-sim scan-sim-faults check-chain-order chain-order-faults clock-report flat-timing signoff signoff-lane signoff-top signoff-layout-lane \
   check-spares spare-faults \
   signoff-layout-top netlist-checks placed-checks check-floorplan-final handoff-faults cell-growth \
-  stage-figures stage-figures-faults power-breakdown power-breakdown-fault coupled-timing coupled-timing-faults coupled-repair-faults
+  stage-figures stage-figures-faults power-breakdown power-breakdown-fault coupled-timing coupled-timing-faults coupled-repair-faults \
+  regfile-collision
 
 $(BENCH_DIR)/obj/dss_tb: $(BENCH_FILES)
 	mkdir -p $(BENCH_DIR)
@@ -164,6 +165,10 @@ power-breakdown-fault:
 	  echo "caught: $$(grep '^FAIL own cells' $(BUILD)/checks/power_breakdown_fault.txt)"; \
 	else echo "NOT CAUGHT: the script failed without naming the bound"; cat $(BUILD)/checks/power_breakdown_fault.txt; exit 1; fi
 
+# the register file models report a collision only from each port's 16th clock edge on
+regfile-collision:
+	sh tests/cases/regfile_collision.sh
+
 # sign-off subsets
 # beside the flow in CI, so on six cores
 signoff-function:
@@ -207,7 +212,7 @@ netlist-checks:
 # ones
 SIGNOFF_STEPS := tools-check views all pictures handoff handoff-faults signoff-lane \
   signoff-top+netlist-checks equiv coupling-check coupling-faults held-nets-faults coupled-timing \
-  reset-sim reset-sim-fault stage-figures stage-figures-faults power-breakdown power-breakdown-fault
+  reset-sim reset-sim-fault stage-figures stage-figures-faults power-breakdown power-breakdown-fault regfile-collision
 
 signoff:
 	scripts/ci_steps.sh $(SIGNOFF_STEPS)
