@@ -1,34 +1,34 @@
 name,figure,value
 dss,bench_columns,32
 dss,bench_shot_cycles,256
-dss,cell_area_um2,5129.42
+dss,cell_area_um2,5366.45
 dss,core_area_um2,70850.6
 dss,die_area_um2,72076.2
-dss,excepted_endpoints,424
+dss,excepted_endpoints,456
 dss,exceptions,26
-dss,hold_slack_ns,0.005775
+dss,hold_slack_ns,0.011311
 dss,max_delays_ns,15.7407
 dss,period_ns,0.7407
-dss,power_mw,113.046
-dss,setup_slack_ns,0.07586
+dss,power_mw,113.18
+dss,setup_slack_ns,0.06585
 dss,shot_rate_product,8192
-dss,synth_cells,28679
-dss,timed_endpoints,26170
-dss,wire_length_um,385356
+dss,synth_cells,28758
+dss,timed_endpoints,26266
+dss,wire_length_um,401088
 dss_lane,bench_columns,32
 dss_lane,bench_shot_cycles,256
-dss_lane,cell_area_um2,2254.05
+dss_lane,cell_area_um2,2241.56
 dss_lane,core_area_um2,5186.34
 dss_lane,die_area_um2,5503.13
 dss_lane,excepted_endpoints,0
 dss_lane,exceptions,4
-dss_lane,hold_slack_ns,0.001139
+dss_lane,hold_slack_ns,0.000809
 dss_lane,period_ns,0.7407
-dss_lane,power_mw,15.1864
-dss_lane,setup_slack_ns,0.014558
+dss_lane,power_mw,15.1613
+dss_lane,setup_slack_ns,0.02651
 dss_lane,synth_cells,13722
 dss_lane,timed_endpoints,9824
-dss_lane,wire_length_um,79711.9
+dss_lane,wire_length_um,79610.9
 dss_per_lane,bench_columns,32
 dss_per_lane,bench_shot_cycles,256
 dss_per_lane,cell_area_um2,5148.99

@@ -270,3 +270,87 @@ die, core, period, port delay and throughput figures are unchanged. The
 mutants (26 of 30, 17 of 20 in control) and coverage (100% of lines, 99.7%
 of branches) of the patched RTL with the patched testbench meet release 1.1's
 bars with the same survivors.
+
+Release 2.0 record
+------------------
+
+For release 2.0, ``make signoff-lane RECORD=1`` and ``make signoff-top
+RECORD=1`` ran the sign-off command with ``--record`` at the new base of both
+levels, one after the other in the working checkout, on the build of commit
+487fcc0. The lane ended in SIGNOFF PASS. The top passed 29 items, its goals
+among them (cell area 5,366.4 um2 against 6,090, power 113.18 mW against
+113.4), and failed ``gatesim``: from one of the three random starts, lane 2's
+slot store read and wrote word 0 on one edge at 2.0 ns, before the reset
+pipe's three unreset stages had brought the reset to the lane, and the
+register file model stopped the run. The model now judges collisions from
+each port's 16th clock edge on (commit 2937e00, ``make regfile-collision``),
+and ``signoff run signoff/dss.toml --only gatesim`` then passed 24 of 24. No
+figure depends on it, and the release run below repeats both levels whole.
+An earlier run of the top on the build of commit 5a503d4 had failed ``ir``
+at 1.625% on VSS under the clock root region, which the two added M5 pairs
+of commit 487fcc0 brought to 1.16% (Layers and power grid, in the plan).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 and 1.2
+     - Release 2.0
+     - Why it moved
+   * - top ``cell_area_um2``
+     - 5,129.42
+     - 5,366.45
+     - 800 spare cells (105 um2), about 1,300 feed repeaters, the held
+       nets' moved buffers and the coupled repair's hold and setup cells
+   * - top ``power_mw``
+     - 113.046
+     - 113.18
+     - the feed repeaters (0.377 mW), more hold cells at the top
+       (2,821 at 0.491 mW), less in the lanes (15.161 against 15.186 mW each);
+       the top's own cells draw 11.535 mW against 11.33 mW plus the
+       repeaters' 0.377 mW
+   * - top ``setup_slack_ns``
+     - 0.07586
+     - 0.06585
+     - a new placement and route
+   * - top ``hold_slack_ns``
+     - 0.005775
+     - 0.011311
+     - a new placement and route, with the coupled repair's hold round at
+       the fast corner without coupling
+   * - top ``synth_cells``
+     - 28,679
+     - 28,758
+     - release 1.2's RTL change, now in the RTL
+   * - top ``timed_endpoints``, ``excepted_endpoints``
+     - 26,170 and 424
+     - 26,266 and 456
+     - the same change's registers, as in release 1.2's ECO
+   * - top ``wire_length_um``
+     - 385,356
+     - 401,088
+     - feed repeaters, held runs and spares
+   * - lane ``cell_area_um2``
+     - 2,254.05
+     - 2,241.56
+     - 64 spare cells (8.4 um2), and delay cells for hold in place of
+       stacked buffers (1,088 hold cells against 1,446)
+   * - lane ``power_mw``
+     - 15.1864
+     - 15.1613
+     - the delay cells (hold 0.167 against 0.229 mW)
+   * - lane ``setup_slack_ns``
+     - 0.014558
+     - 0.02651
+     - a new placement and route, with the coupled repair's setup round
+       at the slow corner with couplings doubled
+   * - lane ``hold_slack_ns``
+     - 0.001139
+     - 0.000809
+     - a new placement and route
+   * - lane ``wire_length_um``
+     - 79,711.9
+     - 79,610.9
+     - a new placement and route
+
+The die, core, period, bench and throughput figures are unchanged.
