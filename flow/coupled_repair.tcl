@@ -107,10 +107,25 @@ foreach net [$block getNets] {
   }
 }
 
+# The feed repeaters are dont_touch so that no repair removes them, and their
+# BUFx2 drive set the limit of the reset pipe's long paths to the lanes with the
+# couplings doubled (-179 ps). Here they may be resized, with buffer removal off.
+set repeaters {}
+foreach inst [$block getInsts] {
+  if {[string match feed_repeater* [$inst getName]] && [$inst isDoNotTouch]} {
+    lappend repeaters [$inst getName]
+  }
+}
+set setup_options {}
+if {[llength $repeaters] > 0} {
+  unset_dont_touch [get_cells $repeaters]
+  lappend setup_options -skip_buffer_removal
+}
+
 # repair
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning \
-  {*}[router_hook routed_repair]
+  {*}$setup_options {*}[router_hook routed_repair]
 slack_line "after setup repair"
 if {[info exists ::env(HOLD_DELAY_CELLS)] && $::env(HOLD_DELAY_CELLS) ne ""} {
   unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
@@ -120,6 +135,10 @@ if {[info exists ::env(HOLD_DELAY_CELLS)] && $::env(HOLD_DELAY_CELLS) ne ""} {
   set_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 }
 slack_line "after hold repair"
+if {[llength $repeaters] > 0} {
+  set_dont_touch [get_cells $repeaters]
+  puts "coupled repair: [llength $repeaters] feed repeaters open to resizing"
+}
 
 # placement of the new and resized cells
 # Every other cell is locked while the legalizer runs, so that only the changed cells move,
