@@ -3,7 +3,7 @@
 POPPY := poppy
 POPPY_DIR := $(BUILD)/bench4
 
-.PHONY: bench4 reset-sim-rtl reset-sim-netlist
+.PHONY: bench4 reset-sim-rtl reset-sim-netlist regfile-collision-sim
 
 bench4:
 	mkdir -p $(POPPY_DIR)
@@ -18,3 +18,10 @@ reset-sim-rtl:
 
 reset-sim-netlist:
 	tools/reset_sim.sh netlist $(TOP_FINAL) $(LANE_FINAL)
+
+# the register file model's collision case; the late collision's $error ends the run with
+# status 1, so the log alone is judged (tests/cases/regfile_collision.sh)
+regfile-collision-sim:
+	mkdir -p $(BUILD)/checks/regfile_collision
+	-$(POPPY) sim tests/cases/regfile_collision_tb.sv macros/fakeregfile_128x64.v --top regfile_collision_tb \
+	  > $(BUILD)/checks/regfile_collision/sim.log 2>&1
