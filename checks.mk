@@ -166,8 +166,8 @@ power-breakdown-fault:
 	else echo "NOT CAUGHT: the script failed without naming the bound"; cat $(BUILD)/checks/power_breakdown_fault.txt; exit 1; fi
 
 # the register file models report a collision only from each port's 16th clock edge on
-regfile-collision:
-	sh tests/cases/regfile_collision.sh
+regfile-collision: regfile-collision-sim
+	sh tests/cases/regfile_collision.sh $(BUILD)/checks/regfile_collision/sim.log
 
 # sign-off subsets
 # beside the flow in CI, so on six cores

@@ -1,12 +1,15 @@
-# the register file models' collision report: silent on the first clock edges, reported later
-# (usage: sh tests/cases/regfile_collision.sh, from the repository root)
+# the register file models' collision report, from the simulator's log of
+# tests/cases/regfile_collision_tb.sv: silent on the first clock edges, reported later
+# usage: sh tests/cases/regfile_collision.sh LOG
 set -u
-out=build/checks/regfile_collision
-mkdir -p $out
-iverilog -g2012 -o $out/sim tests/cases/regfile_collision_tb.sv macros/fakeregfile_128x64.v || exit 1
-vvp -n $out/sim > $out/sim.log 2>&1
-cat $out/sim.log
-reports=$(grep -c "read and written" $out/sim.log)
+log=${1:?the simulation log}
+[ -s "$log" ] || { echo "FAIL no simulation log $log"; exit 1; }
+cat "$log"
+if ! grep -q "end of run" "$log"; then
+  echo "FAIL the simulation did not run to its end"
+  exit 1
+fi
+reports=$(grep -c "read and written" "$log")
 if [ "$reports" -eq 0 ]; then
   echo "NOT CAUGHT: the collision after the first edges was not reported"
   exit 1
