@@ -410,10 +410,11 @@ for faults between the parts. That gave L1 to L5.
        both levels mends what that finds. The power aim is 113.4 mW,
        derived in Release 2.0 in the plan, and ``make power-breakdown``
        fails the top's own cells over 11.33 mW plus its feed repeaters.
-     - Timing with coupling in runs/, on release 1.2 and on 2.0 (the top's
-       ``tile_data`` inputs still miss in the release build, in the pending
-       list), the top's goals in its sign-off run, and ``make
-       power-breakdown`` with ``make power-breakdown-fault``
+     - Timing with coupling in runs/, on release 1.2 and on 2.0 (in the
+       release build flat setup misses by 2.6 ps on a ``tile_data`` input and
+       the lane's scan hold by 1.0 ps, in the pending list), the top's goals
+       in its sign-off run, and ``make power-breakdown`` with ``make
+       power-breakdown-fault``
    * - L5
      - Three adjacent M7 tracks always include a reserved one, so a shielded
        spine on M7 takes a reserved track. No router command draws shields,

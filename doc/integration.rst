@@ -365,6 +365,28 @@ unless the change also stitches it into one. After such a change the spare
 list must be written again, since the project's checks exempt exactly the
 spares listed.
 
+Coupling cures
+--------------
+
+From release 2.0 the top's four lane clock spines and the reset synchronizers'
+reset nets are routed before the rest, alone on M5 and M6, with a VSS wire two
+tracks out on each side of every run, tied by vias to the VSS straps it
+crosses. Data nets into a lane or an SRAM whose driver lies more than 40 um
+away get ``BUFx2`` repeaters at most 40 um apart, and the long nets of the
+reset tree behind the synchronizers get repeaters the same way. These are all
+inside the block and change nothing at its pins. The router's blanket noise
+cures stay off. A metal-only change that reroutes nets beside a spine must
+keep the shields and the free track between a shield and its run, which the
+routed database holds as routing obstructions until the final stage and the
+GDS shows as the VSS wires.
+
+Nothing in the block analyses noise or glitches. The project's coupling screen
+(``make coupling-check``) bounds the coupling of the nets that feed the lanes,
+the SRAMs, the reset tree and the asynchronous resets, and timing with
+coupling (``make coupled-timing``) reads every path with couplings doubled at
+the slow corner and dropped at the fast one. In release 2.0 both still miss,
+as listed under Known weaknesses.
+
 Ring registers
 --------------
 
@@ -490,9 +512,9 @@ The kit's SRAMs have a typical timing view only. Their clock-to-output of
 through the SRAMs, the block's Liberty arcs and slack included, is an
 estimate. The SRAM power is the specification's 4 mW for each 256x128 and
 2.5 mW for each smaller SRAM, 81 mW for the block's 30 SRAMs, not a figure
-from the kit. The power at the workload (113.07 mW for the top and 15.2 mW
-for a lane, release sign-off) and the static drop rest on it and are
-estimates. The SRAMs' figure in the power check also counts the switching of
+from the kit. The power at the workload (113.18 mW for the block and
+15.16 mW for a lane in release 2.0's record run, 113.07 mW in release 1.2) and
+the static drop rest on it and are estimates. The SRAMs' figure in the power check also counts the switching of
 the top's wires at the SRAM outputs (0.31 mW in releases 1.1 and 1.2).
 
 Known weaknesses
@@ -527,8 +549,14 @@ Known weaknesses
      - Coupling in runs/, Known weaknesses in the plan
    * - Release 1.2's base has no spare cells, so its ECO placed its cells in the base layers and every mask layer changed. Release 2.0 carries spares at both levels (Spare cells).
      - Release 1.2 in the plan, Release 1.2 ECO in runs/
-   * - Release 2.0 is not signed off yet. In its working build the coupling screen still fails two nets at the top after the coupled repair's reroute, the top has about 1,400 feed repeaters against the 200 that its power aim allows for, and its power at the workload has not been measured on the final layouts.
-     - README, Coupling screen on release 1.2 and on the 2.0 base and Timing with coupling in runs/
+   * - The top's coupling screen fails one SRAM input in release 2.0 (``_07294_`` into ``u_tile_buffer.u_ram1`` at about 11 fF and a share of 0.53 to 0.57), a net whose SRAM pin lies within the feed repeaters' 40 um of its driver but which also feeds another repeater chain. It is in ``signoff/pending``.
+     - Coupling screen on release 1.2 and on the 2.0 base in runs/
+   * - Timing with coupling misses at the top on the ``tile_data`` inputs, whose pins lie over the tile SRAMs (setup -29.4 ps on the lanes' views and -46.8 ps flat with couplings doubled, hold -8.4 ps without them, in the build of commit 5a503d4), and by 1.0 ps of scan-mode hold on the lane's ``scan_in[2]``. The plain reading, on which sign-off passes, meets both with room. It is in ``signoff/pending``.
+     - Timing with coupling in runs/
+   * - The top's power at the workload, 113.18 mW, is 0.22 mW under its 113.4 mW aim, and its own cells draw 11.535 mW against 11.707 mW. About 1,300 feed repeaters stand against the 200 that the aim's derivation allowed for. Hold at the lane's pins and inside the lane is met by 0.8 ps at the fast corner.
+     - Release 2.0 record in Whole sign-off, in runs/
+   * - The lane has no planned ``scan_en`` tree, and the repair puts 139 buffers on its ``scan_en`` nets, which the stage figures count. Only the top's planned tree is held at none.
+     - Stage figures (``make stage-figures``)
    * - The ECO's cone plan takes a cone as unchanged when random simulation and a combinational equivalence check agree at the shared boundary; the routed ECO netlist is then proved equal to the patched RTL. Two faults of the lane feed's per-lane bits (taken at every pass, or applied live) cannot be seen at the ports, since the lane holds mirror and blank from pass A's first beat.
      - Release 1.2 ECO in runs/
    * - The rule deck runs on a sample of windows, 145 of the top's 722 in the release run. Two earlier draws of 290 windows passed as well.

@@ -2067,7 +2067,11 @@ top's repair reads two further views of the lane, written from the lane's own
 extraction with every coupling kept, one at the slow corner with the couplings
 doubled and one at the fast corner without them. On the plain views a path
 from a lane's output into the top read 2.8 ps short flat after the repair had
-closed it on the views.
+closed it on the views. The feed repeaters are ``dont_touch`` so that no
+repair removes them, but the coupled repair lifts that for its own run and
+repairs with buffer removal off, so that it may resize them: the reset pipe's
+paths to the lanes pass six ``BUFx2`` repeaters and read 179 ps short with the
+couplings doubled while the repeaters were fixed.
 
 The lane's hold repair, after the clock tree and in the coupled repair, may
 use the kit's delay cells (``HB1xp67`` to ``HB4xp67``), which the platform

@@ -317,6 +317,87 @@ and their timing comes from extracted parasitics.
      - 13
      - 0
      - 35,973 (51%)
+   * - :doc:`signoff` (Release 2.0 record), :doc:`spares_2_0`
+     - lane, release 2.0 (build of commit d498e8f)
+     - whole sign-off with the record, SIGNOFF PASS; coupling screen passed,
+       timing with coupling missed in scan hold by 1.0 ps
+     - 16,049
+     - +26.5
+     - 0
+     - +0.8 (fast)
+     - 21
+     - 0
+     - 3,381 (65%)
+   * - :doc:`signoff` (Release 2.0 record), :doc:`coupling_2_0`,
+       :doc:`coupled_timing`, :doc:`spares_2_0`
+     - top, release 2.0 (build of commit d498e8f)
+     - whole sign-off with the record, SIGNOFF PASS, goals met; coupling
+       screen fails one SRAM input, timing with coupling met on the lanes'
+       views and 2.6 ps short flat
+     - 36,637
+     - +70.1
+     - 0
+     - +11.3 (fast)
+     - 20
+     - 0
+     - 36,032 (51%)
+   * - :doc:`signoff` (Release 2.0 record), :doc:`coupled_timing`
+     - top, build of commit 487fcc0
+     - whole sign-off with the record, goals met, gatesim failed on a
+       collision before reset in a RAM model (mended in commit 2937e00);
+       timing with coupling -179.3 ps on the reset pipe's fixed repeaters
+     - 36,507
+     - +65.9
+     - 0
+     - +11.3 (fast)
+     - 20
+     - 0
+     - 36,023 (51%)
+   * - :doc:`signoff` (Release 2.0 record)
+     - top, build of commit 5a503d4
+     - partial whole sign-off, stopped after ir failed on VSS at 1.625%
+       under the clock root region (mended in commit 487fcc0)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - :doc:`coupling_2_0` (Release 2.0 build)
+     - top, second checkout
+     - GDS (flow); a repeater half way to the driver for SRAM inputs on nets
+       over 40 um: SRAM inputs pass, one reset net fails; not kept
+     -
+     -
+     -
+     -
+     -
+     - 0
+     -
+   * - :doc:`coupling_2_0` (Release 2.0 build)
+     - top, second checkout
+     - GDS (flow); as above, with the feed repeaters again after the
+       post-route repair: another reset net fails; not kept
+     -
+     -
+     -
+     -
+     -
+     - 0
+     -
+   * - :doc:`coupled_timing` (Release 2.0 build)
+     - top, second checkout
+     - coupled repair stopped on 4 router violations; twice the spacing for
+       the ``tile_data`` nets, SRAM-input repeaters on long nets, the lane's
+       scan hold round: not kept
+     -
+     - -35.7 (coupled)
+     -
+     -
+     -
+     - 4
+     -
    * - :doc:`recovery` (E1)
      - top
      - routed (flow); placement keeps no early repair: kept, with E4

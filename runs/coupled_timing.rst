@@ -652,12 +652,15 @@ the top, as the fixes to weigh.
 Release 2.0 build
 -----------------
 
-The build of commit 5a503d4 adds three changes to the one above: the top's
-coupled repair reads the lane's views written from the lane's own coupled
-extraction (doubled at the slow corner, none at the fast one), the coupled
-repair's reroute holds the ``dont_touch`` nets as special wires, and the lane's
-hold repair may use the ``HB`` delay cells. ``make coupled-timing THREADS=4``
-on that build fails. Slack in ps:
+Release 2.0's build (commit d498e8f) adds four changes to the one above: the
+top's coupled repair reads the lane's views written from the lane's own
+coupled extraction (doubled at the slow corner, none at the fast one), the
+coupled repair's reroute holds the ``dont_touch`` nets as special wires, the
+lane's hold repair may use the ``HB`` delay cells, and the coupled repair may
+resize the feed repeaters, with buffer removal off. ``make coupled-timing
+THREADS=6`` on that build, run in a second checkout whose ``6_final.odb``
+files equal the working checkout's byte for byte, fails on two figures. Slack
+in ps:
 
 .. list-table::
    :header-rows: 1
@@ -672,6 +675,62 @@ on that build fails. Slack in ps:
      - setup, slow
      - +8.7
      - +25.6
+   * - lane
+     - func and scan
+     - hold, fast
+     - +2.9 and -1.0, one endpoint
+     - +3.2 and +2.6
+   * - top on the lanes' views
+     - func
+     - setup, slow
+     - +5.3
+     - +70.7
+   * - top on the lanes' views
+     - func and scan
+     - hold, fast
+     - +0.9
+     - +11.8
+   * - flat
+     - func
+     - setup, slow
+     - -2.6, two endpoints
+     - +53.4
+   * - flat
+     - func and scan
+     - hold, fast
+     - +2.4
+     - +11.8
+
+Scan-mode setup passes by more than 4.3 ns in every view. The two misses are
+these:
+
+.. code-block:: text
+
+   lane   scan  fast    hold   -1.0   2.6   -3.6   1   scan_in[2] (clk_core) to u_permuter.row[16]$_DFFE_PP_/SI (clk_half)
+   flat   func  slow    setup  -2.6   53.4  -56.0  2   tile_data[112] (clk_core) to u_tile_buffer.tile_data_sampled[112]$_DFF_P_/D (clk_core)
+
+The lane's miss is its ``scan_in[2]`` pin into its chain's head, a path that
+exists only in scan mode, which no repair reads, since the repairs time the
+function mode. The flat miss is a ``tile_data`` input, described below, which
+the top's repair met on the lanes' views (+5.3 ps) but which reads 7.9 ps
+worse flat. The path lies in the top alone, so the difference comes from how
+the two readings see the lanes' load on the top's nets and clock tree; it was
+not traced further.
+
+Earlier builds of the release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The build of commit 5a503d4, without the resizable repeaters and before the
+power grid's channel straps, read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Mode
+     - Check
+     - With coupling
+     - Plain
    * - lane
      - func and scan
      - hold, fast
@@ -692,16 +751,10 @@ on that build fails. Slack in ps:
      - setup, slow
      - -46.8, 15 endpoints
      - +35.6
-   * - flat
-     - func and scan
-     - hold, fast
-     - +2.8
-     - +9.7
 
-The path out of ``u_lane3`` that failed before now meets flat timing, and the
-earlier build of the same changes without the delay cells read +10.0 ps flat
-and +15.1 ps on the views. Every top failure here is a ``tile_data`` input
-into ``u_tile_buffer.tile_data_sampled``, for setup and hold alike:
+The path out of ``u_lane3`` that failed in the build of commit 3e3151c now
+met flat timing. Every top failure was a ``tile_data`` input into
+``u_tile_buffer.tile_data_sampled``, for setup and hold alike:
 
 .. code-block:: text
 
@@ -714,21 +767,29 @@ into ``u_tile_buffer.tile_data_sampled``, for setup and hold alike:
 
 The ``tile_data`` pins lie over the tile SRAMs ``u_ram2`` and ``u_ram1``,
 which reach to within 0.1 um of the core's north edge, so the input buffers
-stand in the channels beside them. ``input808`` sits 15 um west of its pin and
-drives 54 um east across ``u_ram2`` and ``u_ram1`` to the hold buffers at the
-sampling register, beside the rest of the bus. The port net and that wire carry
-15.6 and 22.9 fF with coupling doubled, against 9.2 and 13.4 fF in the flow's
-parasitics, and the path's arrival moves by about 100 ps between the two
-readings. The ports' budgets leave a narrower window than that once hold
+stand in the channels beside them. ``input808`` sat 15 um west of its pin and
+drove 54 um east across ``u_ram2`` and ``u_ram1`` to the hold buffers at the
+sampling register, beside the rest of the bus. The port net and that wire
+carried 15.6 and 22.9 fF with coupling doubled, against 9.2 and 13.4 fF in the
+flow's parasitics, and the path's arrival moved by about 100 ps between the
+two readings. The ports' budgets leave a narrower window than that once hold
 buffers are in, so the coupled repair met setup (+5.9 ps) only to lose it to
 hold (-12.1 ps left), and the second round's reroute then took setup to
--29.4 ps. The lane's scan-mode miss is ``scan_in[2]`` into its chain's head,
-which no repair times, since the repairs read the function mode.
+-29.4 ps.
+
+The build of commit 487fcc0 added the power grid's channel straps (Layers
+and power grid, in the plan), which moved the top's placement, and read
+-179.3 ps of setup on the lanes' views and flat, on 33 endpoints of the reset
+pipe's paths from ``u_reset_pipe.rst_lanes`` to the lanes' reset registers
+through six ``dont_touch`` ``BUFx2`` feed repeaters (71 to 142 ps each with
+couplings doubled), which no repair could resize. Top hold was met
+(+2.6 ps). Letting the coupled repair resize the repeaters, with buffer
+removal off, gave the release build above.
 
 Further attempt
 ~~~~~~~~~~~~~~~
 
-A build in a second checkout of the same commit added, for the top, twice the
+A build in a second checkout of commit 5a503d4 added, for the top, twice the
 spacing on M4 to M7 for the 1,493 nets from the 256 ``tile_data`` ports through
 their input and hold buffers to the sampling registers, a repeater half way to
 the driver for SRAM inputs on nets that span more than 40 um, and a third
@@ -737,6 +798,5 @@ scan round took its worst scan hold from +1.0 to +13.2 ps with 11 cells. The
 top's first coupled round then read -129.7 ps of setup on the tile SRAMs'
 ``ce_in`` and address pins, whose nets had gained repeaters and lost tracks to
 the spaced bus, ended at -35.7 ps, and its reroute left four router violations,
-at which the stage stops. None of it was kept, and the top's coupled timing
-stays open, in the pending list with its best figure, the build of commit
-3e3151c (every view met but flat setup, -2.8 ps).
+at which the stage stops. None of it was kept. Timing with coupling stays in
+the pending list with the release build's figures above.

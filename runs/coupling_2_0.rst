@@ -295,6 +295,13 @@ run on the top after each, on the working checkout's build:
      - 0
      - 0
      - 0
+   * - release 2.0: the power grid's channel straps and resizable feed
+       repeaters in the coupled repair (commit d498e8f)
+     - 0
+     - 1
+     - 0
+     - 0
+     - 0
 
 The build of commit 824c0f0 passed the screen at both levels. The clk_half
 branches had read 0.35 because the clk_half and clk_core branches run four
@@ -330,6 +337,8 @@ input:
      FAIL _07294_: coupling 11.34 fF of 19.88 fF, share 0.570, driver _35796_/Y (AO32x2_ASAP7_75t_SL), loads u_tile_buffer.u_ram1.u_macro/addr_in[7], worst aggressors net14492 1.08, net14434 1.00, net14506 0.89
    COUPLING FAIL dss: sram_inputs 1
 
+The release build (commit d498e8f) fails the same net, at 11.19 fF of
+21.09 fF and a share of 0.531, and passes every other net at both levels.
 Its driver lies 21.5 um west and 13.5 um south of the SRAM pin, under the
 40 um at which the feed repeaters start, but the net also feeds the first
 repeater of another SRAM input 30 um to the west, so its wire is about 80 um

@@ -1,20 +1,20 @@
 name,figure,value
 dss,bench_columns,32
 dss,bench_shot_cycles,256
-dss,cell_area_um2,5366.45
+dss,cell_area_um2,5375.75
 dss,core_area_um2,70850.6
 dss,die_area_um2,72076.2
 dss,excepted_endpoints,456
 dss,exceptions,26
-dss,hold_slack_ns,0.011311
+dss,hold_slack_ns,0.011317
 dss,max_delays_ns,15.7407
 dss,period_ns,0.7407
-dss,power_mw,113.18
-dss,setup_slack_ns,0.06585
+dss,power_mw,113.201
+dss,setup_slack_ns,0.070113
 dss,shot_rate_product,8192
 dss,synth_cells,28758
 dss,timed_endpoints,26266
-dss,wire_length_um,401088
+dss,wire_length_um,400821
 dss_lane,bench_columns,32
 dss_lane,bench_shot_cycles,256
 dss_lane,cell_area_um2,2241.56

@@ -277,18 +277,29 @@ Release 2.0 record
 For release 2.0, ``make signoff-lane RECORD=1`` and ``make signoff-top
 RECORD=1`` ran the sign-off command with ``--record`` at the new base of both
 levels, one after the other in the working checkout, on the build of commit
-487fcc0. The lane ended in SIGNOFF PASS. The top passed 29 items, its goals
-among them (cell area 5,366.4 um2 against 6,090, power 113.18 mW against
-113.4), and failed ``gatesim``: from one of the three random starts, lane 2's
-slot store read and wrote word 0 on one edge at 2.0 ns, before the reset
-pipe's three unreset stages had brought the reset to the lane, and the
-register file model stopped the run. The model now judges collisions from
-each port's 16th clock edge on (commit 2937e00, ``make regfile-collision``),
-and ``signoff run signoff/dss.toml --only gatesim`` then passed 24 of 24. No
-figure depends on it, and the release run below repeats both levels whole.
-An earlier run of the top on the build of commit 5a503d4 had failed ``ir``
-at 1.625% on VSS under the clock root region, which the two added M5 pairs
-of commit 487fcc0 brought to 1.16% (Layers and power grid, in the plan).
+d498e8f. Both ended in SIGNOFF PASS, the top with its goals (cell area
+5,375.7 um2 against 6,090, power 113.2 mW against 113.4, die area and shot
+rate). Two earlier runs of the top on this release's builds had failed. On
+the build of commit 5a503d4 ``ir`` read 1.625% on VSS under the clock root
+region, which two more M5 pairs in its channel brought to 1.16% (commit
+487fcc0, Layers and power grid, in the plan). On the build of commit 487fcc0
+``gatesim`` failed: from one of the three random starts, lane 2's slot store
+read and wrote word 0 on one edge at 2.0 ns, before the reset pipe's three
+unreset stages had brought the reset to the lane, and the register file model
+stopped the run. The model now judges collisions from each port's 16th clock
+edge on (commit 2937e00, ``make regfile-collision``), and gatesim passes 24 of
+24.
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 645 s
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF PASS dss: 30 passed; not applicable: frozen, antenna, rebuilt, record
+   SIGNOFF PASS dss_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The static drop reads 0.89% on VDD and 1.16% on VSS at the top. Against
+releases 1.1 and 1.2, whose lane and base top are the same, the figures moved
+as follows:
 
 .. list-table::
    :header-rows: 1
@@ -299,23 +310,23 @@ of commit 487fcc0 brought to 1.16% (Layers and power grid, in the plan).
      - Why it moved
    * - top ``cell_area_um2``
      - 5,129.42
-     - 5,366.45
-     - 800 spare cells (105 um2), about 1,300 feed repeaters, the held
-       nets' moved buffers and the coupled repair's hold and setup cells
+     - 5,375.75
+     - 800 spare cells (105 um2), 1,315 feed repeaters, the held nets'
+       moved buffers, and the coupled repair's hold and setup cells
    * - top ``power_mw``
      - 113.046
-     - 113.18
-     - the feed repeaters (0.377 mW), more hold cells at the top
-       (2,821 at 0.491 mW), less in the lanes (15.161 against 15.186 mW each);
-       the top's own cells draw 11.535 mW against 11.33 mW plus the
-       repeaters' 0.377 mW
+     - 113.201
+     - the feed repeaters (0.372 mW) and more hold cells at the top
+       (2,863 at 0.504 mW), less in each lane (15.161 against 15.186 mW);
+       the top's own cells draw 11.555 mW against 11.33 mW plus the
+       repeaters' 0.372 mW
    * - top ``setup_slack_ns``
      - 0.07586
-     - 0.06585
+     - 0.070113
      - a new placement and route
    * - top ``hold_slack_ns``
      - 0.005775
-     - 0.011311
+     - 0.011317
      - a new placement and route, with the coupled repair's hold round at
        the fast corner without coupling
    * - top ``synth_cells``
@@ -328,7 +339,7 @@ of commit 487fcc0 brought to 1.16% (Layers and power grid, in the plan).
      - the same change's registers, as in release 1.2's ECO
    * - top ``wire_length_um``
      - 385,356
-     - 401,088
+     - 400,821
      - feed repeaters, held runs and spares
    * - lane ``cell_area_um2``
      - 2,254.05
