@@ -55,6 +55,10 @@ pairs, their arrivals and bounds in ``clock_pairs_slow.tsv`` and
 ``clock_pairs_fast.tsv``. The divider simulation's logs are
 ``divider_sim_rtl.log`` and ``divider_sim_netlist.log``.
 
+Release 2.0 is handed off by ``make handoff`` at commit 11dd505, from its
+new base of both levels. Its pins, outline and supply pins are release 1.2's,
+and the hand-off list adds each level's spare list.
+
 Release 1.2 was handed off by ``make handoff-eco`` at its commit, in ``build/handoff_eco/``,
 with the same files. Its ``dss`` views are written from the ECO database
 (release 1.2's top, Release 1.2 ECO in runs/), and its results come from the

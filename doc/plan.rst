@@ -590,11 +590,22 @@ the flagged data nets repeaters or double spacing, and then measure again.
 These were open for the next base release, since release 1.2 keeps the base
 layout: the ``scan_en`` tree's weak leaves, the power margin of 0.05 mW, the
 coupling above, and spare cells. Release 2.0 (Release 2.0: a new base of both
-levels) takes them up. In its working build the repeater rule places about
-1,400 repeaters at the top, seven times the 200 that the power aim allows
-for, the spares take 1.9% of the top's standard-cell area rather than the
-1% first estimated, and the coupled repair's reroute can move a shielded
-spine's neighbours again, so the coupling screen must be run after it.
+levels) takes them up. In release 2.0 the repeater rule places 1,315
+repeaters at the top, more than six times the 200 that the power aim allowed
+for, and the block meets its aim by 0.2 mW (113.2 mW). The spares take 1.85%
+of the top's standard-cell area rather than the 1% first estimated. The
+coupling screen still fails one SRAM input at the top, a net whose SRAM pin
+lies within the repeaters' 40 um of its driver but which also feeds another
+SRAM input's repeater chain, so the rule that measures each pin's distance
+alone misses it. Timing with coupling misses flat setup by 2.6 ps on a
+``tile_data`` input, whose pins lie over the tile SRAMs so that the ports'
+nets cross the SRAMs beside the rest of the bus, and the lane's scan-mode
+hold by 1.0 ps on ``scan_in[2]``, which no repair times, since the repairs
+read the function mode. In trial builds a scan-mode hold round in the lane's
+coupled repair took that path to +13.2 ps, and a repeater rule that measures
+the whole net passed the SRAM inputs but failed a reset net instead; neither
+was carried into the release. The lane has
+no planned ``scan_en`` tree, and the repair puts 139 buffers on its nets.
 
 Memories
 --------

@@ -317,6 +317,18 @@ and their timing comes from extracted parasitics.
      - 13
      - 0
      - 35,973 (51%)
+   * - :doc:`release_2_0`
+     - both levels, release 2.0 (commit 11dd505, clean clone)
+     - ``make signoff RELEASE=1``: SIGNOFF PASS at both levels with the
+       release bars, goals and record compared; 19 of 21 steps passed, the
+       coupling screen and timing with coupling failed (pending)
+     - 36,637 and 16,049
+     - +70.1 and +26.5
+     - 0
+     - +11.3 and +0.8 (fast)
+     - 20 and 21
+     - 0
+     - 36,032 (51%) and 3,381 (65%)
    * - :doc:`signoff` (Release 2.0 record), :doc:`spares_2_0`
      - lane, release 2.0 (build of commit d498e8f)
      - whole sign-off with the record, SIGNOFF PASS; coupling screen passed,
