@@ -81,10 +81,13 @@ a rebuild gives the committed files.
 Verdicts
 --------
 
+The lock line is given in brackets in place of its wording, which names the
+folder the command looks in.
+
 The lane::
 
   signoff 1.6d: dss_lane (block, asap7)
-  N/A   lock         there is no ../shared/lock, so nothing was compared
+  N/A   lock         (no lock folder beside the checkout, so nothing was compared)
   PASS  placement    4 of 4 items passed, 16 s
   PASS  slack        36 of 36 items passed, 96 s
   PASS  lvs          7 of 7 items passed, 109 s
@@ -104,7 +107,7 @@ The lane::
 The top::
 
   signoff 1.6d: dss (block, asap7)
-  N/A   lock         there is no ../shared/lock, so nothing was compared
+  N/A   lock         (no lock folder beside the checkout, so nothing was compared)
   PASS  placement    4 of 4 items passed, 64 s
   PASS  slack        45 of 45 items passed, 345 s
   PASS  crossings    9 of 9 items passed, 356 s
