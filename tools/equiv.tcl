@@ -43,31 +43,42 @@ foreach box $::env(EQUIV_BLACKBOXES) {
 run $folder/reference.log {*}$reference {*}$::env(EQUIV_RTL)
 
 # the netlist, with scan_out made an inner net
-set source [open $::env(EQUIV_NETLIST)]
-set text [read $source]
-close $source
-set lines {}
-foreach line [split $text \n] {
-  if {[regexp {^\s*output\s+(\[\d+:\d+\]\s+)?scan_out\s*;} $line -> range]} {
-    set line "  wire ${range}scan_out;"
+proc inner_scan_out {from to} {
+  set source [open $from]
+  set text [read $source]
+  close $source
+  set lines {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*output\s+(\[\d+:\d+\]\s+)?scan_out\s*;} $line -> range]} {
+      set line "  wire ${range}scan_out;"
+    }
+    lappend lines $line
   }
-  lappend lines $line
+  set text [join $lines \n]
+  set header_end [string first ");" $text]
+  set ports [lmap port [split [string range $text 0 [expr {$header_end - 1}]] ,] {
+    if {[string trim $port] eq "scan_out"} continue
+    set port
+  }]
+  set netlist [open $to w]
+  puts $netlist "[join $ports ,][string range $text $header_end end]"
+  close $netlist
 }
-set text [join $lines \n]
-set header_end [string first ");" $text]
-set ports [lmap port [split [string range $text 0 [expr {$header_end - 1}]] ,] {
-  if {[string trim $port] eq "scan_out"} continue
-  set port
-}]
-set text "[join $ports ,][string range $text $header_end end]"
-set netlist [open $inputs/netlist.v w]
-puts $netlist $text
-close $netlist
+inner_scan_out $::env(EQUIV_NETLIST) $inputs/netlist.v
+
+# Against a golden netlist (EQUIV_GOLDEN) the check runs gate to gate without the stages of
+# synthesis: an ECO's netlist against the resynthesized RTL, whose own check runs apart
+set golden [expr {[info exists ::env(EQUIV_GOLDEN)] ? $::env(EQUIV_GOLDEN) : ""}]
+if {$golden ne ""} {
+  inner_scan_out $golden $inputs/golden.v
+}
 
 # the stages of synthesis guide the search; they name the black boxes without
 # defining them, so each gets the boxes' ports from the reference
-file copy $::env(EQUIV_STAGES) $inputs/stages
-if {[llength $::env(EQUIV_BLACKBOXES)] > 0} {
+if {$golden eq ""} {
+  file copy $::env(EQUIV_STAGES) $inputs/stages
+}
+if {$golden eq "" && [llength $::env(EQUIV_BLACKBOXES)] > 0} {
   set boxes [open $inputs/reference.v.boxes]
   set box_text [read $boxes]
   close $boxes
@@ -84,18 +95,24 @@ if {[llength $::env(EQUIV_BLACKBOXES)] > 0} {
 
 set job [open $folder/job.yaml w]
 puts $job "input_paths:"
-puts $job "  - \['inputs/reference.v', 'inputs/reference.v.boxes'\]"
+if {$golden eq ""} {
+  puts $job "  - \['inputs/reference.v', 'inputs/reference.v.boxes'\]"
+} else {
+  puts $job "  - \['inputs/golden.v', 'inputs/reference.v.boxes'\]"
+}
 puts $job "  - \['inputs/netlist.v', 'inputs/reference.v.boxes'\]"
 puts $job "verilog_design1_top: $level"
 puts $job "verilog_design2_top: $level"
 puts $job "liberty_files: \[[join [lmap lib $libraries {string cat ' $lib '}] {, }]\]"
 puts $job "mode: replace"
 puts $job "golden_x: free"
-puts $job "coarse_cells: true"
+puts $job "coarse_cells: [expr {$golden eq "" ? "true" : "false"}]"
 puts $job "clock: \[[join $::env(EQUIV_CLOCKS) {, }]\]"
 puts $job "control_rule: off"
 puts $job "constants: {scan_en: 0}"
-puts $job "hints: \['inputs/stages'\]"
+if {$golden eq ""} {
+  puts $job "hints: \['inputs/stages'\]"
+}
 puts $job "threads: $::env(EQUIV_THREADS)"
 puts $job "budget_wall_s: $::env(EQUIV_BUDGET)"
 puts $job "report_json: report.json"

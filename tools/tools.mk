@@ -44,10 +44,12 @@ picture = QT_QPA_PLATFORM=offscreen PICTURE_WIDTH='$(4)' PICTURE_DEF='$(1)' PICT
 # $(call gds_pins,in,out): pin shapes copied onto the drawn layers
 gds_pins = GDS_IN='$(1)' GDS_OUT='$(2)' $(KLAYOUT) -zz -r scripts/gds_pins.py
 
-# $(call equiv,level,netlist,black boxes[,build folder,rtl]): eqcheck's verdict on the netlist
-# against the RTL; the folder (default: the level's) holds the synthesis stages and the check
-equiv = EQUIV_LEVEL='$(1)' EQUIV_FOLDER='$(realpath $(BUILD))/$(or $(4),$(1))/equiv' EQUIV_NETLIST='$(CURDIR)/$(2)' \
+# $(call equiv,level,netlist,black boxes[,build folder,rtl[,golden netlist,check folder]]): eqcheck's
+# verdict on the netlist against the RTL, or gate to gate against a golden netlist; the build folder
+# (default: the level's) holds the synthesis stages and the check's folder (default: equiv)
+equiv = EQUIV_LEVEL='$(1)' EQUIV_FOLDER='$(realpath $(BUILD))/$(or $(4),$(1))/$(or $(7),equiv)' EQUIV_NETLIST='$(CURDIR)/$(2)' \
   EQUIV_BLACKBOXES='$(3)' EQUIV_CLOCKS='$($(1)_CLOCKS)' EQUIV_RTL='$(or $(5),$(RTL))' \
+  EQUIV_GOLDEN='$(if $(6),$(CURDIR)/$(6))' \
   EQUIV_STAGES='$(realpath $(BUILD))/$(or $(4),$(1))/stages' \
   EQUIV_CELL_LIBS='$(SLOW_CELL_LIBS)' EQUIV_MACRO_LIBS='$($(1)_EQUIV_LIBS)' EQUIV_THREADS='$(THREADS)' EQUIV_BUDGET=1800 \
   tclsh $(EQUIV_SCRIPT)
