@@ -264,7 +264,7 @@ frames are separated by at least one cycle with valid low. A cycle with
 register, and the next byte with ``ring_in_valid`` high is the hop count of a
 new frame. A cut frame is passed on as it arrived, one ``clk_ring``
 cycle later with its hop count decremented, and its command byte is not
-defined.
+defined. Every block counts the cut frames that reach it (see Cut frames).
 
 .. list-table::
    :header-rows: 1
@@ -315,8 +315,13 @@ Registers
    * - 0x03
      - ``REVISION``
      - read
-     - 1
-     - interface revision, from release 1.2
+     - 2
+     - interface revision, from release 1.2 (table below)
+   * - 0x04
+     - ``RING_CUTS``
+     - read, write clears
+     - 0
+     - bits 3 to 0 count the cut frames that arrived at ``ring_in``, saturating at 15, from release 2.1
    * - 0x10 to 0x14
      - ``KERNEL0`` to ``KERNEL4``
      - read, write
@@ -363,11 +368,30 @@ release. Bits 7 to 4 of ``LANE_MIRROR`` and ``LANE_BLANK`` read 0 and ignore
 writes. The per-lane bits are configuration like the other registers and take
 effect in the same way (see Configuration commit).
 
-Releases 1.0 and 1.1 have no ``REVISION``, ``LANE_MIRROR`` or ``LANE_BLANK``.
-Their addresses 0x03, 0x21 and 0x22 read 0 there, and writes to them are marked
-done with no effect. Both new registers also read 0 after a reset, so software
-must read ``REVISION`` (1 from release 1.2 on) to learn whether the per-lane
-bits exist.
+A register added in a later release is an unused address in the earlier
+ones, where it reads 0 and a write to it is marked done with no effect.
+``LANE_MIRROR``, ``LANE_BLANK`` and ``RING_CUTS`` also read 0 after a reset,
+so software must read ``REVISION`` to learn which of them exist.
+
+.. list-table:: Registers by release
+   :header-rows: 1
+
+   * - Release
+     - 0x03 reads
+     - 0x04 reads
+     - Registers added
+   * - 1.0, 1.1
+     - 0
+     - 0
+     - the rest of the map
+   * - 1.2, 2.0
+     - 1
+     - 0
+     - ``REVISION``, ``LANE_MIRROR``, ``LANE_BLANK``
+   * - 2.1
+     - 2
+     - the cut frame count
+     - ``RING_CUTS``
 
 .. list-table:: ``STATUS`` bits
    :header-rows: 1
@@ -399,6 +423,32 @@ bits exist.
 
 Sticky bits are cleared by a core reset only.
 
+Cut frames
+~~~~~~~~~~
+
+A frame is cut when ``ring_in_valid`` is low in the cycle in which its
+command, address or data byte was due, so after one, two or three bytes.
+Bytes that follow a data byte with no cycle of ``ring_in_valid`` low between
+them are passed on and are neither a frame nor a cut. ``RING_CUTS`` counts
+every cut frame that arrives at ``ring_in``, whatever its hop count, up to 15,
+where it stays until it is cleared. Bits 7 to 4 read 0.
+
+A write of any value to 0x04 clears the count and is marked done. A read
+returns the count of the cuts that arrived before its data byte. A ring reset
+clears the count, and a cut is counted only when the cycle of its missing
+byte comes after the edge on which the ring domain leaves reset (see Resets).
+A core reset leaves the count as it is.
+
+A cut frame is passed on as it arrived, so every block after a failing link
+counts it. Software finds the failing link as the one into the first block
+along the ring whose count grows.
+
+The forward stage has no reset. After scan or power-up the forward stages
+upstream hold arbitrary valid bits, which reach ``ring_in`` over as many
+``clk_ring`` cycles as there are blocks upstream, and a block far enough down
+the ring counts them as cuts once its own reset ends. Software must write 0x04
+at every block after a ring reset, before it reads the counts.
+
 Configuration commit
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -427,9 +477,9 @@ Resets
    * - Reset
      - What it does
    * - ``rst_core_n`` alone
-     - Core, half-rate, quarter-rate and lane state return to reset. Both buffers are emptied, streaming stops at once with ``slot_valid`` low, and frame, map and shot counts restart from 0. Sticky status clears. The ring domain, its live and held registers and the ring traffic are unaffected. After release the core asks for a reload, and its ports stay closed until the configuration is loaded.
+     - Core, half-rate, quarter-rate and lane state return to reset. Both buffers are emptied, streaming stops at once with ``slot_valid`` low, and frame, map and shot counts restart from 0. Sticky status clears. The ring domain, its live and held registers, ``RING_CUTS`` and the ring traffic are unaffected. After release the core asks for a reload, and its ports stay closed until the configuration is loaded.
    * - ``rst_ring_n`` alone
-     - Ring registers return to reset values and the committed flag clears. Frames for this block leave marked not executed. The core keeps running on its loaded configuration, and the status transfer restarts after release.
+     - Ring registers return to reset values, ``RING_CUTS`` to 0, and the committed flag clears. Frames for this block leave marked not executed, and cut frames are not counted. The core keeps running on its loaded configuration, and the status transfer restarts after release.
    * - both
      - As both rows above. The core waits for the first commit.
 
@@ -495,5 +545,7 @@ Where requests meet
      - Frame n uses bank n mod 2, which holds map n. Pass A of frame n starts only when map n is complete in its bank, and map n+2 starts only when frame n has finished.
    * - ring frame during ring reset
      - Passed on with its hop count decremented and bit 6 set if it was for this block.
+   * - ``RING_CUTS`` write against a cut
+     - Never in one cycle, because a write executes only on the data byte of a whole frame. The write clears the cuts that arrived before its data byte, and counting starts again from 0 with the cuts that follow it.
    * - line buffer read against write
      - The oldest line's word is read at least one cycle before the new line's word is written to it.
