@@ -223,7 +223,7 @@ tools-check:
 # everything that CI runs, in order; a failed step does not stop the later ones
 # The function checks run beside the flow, and the lane's layout checks and the checks on the
 # placed designs beside the top's layout checks.
-CI_STEPS := tools-check views signoff-function+ci-flow signoff-layout-top+placed-checks
+CI_STEPS := tools-check views signoff-function+ci-flow signoff-layout-top+placed-checks eco-sources signoff-function-eco+eco-ci
 
 placed-checks:
 	scripts/ci_steps.sh signoff-layout-lane early check-floorplan check-floorplan-faults check-constraints \

@@ -7,7 +7,8 @@ ECO_LANE_GDS ?= $(BUILD)/dss_lane_eco/final.gds
 TOP_BASE_STAGES := synth place cts route eco coupled final
 TOP_REPORTS = $(BUILD)/dss/reports/asap7/dss/base
 
-.PHONY: eco-base eco-base-unchanged eco-plan eco-patch-proof eco-top-edit eco-top-route eco-top-final eco-top
+.PHONY: eco-base eco-base-unchanged eco-plan eco-patch-proof eco-top-edit eco-top-route eco-top-final eco-top synth-eco \
+  equiv-eco-top eco-equiv-netlist eco-faults
 
 # the base of both levels must be release 2.0's, byte for byte; the top's base stamps are kept so
 # that a later rebuild of the top's base against another lane fails the ECO
@@ -75,6 +76,77 @@ synth-eco: eco-sources
 # guided by its synthesis stages, then the ECO netlist against the resynthesized one gate to gate.
 # In one proof the stages, which describe no spare, left the ring output register's four patched
 # bits undecided and the check inconclusive after 15 minutes.
+ECO_EQUIV_NETLIST ?= $(ECO_TOP_RESULTS)/6_final.v
+ECO_EQUIV_FOLDER ?= equiv_netlist
+
 equiv-eco-top: eco-top-final synth-eco
 	$(call equiv,dss,$(ECO)/synth.v,dss_lane,eco,$(ECO_RTL),,equiv_rtl)
-	$(call equiv,dss,$(ECO_TOP_RESULTS)/6_final.v,dss_lane,eco,$(ECO_RTL),$(ECO)/synth.v,equiv_netlist)
+	$(MAKE) --no-print-directory eco-equiv-netlist
+
+eco-equiv-netlist:
+	$(call equiv,dss,$(ECO_EQUIV_NETLIST),dss_lane,eco,$(ECO_RTL),$(ECO)/synth.v,$(ECO_EQUIV_FOLDER))
+
+eco-faults:
+	sh tests/cases/eco_faults.sh
+
+# sign-off subsets of the ECOs, for CI: the patched testbench with coverage and mutants beside the
+# flow, then the frozen, routing and slack checks of both ECO layouts
+signoff-function-eco:
+	signoff run signoff/dss_eco.toml -j 6 --only lock,design,bench,coverage,mutants
+
+signoff-layout-eco:
+	signoff run signoff/dss_lane_eco.toml -j 4 --only frozen,routing,slack
+	signoff run signoff/dss_eco.toml -j $(THREADS) --only frozen,routing,slack
+
+# both ECOs on the base that CI has just built, their netlists' equivalence and fault cases, and
+# the sign-off subsets; a failed step does not stop the later ones
+eco-ci:
+	scripts/ci_steps.sh eco-top-final eco-lane-timing equiv-eco-lane equiv-eco-top eco-faults signoff-layout-eco
+
+# the ECO top's abstract for the chip, with the ECO lanes' views of the same corner
+eco_top_view = $(call flow_script,dss_eco,flow/abstract.tcl,logs/abstract_$(1).log,DATABASE=$(CURDIR)/$(ECO_TOP_RESULTS)/6_final.odb \
+  SPEF=$(CURDIR)/$(ECO_TOP_RESULTS)/6_final.spef SDC=$(CURDIR)/$(dss_SDC) CORNER_LIBS='$(2)' \
+  LIBERTY=$(CURDIR)/$(ECO_TOP)/abstract/dss_$(1).lib $(3))
+
+eco-top-abstract: eco-top-final
+	$(call stage,dss_eco,abstract,$(call stamp,dss_eco,final) $(call stamp,dss_lane_eco,abstract) flow/abstract.tcl,,$(ECO_TOP)/abstract/dss_fast.lib,\
+	  mkdir -p $(ECO_TOP)/abstract && \
+	  $(call eco_top_view,slow,$(SLOW_CELL_LIBS) $(TOP_MACRO_LIBS) $(CURDIR)/$(ECO_LANE_VIEWS)/dss_lane_slow.lib,LEF=$(CURDIR)/$(ECO_TOP)/abstract/dss.lef FREE_TRACK_LAYER=M7) && \
+	  $(call eco_top_view,fast,$(FAST_CELL_LIBS) $(TOP_MACRO_LIBS) $(CURDIR)/$(ECO_LANE_VIEWS)/dss_lane_fast.lib) && \
+	  $(call eco_top_view,typical,$(TYPICAL_CELL_LIBS) $(TOP_MACRO_LIBS) $(CURDIR)/$(ECO_LANE_VIEWS)/dss_lane_typical.lib))
+
+# release 2.1's hand-off: both ECO levels' views, their used spares and changed nets, the spare
+# lists of release 2.0 with the used spares marked, the clock report and the divider simulations
+HANDOFF_ECO := $(BUILD)/handoff_eco
+HANDOFF_ECO_EXTRA := spares_used.tsv changed_nets.tsv spares_marked.tsv
+
+# $(call handoff_eco_level,level,gds,abstract,results,reports,base spare list)
+handoff_eco_level = mkdir -p $(HANDOFF_ECO)/$(1) && cp $(2) $(HANDOFF_ECO)/$(1)/$(1).gds && \
+  cp $(3)/$(1).lef $(foreach corner,slow typical fast,$(3)/$(1)_$(corner).lib) $(HANDOFF_ECO)/$(1)/ && \
+  cp $(4)/6_final.v $(HANDOFF_ECO)/$(1)/$(1).v && cp $(4)/6_final.spef $(HANDOFF_ECO)/$(1)/$(1).spef && \
+  cp $(5)/scan_chains.tsv $(HANDOFF_ECO)/$(1)/$(1).scan_chains.tsv && cp $(5)/spares.tsv $(HANDOFF_ECO)/$(1)/$(1).spares.tsv && \
+  cp $(5)/eco_spares_used.tsv $(HANDOFF_ECO)/$(1)/$(1).spares_used.tsv && \
+  cp $(5)/eco_changed_nets.tsv $(HANDOFF_ECO)/$(1)/$(1).changed_nets.tsv && \
+  awk -F'\t' 'BEGIN { OFS = "\t" } FNR == NR { if (FNR > 1) used[$$1] = 1; next } \
+    FNR == 1 { print $$0, "state"; next } { print $$0, ($$1 in used) ? "used" : "free" }' \
+    $(5)/eco_spares_used.tsv $(6) > $(HANDOFF_ECO)/$(1)/$(1).spares_marked.tsv
+
+handoff-eco: eco-lane-abstract eco-top-abstract
+	rm -rf $(HANDOFF_ECO) && mkdir -p $(HANDOFF_ECO)/results
+	$(call handoff_eco_level,dss_lane,$(LANE_ECO)/final.gds,$(LANE_ECO)/abstract,$(LANE_ECO_RESULTS),$(LANE_ECO_REPORTS),$(LANE_SPARES))
+	$(call handoff_eco_level,dss,$(ECO_TOP)/final.gds,$(ECO_TOP)/abstract,$(ECO_TOP_RESULTS),$(ECO_TOP_REPORTS),$(TOP_REPORTS)/spares.tsv)
+	$(foreach mode,func scan,\
+	  $(call flow_script,dss_lane_eco,flow/handoff_sdc.tcl,logs/handoff_$(mode).log,DATABASE=$(CURDIR)/$(LANE_ECO_RESULTS)/6_final.odb \
+	    CORNER_LIBS='$(SLOW_CELL_LIBS) $(dss_lane_HANDOFF_LIBS)' SDC=$(CURDIR)/constraints/dss_lane.$(mode).sdc \
+	    RESOLVED_SDC=$(CURDIR)/$(HANDOFF_ECO)/dss_lane/dss_lane.$(mode).sdc) && \
+	  $(call flow_script,dss_eco,flow/handoff_sdc.tcl,logs/handoff_$(mode).log,DATABASE=$(CURDIR)/$(ECO_TOP_RESULTS)/6_final.odb \
+	    CORNER_LIBS='$(SLOW_CELL_LIBS) $(TOP_MACRO_LIBS) $(CURDIR)/$(ECO_LANE_VIEWS)/dss_lane_slow.lib' SDC=$(CURDIR)/constraints/dss.$(mode).sdc \
+	    RESOLVED_SDC=$(CURDIR)/$(HANDOFF_ECO)/dss/dss.$(mode).sdc) &&) true
+	-$(MAKE) --no-print-directory eco-clock-report && for corner in slow fast; do \
+	  cp $(ECO_CHECKS)/clock_report/$$corner/clock_report.txt $(HANDOFF_ECO)/results/clock_report_$$corner.txt; \
+	  cp $(ECO_CHECKS)/clock_report/$$corner/clock_pairs.tsv $(HANDOFF_ECO)/results/clock_pairs_$$corner.tsv; done
+	-DIVIDER_SIM_DIR=$(ECO_CHECKS)/divider_sim scripts/divider_sim.sh rtl && \
+	  cp $(ECO_CHECKS)/divider_sim/rtl/run.log $(HANDOFF_ECO)/results/divider_sim_rtl.log
+	-$(MAKE) --no-print-directory eco-divider-sim && \
+	  cp $(ECO_CHECKS)/divider_sim/netlist_base/run.log $(HANDOFF_ECO)/results/divider_sim_netlist.log
+	HANDOFF_EXTRA_VIEWS='$(HANDOFF_ECO_EXTRA)' scripts/handoff_list.sh $(HANDOFF_ECO)

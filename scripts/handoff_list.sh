@@ -1,5 +1,6 @@
 #!/bin/sh
 # usage, from the repository root: scripts/handoff_list.sh [FOLDER]
+# HANDOFF_EXTRA_VIEWS names more files that each level must hold (an ECO's lists)
 # Checks that the hand-off folder holds every view of both levels and both results,
 # then writes its file list.
 set -u
@@ -11,7 +12,8 @@ missing=0
 expected() {
   for level in dss_lane dss; do
     for view in $level.gds $level.lef ${level}_slow.lib ${level}_typical.lib ${level}_fast.lib \
-        $level.v $level.spef $level.scan_chains.tsv $level.spares.tsv $level.func.sdc $level.scan.sdc; do
+        $level.v $level.spef $level.scan_chains.tsv $level.spares.tsv $level.func.sdc $level.scan.sdc \
+        $(for extra in ${HANDOFF_EXTRA_VIEWS:-}; do echo $level.$extra; done); do
       echo "$level/$view"
     done
   done
