@@ -2094,3 +2094,58 @@ back.
 The top's goals are a cell area of at most 6,090 um2 and power at the workload
 of at most 113.4 mW: release 1.2's 113.07 mW, 0.09 mW for about 200 repeaters
 at 0.44 uW each, and 0.24 mW for placing five blocks afresh.
+
+Release 2.1: a metal-only ECO on release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 changes release 2.0 in its metal and via masks only. No cell is
+added, removed, moved or resized at either level, and the fill stays. The
+top gains ``RING_CUTS`` (0x04), a saturating count of the frames that arrive
+cut short at ``ring_in``, and ``REVISION`` reads 2 (Murray-DSS interface).
+The lane's scan-mode hold on ``scan_in[2]`` and the top's coupling screen
+miss on ``_07294_`` are closed in the same masks.
+
+The RTL, testbench and model changes are patches in ``eco/`` that make
+applies to copies in ``build/eco``, so that ``rtl/``, ``tb/``, ``model/`` and
+the base flow stay release 2.0's. Make rebuilds release 2.0's databases first
+and checks both final DEFs against the digests in ``eco/base_digests.txt``.
+The lane's ECO is built in ``build/dss_lane_eco``, so release 2.0's lane views
+stay the only lane inputs of the top's base stages, and the top's ECO fails if
+a stamp of the top's base stages has changed since the digest check. The order
+is the lane's base and views, the top's base, the digest check, the lane's
+ECO and views, the top's ECO with the GDS merge, the hand-off, then sign-off
+and the project's own checks.
+
+The patch netlist is written at the changed registers: the four count
+registers and the D inputs of bits 3 to 0 of the ring output register. The
+released D inputs differ from the new ones only when the read branch is taken
+at 0x03 or 0x04, where the released read data are 0x01 and 0x00, so each new
+D input is the released one ORed with the count bit at 0x04, and bits 0 and 1
+are corrected at 0x03. The netlist (``eco/ring_cuts_patch.v``) uses only the
+spare kinds. Where a group's two NAND2 or NOR2 or its one AND2 are not enough,
+an OAI22, AOI22 or AO22 with its inputs paired stands in, so that five groups
+hold the patch. It taps the registers' ``QN`` nets, the ring input at
+``last_valid``'s D pin, the ring reset on the buffer tree behind
+``u_reset_pipe.rst_ring`` and the released D nets. The ring input's tap, the
+clear and the first count bit each reach gates of several groups, so they go
+through a spare ``BUFx4f``. A SAT proof holds the netlist equal to its
+behavioural description (``eco/ring_cuts_patch.sv``), and the ECO netlist is
+proved equal to the patched RTL.
+
+``scripts/eco_plan.py`` assigns each patch cell to a free spare of its master
+in the six groups nearest the ring node, minimizing the half-perimeter wire
+of the patch's nets by moves and swaps. Each count flop joins the nearest
+``clk_ring`` leaf net and enters chain 35 ahead of the nearest chain flop,
+whose scan input and enable it takes over, so the chain grows by four and
+keeps its inversion. Inputs of a used spare that the patch does not need stay
+on the group's tie net. The plan writes the edit list, the used spares, the
+ECO's spare list (release 2.0's less the used spares) and chain list, which
+the chain, clock and timing checks read on the ECO layouts.
+
+Each level's edit reconnects pins on release 2.0's final database. The
+changed nets are routed in a scratch session read from the edited DEF, in
+which every other net stands as special wires of its own shapes, and their
+wiring is spliced into the edited database, so that no other net's wiring
+moves. A changed net is routed again whole. The lane's changed nets keep to
+M2 to M4 and the top's to M2 to M5. The masks above those stay, less the vias
+and wires of changed nets that release 2.0 had routed higher.

@@ -27,7 +27,14 @@ module ring_cuts_patch_cells (
   wire carry_1, carry_2, carry_3;
   wire flip_0, flip_1, flip_2, flip_3;
   wire [3:0] count;
+  wire valid, clear_buffered, count_0_n;
   wire out_next_1_revision;
+
+  // The ring input's tap, the clear and the first count bit reach gates in several groups
+  // through long wires, which the flop and the small gates drive too slowly, so each goes
+  // through a spare buffer.
+  BUFx4f_ASAP7_75t_R valid_buffer (.A(ring_in_valid), .Y(valid));
+  BUFx4f_ASAP7_75t_R count_0_buffer (.A(ring_cuts_n[0]), .Y(count_0_n));
 
   // address 0x03 and 0x04
   NAND2x1_ASAP7_75t_R address_76 (.A(frame_address_n[7]), .B(frame_address_n[6]), .Y(high_nonzero_76));
@@ -41,7 +48,7 @@ module ring_cuts_patch_cells (
 
   // data byte of an executed frame at 0x03 or 0x04
   NOR2x1_ASAP7_75t_R data_execute (.A(at_data_n), .B(frame_execute_n), .Y(data_executed));
-  NAND2x1_ASAP7_75t_R data_valid (.A(ring_in_valid), .B(data_executed), .Y(data_valid_n));
+  NAND2x1_ASAP7_75t_R data_valid (.A(valid), .B(data_executed), .Y(data_valid_n));
   AOI22x1_ASAP7_75t_R base (.A1(address_high_n), .A2(address_high_n), .B1(data_valid_n), .B2(data_valid_n), .Y(frame_base));
 
   // the output register's read branch: a read, not a hop or command byte
@@ -56,32 +63,33 @@ module ring_cuts_patch_cells (
   NAND2x1_ASAP7_75t_R write_at_four (.A(frame_base), .B(low_four), .Y(cuts_write_n));
   OR2x2_ASAP7_75t_R write_cuts (.A(cuts_write_n), .B(frame_write_n), .Y(write_cuts_n));
   NAND2x1_ASAP7_75t_R clear_cuts (.A(rst_ring_n), .B(write_cuts_n), .Y(clear));
+  BUFx4f_ASAP7_75t_R clear_buffer (.A(clear), .Y(clear_buffered));
 
   // a command, address or data byte due without valid
   AND2x2_ASAP7_75t_R quiet_ca (.A(at_command_n), .B(at_address_n), .Y(quiet_command_address));
   AO22x1_ASAP7_75t_R quiet_all (.A1(quiet_command_address), .A2(at_data_n), .B1(quiet_command_address), .B2(at_data_n), .Y(quiet));
-  NOR2x1_ASAP7_75t_R cut_frame (.A(ring_in_valid), .B(quiet), .Y(cut));
+  NOR2x1_ASAP7_75t_R cut_frame (.A(valid), .B(quiet), .Y(cut));
 
   // saturating count
-  OR2x2_ASAP7_75t_R count_10 (.A(ring_cuts_n[0]), .B(ring_cuts_n[1]), .Y(count_low_n));
+  OR2x2_ASAP7_75t_R count_10 (.A(count_0_n), .B(ring_cuts_n[1]), .Y(count_low_n));
   OR2x2_ASAP7_75t_R count_210 (.A(count_low_n), .B(ring_cuts_n[2]), .Y(count_mid_n));
   OR2x2_ASAP7_75t_R count_3210 (.A(count_mid_n), .B(ring_cuts_n[3]), .Y(not_saturated));
   NAND2x1_ASAP7_75t_R increment_gate (.A(cut), .B(not_saturated), .Y(increment_n));
   INVx1_ASAP7_75t_R increment_inv (.A(increment_n), .Y(increment));
-  NOR2x1_ASAP7_75t_R carry_into_1 (.A(increment_n), .B(ring_cuts_n[0]), .Y(carry_1));
+  NOR2x1_ASAP7_75t_R carry_into_1 (.A(increment_n), .B(count_0_n), .Y(carry_1));
   NOR2x1_ASAP7_75t_R carry_into_2 (.A(increment_n), .B(count_low_n), .Y(carry_2));
   NOR2x1_ASAP7_75t_R carry_into_3 (.A(increment_n), .B(count_mid_n), .Y(carry_3));
-  XOR2x1_ASAP7_75t_R sum_0 (.A(ring_cuts_n[0]), .B(increment), .Y(flip_0));
+  XOR2x1_ASAP7_75t_R sum_0 (.A(count_0_n), .B(increment), .Y(flip_0));
   XOR2x1_ASAP7_75t_R sum_1 (.A(ring_cuts_n[1]), .B(carry_1), .Y(flip_1));
   XOR2x1_ASAP7_75t_R sum_2 (.A(ring_cuts_n[2]), .B(carry_2), .Y(flip_2));
   XOR2x1_ASAP7_75t_R sum_3 (.A(ring_cuts_n[3]), .B(carry_3), .Y(flip_3));
-  NOR2x1_ASAP7_75t_R next_0 (.A(clear), .B(flip_0), .Y(ring_cuts_next[0]));
-  NOR2x1_ASAP7_75t_R next_1 (.A(clear), .B(flip_1), .Y(ring_cuts_next[1]));
-  AOI22x1_ASAP7_75t_R next_2 (.A1(clear), .A2(clear), .B1(flip_2), .B2(flip_2), .Y(ring_cuts_next[2]));
-  AOI22x1_ASAP7_75t_R next_3 (.A1(clear), .A2(clear), .B1(flip_3), .B2(flip_3), .Y(ring_cuts_next[3]));
+  NOR2x1_ASAP7_75t_R next_0 (.A(clear_buffered), .B(flip_0), .Y(ring_cuts_next[0]));
+  NOR2x1_ASAP7_75t_R next_1 (.A(clear_buffered), .B(flip_1), .Y(ring_cuts_next[1]));
+  AOI22x1_ASAP7_75t_R next_2 (.A1(clear_buffered), .A2(clear_buffered), .B1(flip_2), .B2(flip_2), .Y(ring_cuts_next[2]));
+  AOI22x1_ASAP7_75t_R next_3 (.A1(clear_buffered), .A2(clear_buffered), .B1(flip_3), .B2(flip_3), .Y(ring_cuts_next[3]));
 
   // read data: 0x04 reads the count, 0x03 reads 2 in place of 1
-  INVx1_ASAP7_75t_R count_0 (.A(ring_cuts_n[0]), .Y(count[0]));
+  INVx1_ASAP7_75t_R count_0 (.A(count_0_n), .Y(count[0]));
   INVx1_ASAP7_75t_R count_1 (.A(ring_cuts_n[1]), .Y(count[1]));
   INVx1_ASAP7_75t_R count_2 (.A(ring_cuts_n[2]), .Y(count[2]));
   INVx1_ASAP7_75t_R count_3 (.A(ring_cuts_n[3]), .Y(count[3]));

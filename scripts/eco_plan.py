@@ -11,7 +11,7 @@ OUTPUT_PINS = {"Y", "QN", "Q", "CON", "SN", "GCLK", "H", "L"}
 PASS_MASTERS = re.compile(r"^(BUF|HB)")
 INVERT_MASTERS = re.compile(r"^INV")
 CHAIN_CLOCK = "clk_ring"
-CANDIDATE_GROUPS = 8
+CANDIDATE_GROUPS = 6
 
 
 def fail(message):
@@ -212,13 +212,31 @@ def main():
             if port in pins.values():
                 info["items"].add(flop)
 
+    # each net's driver, and the wire it drives within the slew limit: a net beyond that reach
+    # costs twenty times its excess, so that weak drivers get short nets
+    for master, name, pins in cells:
+        for pin, wire in pins.items():
+            if pin in OUTPUT_PINS:
+                wires[wire]["driver"] = master
+    for wire, info in wires.items():
+        if wire in bound:
+            source = driver(bound[wire])
+            info["driver"] = components[source[0]][0] if source else ""
+        elif "driver" not in info:
+            info["driver"] = flop_master
+    def reach(master):
+        size = re.search(r"x(\d+)", master.split("_")[0])
+        strength = int(size.group(1)) if size else 1
+        return 1000 * (30 if strength <= 1 else 50 if strength == 2 else 120)
+
     def cost(assign):
         total = 0
         for info in wires.values():
             points = [place(assign[i]) for i in info["items"]] + info["fixed"]
             xs = [p[0] for p in points]
             ys = [p[1] for p in points]
-            total += max(xs) - min(xs) + max(ys) - min(ys)
+            length = max(xs) - min(xs) + max(ys) - min(ys)
+            total += length + 20 * max(0, length - reach(info["driver"]))
         return total
 
     # greedy start, then moves and swaps among spares of one master until nothing gains
@@ -360,7 +378,9 @@ def main():
                      f"{max(float(r[7]) for r in used_rows):.1f} um\n")
         handle.write(f"nets connected or disconnected: {len(changed)} ({len(created)} new)\n")
         handle.write(f"nets_rerouted bound: {2 * len(changed)}\n")
-        handle.write(f"patch wirelength estimate: {best / 1000:.1f} um\n")
+        length = sum(max(p[0] for p in pts) - min(p[0] for p in pts) + max(p[1] for p in pts) - min(p[1] for p in pts)
+                     for pts in ([place(assign[i]) for i in info["items"]] + info["fixed"] for info in wires.values()))
+        handle.write(f"patch nets' half-perimeter, existing pins of tapped nets included: {length / 1000:.1f} um\n")
         for flop, inst, follower, leaf, group_tie in flop_rows:
             handle.write(f"{flop}: {inst}, clock {leaf}, scan ahead of {follower}\n")
     print(open(f"{out_dir}/summary.txt").read(), end="")

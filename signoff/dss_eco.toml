@@ -126,7 +126,7 @@ max = 113.4
 start = "build/dss/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
 layers = ["M8", "M9", "V7", "V8"]
-except = ["spare_21_flop_1", "spare_31_flop_1", "spare_48_flop_1", "spare_49_flop_1"]
+except = ["spare_21_flop_1", "spare_32_flop_1", "spare_48_flop_1", "spare_49_flop_1"]
 reason = "the four spare flops that hold RING_CUTS join clk_ring leaf nets as new sinks"
 
 [[goal]]
@@ -147,7 +147,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 180
+max = 192
 
 [[goal]]
 figure = "setup_slack_ns"
