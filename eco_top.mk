@@ -8,6 +8,8 @@ TOP_BASE_STAGES := synth place cts route eco coupled final
 TOP_REPORTS = $(BUILD)/dss/reports/asap7/dss/base
 
 .PHONY: eco-base eco-base-unchanged eco-plan eco-patch-proof eco-top-edit eco-top-route eco-top-final eco-top synth-eco \
+  eco-top-abstract handoff-eco handoff-eco-faults pictures-eco signoff-lane-eco signoff-top-eco signoff-function-eco \
+  signoff-layout-eco eco-ci \
   equiv-eco-top eco-equiv-netlist eco-faults
 
 # the base of both levels must be release 2.0's, byte for byte; the top's base stamps are kept so
@@ -150,3 +152,20 @@ handoff-eco: eco-lane-abstract eco-top-abstract
 	-$(MAKE) --no-print-directory eco-divider-sim && \
 	  cp $(ECO_CHECKS)/divider_sim/netlist_base/run.log $(HANDOFF_ECO)/results/divider_sim_netlist.log
 	HANDOFF_EXTRA_VIEWS='$(HANDOFF_ECO_EXTRA)' scripts/handoff_list.sh $(HANDOFF_ECO)
+
+handoff-eco-faults:
+	HANDOFF=$(HANDOFF_ECO) HANDOFF_EXTRA_VIEWS='$(HANDOFF_ECO_EXTRA)' sh tests/cases/handoff_faults.sh
+
+# pictures of the ECO layouts
+pictures-eco: runs/dss_2_1.png
+
+runs/dss_2_1.png: eco-top-final
+	$(call picture,$(ECO_TOP)/final.def,$(CELL_LEFS) $(TOP_MACRO_LEFS) $(ECO_LANE_VIEWS)/dss_lane.lef,$@,900)
+
+# whole sign-off runs of the ECO configurations; RELEASE=1 applies the release bars, RECORD=1
+# writes the figures to runs/signoff.csv
+signoff-lane-eco:
+	signoff run signoff/dss_lane_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+
+signoff-top-eco:
+	signoff run signoff/dss_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS)

@@ -428,3 +428,78 @@ for faults between the parts. That gave L1 to L5.
        (``make coupling-check``), which passes the spines and the
        synchronizers' reset nets in the release build and fails one SRAM
        input (pending list)
+
+Release 2.1 metal-only ECO
+--------------------------
+
+The release 2.1 job (a metal-only ECO on release 2.0 at both levels, with
+``RING_CUTS``, ``REVISION`` 2 and the three misses of the project's own checks)
+was reviewed before it began, from the requirements, the plan and the released
+project, for faults between the parts. That gave M1 to M5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - M1
+     - The lane's spare buffer changes its Liberty, GDS, netlist and
+       parasitics. If the lane's ECO wrote its views where the top's base
+       stages read them, a clean build would place and route the top again
+       against the ECO lane, and the top's ECO would start from a base that
+       was never released.
+     - high
+     - The lane's ECO is built in a folder of its own, so release 2.0's lane
+       views stay the only lane inputs of the top's base. Make checks both
+       base DEFs against release 2.0's digests, keeps the top's base stamps,
+       and fails the top's ECO if any of them changed after the lane's ECO.
+       The top's ECO, its abstract, flat timing, the hand-off and the
+       ``dss_lane`` macro of the ECO configuration read the ECO lane.
+     - ``make eco-base`` and ``make eco-base-unchanged`` in the release
+       rebuild, and the ``changed_base`` and ``moved_stamp`` cases of
+       ``make eco-faults``
+   * - M2
+     - The chain, flat timing and clock checks exempt release 2.0's whole
+       spare list, so a used count flop left on its tie clock or off chain
+       35 would pass them.
+     - medium
+     - The ECO writes its own spare list, release 2.0's less the used
+       spares, and the chain, flat timing, clock and spare checks read it on
+       the ECO layouts (96 spare flops exempted at the top).
+     - ``make eco-clock-faults``: a used flop's clock left on its tie net,
+       caught by flat timing and the clock report
+   * - M3
+     - A change of layer or a shorter path on the two ``tile_data`` inputs
+       that miss flat setup with doubled coupling would take the same
+       amount off their hold readings, and a spare buffer cannot stand over
+       the SRAMs.
+     - medium
+     - Only spacing, or a reroute that keeps the wire's length, was tried on
+       those nets, and both readings of every such endpoint are recorded
+       before and after. The trace shows that the gap between the flat and
+       the views' readings comes from the launch reference of the port
+       budgets, not from the capture clock.
+     - Timing with coupling on the ECO layouts (``make eco-coupled-timing``)
+       and the ECO record
+   * - M4
+     - The forward stage has no reset, so after scan or a short ring reset
+       the blocks upstream pass on lone valid bits, which a block far down
+       the ring counts as cuts once its reset ends.
+     - low
+     - Murray-DSS interface says that software writes 0x04 at every block
+       after a ring reset before it reads the counts.
+     - the ``ring_reset`` run, which drives lone valid pulses through the
+       release of the ring reset in two alignments and checks the count and
+       its clear
+   * - M5
+     - The plan gave 1 at ``REVISION`` for every release before 2.1, while
+       releases 1.0 and 1.1 read 0 at 0x03.
+     - low
+     - The interface gives 0 in releases 1.0 and 1.1, 1 in 1.2 and 2.0 and
+       2 from 2.1 on, and 0 at 0x04 before 2.1.
+     - the testbench's ``REVISION`` reads in the ``ring_reset`` and
+       ``commit`` runs, and the interface's release table

@@ -55,6 +55,24 @@ pairs, their arrivals and bounds in ``clock_pairs_slow.tsv`` and
 ``clock_pairs_fast.tsv``. The divider simulation's logs are
 ``divider_sim_rtl.log`` and ``divider_sim_netlist.log``.
 
+Release 2.1 is handed off by ``make handoff-eco`` in ``build/handoff_eco/``,
+from the ECO databases of both levels (Release 2.1 ECO in runs/). The files
+are those above, with the ECO's chain list and spare list (release 2.0's less
+the used spares), and three more for each level: ``LEVEL.spares_used.tsv``
+(each used spare and what it drives), ``LEVEL.changed_nets.tsv`` (each net that
+the edit connected, disconnected or made) and ``LEVEL.spares_marked.tsv``
+(release 2.0's spare list with each spare marked used or free). The pins,
+outline, supply pins, cells and fill of both levels are release 2.0's, and the
+lane's LEF equals release 2.0's byte for byte, so a chip built with release
+2.0's LEFs takes release 2.1's GDS unchanged.
+
+The masks that release 2.1 changes are these. In the lane, M1 (the landing
+pads of new V1 cuts, inside the cells' pins), V1, M2, V2, M3, V3 and M4; V4
+and every mask above stay. At the top, M1 to M7 and V1 to V6, because some
+nets whose pins changed had been routed on M6 and M7 and are routed again
+whole on M2 to M5; M8, M9, V7 and V8 stay. The base layers stay at both
+levels.
+
 Release 2.0 is handed off by ``make handoff`` at commit 11dd505, from its
 new base of both levels. Its pins, outline and supply pins are release 1.2's,
 and the hand-off list adds each level's spare list.
@@ -369,6 +387,44 @@ unless the change also stitches it into one. After such a change the spare
 list must be written again, since the project's checks exempt exactly the
 spares listed.
 
+Release 2.1 uses 55 spares of six top groups near the ring node, the
+buffer of group 45, and the buffer of the lane's group 0 in each lane:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, group
+     - Used
+     - Left
+   * - top, 21
+     - flop, NAND2 2, NOR2 2, AND2, OR2, XOR2, AOI22, BUF, AO22
+     - flop, INV 2, OAI22
+   * - top, 30
+     - NAND2, NOR2, INV, AND2, OR2, AOI22, AO22
+     - flops 2, NAND2, NOR2, INV, XOR2, OAI22, BUF
+   * - top, 31
+     - NAND2 2, NOR2 2, INV 2, AND2, OR2, AOI22, OAI22, BUF, AO22
+     - flops 2, XOR2
+   * - top, 32
+     - flop, NOR2, INV, XOR2
+     - flop, NAND2 2, NOR2, INV, AND2, OR2, AOI22, OAI22, BUF, AO22
+   * - top, 45
+     - BUF
+     - every other spare
+   * - top, 48
+     - flop, NAND2, NOR2 2, INV, AND2, OR2, XOR2, BUF, AO22
+     - flop, NAND2, INV, AOI22, OAI22
+   * - top, 49
+     - flop, NAND2 2, NOR2 2, INV, AND2, OR2, XOR2, AOI22, AO22
+     - flop, INV, OAI22, BUF
+   * - lane, 0
+     - BUF
+     - every other spare
+
+The other 43 top groups and 3 lane groups are whole. The used count flops
+take clocks from ``clk_ring`` leaves and are on chain 35, so the top's chain
+and clock checks count them and exempt the 96 spare flops left.
+
 Coupling cures
 --------------
 
@@ -403,6 +459,15 @@ to them is marked done with no effect, and both new registers also read 0
 after a reset, so driver software must read ``REVISION`` before it relies on
 per-lane bits. Software that writes only ``LANE`` sees the same shots on every
 release.
+
+Release 2.1 adds ``RING_CUTS`` (0x04), which counts the frames that arrive cut
+short at ``ring_in`` up to 15, and ``REVISION`` reads 2. Before release 2.1,
+0x04 reads 0. A ring reset clears the count and a core reset keeps it. The
+forward stage has no reset, so after scan or power-up the blocks upstream
+pass on arbitrary valid bits for as many ``clk_ring`` cycles as they are hops
+away: software writes 0x04 at every block after a ring reset before it reads
+the counts. The failing link is the one ahead of the first block along the
+ring whose count grows.
 
 Chip above
 ----------

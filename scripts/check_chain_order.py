@@ -2,7 +2,8 @@
 """Compares a level's scan chain report with the chains that its routed netlist
 wires: each chain's flops, in order, from the gate at its scan input to the
 gate at its scan output, through buffers, inverters, delay cells and lockup latches.
-Every other scan flop of the netlist must be a spare flop of the level's spare list.
+Every other scan flop of the netlist must be a spare flop of the level's spare list,
+and no flop of that list may be on a chain.
 
 usage: check_chain_order.py NETLIST.v CHAINS.tsv SPARES.tsv
 """
@@ -137,6 +138,9 @@ def main():
             if fields[1] == "flop":
                 spares.add(fields[0])
     chained = {cell for entries in report.values() for cell in entries}
+    stale = sorted(spares & chained)
+    if stale:
+        fail(f"{len(stale)} spare flops of {sys.argv[3]} are on a chain: {', '.join(stale[:5])}")
     loose = sorted(name for name, (cell, pins) in instances.items()
                    if cell.startswith("SDF") and name not in chained and name not in spares)
     exempted = sum(1 for name, (cell, pins) in instances.items() if cell.startswith("SDF") and name in spares)

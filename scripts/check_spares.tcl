@@ -5,11 +5,17 @@
 #   SPARES_STAGE     3_place, 4_cts, 5_route or 6_final; flops are built with the clock
 #                    tree, so at 3_place their sites must be held free instead
 #   SPARES_RESULT    optional output: the counts by kind, one tab-separated line
+#   SPARES_USED      optional, on a metal-only ECO: its list of used spares (instance, kind,
+#                    master, group, drives), which are checked as connected instead
+#   SPARES_REMAINING optional, with SPARES_USED: the ECO's own spare list, which must be
+#                    the spare list less the used spares
 #
 # Fails when a listed spare is missing, has another master, lies elsewhere, is not
 # dont_touch, has an input off its group's tie-low net or an output on a net, when a
 # tie-low net reaches anything but its group, when a spare is not listed, or when a
-# row site lies farther than 30 um from a group.
+# row site lies farther than 30 um from a group. A used spare fails instead when an
+# input is open or not driven once, when every input or a flop's clock is still on its
+# tie-low net, or when its outputs drive other nets or loads than its row says.
 
 foreach name {SPARES_LIST SPARES_DATABASE SPARES_STAGE} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -51,6 +57,44 @@ if {[llength $entries] == 0} {
   exit 1
 }
 
+# used spares of an ECO, by name: kind, master, group and each output's net and loads
+proc read_list {file header} {
+  if {[catch {open $file} channel]} {
+    puts "SPARES FAIL: $file cannot be read"
+    exit 1
+  }
+  if {[gets $channel] ne $header} {
+    puts "SPARES FAIL: $file has no header '[string map [list \t { }] $header]'"
+    exit 1
+  }
+  set rows {}
+  while {[gets $channel line] >= 0} {
+    lappend rows [split $line \t]
+  }
+  close $channel
+  return $rows
+}
+set used [dict create]
+set using [expr {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""}]
+if {$using} {
+  foreach row [read_list $::env(SPARES_USED) "instance\tkind\tmaster\tgroup\tdrives"] {
+    if {[llength $row] != 5} {
+      puts "SPARES FAIL: $::env(SPARES_USED) holds a line that is no used spare: [join $row { }]"
+      exit 1
+    }
+    lassign $row name kind master group drives
+    set outputs [dict create]
+    foreach output [split $drives] {
+      if {![regexp {^([^=]+)=([^:]+):(.*)$} $output -> pin net loads]} {
+        puts "SPARES FAIL: $::env(SPARES_USED) gives $name an output '$output' that is not PIN=NET:LOADS"
+        exit 1
+      }
+      dict set outputs $pin [list $net [lsort [split $loads ,]]]
+    }
+    dict set used $name [list $kind $master $group $outputs]
+  }
+}
+
 # layout
 # DEF holds no dont_touch, so that is checked on databases alone
 set database $::env(SPARES_DATABASE)
@@ -79,6 +123,107 @@ proc fault {text} {
   lappend ::faults $text
   if {[llength $::faults] <= 20} {
     puts "SPARES FAULT: $text"
+  }
+}
+
+# used spares against the spare list, and the ECO's own list against both
+set spare_rows [dict create]
+foreach entry $entries {
+  dict set spare_rows [lindex $entry 0] $entry
+}
+dict for {name row} $used {
+  if {![dict exists $spare_rows $name]} {
+    fault "used spare $name is not in the spare list"
+    continue
+  }
+  lassign [dict get $spare_rows $name] - kind master x y group
+  if {[lrange $row 0 2] ne [list $kind $master $group]} {
+    fault "used spare $name is [join [lrange $row 0 2] { }] in the used list and $kind $master $group in the spare list"
+  }
+}
+if {$using && [info exists ::env(SPARES_REMAINING)] && $::env(SPARES_REMAINING) ne ""} {
+  set remaining [dict create]
+  foreach row [read_list $::env(SPARES_REMAINING) "instance\tkind\tmaster\tx\ty\tgroup"] {
+    dict set remaining [lindex $row 0] $row
+  }
+  dict for {name entry} $spare_rows {
+    if {[dict exists $used $name] && [dict exists $remaining $name]} {
+      fault "used spare $name is still in [file tail $::env(SPARES_REMAINING)]"
+    } elseif {![dict exists $used $name] && ![dict exists $remaining $name]} {
+      fault "unused spare $name is missing from [file tail $::env(SPARES_REMAINING)]"
+    } elseif {[dict exists $remaining $name] && [dict get $remaining $name] ne $entry} {
+      fault "$name differs between [file tail $::env(SPARES_REMAINING)] and the spare list"
+    }
+  }
+  dict for {name row} $remaining {
+    if {![dict exists $spare_rows $name]} {
+      fault "[file tail $::env(SPARES_REMAINING)] names $name, which the spare list does not"
+    }
+  }
+  puts "spares: [dict size $remaining] of [llength $entries] remain in [file tail $::env(SPARES_REMAINING)]"
+}
+
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# a used spare: every input driven once, not all of them left on the tie-low net (a
+# flop's clock never), and each output on its listed net with its listed loads alone
+proc check_used {inst tie outputs} {
+  set name [$inst getName]
+  set inputs 0
+  set tied 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    set pin [[$iterm getMTerm] getName]
+    if {[$iterm isInputSignal]} {
+      incr inputs
+      if {$net eq "NULL"} {
+        fault "$name/$pin of a used spare is open"
+        continue
+      }
+      set drivers 0
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          incr drivers
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+          incr drivers
+        }
+      }
+      if {$drivers != 1} {
+        fault "$name/$pin of a used spare is on [$net getName], which has $drivers drivers"
+      }
+      if {[$net getName] eq $tie} {
+        incr tied
+        if {$pin eq "CLK"} {
+          fault "the clock $name/CLK of a used spare flop is still on $tie"
+        }
+      }
+    } elseif {[$iterm isOutputSignal]} {
+      set listed [expr {[dict exists $outputs $pin] ? [dict get $outputs $pin] : "open"}]
+      set found open
+      if {$net ne "NULL"} {
+        set loads {}
+        foreach other [$net getITerms] {
+          if {$other ne $iterm} {
+            lappend loads [pin_name $other]
+          }
+        }
+        foreach bterm [$net getBTerms] {
+          lappend loads [$bterm getName]
+        }
+        set found [list [$net getName] [lsort $loads]]
+      }
+      if {$found ne $listed} {
+        fault "$name/$pin drives [expr {$found eq "open" ? "nothing" : "[lindex $found 0] ([llength [lindex $found 1]] loads)"}], where the used list gives [expr {$listed eq "open" ? "nothing" : "[lindex $listed 0] ([llength [lindex $listed 1]] loads)"}]"
+      }
+    }
+  }
+  if {$tied == $inputs} {
+    fault "every input of used spare $name is still on $tie"
   }
 }
 
@@ -124,6 +269,12 @@ foreach entry $entries {
     fault "$name is not dont_touch"
   }
   set tie spare_${group}_tie
+  if {[dict exists $used $name]} {
+    check_used $inst $tie [lindex [dict get $used $name] 3]
+    dict incr counts $kind
+    set area [expr {$area + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight] / $dbu / $dbu}]
+    continue
+  }
   foreach iterm [$inst getITerms] {
     if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} {
       continue
@@ -241,5 +392,9 @@ if {[llength $faults]} {
   puts "SPARES FAIL $stage: [llength $faults] faults in $database"
   exit 1
 }
-puts "SPARES PASS $stage: [llength $entries] listed spares in place, tied low and unconnected"
+if {$using} {
+  puts "SPARES PASS $stage: [llength $entries] listed spares in place, [dict size $used] of them connected as the used list gives and the rest tied low and unconnected"
+} else {
+  puts "SPARES PASS $stage: [llength $entries] listed spares in place, tied low and unconnected"
+}
 exit 0

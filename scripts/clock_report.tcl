@@ -240,6 +240,9 @@ set exempted 0
 foreach pin [all_registers -clock_pins] {
   if {[dict exists $spares [get_full_name [$pin instance]]]} {
     incr exempted
+    if {[dict size [clock_arrivals $pin]] > 0} {
+      miss "spare flop [get_full_name $pin] is clocked, so the spare list is older than the layout"
+    }
     continue
   }
   set gate 0
@@ -521,6 +524,51 @@ foreach clock [lsort [dict keys $root_arrival]] {
   }
 }
 say
+
+# listed flops
+# CLOCK_LISTED_FLOPS names flops, one a line, whose clock pins are reported one by one against
+# the earliest and latest sink of their clock in their level, such as spare flops put to use
+if {[info exists ::env(CLOCK_LISTED_FLOPS)] && $::env(CLOCK_LISTED_FLOPS) ne ""} {
+  set channel [open $::env(CLOCK_LISTED_FLOPS)]
+  set listed_flops [lsearch -all -inline -not [split [read $channel] \n] {}]
+  close $channel
+  if {[llength $listed_flops] == 0} {
+    error "$::env(CLOCK_LISTED_FLOPS) names no flop"
+  }
+  say "listed flops, each against its clock's sinks in its level"
+  row {30 12 8 8 8 8 6} {pin clock level latency min max bound}
+  foreach flop $listed_flops {
+    set found 0
+    foreach pin [get_pins -quiet $flop/*] {
+      set name [get_full_name $pin]
+      if {![dict exists $latency $name]} continue
+      set level [dict get $sink_level $name]
+      set bound [dict get $limits [expr {$level eq "top" ? "skew_top" : "skew_lane"}]]
+      dict for {clock times} [dict get $latency $name] {
+        set found 1
+        set value [lindex $times 2]
+        set values {}
+        dict for {other clocks} $latency {
+          if {[dict exists $clocks $clock] && [dict get $sink_level $other] eq $level} {
+            lappend values [lindex [dict get $clocks $clock] 2]
+          }
+        }
+        set low [tcl::mathfunc::min {*}$values]
+        set high [tcl::mathfunc::max {*}$values]
+        row {30 12 8 8 8 8 6} [list $name $clock $level [number $value] [number $low] [number $high] $bound]
+        if {$value - $low > $bound || $high - $value > $bound} {
+          miss "listed flop $name at [number $value] ps lies more than $bound ps from the $clock sinks of $level ([number $low] to [number $high])"
+        }
+      }
+    }
+    if {!$found} {
+      set reason [expr {[get_cells -quiet $flop] eq "" ? "is not in the design" : "has no clocked pin"}]
+      row {30 12 8 8 8 8 6} [list $flop - - - - - -]
+      miss "listed flop $flop $reason"
+    }
+  }
+  say
+}
 
 # pairs
 set skew_lane [dict get $limits skew_lane]

@@ -39,6 +39,20 @@ for file in $inputs; do
   [ -s "$file" ] || fail "$file is missing or empty"
 done
 
+# one copy of each level's netlist and parasitics for every reading, so that a layout that
+# lands meanwhile cannot reach only some of them
+for level in $levels; do
+  if [ $level = dss ]; then
+    mkdir -p "$output/inputs/dss" && cp -p "$top/6_final.v" "$top/6_final.spef" "$output/inputs/dss/" ||
+      fail "the top's views cannot be copied"
+    top=$output/inputs/dss
+  else
+    mkdir -p "$output/inputs/dss_lane" && cp -p "$lane/6_final.v" "$lane/6_final.spef" "$output/inputs/dss_lane/" ||
+      fail "the lane's views cannot be copied"
+    lane=$output/inputs/dss_lane
+  fi
+done
+
 # scaled copies
 # Setup counts every coupling twice to ground, for a neighbour that switches the other way, and
 # hold counts none of it.

@@ -267,9 +267,13 @@ if {$view eq "flat"} {
 sta::worst_slack -max
 set unclocked 0
 set exempted 0
+set clocked_spares {}
 foreach pin [all_registers -clock_pins] {
   if {[dict exists $spares [get_full_name [$pin instance]]]} {
     incr exempted
+    if {[llength [rising_clocks $pin]] > 0} {
+      lappend clocked_spares [get_full_name $pin]
+    }
     continue
   }
   if {[llength [rising_clocks $pin]] == 0} {
@@ -282,6 +286,10 @@ foreach pin [all_registers -clock_pins] {
 puts "spare flops exempted from the clock check: $exempted of [dict size $spares] listed"
 if {$exempted != [dict size $spares]} {
   error "[expr {[dict size $spares] - $exempted}] spare flops of the spare lists are not registers of the design"
+}
+# a spare flop put to use takes a clock, and a spare list that still names it is older than the layout
+if {[llength $clocked_spares] > 0} {
+  error "[llength $clocked_spares] spare flops of the spare lists take a clock edge: [join [lrange $clocked_spares 0 4] {, }]"
 }
 if {$unclocked > 0} {
   error "$unclocked register clock pins take no clock edge, so their paths are not timed"

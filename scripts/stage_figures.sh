@@ -13,7 +13,10 @@
 #
 # BUILD (default build), THREADS (default 4) and ROUTER, the router's command,
 # come from the environment (make stage-figures). Writes OUT_DIR/LEVEL.stages.tsv, and
-# fails when any session fails or any figure is missing.
+# fails when any session fails or any figure is missing. A metal-only ECO gives its results
+# folder as STAGE_RESULTS, its saved stages as STAGES, the start layout's synthesized netlist
+# as STAGE_NETLIST and its lane views as STAGE_LANE_VIEWS, beside the spare check's own
+# settings (scripts/check_spares.sh).
 set -u
 level=$1
 out=$(realpath -m "$2")
@@ -23,10 +26,10 @@ router=${ROUTER:?ROUTER names the router command}
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
 platform=$flow_home/platforms/asap7
 libs=$platform/lib/NLDM
-results=$(realpath "$build/$level/results/asap7/$level/base")
+results=$(realpath "${STAGE_RESULTS:-$build/$level/results/asap7/$level/base}")
 growth_script=$(realpath scripts/cell_growth.tcl)
 timing_script=$(realpath scripts/stage_timing.tcl)
-netlist=$(realpath "$build/$level/synth.v")
+netlist=$(realpath "${STAGE_NETLIST:-$build/$level/synth.v}")
 mkdir -p "$out/$level"
 
 cell_libs() {
@@ -35,7 +38,7 @@ cell_libs() {
 }
 case $level in
   dss) macros="fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64"; layers=M2-M7
-       lane_views=$(realpath "$build/dss_lane/abstract"); planned_tree=1 ;;
+       lane_views=$(realpath "${STAGE_LANE_VIEWS:-$build/dss_lane/abstract}"); planned_tree=1 ;;
   dss_lane) macros="fakeregfile_128x64"; lane_views=""; layers=M2-M6; planned_tree=0 ;;
   *) echo "FAIL unknown level $level"; exit 1 ;;
 esac
@@ -46,9 +49,12 @@ corner_libs() {
 }
 
 # stage database, constraints, wires
-stages="2_floorplan 3_place 4_cts 5_1_grt 6_final"
+stages=${STAGES:-2_floorplan 3_place 4_cts 5_1_grt 6_final}
 declare -A sdc=([2_floorplan]=2_floorplan.sdc [3_place]=3_place.sdc [4_cts]=4_cts.sdc [5_1_grt]=5_1_grt.sdc [6_final]=6_final.sdc)
 declare -A wires=([2_floorplan]=none [3_place]=placement [4_cts]=placement [5_1_grt]=global_route [6_final]=$results/6_final.spef)
+for stage in $stages; do
+  [ -n "${sdc[$stage]:-}" ] || { echo "FAIL no stage $stage"; exit 1; }
+done
 
 pids=()
 for stage in $stages; do

@@ -2,9 +2,10 @@
 # with one file removed, emptied or failed, and the file list must refuse every copy with a
 # line that names that file.
 # usage, from the repository root, after make handoff: sh tests/cases/handoff_faults.sh
+# HANDOFF and HANDOFF_EXTRA_VIEWS name another hand-off folder and the views its levels add
 
-handoff=build/handoff
-faults=build/checks/handoff_faults
+handoff=${HANDOFF:-build/handoff}
+faults=build/checks/handoff_faults${HANDOFF:+_$(basename "$HANDOFF")}
 missed=0
 
 if [ ! -s "$handoff/FILES.txt" ]; then
@@ -42,6 +43,9 @@ expect_refusal clock_miss results/clock_report_slow.txt \
   "sed -i 's/^clock report: every bound met/clock report: 1 misses/' results/clock_report_slow.txt"
 expect_refusal divider_fail results/divider_sim_netlist.log \
   "sed -i 's/^DIVIDER PASS/DIVIDER FAIL/' results/divider_sim_netlist.log"
+for extra in ${HANDOFF_EXTRA_VIEWS:-}; do
+  expect_refusal top_$extra dss/dss.$extra "rm dss/dss.$extra"
+done
 
 if [ $missed -ne 0 ]; then
   echo "HANDOFF FAULTS: $missed not caught"
