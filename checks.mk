@@ -212,7 +212,7 @@ netlist-checks:
 # figures by stage and the power by kind; a failed step does not stop the later ones. The base
 # configurations are not signed again: the digest check shows that the base databases are
 # release 2.0's, which signoff-base signs.
-SIGNOFF_STEPS := tools-check views eco-base eco-lane-abstract eco-top-abstract eco-base-unchanged pictures-eco \
+SIGNOFF_STEPS := tools-check views eco-base eco-lane-abstract eco-top-abstract eco-base-unchanged synth-eco pictures-eco \
   handoff-eco handoff-eco-faults signoff-lane-eco signoff-top-eco+eco-netlist-checks equiv-eco-lane equiv-eco-top \
   eco-faults eco-coupling-check coupling-faults eco-coupled-timing eco-lane-timing eco-stage-figures eco-power-breakdown \
   regfile-collision

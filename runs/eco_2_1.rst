@@ -114,10 +114,13 @@ The three misses
    * - flat setup with couplings doubled, ``tile_data`` inputs
      - -2.6 ps (``[112]``) and -0.9 ps (``[107]``); hold +18.4 and +20.0 ps
        flat, +9.7 and +11.2 ps on the views
-     - pending: the nets are not changed
+     - pending: the nets are not changed, and the ECO's neighbouring wiring
+       moved them to -3.4 ps (``[101]``), -1.4 ps (``[107]``) and -0.5 ps
+       (``[112]``); hold without coupling met, +0.9 ps on the views and
+       +2.4 ps flat
 
-The ``tile_data`` endpoints read (ps; setup slow with couplings doubled, hold
-fast with none, function mode):
+The ``tile_data`` endpoints read in release 2.0 (ps; setup slow with couplings
+doubled, hold fast with none, function mode):
 
 .. list-table::
    :header-rows: 1
@@ -238,8 +241,15 @@ Sign-off's equivalence of each ECO netlist with the resynthesized RTL passed.
 What failed or went unchecked
 -----------------------------
 
-- Timing with coupling on the ECO layouts still misses flat setup on the
-  ``tile_data`` inputs (pending, above).
+- Timing with coupling on the ECO layouts (``make eco-coupled-timing``, build
+  of commit b866ee6) still misses flat setup on three ``tile_data`` inputs
+  (pending, above); the lane, the top on the lanes' views and every hold
+  reading are met. Only the worst flat endpoints were read again after the
+  ECO, not the views' reading of each.
+- The stage figures time the lane's final stage with the flow's SDC, which
+  leaves ``scan_mode`` free, so the spare buffer's path from ``scan_in[2]``
+  reads -25.7 ps there in function mode. Sign-off, flat timing and the
+  lane's own timing hold ``scan_mode`` and meet it.
 - The mutant draw put no mutant into the new count logic, so the bench's
   ``RING_CUTS`` checks rest on hand-made faults (no saturation, a ring reset
   that keeps the count), which the ``framing`` and ``ring_reset`` runs fail.
