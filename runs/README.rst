@@ -317,6 +317,39 @@ and their timing comes from extracted parasitics.
      - 13
      - 0
      - 35,973 (51%)
+   * - :doc:`release_2_1`
+     - both ECO levels, release 2.1 (commit 2eb1114, clean clone)
+     - ``make signoff RELEASE=1``: see the record
+     - 36,637 and 16,049
+     - +69.7 and +26.5
+     - 0
+     - +11.3 and +0.8 (fast)
+     - 
+     - 0
+     - 36,032 (51%) and 3,381 (65%)
+   * - :doc:`eco_2_1`
+     - lane, release 2.1 ECO (build of commit b866ee6)
+     - metal-only ECO and whole sign-off with the record, SIGNOFF PASS; 3 nets
+       rerouted, 0 cells added, removed, resized or moved
+     - 16,049
+     - +26.5
+     - 0
+     - +0.8 (fast)
+     - 
+     - 0
+     - 3,381 (65%)
+   * - :doc:`eco_2_1`
+     - top, release 2.1 ECO (build of commit b866ee6)
+     - metal-only ECO and whole sign-off with the record, SIGNOFF PASS; 96 nets
+       rerouted, 0 cells added, removed, resized or moved; timing with
+       coupling misses flat setup by 3.4 ps (pending)
+     - 36,637
+     - +69.7
+     - 0
+     - +11.3 (fast)
+     - 
+     - 0
+     - 36,032 (51%)
    * - :doc:`release_2_0`
      - both levels, release 2.0 (commit 11dd505, clean clone)
      - ``make signoff RELEASE=1``: SIGNOFF PASS at both levels with the
@@ -573,6 +606,8 @@ The pictures ``dss_lane.png`` and ``dss.png`` show the routed levels of the
 release 2.0 working build (commit 3e3151c) without their supply straps, and
 ``dss_eco.png`` release 1.2's top. ``make pictures`` draws the first two from
 each level's final DEF, and release 1.2's commit drew the third.
+``dss_2_1.png`` shows release 2.1's ECO top (``make pictures-eco``, build of
+commit b866ee6).
 
 ``signoff.csv`` is written by the sign-off command (``signoff run
 signoff/NAME.toml --record``) at the end of a whole run, and a later whole run

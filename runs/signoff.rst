@@ -271,6 +271,66 @@ mutants (26 of 30, 17 of 20 in control) and coverage (100% of lines, 99.7%
 of branches) of the patched RTL with the patched testbench meet release 1.1's
 bars with the same survivors.
 
+Release 2.1 record
+------------------
+
+For release 2.1, ``signoff run --record`` ran on the two ECO configurations
+(``dss_lane_eco``, ``dss_eco``), one after the other in the working checkout,
+on the ECO layouts of commit b866ee6. Both ended in SIGNOFF PASS with their
+goals: 0 cells added, removed, resized or moved, 3 and 96 nets rerouted
+against bounds of 6 and 192, setup at least +20 ps, hold met, and at the top
+cell area and power within release 2.0's goals. The first whole run of the
+top, before the patch's spare buffers, failed only ``electrical``, on 19
+pins over the slew limit (Release 2.1 ECO); its ``levels`` item also failed
+while the lane's ECO configuration had no passing run.
+
+.. code-block:: text
+
+   PASS  frozen       17 of 17 items passed, 83 s
+   PASS  goals        8 of 8 items passed, 0 s
+   SIGNOFF PASS dss_lane_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   PASS  frozen       11 of 11 items passed
+   PASS  goals        11 of 11 items passed, 0 s
+   SIGNOFF PASS dss_eco: 31 passed; not applicable: antenna, rebuilt, record
+
+Against release 2.0's record the figures moved as follows; every other
+figure is equal:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0
+     - Release 2.1
+     - Why it moved
+   * - top ``setup_slack_ns``
+     - 0.070113
+     - 0.069655
+     - 0.5 ps on the worst path, from the parasitics of the changed nets'
+       new wiring; the path was not traced further
+   * - top ``hold_slack_ns``
+     - 0.011317
+     - 0.011303
+     - as for setup
+   * - top ``power_mw``
+     - 113.201
+     - 113.21
+     - the patch's 55 spares and its wires in the ring domain, and the spare
+       buffer on the SRAM address branch
+   * - top ``wire_length_um``
+     - 400,821
+     - 404,122
+     - the 96 changed nets, routed again whole on M2 to M5
+   * - lane ``wire_length_um``
+     - 79,610.9
+     - 79,628.9
+     - the 3 changed nets
+   * - lane ``hold_slack_ns``
+     - 0.000809
+     - 0.000808
+     - the parasitics of the rerouted tie net
+
+
 Release 2.0 record
 ------------------
 
