@@ -319,7 +319,8 @@ and their timing comes from extracted parasitics.
      - 35,973 (51%)
    * - :doc:`release_2_1`
      - both ECO levels, release 2.1 (commit 2eb1114, clean clone)
-     - ``make signoff RELEASE=1``: see the record
+     - ``make signoff RELEASE=1``: SIGNOFF PASS at both ECO configurations
+       with the release bars, goals and record compared
      - 36,637 and 16,049
      - +69.7 and +26.5
      - 0
