@@ -47,7 +47,8 @@ eco-top-edit: eco-plan
 	  cp $(ECO)/plan/scan_chains.tsv $(ECO)/plan/used_spares.tsv $(ECO_TOP_REPORTS)/ && \
 	  $(call eco_edit,dss_eco,$(TOP)/6_final.odb,$(ECO)/plan/edits.txt,$(TOP_REPORTS)/spares.tsv,$(ECO_TOP_RESULTS),$(ECO_TOP_REPORTS)))
 
-eco-top-route: eco-top-edit
+# the lane's ECO views first: the route reads its LEF, and the final stage its views and GDS
+eco-top-route: eco-top-edit eco-lane-abstract
 	$(call stage,dss_eco,route,$(call stamp,dss_eco,edit) flow/write_def.tcl flow/eco/route.tcl flow/eco/splice.tcl \
 	  flow/wire_path.tcl $(ROUTER_HOOKS) $(ECO_TOP_LEFS),$(ECO_TOP_LAYERS),$(ECO_TOP_RESULTS)/eco_2_route.odb,\
 	  $(call eco_route,dss_eco,$(ECO_TOP_RESULTS),$(ECO_TOP_REPORTS),$(ECO_TOP_LEFS),$(ECO_TOP_LAYERS)))
@@ -69,7 +70,7 @@ eco-top: eco-top-final
 
 # the patched RTL, synthesized with the top's script and settings: sign-off's reference for the
 # ECO netlist's equivalence, and the stages that guide the project's own
-synth-eco: eco-sources
+synth-eco: eco-sources eco-lane-abstract
 	$(call stage,eco,synth,$(call stamp,eco,sources) $(dss_SDC) $(SYNTH_SCRIPT) $(TOP_MACRO_LIBS) $(ECO_LANE_VIEWS)/dss_lane_slow.lib,\
 	  $(SLOW_CELL_LIBS) $(SYNTH_DONT_USE),$(ECO)/synth.v,\
 	  $(call synthesize,dss,$(dss_SDC),$(TOP_MACRO_LIBS) $(ECO_LANE_VIEWS)/dss_lane_slow.lib,dss_lane,$(ECO)/synth.v,$(ECO_RTL)))
