@@ -102,12 +102,12 @@ eco-check-constraints:
 	  $(wildcard constraints/dss.*.sdc)
 
 # every spare of release 2.0's lists on the final ECO databases: intact, but for the used
-# spares, which must be connected as the ECO's used lists give
-# $(call eco_spares,results,release 2.0's list,used list,the ECO's list)
+# spares, which must be connected as the ECO's used lists and edit lists give
+# $(call eco_spares,results,release 2.0's list,used list,the ECO's list,edit list)
 eco_spares = SPARES_RESULTS=$(1) SPARES_STAGES=6_final SPARES_LIST=$(2) SPARES_USED=$(3) SPARES_REMAINING=$(4) \
-  BUILD=$(BUILD) ROUTER=$(LAYPNR)
-ECO_LANE_SPARE_CHECK = $(call eco_spares,$(LANE_ECO_RESULTS),$(BASE_LANE_SPARES),$(ECO_LANE_USED),$(ECO_LANE_SPARES))
-ECO_TOP_SPARE_CHECK = $(call eco_spares,$(ECO_TOP_RESULTS),$(BASE_TOP_SPARES),$(ECO_TOP_USED),$(ECO_TOP_SPARES))
+  SPARES_EDITS=$(5) BUILD=$(BUILD) ROUTER=$(LAYPNR)
+ECO_LANE_SPARE_CHECK = $(call eco_spares,$(LANE_ECO_RESULTS),$(BASE_LANE_SPARES),$(ECO_LANE_USED),$(ECO_LANE_SPARES),$(LANE_ECO_EDITS))
+ECO_TOP_SPARE_CHECK = $(call eco_spares,$(ECO_TOP_RESULTS),$(BASE_TOP_SPARES),$(ECO_TOP_USED),$(ECO_TOP_SPARES),$(ECO)/plan/edits.txt)
 
 eco-check-spares:
 	@status=0; \
@@ -117,7 +117,8 @@ eco-check-spares:
 
 eco-spare-faults:
 	ECO_SPARE_FAULTS_DIR=$(ECO_CHECKS)/spare_faults ECO_DATABASE=$(ECO_TOP_RESULTS)/6_final.odb ECO_DEF=$(ECO_TOP)/final.def \
-	  SPARE_LIST=$(BASE_TOP_SPARES) USED_SPARES=$(ECO_TOP_USED) ECO_SPARES=$(ECO_TOP_SPARES) SPARES_LEFS='$(ECO_TOP_LEFS)' \
+	  SPARE_LIST=$(BASE_TOP_SPARES) USED_SPARES=$(ECO_TOP_USED) ECO_SPARES=$(ECO_TOP_SPARES) SPARE_EDITS=$(ECO)/plan/edits.txt \
+	  SPARES_LEFS='$(ECO_TOP_LEFS)' \
 	  ROUTER=$(LAYPNR) THREADS=$(THREADS) sh tests/cases/eco_spare_faults.sh
 
 # the coupling screen and timing with coupling on the ECO databases and the ECO lane's views

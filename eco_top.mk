@@ -104,7 +104,8 @@ signoff-layout-eco:
 # both ECOs on the base that CI has just built, their netlists' equivalence and fault cases, and
 # the sign-off subsets; a failed step does not stop the later ones
 eco-ci:
-	scripts/ci_steps.sh eco-top-final eco-lane-timing equiv-eco-lane equiv-eco-top eco-faults signoff-layout-eco
+	scripts/ci_steps.sh eco-top-final eco-lane-timing equiv-eco-lane equiv-eco-top eco-faults eco-check-spares eco-spare-faults \
+	  signoff-layout-eco
 
 # the ECO top's abstract for the chip, with the ECO lanes' views of the same corner
 eco_top_view = $(call flow_script,dss_eco,flow/abstract.tcl,logs/abstract_$(1).log,DATABASE=$(CURDIR)/$(ECO_TOP_RESULTS)/6_final.odb \

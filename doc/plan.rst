@@ -2153,7 +2153,9 @@ whose scan input and enable it takes over, so the chain grows by four and
 keeps its inversion. Inputs of a used spare that the patch does not need stay
 on the group's tie net. The plan writes the edit list, the used spares, the
 ECO's spare list (release 2.0's less the used spares) and chain list, which
-the chain, clock and timing checks read on the ECO layouts.
+the chain, clock, spare and timing checks read on the ECO layouts. The spare
+check holds each input of a used spare to the net that the edit list gives it,
+and an input that the list leaves out to the group's tie net.
 
 Each level's edit reconnects pins on release 2.0's final database. The
 changed nets are routed in a scratch session read from the edited DEF, in

@@ -5,8 +5,8 @@
 # and ROUTER, the router's command, come from the environment. Writes OUT_DIR/LEVEL.spares.tsv,
 # one row a stage, and fails when any stage fails or did not run.
 # On a metal-only ECO, SPARES_RESULTS names its results folder, SPARES_STAGES its saved
-# stages, SPARES_LIST the spare list of its start layout, SPARES_USED its used spares and
-# SPARES_REMAINING its own spare list.
+# stages, SPARES_LIST the spare list of its start layout, SPARES_USED its used spares,
+# SPARES_REMAINING its own spare list and SPARES_EDITS its edit list.
 set -u
 level=$1
 out=$(realpath -m "$2")
@@ -17,6 +17,7 @@ results=${SPARES_RESULTS:-$build/$level/results/asap7/$level/base}
 list=$(realpath -m "${SPARES_LIST:-$build/$level/reports/asap7/$level/base/spares.tsv}")
 used=${SPARES_USED:+$(realpath -m "$SPARES_USED")}
 remaining=${SPARES_REMAINING:+$(realpath -m "$SPARES_REMAINING")}
+edits=${SPARES_EDITS:+$(realpath -m "$SPARES_EDITS")}
 script=$(realpath scripts/check_spares.tcl)
 mkdir -p "$out/$level"
 
@@ -34,7 +35,7 @@ for stage in ${SPARES_STAGES:-3_place 4_cts 5_route 6_final}; do
     continue
   fi
   ( cd "$out/$level" && SPARES_LIST=$list SPARES_DATABASE=$database SPARES_STAGE=$stage SPARES_RESULT=$result \
-      SPARES_USED=$used SPARES_REMAINING=$remaining $router -no_init -threads "$threads" -exit "$script" > "$log" 2>&1 ) || status=1
+      SPARES_USED=$used SPARES_REMAINING=$remaining SPARES_EDITS=$edits $router -no_init -threads "$threads" -exit "$script" > "$log" 2>&1 ) || status=1
   grep -E '^(spares|utilization)[ :]|^SPARES' "$log" | sed "s/^/$level: /"
   if [ -s "$result" ]; then
     cat "$result" >> "$table"

@@ -9,13 +9,17 @@
 #                    master, group, drives), which are checked as connected instead
 #   SPARES_REMAINING optional, with SPARES_USED: the ECO's own spare list, which must be
 #                    the spare list less the used spares
+#   SPARES_EDITS     optional, with SPARES_USED: the ECO's edit list (lines 'connect
+#                    INSTANCE PIN NET'), which gives each used spare's pins their nets
 #
 # Fails when a listed spare is missing, has another master, lies elsewhere, is not
 # dont_touch, has an input off its group's tie-low net or an output on a net, when a
 # tie-low net reaches anything but its group, when a spare is not listed, or when a
 # row site lies farther than 30 um from a group. A used spare fails instead when an
 # input is open or not driven once, when every input or a flop's clock is still on its
-# tie-low net, or when its outputs drive other nets or loads than its row says.
+# tie-low net, or when its outputs drive other nets or loads than its row says. With
+# the edit list, each input of a used spare must be on the net that the list gives it,
+# and an input that the list leaves out on its group's tie-low net.
 
 foreach name {SPARES_LIST SPARES_DATABASE SPARES_STAGE} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -95,6 +99,43 @@ if {$using} {
   }
 }
 
+# the edit list: {instance {pin net}} of the spares it connects
+set edits [dict create]
+set editing [expr {$using && [info exists ::env(SPARES_EDITS)] && $::env(SPARES_EDITS) ne ""}]
+if {$editing} {
+  if {[catch {open $::env(SPARES_EDITS)} channel]} {
+    puts "SPARES FAIL: $::env(SPARES_EDITS) cannot be read"
+    exit 1
+  }
+  set number 0
+  while {[gets $channel line] >= 0} {
+    incr number
+    if {[regexp {^\s*(#|$)} $line]} {
+      continue
+    }
+    if {![regexp {^connect\s+(\S+)\s+(\S+)\s+(\S+)\s*$} $line -> instance pin net]} {
+      puts "SPARES FAIL: line $number of $::env(SPARES_EDITS) is no 'connect INSTANCE PIN NET': $line"
+      exit 1
+    }
+    if {[dict exists $edits $instance $pin]} {
+      puts "SPARES FAIL: $::env(SPARES_EDITS) connects $instance/$pin twice"
+      exit 1
+    }
+    dict set edits $instance $pin $net
+  }
+  close $channel
+  if {![dict size $edits]} {
+    puts "SPARES FAIL: $::env(SPARES_EDITS) holds no edit"
+    exit 1
+  }
+  dict for {name row} $used {
+    if {![dict exists $edits $name]} {
+      puts "SPARES FAIL: the edit list connects no pin of used spare $name"
+      exit 1
+    }
+  }
+}
+
 # layout
 # DEF holds no dont_touch, so that is checked on databases alone
 set database $::env(SPARES_DATABASE)
@@ -168,9 +209,11 @@ proc pin_name {iterm} {
 }
 
 # a used spare: every input driven once, not all of them left on the tie-low net (a
-# flop's clock never), and each output on its listed net with its listed loads alone
+# flop's clock never), each output on its listed net with its listed loads alone, and
+# with the edit list, each input on the net it gives or, left out, on the tie-low net
 proc check_used {inst tie outputs} {
   set name [$inst getName]
+  set connected [expr {[dict exists $::edits $name] ? [dict get $::edits $name] : {}}]
   set inputs 0
   set tied 0
   foreach iterm [$inst getITerms] {
@@ -200,6 +243,12 @@ proc check_used {inst tie outputs} {
         incr tied
         if {$pin eq "CLK"} {
           fault "the clock $name/CLK of a used spare flop is still on $tie"
+        }
+      }
+      if {$::editing} {
+        set wanted [expr {[dict exists $connected $pin] ? [dict get $connected $pin] : $tie}]
+        if {[$net getName] ne $wanted} {
+          fault "$name/$pin of a used spare is on [$net getName], where the edit list [expr {[dict exists $connected $pin] ? "gives $wanted" : "leaves it on $tie"}]"
         }
       }
     } elseif {[$iterm isOutputSignal]} {
@@ -393,7 +442,7 @@ if {[llength $faults]} {
   exit 1
 }
 if {$using} {
-  puts "SPARES PASS $stage: [llength $entries] listed spares in place, [dict size $used] of them connected as the used list gives and the rest tied low and unconnected"
+  puts "SPARES PASS $stage: [llength $entries] listed spares in place, [dict size $used] of them connected as the used list[expr {$editing ? { and the edit list give} : { gives}}] and the rest tied low and unconnected"
 } else {
   puts "SPARES PASS $stage: [llength $entries] listed spares in place, tied low and unconnected"
 }

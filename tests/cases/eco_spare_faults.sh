@@ -2,24 +2,28 @@
 # start layout's list intact except those of the ECO's used list, and those connected as
 # listed. It must refuse the ECO top against a used list that leaves out one used flop, a copy
 # of the ECO top's final DEF with an unused spare connected, a copy in which that used flop's
-# clock is still on its tie-low net, a used list that gives the flop one load fewer, and an ECO
-# spare list that still names the flop.
+# clock is still on its tie-low net, a used list that gives the flop one load fewer, an ECO
+# spare list that still names the flop, a copy of the DEF in which one input of a used gate is
+# back on its tie-low net while the others stay connected, and an edit list that leaves out
+# one connected input of a used gate (so that the input should have stayed tied).
 # usage, from the repository root: sh tests/cases/eco_spare_faults.sh [CASE ...]
-# cases: unlisted connected clock_tied loads remaining (all by default); ECO_DATABASE, ECO_DEF,
-# SPARE_LIST, USED_SPARES, ECO_SPARES and SPARES_LEFS name the ECO's top, ECO_SPARE_FAULTS_DIR
-# the folder, FLOP the used flop and ROUTER the router
+# cases: unlisted connected clock_tied loads remaining input_tied input_unlisted (all by
+# default); ECO_DATABASE, ECO_DEF, SPARE_LIST, USED_SPARES, ECO_SPARES, SPARE_EDITS and
+# SPARES_LEFS name the ECO's top, ECO_SPARE_FAULTS_DIR the folder, FLOP the used flop and
+# ROUTER the router
 
-cases=${*:-"unlisted connected clock_tied loads remaining"}
+cases=${*:-"unlisted connected clock_tied loads remaining input_tied input_unlisted"}
 faults=${ECO_SPARE_FAULTS_DIR:-build/checks/eco/spare_faults}
 database=${ECO_DATABASE:-build/dss_eco/results/asap7/dss/base/6_final.odb}
 def=${ECO_DEF:-build/dss_eco/final.def}
 list=${SPARE_LIST:-build/dss/reports/asap7/dss/base/spares.tsv}
 used=${USED_SPARES:-build/dss_eco/reports/asap7/dss/base/eco_spares_used.tsv}
 remaining=${ECO_SPARES:-build/dss_eco/reports/asap7/dss/base/spares.tsv}
+edits=${SPARE_EDITS:-build/eco/plan/edits.txt}
 mkdir -p "$faults"
 missed=0
 
-for input in "$database" "$def" "$list" "$used" "$remaining"; do
+for input in "$database" "$def" "$list" "$used" "$remaining" "$edits"; do
   if [ ! -f "$input" ]; then
     echo "NOT CAUGHT: $input is missing"
     exit 1
@@ -62,9 +66,21 @@ patch_def() {
   fi
 }
 
-# $1 database or DEF, $2 used list, $3 the ECO's spare list or nothing
+# a used gate with two inputs or more, and its second input, from the edit list
+gate_pin=$(awk 'FNR == NR { if (FNR > 1 && $2 !~ /^(flop|buf|inv)$/) used[$1] = 1; next }
+  $1 == "connect" && ($2 in used) && $3 != "Y" && ++seen[$2] == 2 { print $2, $3, $4; exit }' "$used" "$edits")
+set -- $gate_pin
+gate2=${1:-} pin2=${2:-} net2=${3:-}
+group2=$(awk -F'\t' -v gate="$gate2" '$1 == gate { print $4 }' "$used")
+if [ -z "$gate2" ] || [ -z "$group2" ]; then
+  echo "NOT CAUGHT: $edits connects no second input of a used gate"
+  exit 1
+fi
+
+# $1 database or DEF, $2 used list, $3 the ECO's spare list or nothing, $4 the edit list
+# (the ECO's by default)
 spare_check() {
-  SPARES_LIST=$list SPARES_DATABASE=$1 SPARES_STAGE=6_final SPARES_USED=$2 SPARES_REMAINING=$3 \
+  SPARES_EDITS=${4:-$edits} SPARES_LIST=$list SPARES_DATABASE=$1 SPARES_STAGE=6_final SPARES_USED=$2 SPARES_REMAINING=$3 \
     SPARES_LEFS="${SPARES_LEFS:?SPARES_LEFS names the LEFs of the ECO top}" \
     ${ROUTER:?ROUTER names the router command} -no_init -threads ${THREADS:-4} -exit scripts/check_spares.tcl
 }
@@ -114,6 +130,20 @@ for case in $cases; do
     stale=$faults/eco_spares_with_flop.tsv
     { cat "$remaining"; awk -F'\t' -v flop="$flop" '$1 == flop' "$list"; } > "$stale"
     expect_failure remaining_used "^SPARES FAULT: used spare $flop is still in" spare_check "$database" "$used" "$stale"
+    ;;
+  input_tied)
+    export GATE=$gate2 PIN=$pin2 TIE=spare_${group2}_tie
+    patch_def $faults/input_tied.def "$gate2/$pin2 put back on $TIE" \
+      '/^NETS/ { nets = 1 } nets { gsub(" \\( " ENVIRON["GATE"] " " ENVIRON["PIN"] " \\)", "") }
+       nets && index($0, "    - " ENVIRON["TIE"] " ") == 1 { sub(/ \( /, " ( " ENVIRON["GATE"] " " ENVIRON["PIN"] " ) ( ") } { print }' &&
+      expect_failure input_tied "^SPARES FAULT: $gate2/$pin2 of a used spare is on $TIE, where the edit list gives $net2" \
+      spare_check $faults/input_tied.def "$used" "$remaining"
+    ;;
+  input_unlisted)
+    short=$faults/edits_without_input.txt
+    awk -v gate="$gate2" -v pin="$pin2" '!($1 == "connect" && $2 == gate && $3 == pin)' "$edits" > "$short"
+    expect_failure input_unlisted "^SPARES FAULT: $gate2/$pin2 of a used spare is on $net2, where the edit list leaves it on spare_${group2}_tie" \
+      spare_check "$database" "$used" "$remaining" "$short"
     ;;
   *)
     echo "NOT CAUGHT: no ECO spare fault $case"
