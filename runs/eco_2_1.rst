@@ -119,8 +119,11 @@ The three misses
        (``[112]``); hold without coupling met, +0.9 ps on the views and
        +2.4 ps flat
 
-The ``tile_data`` endpoints read in release 2.0 (ps; setup slow with couplings
-doubled, hold fast with none, function mode):
+The ``tile_data`` endpoints in both readings, release 2.0 (the rebuilt base
+layouts, equal to release 2.0's by the digest check) and release 2.1 (ECO layouts of commit b866ee6, read with
+``scripts/endpoint_readings.sh`` on the inputs of ``make eco-coupled-timing``);
+ps, setup at the slow corner with couplings doubled, hold at the fast corner
+with none, function mode:
 
 .. list-table::
    :header-rows: 1
@@ -130,26 +133,35 @@ doubled, hold fast with none, function mode):
      - Setup views
      - Hold flat
      - Hold views
-   * - ``tile_data_sampled[112]``
-     - -2.6
-     - +11.9
-     - +18.4
-     - +9.7
-   * - ``tile_data_sampled[107]``
-     - -0.9
-     - +13.6
-     - +20.0
-     - +11.2
-   * - ``tile_data_sampled[101]``
-     - +0.1
-     - +14.6
-     - +25.7
-     - +16.9
-   * - ``tile_data_sampled[110]``
-     - +71.0
-     - +85.5
-     - +9.7
-     - +0.9
+   * - ``tile_data_sampled[112]``, 2.0 / 2.1
+     - -2.6 / -0.5
+     - +11.9 / +12.4
+     - +18.4 / +18.6
+     - +9.7 / +9.9
+   * - ``tile_data_sampled[107]``, 2.0 / 2.1
+     - -0.9 / -1.4
+     - +13.6 / +11.5
+     - +20.0 / +20.0
+     - +11.2 / +11.2
+   * - ``tile_data_sampled[101]``, 2.0 / 2.1
+     - +0.1 / -3.4
+     - +14.6 / +9.5
+     - +25.7 / +25.7
+     - +16.9 / +16.9
+   * - ``tile_data_sampled[110]``, 2.0 / 2.1
+     - +71.0 / +70.4
+     - +85.5 / +83.3
+     - +9.7 / +9.7
+     - +0.9 / +0.9
+
+The largest aggressor of ``tile_data[101]`` and ``tile_data[112]`` in the coupled
+extraction is now ``_07294_`` (0.43 and 0.59 fF), the SRAM address net whose
+``u_ram1`` branch the ECO moved behind a spare buffer and routed again whole.
+In release 2.0 it was not among either net's three largest aggressors, and
+the nets' coupling rose from 1.38 to 1.61 fF (``[101]``) and from 3.40 to
+3.68 fF (``[112]``); ``tile_data[107]``'s stayed at 3.48 fF. Routing that net's
+new branch alone, rather than the whole net, is the known weakness listed
+below.
 
 The capture clock of these paths has the same latency in both readings,
 391.7 ps at setup and 170.4 ps at hold, through the same buffers down to
@@ -160,8 +172,11 @@ arrival, and flat timing takes that mean over 1,528 registers, the lanes'
 moves from ``map_settings[37]`` (443.3 ps) to ``tile_data_sampled[155]``
 (457.8 ps), and at hold from ``tail_data[16]`` (141.1 ps) to ``u_ram2``'s clock
 pin (149.8 ps), so every tile port reads 14.5 ps worse for setup and 8.7 ps
-better for hold flat. (Release 2.0's record compared two different endpoints,
-which gave 7.9 and 1.5 ps.)
+better for hold flat in release 2.0. (Release 2.0's record compared two
+different endpoints, which gave 7.9 and 1.5 ps.) On the ECO layout the views'
+setup reference is ``back_pair[58]`` (445.5 ps) and the flat one
+``tile_data_sampled[164]`` (458.4 ps), 12.9 ps apart; at hold they stand at
+141.0 and 149.8 ps.
 
 Only spacing or a reroute of the same length was tried on these nets, in the
 scratch routing of the ECO, each measured in both readings. Over the SRAMs
@@ -244,8 +259,7 @@ What failed or went unchecked
 - Timing with coupling on the ECO layouts (``make eco-coupled-timing``, build
   of commit b866ee6) still misses flat setup on three ``tile_data`` inputs
   (pending, above); the lane, the top on the lanes' views and every hold
-  reading are met. Only the worst flat endpoints were read again after the
-  ECO, not the views' reading of each.
+  reading are met.
 - The stage figures time the lane's final stage with the flow's SDC, which
   leaves ``scan_mode`` free, so the spare buffer's path from ``scan_in[2]``
   reads -25.7 ps there in function mode. Sign-off, flat timing and the

@@ -64,12 +64,36 @@ lane, 18 of 18 at the top):
 
 The release run's last steps (timing with coupling, the lane's ECO timing,
 the figures by stage, power by kind and the register file collision case)
-were still running when this record was written, and their results in this
-run were not read. The same steps on the same layouts in the working checkout
-(build of commit b866ee6, Release 2.1 ECO) gave: timing with coupling failed
-on flat setup of three ``tile_data`` inputs (-3.4 ps worst, pending), the lane
-timing passed in every reading, stage figures and power by kind passed (top
-own cells 11.564 mW against 11.703 mW).
+had not ended when the session that ran it stopped, so they were run again in
+the same clean clone on its build, at 4 threads, with
+``scripts/ci_steps.sh``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Seconds
+   * - ``eco-coupled-timing``
+     - failed, as in the working checkout: flat setup at the slow corner with
+       couplings doubled -3.4 ps on ``tile_data[101]`` (3 endpoints under 0);
+       the lane, the top on the lanes' views (+5.7 ps setup, +0.9 ps hold) and
+       flat hold (+2.4 ps) met (pending)
+     - 3,091
+   * - ``eco-lane-timing``
+     - passed: no negative slack in any reading
+     - 106
+   * - ``eco-stage-figures``
+     - passed: top 36,637 cells, 5,375.75 um2, setup +66.2 ps, hold +7.4 ps
+       fast; lane 16,049 cells, 2,241.56 um2 (the lane's -25.7 ps is the scan
+       path with ``scan_mode`` free; Release 2.1 ECO record)
+     - 8
+   * - ``eco-power-breakdown``
+     - passed: top own cells 11.564 mW against 11.703 mW
+     - 2
+   * - ``regfile-collision``
+     - passed
+     - 0
 
 Against release 2.0:
 
