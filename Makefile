@@ -274,6 +274,3 @@ clean:
 	rm -rf $(BUILD)/dss_lane $(BUILD)/dss
 
 include checks.mk
-include eco.mk
-include eco_top.mk
-include eco_checks.mk

@@ -17,7 +17,7 @@ CLK_CORE_NS := 0.7407
   check-spares spare-faults \
   signoff-layout-top netlist-checks placed-checks check-floorplan-final handoff-faults cell-growth \
   stage-figures stage-figures-faults power-breakdown power-breakdown-fault coupled-timing coupled-timing-faults coupled-repair-faults \
-  regfile-collision signoff-base eco-netlist-checks
+  regfile-collision
 
 $(BENCH_DIR)/obj/dss_tb: $(BENCH_FILES)
 	mkdir -p $(BENCH_DIR)
@@ -205,34 +205,15 @@ netlist-checks:
 	STEP_MAKE_ARGS=THREADS=4 scripts/ci_steps.sh scan-sim scan-sim-faults check-chain-order chain-order-faults flat-timing reset-sim-netlist \
 	  check-floorplan check-floorplan-final check-floorplan-faults check-constraints cell-growth check-spares spare-faults
 
-# Release 2.1: both base levels from their sources to GDS with the digest check against release
-# 2.0, the lane's ECO and its views, the top's ECO with the GDS merge and its abstract, the
-# hand-off, the sign-off command on both ECO configurations, and the project's own scripts on the
-# ECO layouts (equivalence, the coupling screen and timing with coupling among them), then the
-# figures by stage and the power by kind; a failed step does not stop the later ones. The base
-# configurations are not signed again: the digest check shows that the base databases are
-# release 2.0's, which signoff-base signs.
-SIGNOFF_STEPS := tools-check views eco-base eco-lane-abstract eco-top-abstract eco-base-unchanged synth-eco pictures-eco \
-  handoff-eco handoff-eco-faults signoff-lane-eco signoff-top-eco+eco-netlist-checks equiv-eco-lane equiv-eco-top \
-  eco-faults eco-coupling-check coupling-faults eco-coupled-timing eco-lane-timing eco-stage-figures eco-power-breakdown \
-  regfile-collision
-
-# the own checks on the ECO netlists, on four cores beside the ECO top's sign-off
-eco-netlist-checks:
-	STEP_MAKE_ARGS=THREADS=4 scripts/ci_steps.sh eco-scan-sim eco-scan-sim-faults eco-check-chain-order eco-chain-order-faults \
-	  eco-clock-report eco-flat-timing eco-clock-faults eco-reset-sim eco-divider-sim eco-check-floorplan eco-check-constraints \
-	  eco-check-spares eco-spare-faults
-
-signoff:
-	scripts/ci_steps.sh $(SIGNOFF_STEPS)
-
-# release 2.0's sign-off of the base levels, with its own scripts
-SIGNOFF_BASE_STEPS := tools-check views all pictures handoff handoff-faults signoff-lane \
+# both levels from their sources to GDS, the hand-off, the sign-off command on both levels, and the
+# project's own scripts on the routed layouts, then the figures by stage and the power by kind; a
+# failed step does not stop the later ones
+SIGNOFF_STEPS := tools-check views all pictures handoff handoff-faults signoff-lane \
   signoff-top+netlist-checks equiv coupling-check coupling-faults held-nets-faults coupled-timing \
   reset-sim reset-sim-fault stage-figures stage-figures-faults power-breakdown power-breakdown-fault regfile-collision
 
-signoff-base:
-	scripts/ci_steps.sh $(SIGNOFF_BASE_STEPS)
+signoff:
+	scripts/ci_steps.sh $(SIGNOFF_STEPS)
 
 tools-check:
 	tools/check_tools.sh
@@ -240,7 +221,7 @@ tools-check:
 # everything that CI runs, in order; a failed step does not stop the later ones
 # The function checks run beside the flow, and the lane's layout checks and the checks on the
 # placed designs beside the top's layout checks.
-CI_STEPS := tools-check views signoff-function+ci-flow signoff-layout-top+placed-checks eco-sources signoff-function-eco+eco-ci
+CI_STEPS := tools-check views signoff-function+ci-flow signoff-layout-top+placed-checks
 
 placed-checks:
 	scripts/ci_steps.sh signoff-layout-lane early check-floorplan check-floorplan-faults check-constraints \

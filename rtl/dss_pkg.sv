@@ -30,6 +30,7 @@ package dss_pkg;
   localparam logic [7:0] REG_CONTROL = 8'h01;
   localparam logic [7:0] REG_STATUS = 8'h02;
   localparam logic [7:0] REG_REVISION = 8'h03;
+  localparam logic [7:0] REG_RING_CUTS = 8'h04;
   localparam logic [7:0] REG_KERNEL0 = 8'h10;
   localparam logic [7:0] REG_KERNEL1 = 8'h11;
   localparam logic [7:0] REG_KERNEL2 = 8'h12;
@@ -44,8 +45,8 @@ package dss_pkg;
   localparam logic [7:0] REG_LANE_MIRROR = 8'h21;
   localparam logic [7:0] REG_LANE_BLANK = 8'h22;
   localparam logic [7:0] ID_VALUE = 8'hd5;
-  // release 1.2 and later; release 1.0 and 1.1 read 0 at this address
-  localparam logic [7:0] REVISION_VALUE = 8'h01;
+  // 0x03 reads 0 in releases 1.0 and 1.1, 1 in 1.2 and 2.0, and 2 from 2.1 on
+  localparam logic [7:0] REVISION_VALUE = 8'h02;
 
   // configuration word carried from the ring domain to the core; bits 89:82 hold the
   // per-lane mirror (85:82) and blank (89:86) bits of release 1.2, above the older fields

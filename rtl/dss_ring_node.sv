@@ -142,6 +142,25 @@ module dss_ring_node
     end
   end
 
+  // cut frames, an idle cycle where a command, address or data byte was due
+  logic frame_cut;
+  logic ring_cuts_clear;
+  logic [3:0] ring_cuts;
+
+  assign frame_cut = !ring_in_valid && (at_command || at_address || at_data);
+  assign ring_cuts_clear = write_enable && frame_address == REG_RING_CUTS;
+
+  // the reset stays synchronous, because the spare flops that take this count have no reset pin
+  always_ff @(posedge clk_ring) begin
+    if (rst_ring) begin
+      ring_cuts <= 4'd0;
+    end else if (ring_cuts_clear) begin
+      ring_cuts <= 4'd0;
+    end else if (frame_cut && ring_cuts != 4'd15) begin
+      ring_cuts <= ring_cuts + 4'd1;
+    end
+  end
+
   // register reads
   always_comb begin
     case (frame_address)
@@ -149,6 +168,7 @@ module dss_ring_node
       REG_CONTROL: read_data = {6'd0, committed, commit_pending || transfer_busy};
       REG_STATUS: read_data = {1'b0, ring_status};
       REG_REVISION: read_data = REVISION_VALUE;
+      REG_RING_CUTS: read_data = {4'd0, ring_cuts};
       REG_KERNEL0: read_data = live_config[7:0];
       REG_KERNEL1: read_data = live_config[15:8];
       REG_KERNEL2: read_data = live_config[23:16];
