@@ -14,7 +14,7 @@ CLK_CORE_NS := 0.7407
 .PHONY: signoff-layout tools-check bench bench-build check-constraints check-floorplan check-floorplan-faults \
   divider-sim divider-sim-netlist reset-sim reset-sim-fault early signoff-function ci ci-checks \
   scan-sim scan-sim-faults check-chain-order chain-order-faults clock-report flat-timing signoff signoff-lane signoff-top signoff-layout-lane \
-  check-spares spare-faults \
+  check-spares spare-faults factor-bank-check factor-bank-fault \
   signoff-layout-top netlist-checks placed-checks check-floorplan-final handoff-faults cell-growth \
   stage-figures stage-figures-faults power-breakdown power-breakdown-fault coupled-timing coupled-timing-faults coupled-repair-faults \
   regfile-collision
@@ -165,6 +165,28 @@ power-breakdown-fault:
 	  echo "caught: $$(grep '^FAIL own cells' $(BUILD)/checks/power_breakdown_fault.txt)"; \
 	else echo "NOT CAUGHT: the script failed without naming the bound"; cat $(BUILD)/checks/power_breakdown_fault.txt; exit 1; fi
 
+# no factor read reaches a bank that a map is still writing: the testbench with a checker bound
+# into the density path, on the runs that keep the density stream busiest
+FACTOR_BANK_DIR ?= $(BUILD)/checks/factor_bank
+FACTOR_BANK_RTL ?= $(RTL)
+FACTOR_BANK_TESTS := workload underrun backpressure strobe256
+factor-bank-check:
+	mkdir -p $(FACTOR_BANK_DIR)
+	verilator --binary --timing -j $(THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  -Wno-TIMESCALEMOD --top-module dss_tb -Mdir $(FACTOR_BANK_DIR)/obj -o dss_tb $(FACTOR_BANK_RTL) \
+	  $(wildcard macros/*.v) tb/cells/icg_model.v model/dss_model.sv tb/dss_tb.sv tests/cases/factor_bank_check.sv \
+	  > $(FACTOR_BANK_DIR)/build.log 2>&1 || (tail -20 $(FACTOR_BANK_DIR)/build.log; exit 1)
+	@fail=0; for test in $(FACTOR_BANK_TESTS); do \
+	  $(FACTOR_BANK_DIR)/obj/dss_tb +test=$$test +period_ns=$(CLK_CORE_NS) > $(FACTOR_BANK_DIR)/$$test.log 2>&1 || fail=1; \
+	  result=$$(grep '^factor bank check:' $(FACTOR_BANK_DIR)/$$test.log); \
+	  echo "$$test: $$(grep -v '^- ' $(FACTOR_BANK_DIR)/$$test.log | grep -v '^factor bank check:' | tail -1); $${result:-no count line}"; \
+	  grep -q 'BENCH PASS' $(FACTOR_BANK_DIR)/$$test.log || fail=1; \
+	  echo "$$result" | grep -q ' 0 overlaps$$' || fail=1; \
+	  echo "$$result" | grep -qv ' 0 reads' || fail=1; done; exit $$fail
+
+factor-bank-fault:
+	sh tests/cases/factor_bank_fault.sh
+
 # the register file models report a collision only from each port's 16th clock edge on
 regfile-collision: regfile-collision-sim
 	sh tests/cases/regfile_collision.sh $(BUILD)/checks/regfile_collision/sim.log
@@ -210,7 +232,8 @@ netlist-checks:
 # failed step does not stop the later ones
 SIGNOFF_STEPS := tools-check views all pictures handoff handoff-faults signoff-lane \
   signoff-top+netlist-checks equiv coupling-check coupling-faults held-nets-faults coupled-timing \
-  reset-sim reset-sim-fault stage-figures stage-figures-faults power-breakdown power-breakdown-fault regfile-collision
+  reset-sim reset-sim-fault factor-bank-check factor-bank-fault stage-figures stage-figures-faults power-breakdown \
+  power-breakdown-fault regfile-collision
 
 signoff:
 	scripts/ci_steps.sh $(SIGNOFF_STEPS)
@@ -225,7 +248,7 @@ CI_STEPS := tools-check views signoff-function+ci-flow signoff-layout-top+placed
 
 placed-checks:
 	scripts/ci_steps.sh signoff-layout-lane early check-floorplan check-floorplan-faults check-constraints \
-	  reset-sim reset-sim-fault divider-sim
+	  reset-sim reset-sim-fault divider-sim factor-bank-check factor-bank-fault
 
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)

@@ -47,7 +47,7 @@ module dss
   logic cfg_loaded;
   logic [4:0] status_sticky;
   logic [2:0] maps_complete;
-  logic [2:0] frames_finished;
+  logic [2:0] frames_released;
   logic fs_read_enable;
   logic fs_read_bank;
   logic [4:0] fs_read_address;
@@ -151,7 +151,7 @@ module dss
     .dens_ready(dens_ready),
     .cfg_word(cfg_word),
     .cfg_loaded(cfg_loaded),
-    .frames_finished(frames_finished),
+    .frames_released(frames_released),
     .maps_complete(maps_complete),
     .fs_read_enable(fs_read_enable),
     .fs_read_bank(fs_read_bank),
@@ -179,7 +179,7 @@ module dss
     .read_pass(read_pass),
     .read_skip(read_skip),
     .read_data(read_data),
-    .frames_finished(frames_finished),
+    .frames_released(frames_released),
     .tile_sof_error(tile_sof_error),
     .underrun(underrun),
     .skipped(skipped)

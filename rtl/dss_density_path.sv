@@ -16,7 +16,7 @@ module dss_density_path
   input  logic [CFG_BITS-1:0] cfg_word,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic cfg_loaded,
-  input  logic [2:0] frames_finished,
+  input  logic [2:0] frames_released,
   output logic [2:0] maps_complete,
   input  logic fs_read_enable,
   input  logic fs_read_bank,
@@ -45,7 +45,7 @@ module dss_density_path
     .dens_ready(dens_ready),
     .settings(cfg_word[79:0]),
     .cfg_loaded(cfg_loaded),
-    .frames_finished(frames_finished),
+    .frames_released(frames_released),
     .dens_sync_error(dens_sync_error),
     .word_valid(word_valid),
     .word_data(word_data),

@@ -12,7 +12,7 @@ module dss_density_port
   output logic dens_ready,
   input  logic [79:0] settings,
   input  logic cfg_loaded,
-  input  logic [2:0] frames_finished,
+  input  logic [2:0] frames_released,
   output logic dens_sync_error,
   output logic word_valid,
   output logic [63:0] word_data,
@@ -196,10 +196,12 @@ module dss_density_port
     end
   end
 
-  // map n waits at its first sample until frame n-2 has finished, which frees bank n mod 2
-  function automatic logic bank_free(input logic [2:0] map_number, input logic [2:0] finished);
+  // map n waits at its first sample until frame n-2 has released bank n mod 2. Its first store
+  // write, from line 8, comes at least 72 clk_quarter cycles after that sample, and frame n-2's
+  // last factor read at most 81 clk_half cycles after the release
+  function automatic logic bank_free(input logic [2:0] map_number, input logic [2:0] released);
     logic [2:0] ahead;
-    ahead = map_number - finished;
+    ahead = map_number - released;
     return ahead < 3'd2;
   endfunction
 
@@ -211,9 +213,9 @@ module dss_density_port
   logic next_last;
   logic bank_wait;
 
-  assign free0 = bank_free(maps_accepted, frames_finished);
-  assign free1 = bank_free(maps_accepted + 3'd1, frames_finished);
-  assign free2 = bank_free(maps_accepted + 3'd2, frames_finished);
+  assign free0 = bank_free(maps_accepted, frames_released);
+  assign free1 = bank_free(maps_accepted + 3'd1, frames_released);
+  assign free2 = bank_free(maps_accepted + 3'd2, frames_released);
   assign map_finish = sample_valid && map_end;
   assign next_first = sample_valid ? map_end : at_map_start;
   assign next_last = sample_valid ? !sample_sof && before_map_end : at_map_end;

@@ -62,7 +62,9 @@ module dss_shot_sequencer
       if (start) begin
         next_pair <= !next_pair;
       end
-      shot_ready <= !queued && (active || found);
+      // a lane whose last request has gone out is no longer streaming; only a complete next
+      // pair keeps it ready then, since readiness reaches the port three edges later
+      shot_ready <= !queued && ((active && !last) || found);
       stat_underrun <= start && !found;
     end
   end

@@ -18,7 +18,7 @@ module dss_tile_buffer
   output logic read_pass,
   output logic read_skip,
   output logic [255:0] read_data,
-  output logic [2:0] frames_finished,
+  output logic [2:0] frames_released,
   output logic tile_sof_error,
   output logic underrun,
   output logic skipped
@@ -35,6 +35,7 @@ module dss_tile_buffer
   logic [7:0] write_address;
   logic frame_end;
   logic [2:0] frames_written;
+  logic [2:0] frames_finished;
   logic [2:0] frames_buffered;
   logic [9:0] beats_claimed;
   logic room;
@@ -208,6 +209,7 @@ module dss_tile_buffer
     .read_pass(read_pass),
     .read_skip(read_skip),
     .frames_finished(frames_finished),
+    .frames_released(frames_released),
     .underrun(underrun),
     .skipped(skipped)
   );

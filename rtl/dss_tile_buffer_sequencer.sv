@@ -15,6 +15,7 @@ module dss_tile_buffer_sequencer
   output logic read_pass,
   output logic read_skip,
   output logic [2:0] frames_finished,
+  output logic [2:0] frames_released,
   output logic underrun,
   output logic skipped
 );
@@ -132,6 +133,16 @@ module dss_tile_buffer_sequencer
       frames_finished <= '0;
     end else begin
       frames_finished <= frames_finished + {2'b00, pass_b_sent} + {2'b00, pass_b_skipped};
+    end
+  end
+
+  // a frame's factor bank is released when its pass B starts or is skipped, since the fetch then
+  // has at most its bands 1 to 3 left to read, all within 81 clk_half cycles
+  always_ff @(posedge clk_half) begin
+    if (rst) begin
+      frames_released <= '0;
+    end else if (start_due && next_pass) begin
+      frames_released <= frames_released + 3'd1;
     end
   end
 
