@@ -711,6 +711,10 @@ module dss_tb;
   int      dens_stall_sample = 0;
   longint  dens_stall_cycles = 0;
   longint  dens_stall_end = -1;
+  int      dens_rate_percent = 0;
+  int      dens_buffer_depth = 8;
+  int      dens_buffer_count = 0;
+  int      dens_rate_credit = 0;
 
   // strobe source
   strobe_mode_t strobe_mode = STROBE_NONE;
@@ -1114,7 +1118,19 @@ module dss_tb;
     int line;
     int column;
 
+    // a source of limited rate makes samples into its buffer whether or not the port takes them, and
+    // stops while the buffer is full
+    if (dens_rate_percent > 0 && dens_buffer_count < dens_buffer_depth) begin
+      dens_rate_credit += dens_rate_percent;
+      if (dens_rate_credit >= 100) begin
+        dens_rate_credit -= 100;
+        dens_buffer_count++;
+      end
+    end
+
     send = dens_enable && dens_map < frames_limit;
+    if (send && dens_rate_percent > 0 && dens_buffer_count == 0)
+      send = 1'b0;
     if (send && dens_stall_map == dens_map && dens_sample == dens_stall_sample && dens_stall_end < 0)
       dens_stall_end = core_edge + dens_stall_cycles;
     if (send && dens_stall_end >= 0 && core_edge < dens_stall_end)
@@ -1150,6 +1166,8 @@ module dss_tb;
     dens_data = frame.density[line][column];
 
     if (dens_ready === 1'b1 && !core_reset_low) begin
+      if (dens_rate_percent > 0)
+        dens_buffer_count--;
       if (dens_sample == 0)
         frame.map_first_edge = core_edge + 1;
       if (dens_sample == MAP_SIZE - 1) begin
@@ -2006,6 +2024,57 @@ module dss_tb;
     check_status(sticky_expected(0, 0, 0, 0), sticky_mask(), "after back-pressure");
   endtask
 
+  // a density source of 0.70 samples a cycle, with eight samples of buffering, against tiles with no
+  // gap and strobes as soon as shot_ready is high; its gaps fit in the 37 clk_quarter cycles that a map
+  // leaves free in a frame, so every shot streams at the full rate and none is blanked
+  task automatic density_gaps_at_full_rate();
+    longint map_cycles;
+    longint sum;
+    int figure;
+    assert_core_reset();
+    frames_limit = 0;
+    density_style = "varied";
+    tile_gap_percent = 0;
+    dens_gap_percent = 0;
+    dens_stall_map = -1;
+    dens_rate_percent = 70;
+    dens_buffer_depth = 8;
+    dens_buffer_count = 0;
+    dens_rate_credit = 0;
+    write_config(workload_config());
+    commit();
+    core_cycles(16);
+    release_core_reset();
+    wait_status_bit(STATUS_LOADED, 1'b1, 100);
+
+    // blanked shots are counted as such, so that a late map is reported as an underrun
+    blank_allowed = 1'b1;
+    start_traffic(20, STROBE_ASAP);
+    wait_shots(40, 16000);
+    if (shots_blank != 0)
+      $display("density at 0.70 samples a cycle: shots %p blanked", blank_numbers);
+    check_all_correct(40);
+    check_status(sticky_expected(0, 0, 0, 0), sticky_mask(), "after density at 0.70 samples a cycle");
+
+    // the source must have paced the maps, and the strobes after the first frame kept the full rate
+    map_cycles = 0;
+    for (int f = 1; f < frames.size(); f++)
+      map_cycles += frames[f].map_last_edge - frames[f].map_first_edge + 1;
+    map_cycles /= frames.size() - 1;
+    if (strobe_edges.size() == 40) begin
+      sum = strobe_edges[39] - strobe_edges[2];
+      figure = int'(real'(sum) / real'(39 - 2));
+    end else begin
+      figure = -1;
+    end
+    $display("density at 0.70 samples a cycle: maps of %0d core cycles, a shot every %0d core cycles",
+             map_cycles, figure);
+    if (map_cycles < 440)
+      fail($sformatf("maps took %0d core cycles, so the density source did not pause", map_cycles));
+    if (figure < 0 || figure > 8192 / COLUMNS)
+      fail($sformatf("a shot every %0d core cycles with density gaps, more than %0d", figure, 8192 / COLUMNS));
+  endtask
+
   task automatic run_commit();
     config_t c;
     config_t old_config;
@@ -2190,6 +2259,61 @@ module dss_tb;
     wait_shots(14, 16000);
     check_all_correct(14);
     check_status(sticky_expected(0, 0, 0, 0), 8'h7f, "at the end");
+  endtask
+
+  // one frame alone, so no shot follows shot 1. With its last word loaded on edge L, shot_ready stays high
+  // through L and falls on L + 1, since no lane holds a next shot, so a strobe sampled on L + 2 is refused
+  task automatic strobe_after_last_shot();
+    logic [7:0] expected;
+    longint last_word_edge;
+    bit started;
+    bit risen;
+    assert_core_reset();
+    frames_limit = 1;
+    strobe_mode = STROBE_IDLE;
+    core_cycles(16);
+    release_core_reset();
+    wait_status_bit(STATUS_LOADED, 1'b1, 100);
+
+    // shot 1 is strobed once shot 0 has ended, and its start is the next on the port
+    wait_shots_taken(2);
+    do
+      @(negedge clk_core);
+    while (slot_start !== 4'hf);
+    last_word_edge = core_edge + SHOT_WORDS - 1;
+    while (core_edge < last_word_edge)
+      @(negedge clk_core);
+    if (slot_valid !== 4'hf)
+      fail($sformatf("slot_valid %b with the last word of shot 1", slot_valid));
+    if (shot_ready !== 1'b1)
+      fail("shot_ready low on the edge that loads the last word of shot 1, which it must stay high through");
+
+    @(posedge clk_core);
+    strobe_force = 1;
+    @(negedge clk_core);
+    if (slot_valid !== 4'd0)
+      fail($sformatf("slot_valid %b on the edge after the last word of shot 1", slot_valid));
+    if (shot_ready !== 1'b0)
+      fail("shot_ready high on the edge on which slot_valid fell after shot 1, with no shot to follow");
+
+    // the strobe is sampled on the next edge and must start nothing
+    started = 1'b0;
+    risen = 1'b0;
+    repeat (600) begin
+      @(negedge clk_core);
+      if ((slot_valid !== 4'd0 || slot_start !== 4'd0) && !started) begin
+        fail($sformatf("slot_valid %b slot_start %b on edge %0d, after a strobe that followed the last shot",
+                       slot_valid, slot_start, core_edge));
+        started = 1'b1;
+      end
+      if (shot_ready !== 1'b0 && !risen) begin
+        fail($sformatf("shot_ready rose on edge %0d after the last shot, with no shot to follow", core_edge));
+        risen = 1'b1;
+      end
+    end
+    expected = sticky_expected(0, 0, 0, 0);
+    expected[STATUS_STROBE_LOST] = 1'b1;
+    check_status(expected, 8'h7f, "after a strobe that followed the last shot");
   endtask
 
   task automatic run_reload();
@@ -2537,10 +2661,16 @@ module dss_tb;
       "underrun":      run_underrun();
       "strobe256":     run_strobe256();
       "slow_strobe":   run_slow_strobe();
-      "backpressure":  run_backpressure();
+      "backpressure": begin
+        run_backpressure();
+        density_gaps_at_full_rate();
+      end
       "commit":        run_commit();
       "edges":         run_edges();
-      "double_strobe": run_double_strobe();
+      "double_strobe": begin
+        run_double_strobe();
+        strobe_after_last_shot();
+      end
       "reload":        run_reload();
       "framing": begin
         run_framing();
