@@ -101,6 +101,7 @@ export HELD_LANE_CLEARANCE = 3
 export HELD_EDGE_CLEARANCE = 1
 # a held net from a buffer within this of all its loads gets this run (held_nets.tcl)
 export HELD_MIN_RUN = 10
+export HELD_ASYNC_MIN_RUN = 40
 export SHIELD_NET = VSS
 export SHIELD_MIN_LENGTH = 2
 export PRE_FILLCELL_TCL = $(FLOW_DIR)/dss/held_nets_restore.tcl

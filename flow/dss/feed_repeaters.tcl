@@ -190,7 +190,18 @@ while {[llength $queue] > 0} {
 # taken by side, east and west, and each side's get a repeater that run
 # towards their centre, or at it where that is nearer; the repeater's own net is
 # looked at again. Chains per pin would leave the driver with one repeater
-# every way and a net of twice the run.
+# every way and a net of twice the run. Every load counts here, the gates that
+# take the reset as well as the tree's own cells, since a net that ends on
+# gates far from its buffer gathers as much coupling as one that goes on.
+proc far_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock] && ![clock_pin $iterm]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
 set long_nets 0
 set rounds 0
 while {[llength $reset_nets] > 0 && $rounds < 10000} {
@@ -203,7 +214,7 @@ while {[llength $reset_nets] > 0 && $rounds < 10000} {
   }
   lassign $driver driver_name driver_master x0 y0
   set sides [dict create]
-  foreach iterm [reset_loads $net] {
+  foreach iterm [far_loads $net] {
     lassign [$iterm getAvgXY] found x1 y1
     if {abs($x1 - $x0) + abs($y1 - $y0) > $run} {
       dict lappend sides [expr {$x1 >= $x0 ? "east" : "west"}] [list $iterm $x1 $y1]

@@ -66,6 +66,7 @@ proc pin_xy {iterm} {
   return [list $x $y]
 }
 set min_run [expr {round($::env(HELD_MIN_RUN) * [$block getDbUnitsPerMicron])}]
+set async_min_run [expr {round($::env(HELD_ASYNC_MIN_RUN) * [$block getDbUnitsPerMicron])}]
 proc held_reach {net driver} {
   lassign [pin_xy [$driver findITerm Y]] x0 y0
   set reach 0
@@ -76,6 +77,30 @@ proc held_reach {net driver} {
     }
   }
   return $reach
+}
+# A net into the synchronizers' reset pins is judged at a lower share, and its
+# pin stacks alone gave 2 fF of coupling, so it needs the longer run
+# HELD_ASYNC_MIN_RUN; its buffer may be a reset port's input buffer, which then
+# moves towards the port's pin.
+proc async_loads {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {RESETN SETN}} {
+      return 1
+    }
+  }
+  return 0
+}
+proc source_xy {input_net} {
+  foreach iterm [$input_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [pin_xy $iterm]
+    }
+  }
+  foreach bterm [$input_net getBTerms] {
+    set box [$bterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  return {}
 }
 # The short held nets' buffers: each is put beyond its loads by the run,
 # first on the side of its own driver and, where the legalizer cannot keep it
@@ -88,20 +113,17 @@ foreach net $held {
     continue
   }
   set input_net [[$driver findITerm A] getNet]
-  set source [driver_inst $input_net]
-  if {[held_reach $net $driver] >= $min_run || $source eq ""} {
+  set source [source_xy $input_net]
+  set run [expr {[async_loads $net] ? $async_min_run : $min_run}]
+  if {[held_reach $net $driver] >= $run || $source eq ""} {
     continue
   }
-  lappend short [list $net $driver $input_net $source]
+  lappend short [list $net $driver $source $run]
 }
 set moved_short 0
 foreach entry $short {
-  lassign $entry net driver input_net source
-  foreach iterm [$source getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] eq $input_net} {
-      lassign [pin_xy $iterm] xs ys
-    }
-  }
+  lassign $entry net driver source run
+  lassign $source xs ys
   set count 0
   set x_sum 0
   set y_sum 0
@@ -117,7 +139,7 @@ foreach entry $short {
   set yl [expr {$y_sum / $count}]
   set sides {}
   # a fifth more than the run, for the pins' places inside the cells
-  set target [expr {round(1.2 * $min_run)}]
+  set target [expr {round(1.2 * $run)}]
   foreach way {{-1 0} {1 0} {0 -1} {0 1}} {
     set x [expr {$xl + [lindex $way 0] * $target}]
     set y [expr {$yl + [lindex $way 1] * $target}]
@@ -130,7 +152,7 @@ foreach entry $short {
     $driver setPlacementStatus PLACED
     $driver setLocation $x $y
     detailed_placement
-    if {[held_reach $net $driver] >= $min_run} {
+    if {[held_reach $net $driver] >= $run} {
       set placed 1
       break
     }
@@ -138,7 +160,7 @@ foreach entry $short {
     detailed_placement
   }
   if {!$placed} {
-    utl::error FLW 969 "held nets: [$net getName] from [$driver getName] could not be given a run of $::env(HELD_MIN_RUN) um"
+    utl::error FLW 969 "held nets: [$net getName] from [$driver getName] could not be given a run of [expr {$run / $dbu}] um"
   }
   incr moved_short
 }
@@ -149,7 +171,7 @@ foreach net $held {
     puts "held nets: [$net getName] from [$driver getName] reaches [format %.1f [expr {double([held_reach $net $driver]) / [$block getDbUnitsPerMicron]}]] um"
   }
 }
-puts "held nets: $moved_short buffers moved to give their held nets a run of $::env(HELD_MIN_RUN) um"
+puts "held nets: $moved_short buffers moved to give their held nets a run of $::env(HELD_MIN_RUN) um, $::env(HELD_ASYNC_MIN_RUN) um into reset pins"
 
 # the held nets' cells keep their size and place, since the wires end on their pins
 foreach net $held {
