@@ -55,8 +55,12 @@ pairs, their arrivals and bounds in ``clock_pairs_slow.tsv`` and
 ``clock_pairs_fast.tsv``. The divider simulation's logs are
 ``divider_sim_rtl.log`` and ``divider_sim_netlist.log``.
 
-Release 2.1 is handed off by ``make handoff-eco`` in ``build/handoff_eco/``,
-from the ECO databases of both levels (Release 2.1 ECO in runs/). The files
+Release 2.2 is handed off by ``make handoff`` in ``build/handoff/``, from its
+new base of both levels, placed and routed again from the RTL. Its pins,
+outline and supply pins are release 2.0's, and no spare is used.
+
+Release 2.1 was handed off by ``make handoff-eco`` at commit 2ee73e9, in
+``build/handoff_eco/``, from the ECO databases of both levels (Release 2.1 ECO in runs/). The files
 are those above, with the ECO's chain list and spare list (release 2.0's less
 the used spares), and three more for each level: ``LEVEL.spares_used.tsv``
 (each used spare and what it drives), ``LEVEL.changed_nets.tsv`` (each net that
@@ -66,14 +70,14 @@ outline, supply pins, cells and fill of both levels are release 2.0's, and the
 lane's LEF equals release 2.0's byte for byte, so a chip built with release
 2.0's LEFs takes release 2.1's GDS unchanged.
 
-The masks that release 2.1 changes are these. In the lane, M1 (the landing
+The masks that release 2.1 changed were these. In the lane, M1 (the landing
 pads of new V1 cuts, inside the cells' pins), V1, M2, V2, M3, V3 and M4; V4
 and every mask above stay. At the top, M1 to M7 and V1 to V6, because some
 nets whose pins changed had been routed on M6 and M7 and are routed again
 whole on M2 to M5; M8, M9, V7 and V8 stay. The base layers stay at both
 levels.
 
-Release 2.0 is handed off by ``make handoff`` at commit 11dd505, from its
+Release 2.0 was handed off by ``make handoff`` at commit 11dd505, from its
 new base of both levels. Its pins, outline and supply pins are release 1.2's,
 and the hand-off list adds each level's spare list.
 
@@ -197,8 +201,11 @@ insertion measured with that driver. In ``scan`` both clocks run at 10 ns.
 
 Each reset pin asserts asynchronously and is released through a two-flop
 synchronizer and two pipeline registers on its clock. The logic behind it
-leaves reset on the fourth edge of that clock after the pin rises, and the
-lanes on the fifth ``clk_core`` edge. The registers take a synchronous reset,
+enters reset on the third edge of that clock after the pin falls, and the
+lanes on the fourth ``clk_core`` edge, so ``tile_ready``, ``dens_ready`` and
+``shot_ready`` fall after the third core edge and ``slot_valid`` after the
+fourth. The logic leaves reset on the fourth edge of its clock after the pin
+rises, and the lanes on the fifth ``clk_core`` edge. The registers take a synchronous reset,
 so the clock must run while the reset is low, and a reset must last at least
 four cycles of its clock (2.96 ns for ``rst_core_n``, 20 ns for ``rst_ring_n``).
 The chip may release either reset at any phase of the clocks. In ``scan``
@@ -214,7 +221,7 @@ the ring keeps passing frames through either reset.
    * - Reset
      - What the block does
    * - ``rst_core_n`` alone
-     - The top's core, half-rate and quarter-rate logic and the four lanes return to reset. Both buffers are emptied, streaming stops at once with ``slot_valid`` low, counts restart and sticky status clears. After release the core asks the ring domain for a reload, and ``tile_ready``, ``dens_ready`` and ``shot_ready`` stay low until the configuration is loaded, about 69 core cycles after release when a commit has been made since the last ring reset. Otherwise they wait for the next commit.
+     - The top's core, half-rate and quarter-rate logic and the four lanes return to reset. Both buffers are emptied, streaming stops at once with ``slot_valid`` low, counts restart and sticky status clears. After release the core asks the ring domain for a reload, and ``tile_ready``, ``dens_ready`` and ``shot_ready`` stay low until the configuration is loaded, at most 10 ``clk_ring`` cycles and 3 ``clk_core`` cycles (71 core cycles) after release when a commit has been made since the last ring reset. Otherwise they wait for the next commit.
    * - ``rst_ring_n`` alone
      - The ring node's registers and the configuration registers return to their reset values and the committed flag clears. Frames for this block leave with bit 6 (not executed) set. The core keeps running on its loaded configuration, and the status transfer restarts after release.
    * - both
@@ -387,43 +394,9 @@ unless the change also stitches it into one. After such a change the spare
 list must be written again, since the project's checks exempt exactly the
 spares listed.
 
-Release 2.1 uses 55 spares of six top groups near the ring node, the
-buffer of group 45, and the buffer of the lane's group 0 in each lane:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Level, group
-     - Used
-     - Left
-   * - top, 21
-     - flop, NAND2 2, NOR2 2, AND2, OR2, XOR2, AOI22, BUF, AO22
-     - flop, INV 2, OAI22
-   * - top, 30
-     - NAND2, NOR2, INV, AND2, OR2, AOI22, AO22
-     - flops 2, NAND2, NOR2, INV, XOR2, OAI22, BUF
-   * - top, 31
-     - NAND2 2, NOR2 2, INV 2, AND2, OR2, AOI22, OAI22, BUF, AO22
-     - flops 2, XOR2
-   * - top, 32
-     - flop, NOR2, INV, XOR2
-     - flop, NAND2 2, NOR2, INV, AND2, OR2, AOI22, OAI22, BUF, AO22
-   * - top, 45
-     - BUF
-     - every other spare
-   * - top, 48
-     - flop, NAND2, NOR2 2, INV, AND2, OR2, XOR2, BUF, AO22
-     - flop, NAND2, INV, AOI22, OAI22
-   * - top, 49
-     - flop, NAND2 2, NOR2 2, INV, AND2, OR2, XOR2, AOI22, AO22
-     - flop, INV, OAI22, BUF
-   * - lane, 0
-     - BUF
-     - every other spare
-
-The other 43 top groups and 3 lane groups are whole. The used count flops
-take clocks from ``clk_ring`` leaves and are on chain 35, so the top's chain
-and clock checks count them and exempt the 96 spare flops left.
+Release 2.2 uses no spare, and every group at both levels is whole. Release
+2.1's metal-only change used 55 spares of six top groups and the buffer of
+group 0 in each lane, as the Release 2.1 ECO record in runs/ lists.
 
 Coupling cures
 --------------
@@ -594,7 +567,7 @@ Known weaknesses
 
    * - Weakness
      - Where it is recorded
-   * - After an underrun the stream recovers only as fast as the density map latency allows, about 2,700 core cycles after a 1,200-cycle tile stall.
+   * - After an underrun the stream recovers only as fast as the density map latency allows, 3,179 core cycles after a 1,200-cycle tile stall, and 1,934 to 4,830 core cycles after density stalls of 800 to 2,000 cycles.
      - Known weaknesses in the plan
    * - Each lane queues one strobe, so back-to-back shots have no margin, and a strobe while ``shot_ready`` is low is ignored and sets ``strobe_lost``. At the full rate the slot writer trails the reader by 251 core cycles, five short of an underrun.
      - Known weaknesses in the plan

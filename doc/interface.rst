@@ -134,6 +134,14 @@ for the frame being received, and low during a core reset and until a
 configuration has been loaded after it. A bank is free again when both passes
 of the frame in it have been sent to the lanes or skipped.
 
+A frame needs 256 beats in its 512 core cycles, and ``tile_ready`` is low for
+about half of that time while both banks hold frames. A source that makes
+beats at no more than that average must therefore go on making them while
+``tile_ready`` is low and offer them on consecutive cycles once it rises. A
+source limited to one beat every other cycle must hold at least three beats
+while ``tile_ready`` is low. With a buffer of one beat such a source falls
+behind for good, and about half of the shots are blanked.
+
 A beat with ``tile_sof`` that is not beat 0 discards the part of the frame
 received so far, starts a new frame with itself and sets the sticky status bit
 ``tile_sof_error``. Beat 0 without ``tile_sof`` is taken as beat 0 and also
@@ -151,15 +159,46 @@ sample (0, 0) and ``dens_sol`` on sample (i, 0) of every line.
 
 ``dens_ready`` is low during a core reset, until a configuration has been
 loaded, while the filter's input stage is full, and at the start of a map
-until a factor bank is free for it. Bank n mod 2 is free for map n once frame
-n-2 has finished both passes. The filter takes at most one sample per core
-cycle. It packs samples into words of four, and a line of 25 samples occupies
-seven words, so with a source that never pauses ``dens_ready`` is high for 25
-of every 28 core cycles, and a map takes 91 ``clk_quarter`` cycles.
+until a factor bank is free for it. Bank n mod 2 is free for map n once pass B
+of frame n-2 has started or been skipped. The filter takes at most one sample
+per core cycle. It packs samples into words of four and takes one word per
+``clk_quarter`` cycle. A line of 25 samples occupies seven words, so a map's
+91 words reach the filter on 91 consecutive ``clk_quarter`` cycles. With a
+source that never pauses, the first line of a map that starts after a pause
+is taken in 25 core cycles with ``dens_ready`` high throughout, the second in
+26 to 28, and from the third line of a map on each line takes 28 core cycles,
+of which ``dens_ready`` is low for 3. Such a map passes the port in 360 core
+cycles from its first sample to its last, and maps sent back to back start
+364 core cycles apart.
+
+A frame needs its map's 325 samples within its 512 core cycles, which is
+0.635 samples a cycle on average. Because ``dens_ready`` is low at the start
+of each map until its bank is free, a source that is not much faster than
+that must go on making samples while it waits. With strobes at the full rate
+and a source that makes samples at a fixed rate into a buffer, which it
+offers while ``dens_ready`` is high, every shot over 32 frames was unblanked
+with the buffers below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Source rate (samples a core cycle)
+     - Smallest buffer
+   * - 0.67 to 1.0
+     - 1 sample
+   * - 0.64 to 0.66
+     - 2 samples
+   * - 0.635
+     - 3 samples
+   * - 0.62 and 0.63
+     - more than 16 samples (400 kept up)
+   * - 0.60
+     - none, below the average
 
 A sample with ``dens_sof`` starts a new map, discarding a map that is not
-complete. After a complete map, the next sample is taken as sample (0, 0) of
-the next map whether ``dens_sof`` is high or not. The sample count, not ``dens_sol``, decides where lines begin. A
+complete. After a core reset or a complete map, the next sample is taken as
+sample (0, 0) of a map whether ``dens_sof`` is high or not, with no error.
+The sample count, not ``dens_sol``, decides where lines begin. A
 ``dens_sol`` that disagrees with the count, or a ``dens_sof`` that restarts an
 incomplete map, sets the sticky status bit ``dens_sync_error``.
 
@@ -230,24 +269,31 @@ A strobe is taken on an edge where ``shot_strobe`` and ``shot_ready`` are both
 high. ``shot_ready`` falls on that same edge and stays low until every lane
 has recorded the strobe. It is high only while every lane has room in its
 one-deep strobe queue and either is streaming a shot or holds the next shot
-complete or blank (a skipped pass). It is low during a core reset and until a configuration is loaded.
+complete or blank (a skipped pass). While a shot streams with no strobe
+queued, ``shot_ready`` stays high through the edge that loads the shot's last
+word and falls on the next edge unless every lane holds its next shot, so a
+strobe sampled on the second edge after the last word is then ignored. It is
+low during a core reset and until a configuration is loaded.
 
-A strobe sampled on edge E while no shot streams puts word 0 of its shot into
-the output register on edge E+5, six edges counted from E. A strobe taken
-while a shot streams is queued, and its shot follows the last word of the
-streaming shot with no gap.
+A strobe sampled on edge E puts word 0 of its shot into the output register
+on the later of E+5 (six edges counted from E) and the edge after the one
+that loads the last word of the shot before it. A strobe taken while a shot
+streams is queued, and its shot follows the last word with no gap, unless it
+is taken while one of the last five words is on the outputs.
 
 A strobe sampled while ``shot_ready`` is low is ignored and sets the sticky
 status bit ``strobe_lost``.
 
 Underrun. If the next shot of a lane is not complete when its stream must
 start, the lane streams a blanked shot in its place and sets the sticky status
-bit ``underrun``. The late shot is dropped when it completes. Each underrun
-also makes the top skip the next pass that has not started yet: that pass is
-not sent, and its shot, when strobed, streams blanked with no new underrun and
-sets the sticky status bit ``skipped``. One skipped pass gains the 256 cycles
-that the late shot lost, so shots and strobes stay aligned and the stream
-recovers at the full rate.
+bit ``underrun``, and the top skips one pass, which sets the sticky status bit
+``skipped``. If the late pass has not started by then, the top skips that pass
+itself. Otherwise the late shot is dropped when it completes, and the top
+skips the next pass that has not started. That pass's shot, when strobed,
+streams blanked with no new underrun. A pass that starts before the skip is
+decided can be late as well and underrun in its turn, with a skip of its own.
+Each skipped pass gains the 256 cycles that a late shot lost, so shots and
+strobes stay aligned and the stream recovers at the full rate.
 
 Throughput. The lanes fill a shot in 256 core cycles, as fast as one streams.
 With back-to-back strobes the block sustains one shot every 256 core cycles.
@@ -274,7 +320,7 @@ defined. Every block counts the cut frames that reach it (see Cut frames).
    * - 0
      - hop count
    * - 1
-     - command: bit 0 write (1) or read (0), bit 6 not executed, bit 7 done; bits 1 to 5 are passed on unchanged
+     - command: bit 0 write (1) or read (0), bit 6 not executed, bit 7 done; bits 0 to 5 are passed on unchanged
    * - 2
      - register address
    * - 3
@@ -306,12 +352,12 @@ Registers
      - ``CONTROL``
      - read, write
      - 0
-     - write bit 0 = 1 to commit; reads bit 0 transfer busy, bit 1 committed
+     - write bit 0 = 1 to commit; reads bit 0 transfer busy, bit 1 committed, bits 7 to 2 read 0
    * - 0x02
      - ``STATUS``
      - read
      - 0
-     - core status, refreshed continuously (table below)
+     - core status, at most nine ``clk_ring`` cycles old (table below)
    * - 0x03
      - ``REVISION``
      - read
@@ -346,7 +392,7 @@ Registers
      - ``LANE``
      - read, write
      - 0
-     - bit 0 mirror, bit 1 blank, for all lanes
+     - bit 0 mirror, bit 1 blank, for all lanes; bits 7 to 2 read 0 and ignore writes
    * - 0x21
      - ``LANE_MIRROR``
      - read, write
@@ -420,8 +466,14 @@ so software must read ``REVISION`` to learn which of them exist.
    * - 6
      - ``reload``
      - the core waits for a configuration after its reset
+   * - 7
+     -
+     - reads 0
 
-Sticky bits are cleared by a core reset only.
+Sticky bits are cleared by a core reset only. The ring domain copies the
+core's status every six ``clk_ring`` cycles, so with ``clk_core`` at 1.35 GHz
+a core event shows in every read whose data byte is taken at least nine
+``clk_ring`` cycles after it.
 
 Cut frames
 ~~~~~~~~~~
@@ -429,14 +481,14 @@ Cut frames
 A frame is cut when ``ring_in_valid`` is low in the cycle in which its
 command, address or data byte was due, so after one, two or three bytes.
 Bytes that follow a data byte with no cycle of ``ring_in_valid`` low between
-them are passed on and are neither a frame nor a cut. ``RING_CUTS`` counts
+them are passed on unchanged and are neither a frame nor a cut. ``RING_CUTS`` counts
 every cut frame that arrives at ``ring_in``, whatever its hop count, up to 15,
 where it stays until it is cleared. Bits 7 to 4 read 0.
 
 A write of any value to 0x04 clears the count and is marked done. A read
 returns the count of the cuts that arrived before its data byte. A ring reset
-clears the count, and a cut is counted only when the cycle of its missing
-byte comes after the edge on which the ring domain leaves reset (see Resets).
+clears the count, and a cut is counted only when its missing byte is due on
+the fifth ``clk_ring`` edge after ``rst_ring_n`` rises or later (see Resets).
 A core reset leaves the count as it is.
 
 A cut frame is passed on as it arrived, so every block after a failing link
@@ -452,7 +504,7 @@ at every block after a ring reset, before it reads the counts.
 Configuration commit
 ~~~~~~~~~~~~~~~~~~~~
 
-Writes go to the live registers. A commit copies the live registers into the
+Writes go to the live registers, and reads return them. A commit copies the live registers into the
 held registers, sets the committed flag and sends the held registers to the
 core. A commit made while a transfer is busy waits for it to end, and commits
 that wait together become one transfer of the newest live values. With
@@ -483,10 +535,17 @@ Resets
    * - both
      - As both rows above. The core waits for the first commit.
 
-Each reset pin is synchronized to its clock, and the logic behind it leaves
-reset on the fourth edge of that clock after the pin rises (two synchronizer
-stages and two pipeline stages), and the lanes one core edge later. A ring frame is executed when its command byte
-arrives after that edge, and marked not executed when it arrives before.
+Each reset pin is synchronized to its clock. The logic behind it enters reset
+on the third edge of that clock after the pin falls, and the lanes on the
+fourth core edge, so ``tile_ready``, ``dens_ready`` and ``shot_ready`` are low
+after the third core edge and ``slot_valid`` after the fourth. The logic
+leaves reset on the fourth edge of its clock after the pin rises (two
+synchronizer stages and two pipeline stages), and the lanes one core edge
+later. A ring frame whose command byte is sampled on the first or second
+``clk_ring`` edge after ``rst_ring_n`` falls is still marked done. The first
+frame executed after the pin rises is one whose command byte is sampled on
+the fifth ``clk_ring`` edge or later, and earlier frames for this block are
+marked not executed.
 
 No port takes a transfer while the logic behind it is in reset or waits for a
 configuration. A reset must be held for at least four cycles of its clock with
@@ -534,15 +593,15 @@ Where requests meet
    * - slot pair handoff
      - A lane fills pair n mod 2 for shot n once shot n-2 has started streaming. It writes in the order that the reader reads, one word per core cycle, at least four words behind it, so no word is read and written in one cycle.
    * - strobe during a stream
-     - Queued one deep; the next shot starts right after the last word.
+     - Queued one deep. Word 0 of its shot is loaded on the later of E+5 and the edge after the last word, so a strobe taken while one of the last five words is on the outputs leaves a gap.
    * - strobe with the queue full
      - Ignored; ``strobe_lost``.
    * - strobe for an incomplete shot
-     - Blanked shot, ``underrun``, late shot dropped, next unstarted pass skipped.
+     - Blanked shot and ``underrun``. The late pass is skipped if it has not started, and otherwise the late shot is dropped and the next unstarted pass is skipped and streams blanked.
    * - commit against frame boundary
      - A load before the first beat of pass A applies to that frame's lanes; one after applies to the next frame. The same holds for a map's first sample and the filter.
    * - factor bank swap
-     - Frame n uses bank n mod 2, which holds map n. Pass A of frame n starts only when map n is complete in its bank, and map n+2 starts only when frame n has finished.
+     - Frame n uses bank n mod 2, which holds map n. Pass A of frame n starts only when map n is complete in its bank. Map n+2 takes its first sample only once pass B of frame n has started or been skipped. Its first factor write comes at least 72 ``clk_quarter`` cycles after that sample, and frame n's last factor read at most 83 ``clk_half`` cycles after that start, so no factor is overwritten before it is read.
    * - ring frame during ring reset
      - Passed on with its hop count decremented and bit 6 set if it was for this block.
    * - ``RING_CUTS`` write against a cut

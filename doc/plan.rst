@@ -355,7 +355,12 @@ While the skip credit is nonzero, the pass is sent as ``cov_skip`` instead, the
 credit drops by one and ``skipped`` is set. The credit is 4 bits, saturates at
 15 and counts the core cycles in which any lane's ``stat_underrun`` pulse
 arrives. The frame count ``frames_finished`` steps at the end of pass B or a
-pass-B skip, which also frees the tile bank.
+pass-B skip, which frees the tile bank. A second count, ``frames_released``,
+steps when pass B starts or is skipped, which releases the frame's factor bank
+to the density port. The fetch then has at most bands 1 to 3 of that pass
+left to read, the last of them at most 83 ``clk_half`` cycles later, while the
+next map's first factor write into the bank comes at least 72 ``clk_quarter``
+cycles after its first sample.
 
 The factor fetch starts on the ``clk_half`` edge t on which it sees the first
 beat of band b in the read register, or a skip. It fetches band b + 1, or band
@@ -489,8 +494,10 @@ is in the output register on E+5.
 A lane's ``shot_ready`` reflects the strobe from E+4, and the top registers it
 at E+5. The top holds ``shot_ready`` low through E+5, so it can rise again at
 E+6 at the earliest, and a strobe held high for two cycles is taken once. A
-strobe taken while a shot streams is queued, and its shot starts right after
-the last word of the streaming shot.
+strobe taken while a shot streams is queued. Its word 0 is loaded on the later
+of E+5 and the edge after the streaming shot's last word, so its shot follows
+with no gap unless the strobe is taken while one of the last five words is on
+the outputs.
 
 .. list-table::
    :header-rows: 1
@@ -508,7 +515,7 @@ the last word of the streaming shot.
    * - commit (the ring edge that takes byte 3) to ``cfg_loaded``
      - at most P + 3T (about 10 core cycles) with no transfer in progress, and 7P + 3T (about 50 core cycles) when a transfer had just started
    * - release of the core reset to the reloaded configuration
-     - 10P + T, about 69 core cycles
+     - at most 10P + 2T, 70 core cycles (at most 67 measured)
    * - reset pin rising to release
      - the fourth edge of its clock for the top's units and the ring domain, and the fifth core edge for the lanes
    * - ``stat_underrun`` to ``slot_start`` of the blanked shot
@@ -521,12 +528,49 @@ divided clocks rise on the core edge after the divider's reset falls.
 Known weaknesses
 ~~~~~~~~~~~~~~~~
 
-Recovery from an underrun is limited by the map latency. A tile stall of 1,200
-core cycles with strobes every 256 cycles blanks shots 8 to 19 (six underruns,
-each followed by a skipped pass), and the stream recovers about 2,700 core
-cycles after the stall ends. The skips let the lanes catch up, but map n can
-start only when frame n-2 has finished and then takes 436 core cycles, and
-pass A of frame n waits for it.
+Recovery from an underrun is limited by the map latency. The skips let the
+lanes catch up, but map n can start only once pass B of frame n-2 has started
+and then takes 436 core cycles, and pass A of frame n waits for it. A pass
+that is late by less than about 23 core cycles has its successor started
+before the credit of its underrun arrives, and that successor underruns too,
+which costs 512 core cycles more. Recovery therefore depends on where the
+stall ends against the pass boundaries as well as on its length: over tile
+stalls of 600 to 2,000 cycles in steps of 50 it averaged 2,700 core cycles. With
+strobes every 256 cycles from a free-running source, a stall of one port
+starting in frame 4 gives the figures below. Recovery is counted in core
+cycles from the end of the stall to word 0 of the first shot that streams
+unblanked after the last blanked one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stall
+     - Blanked shots
+     - Recovery (core cycles)
+   * - tile port, 1,200 cycles from beat 0
+     - 8 to 21
+     - 3,179
+   * - density port, 800 cycles from sample 100
+     - 8 to 14
+     - 1,934
+   * - density port, 1,000 cycles
+     - 8 to 17
+     - 2,502
+   * - density port, 1,200 cycles
+     - 8 to 23
+     - 3,838
+   * - density port, 1,400 cycles
+     - 8 to 22
+     - 3,382
+   * - density port, 1,600 cycles
+     - 8 to 25
+     - 3,950
+   * - density port, 1,800 cycles
+     - 8 to 29
+     - 4,774
+   * - density port, 2,000 cycles
+     - 8 to 30
+     - 4,830
 
 The tile SRAMs stand against the north edge under the tile port, so the
 port's input buffers sit in the channels beside them and drive about 54 um
@@ -1072,7 +1116,7 @@ Crossings
 The synchronous crossings are the tile buffer into the lane feed, ``cov_hold``
 back to the read sequencer, the density port into the filter, the factor store
 from its write port to its read port, the map and frame counts
-(``maps_complete``, ``frames_finished``), the configuration into the lanes, the
+(``maps_complete``, ``frames_finished``, ``frames_released``), the configuration into the lanes, the
 slot store with its complete flags and the reader's start, and the reset tree
 into the divided domains. Each path is timed from its launching edge to the
 next capturing edge, which is one core period between ``clk_core`` and a
@@ -1262,10 +1306,10 @@ otherwise.
      - in
      - 82, 1
      - the core's loaded configuration
-   * - ``frames_finished``
+   * - ``frames_released``
      - in
      - 3
-     - count mod 8 of frames whose passes are both sent or skipped and whose factors are all fetched
+     - ``clk_half`` count mod 8 of frames whose pass B has started or been skipped, which releases their factor bank
    * - ``maps_complete``
      - out
      - 3
@@ -1413,12 +1457,17 @@ starts a pass only when all lanes can take it, so a slow strobe rate stalls the
 feed at pass boundaries and never overwrites an unread word.
 
 A strobe that finds the next shot of a lane incomplete streams a blanked shot
-from that lane, and the late shot is dropped when it completes. At the full
-strobe rate the writer would then stay a shot behind, and all later shots would
-underrun. Each underrun therefore makes the top skip the next pass that has not
-started. The skipped pass streams as one extra blanked shot, and the 256 core
-cycles that it frees let the writer catch up, so shots stay aligned with their
-strobes.
+from that lane and sets ``underrun``. At the full strobe rate the writer would
+then stay a shot behind, and all later shots would underrun. Each underrun
+therefore makes the top skip one pass, which sets ``skipped``. If the late
+pass has not started, the top skips that pass itself. Otherwise the late shot
+is dropped when it completes, the top skips the next pass that has not
+started, and that pass streams as one extra blanked shot with no new
+underrun. The skip credit arrives about five core cycles after the strobe,
+while the next pass is decided when the late pass ends, so a pass started in
+between can be late too and underrun with a skip of its own. Either way the
+256 core cycles that each skip frees let the writer catch up, so shots stay
+aligned with their strobes.
 
 Throughput goal
 ~~~~~~~~~~~~~~~
@@ -1428,8 +1477,9 @@ workload prints ``FIGURE shot_cycles N``, the core cycles between shot strobes
 when the testbench strobes as soon as ``shot_ready`` is high, averaged over at
 least 16 shots after the first frame, and ``FIGURE columns N``. The goal is
 shot_cycles x columns of at most 8,192, which is 256 core cycles a shot at 32
-columns. A strobe taken during a stream is queued and its shot follows the last
-word with no gap, so back-to-back shots reach the goal with no margin.
+columns. A strobe taken during a stream, before the last five words are on the
+outputs, is queued and its shot follows the last word with no gap, so
+back-to-back shots reach the goal with no margin.
 
 Density rate
 ~~~~~~~~~~~~
@@ -1460,12 +1510,17 @@ The filter takes one four-sample word per ``clk_quarter`` cycle, which is the
 port's rate of at most one sample per core cycle. The last word of a line
 carries one sample, so a map needs at least 91 ``clk_quarter`` cycles (364 core
 cycles) and uses 91 of the 128 in a frame. The remaining 37 cycles absorb gaps
-in the density stream. With a source that never pauses, ``dens_ready`` is low
-for 3 of the 28 core cycles of a line. Maps run back to back every 91
-``clk_quarter`` cycles while banks are free and settle at one per 128, the
-frame rate. Maps and frames pair one to one in order. Pass A of frame n waits
-until map n is complete in bank n mod 2, and ``dens_ready`` is low at the start
-of a map while no bank is free for it.
+in the density stream. The port's two-word queue takes the first line of a map
+that follows a pause in 25 core cycles with no low cycle of ``dens_ready``.
+With a source that never pauses, ``dens_ready`` is low for 3 of the 28 core
+cycles of a line from the third line of a map on. A map's 91 words reach the
+filter on consecutive ``clk_quarter`` cycles, 360 core cycles from first word
+to last as measured at the filter. Maps run back to back every 91
+``clk_quarter`` cycles (364 core cycles apart at the port) while banks are free
+and settle at one per 128, the frame rate. Maps and frames pair one to one in
+order. Pass A of frame n waits until map n is complete in bank n mod 2, and
+``dens_ready`` is low at the start of map n until frame n-2 has released bank
+n mod 2, which it does when its pass B starts or is skipped.
 
 Read path
 ~~~~~~~~~
@@ -1939,13 +1994,13 @@ except the workload drives random values on ``scan_in`` in function mode.
    * - ``+test=slow_strobe``
      - strobes slower than the shot rate, with the feed stalled at pass boundaries
    * - ``+test=backpressure``
-     - gaps in the tile and density streams, and a long density stall with no bank free
+     - gaps in the tile and density streams, a long density stall with no bank free, then a density source of 0.70 samples a cycle with eight samples of buffering against gap-free tiles at the full shot rate, with no shot blanked
    * - ``+test=commit``
      - commits at random points of traffic, applied at the next frame boundary
    * - ``+test=edges``
      - density that varies across frame edges, checked beam by beam
    * - ``+test=double_strobe``
-     - a strobe held for two cycles and strobes while ``shot_ready`` is low
+     - a strobe held for two cycles and strobes while ``shot_ready`` is low, then one frame alone, after whose last shot ``shot_ready`` falls on the edge after the last word and a strobe on the next edge is refused
    * - ``+test=reload``
      - core resets with the committed flag set and cleared, and with live registers written but not committed
    * - ``+test=framing``

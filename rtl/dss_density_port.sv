@@ -198,7 +198,7 @@ module dss_density_port
 
   // map n waits at its first sample until frame n-2 has released bank n mod 2. Its first store
   // write, from line 8, comes at least 72 clk_quarter cycles after that sample, and frame n-2's
-  // last factor read at most 81 clk_half cycles after the release
+  // last factor read at most 83 clk_half cycles after the release
   function automatic logic bank_free(input logic [2:0] map_number, input logic [2:0] released);
     logic [2:0] ahead;
     ahead = map_number - released;

@@ -137,7 +137,7 @@ module dss_tile_buffer_sequencer
   end
 
   // a frame's factor bank is released when its pass B starts or is skipped, since the fetch then
-  // has at most its bands 1 to 3 left to read, all within 81 clk_half cycles
+  // has at most its bands 1 to 3 left to read, all within 83 clk_half cycles
   always_ff @(posedge clk_half) begin
     if (rst) begin
       frames_released <= '0;
