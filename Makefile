@@ -78,7 +78,7 @@ coupled_round = $(call coupled_extraction,$(2)/$(5),$(BUILD)/$(1)/coupled/$(1)_$
 # $(call coupled_repair,level,results,hold margin)
 COUPLED_SETUP_MARGIN := 10
 coupled_repair = $(call stage,$(1),coupled,$(call stamp,$(1),eco) flow/coupled_repair.tcl flow/wire_path.tcl $(COUPLED_EXTRACTION_SCRIPT) \
-  scripts/coupled_spef.py $(ROUTER_HOOKS) $($(1)_SDC) $(or $($(1)_COUPLED_SLOW_LIBS),$($(1)_SLOW_LIBS)) $(or $($(1)_COUPLED_FAST_LIBS),$($(1)_FAST_LIBS)),$(COUPLED_SETUP_MARGIN) $(3) $(SYNTH_DONT_USE),$(2)/5_route.odb,\
+  scripts/coupled_spef.py $(ROUTER_HOOKS) $($(1)_SDC) $(or $($(1)_COUPLED_SLOW_LIBS),$($(1)_SLOW_LIBS)) $(or $($(1)_COUPLED_FAST_LIBS),$($(1)_FAST_LIBS)),$(COUPLED_SETUP_MARGIN) $(3) $(SYNTH_DONT_USE) $($(1)_HOLD_DELAY_CELLS),$(2)/5_route.odb,\
   mkdir -p $(BUILD)/$(1)/coupled && \
   $(call coupled_round,$(1),$(2),$(3),1,5_route_eco.odb,5_route_coupled_1.odb) && \
   $(call coupled_round,$(1),$(2),$(3),2,5_route_coupled_1.odb,5_route.odb))
@@ -152,6 +152,7 @@ abstract-lane: route-lane
 
 # top, with the lanes as blocks of their abstract
 dss_SDC := constraints/dss.func.sdc
+dss_HOLD_DELAY_CELLS := $(dss_lane_HOLD_DELAY_CELLS)
 dss_CLOCKS := clk_core clk_ring
 dss_LAYERS := M2-M7
 TOP := $(call results,dss)

@@ -2219,3 +2219,37 @@ wiring is spliced into the edited database, so that no other net's wiring
 moves. A changed net is routed again whole. The lane's changed nets keep to
 M2 to M4 and the top's to M2 to M5. The masks above those stay, less the vias
 and wires of changed nets that release 2.0 had routed higher.
+
+Release 2.2: a new base with the port mends
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.2 places and routes both levels again from RTL. Its RTL holds
+release 2.1's function (``RING_CUTS``, ``REVISION`` 2) and two mends at the
+ports. A lane's readiness no longer counts a stream whose last request has
+gone out, so ``shot_ready`` falls on the edge after the last word when no next
+shot is complete (Shot protocol in Murray-DSS interface). A frame releases its
+factor bank when its pass B starts or is skipped, so map n+2 may start while
+frame n still reads the bank's last band, and a density stream with gaps
+inside the 37 spare ``clk_quarter`` cycles of a frame keeps the full shot rate
+(Density rate). The reference model is release 2.0's, since neither mend
+touches the arithmetic, and the testbench holds the reference of the cut-frame
+count.
+
+The floorplan, pins, clock tree plan, spare cells and the flow's stages are
+release 2.0's, with two changes at the top's reset nets. A held net into the
+synchronizers' reset pins gets a shielded run of at least 40 um, and the
+buffer moved to give it may be a reset port's input buffer, which moves
+towards its pin. The reset tree's repeater rule measures the distance to every
+load of a net, the gates that take the reset among them. Both keep the
+coupling screen's bounds on the new placement (Release 2.2 base in runs/).
+The top's coupled repair may use the delay cells for hold, as the lane's
+repairs do, which takes the top's power at the workload under its goal of
+113.4 mW. The hold repair after the top's tree keeps the buffers, because with
+the delay cells there the placement moved enough that the held nets' shield
+vias broke the cut spacing on V5.
+
+The ECO stages, patches and configurations of release 2.1 (``eco/``,
+``eco.mk``, ``eco_top.mk``, ``eco_checks.mk``, ``signoff/dss_eco.toml``,
+``signoff/dss_lane_eco.toml``, ``designs/dss_eco.json``) stay in the tree but
+out of the build and CI. They apply to release 2.0's RTL and run at commit
+2ee73e9.

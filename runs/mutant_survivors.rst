@@ -12,6 +12,9 @@ a failure. Messages added to the scratch copy showed each fault being
 triggered in those runs. No check was found that the specification supports
 and that any of them would fail, so the testbench was left unchanged for
 them. Mutant 16 has since had a further attempt, described after the tables.
+On release 2.2's RTL and testbench the draw leaves the same seven survivors,
+26 of 30 and 17 of 20 caught (``make signoff-function`` in the working
+checkout, before the Release 2.2 record).
 
 .. list-table::
    :header-rows: 1
