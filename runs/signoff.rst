@@ -271,6 +271,72 @@ mutants (26 of 30, 17 of 20 in control) and coverage (100% of lines, 99.7%
 of branches) of the patched RTL with the patched testbench meet release 1.1's
 bars with the same survivors.
 
+Release 2.2 record
+------------------
+
+For release 2.2, ``make signoff-lane RECORD=1`` and ``make signoff-top
+RECORD=1`` ran one after the other in the working checkout on the new base of
+both levels (Release 2.2 base), on the layouts of commit d81b9c0, which
+holds the record. Both
+ended in SIGNOFF PASS, the top with its four goals. The lane was signed again
+after its GDS had been written anew with equal geometry, since the top's
+``levels`` check takes a lane's power only from a lane run on the same GDS.
+
+.. code-block:: text
+
+   SIGNOFF PASS dss_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS dss: 30 passed; not applicable: frozen, antenna, rebuilt, record
+
+The first whole run of the top, on run 5 of Release 2.2 base, failed only its
+power goal (113.47 mW against 113.4). Against release 2.0's record the
+figures moved as follows; the die, core, period, bench, exceptions and
+throughput figures are equal:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0
+     - Release 2.2
+     - Why it moved
+   * - top ``power_mw``
+     - 113.201
+     - 113.318
+     - each lane 15.277 mW against 15.161, from the lane's new synthesis;
+       the top's own cells 11.208 mW against 11.555, with delay cells in the
+       coupled repair's hold round
+   * - top ``cell_area_um2``
+     - 5,375.75
+     - 5,389.1
+     - a new placement and route, the reset tree's repeaters by every load
+       and the longer held runs into the reset pins
+   * - top ``setup_slack_ns``, ``hold_slack_ns``
+     - 0.070113, 0.011317
+     - 0.081076, 0.004978
+     - a new placement and route
+   * - top ``synth_cells``, ``timed_endpoints``
+     - 28,758, 26,266
+     - 28,799, 26,294
+     - ``RING_CUTS``'s count and ``frames_released``
+   * - top ``wire_length_um``
+     - 400,821
+     - 401,016
+     - a new placement and route
+   * - lane ``cell_area_um2``, ``power_mw``
+     - 2,241.56, 15.1613
+     - 2,244.46, 15.2774
+     - the lane's new synthesis: 13,668 cells against 13,722, with 301 more
+       combinational cells after the repairs (0.057 mW more) and 0.043 mW
+       more in the same count of 1,088 hold cells
+   * - lane ``setup_slack_ns``, ``hold_slack_ns``
+     - 0.02651, 0.000809
+     - 0.034506, 0.001594
+     - a new placement and route
+   * - lane ``wire_length_um``
+     - 79,610.9
+     - 80,384.3
+     - a new placement and route
+
 Release 2.1 record
 ------------------
 

@@ -42,18 +42,19 @@ shield_net=$(setting SHIELD_NET) || exit 1
 shield_length=$(setting SHIELD_MIN_LENGTH) || exit 1
 edge_clearance=$(setting HELD_EDGE_CLEARANCE) || exit 1
 min_run=$(setting HELD_MIN_RUN) || exit 1
+async_min_run=$(setting HELD_ASYNC_MIN_RUN) || exit 1
 cell_libs="$(ls $libs/asap7sc7p5t_*_[LRS]*VT_SS_nldm_2[12]*.lib* | tr '\n' ' ')"
 macro_libs="$libs/fakeram_256x128.lib $libs/fakeregfile_128x64.lib $libs/fakeregfile_64x64.lib"
 
 # $1 case, $2 database, $3 libraries, $4 the line that the step must stop with, $5 the run
-# that short held nets are given, if not the flow's
+# that short held nets, those into reset pins too, are given, if not the flow's
 expect_stop() {
   name=$1
   log=$faults/$name.log
   mkdir -p "$faults/$name"
   if FAULT=$name FAULT_DATABASE=$2 FAULT_LIBS="$3" FLOW_DIR=$(realpath flow) REPORTS_DIR=$faults/$name \
     HELD_LAYERS=$held_layers HELD_LANE_CLEARANCE=$clearance SHIELD_NET=$shield_net \
-    HELD_EDGE_CLEARANCE=$edge_clearance HELD_MIN_RUN=${5:-$min_run} \
+    HELD_EDGE_CLEARANCE=$edge_clearance HELD_MIN_RUN=${5:-$min_run} HELD_ASYNC_MIN_RUN=${5:-$async_min_run} \
     SHIELD_MIN_LENGTH=$shield_length ROUTER_HOOKS=$hooks \
     $router -no_init -threads ${THREADS:-4} -exit tests/cases/held_nets_fault.tcl > "$log" 2>&1; then
     echo "NOT CAUGHT $name: the step passed ($log)"
