@@ -575,15 +575,16 @@ unblanked after the last blanked one.
 The tile SRAMs stand against the north edge under the tile port, so the
 port's input buffers sit in the channels beside them and drive about 54 um
 across them to the sampling registers. With every coupling doubled those wires
-make the ``tile_data`` inputs miss flat setup by up to 3.4 ps (release 2.1),
-and a metal-only change cannot shorten them without taking the same time off
-their hold. The next base leaves a band of rows between the edge and the SRAMs
-for the buffers.
+made the ``tile_data`` inputs miss flat setup by up to 3.4 ps in release 2.1
+and by 0.4 ps in release 2.2, and their hold with no coupling misses by 3.3 ps
+on the views in release 2.2. A metal-only change cannot shorten them without
+taking the same time off their hold. A later base can leave a band of rows
+between the edge and the SRAMs for the buffers.
 
 The lane's hold repair reads only the function mode; a scan-mode hold round
-(+13.2 ps with 11 cells in a trial of release 2.0) belongs in the next base,
-as does a planned ``scan_en`` tree in the lane, where the repair now puts 139
-buffers on the ``scan_en`` nets.
+(+13.2 ps with 11 cells in a trial of release 2.0) belongs in a later base,
+as does a planned ``scan_en`` tree in the lane, where the repair puts 126
+buffers on the ``scan_en`` nets in release 2.2.
 
 Each lane queues one strobe. A source that strobes as soon as ``shot_ready``
 is high gets back-to-back shots at 256 core cycles with no margin, and a strobe

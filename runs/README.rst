@@ -317,6 +317,54 @@ and their timing comes from extracted parasitics.
      - 13
      - 0
      - 35,973 (51%)
+   * - :doc:`release_2_2`
+     - both levels, release 2.2 (commit 5987ebe, clean clone)
+     - ``make signoff RELEASE=1``: SIGNOFF PASS at both levels with the
+       release bars, goals and record compared; 22 of 23 steps passed,
+       timing with coupling failed (pending); both final DEFs equal the
+       working checkout's
+     - 37,289 and 15,967
+     - +81.1 and +34.5
+     - 0
+     - +5.0 and +1.6 (fast)
+     - 8 and 5
+     - 0
+     - 5,389.1 and 2,244.5
+   * - :doc:`base_2_2`
+     - top, release 2.2 run 1 (the new RTL, release 2.0's flow)
+     - GDS (flow); the coupling screen fails two reset-tree nets and the ring
+       reset synchronizer's reset-pin net; flow's own report
+     - 
+     - +77.3
+     - 0
+     - +3.1 (fast)
+     - 
+     - 0
+     - 
+   * - :doc:`base_2_2`
+     - top, release 2.2 run 5 (40 um runs into reset pins, reset repeaters
+       by every load)
+     - whole sign-off: every check passes but the power goal, 113.47 mW
+       against 113.4
+     - 
+     - +80.9
+     - 0
+     - +4.6 (fast)
+     - 
+     - 0
+     - 5,425.5
+   * - :doc:`base_2_2`
+     - both levels, release 2.2 run 8 (delay cells in the top's coupled
+       repair), working checkout
+     - whole sign-off of each level with the record: SIGNOFF PASS at both,
+       the top with its four goals (113.32 mW)
+     - 37,289 and 15,967
+     - +81.1 and +34.5
+     - 0
+     - +5.0 and +1.6 (fast)
+     - 8 and 5
+     - 0
+     - 5,389.1 and 2,244.5
    * - :doc:`release_2_1`
      - both ECO levels, release 2.1 (commit 2eb1114, clean clone)
      - ``make signoff RELEASE=1``: SIGNOFF PASS at both ECO configurations
@@ -603,8 +651,8 @@ flow runs: :doc:`clock_report`, :doc:`clock_report_spines`,
 release 1.0's figures by stage and power by kind, and the ideas of release 1.1
 with their runs.
 
-The pictures ``dss_lane.png`` and ``dss.png`` show the routed levels of the
-release 2.0 working build (commit 3e3151c) without their supply straps, and
+The pictures ``dss_lane.png`` and ``dss.png`` show the routed levels of
+release 2.2 (run 8 of Release 2.2 base) without their supply straps, and
 ``dss_eco.png`` release 1.2's top. ``make pictures`` draws the first two from
 each level's final DEF, and release 1.2's commit drew the third.
 ``dss_2_1.png`` shows release 2.1's ECO top (``make pictures-eco``, build of
