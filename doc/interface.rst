@@ -177,7 +177,8 @@ of each map until its bank is free, a source that is not much faster than
 that must go on making samples while it waits. With strobes at the full rate
 and a source that makes samples at a fixed rate into a buffer, which it
 offers while ``dens_ready`` is high, every shot over 32 frames was unblanked
-with the buffers below.
+with the buffers below (Release 2.2 base in runs/). A source slower than 0.635 samples a cycle falls
+behind whatever it holds.
 
 .. list-table::
    :header-rows: 1
@@ -190,10 +191,6 @@ with the buffers below.
      - 2 samples
    * - 0.635
      - 3 samples
-   * - 0.62 and 0.63
-     - more than 16 samples (400 kept up)
-   * - 0.60
-     - none, below the average
 
 A sample with ``dens_sof`` starts a new map, discarding a map that is not
 complete. After a core reset or a complete map, the next sample is taken as

@@ -184,3 +184,43 @@ Flat setup on the ``tile_data`` inputs, release 2.1's open item, is met on
 run 5 and misses by 0.4 ps on run 8, whose coupled repair uses the delay
 cells. The hold misses are on input ports at both levels and stay with the
 same figures in both runs (``signoff/pending``).
+
+Source figures
+--------------
+
+The figures that the interface and the plan give for the port sources were
+measured on the mended RTL with a copy of the testbench whose tile and
+density sources make beats or samples at a fixed rate into a buffer of a
+given depth, which they offer while ``tile_ready`` or ``dens_ready`` is high,
+with strobes as soon as ``shot_ready`` is high and seed 1. The copy is not
+kept; the testbench's own check covers 0.70 samples a cycle with eight
+samples (``backpressure``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Source
+     - Result over 32 frames
+   * - density, 0.67 to 1.0 samples a cycle
+     - no shot blanked with a buffer of one sample
+   * - density, 0.64 to 0.66
+     - none blanked with two samples
+   * - density, 0.635
+     - none blanked with three samples
+   * - density, 0.62 and 0.63
+     - blanked shots with 16 samples, none with 400 over the 32 frames
+   * - tile, one beat every other cycle
+     - 18 of 32 blanked with one beat, none with two or more
+
+The interface asks for at least three beats of a tile source, which kept up
+here as well.
+
+Density stalls, tile stalls and the reload after a core reset were measured
+the same way, with strobes every 256 core cycles: the tables in Known
+weaknesses of the plan, and 30 to 67 core cycles from the release of
+``rst_core_n`` to ``cfg_loaded`` over 16 reloads (``core_reset`` and
+``reload`` with seeds 1 to 8). Over tile stalls of 600 to 2,000 cycles in
+steps of 50 the recovery averaged 2,700 core cycles (2,938 before the bank
+mend); a pass late by less than about 23 core cycles has its successor
+started before its underrun's skip credit arrives, and that successor
+underruns too.
