@@ -2237,7 +2237,7 @@ touches the arithmetic, and the testbench holds the reference of the cut-frame
 count.
 
 The floorplan, pins, clock tree plan, spare cells and the flow's stages are
-release 2.0's, with two changes at the top's reset nets. A held net into the
+release 2.0's, but for three changes at the top. A held net into the
 synchronizers' reset pins gets a shielded run of at least 40 um, and the
 buffer moved to give it may be a reset port's input buffer, which moves
 towards its pin. The reset tree's repeater rule measures the distance to every
