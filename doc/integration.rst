@@ -591,13 +591,13 @@ Known weaknesses
      - Coupling in runs/, Known weaknesses in the plan
    * - Release 1.2's base has no spare cells, so its ECO placed its cells in the base layers and every mask layer changed. Release 2.0 carries spares at both levels (Spare cells).
      - Release 1.2 in the plan, Release 1.2 ECO in runs/
-   * - The top's coupling screen fails one SRAM input in release 2.0 (``_07294_`` into ``u_tile_buffer.u_ram1`` at about 11 fF and a share of 0.53 to 0.57), a net whose SRAM pin lies within the feed repeaters' 40 um of its driver but which also feeds another repeater chain. It is in ``signoff/pending``.
-     - Coupling screen on release 1.2 and on the 2.0 base in runs/
-   * - Timing with coupling misses at the top on the ``tile_data`` inputs, whose pins lie over the tile SRAMs (setup -29.4 ps on the lanes' views and -46.8 ps flat with couplings doubled, hold -8.4 ps without them, in the build of commit 5a503d4), and by 1.0 ps of scan-mode hold on the lane's ``scan_in[2]``. The plain reading, on which sign-off passes, meets both with room. It is in ``signoff/pending``.
+   * - The coupling screen passes at both levels in release 2.2 only with a 40 um shielded run into the synchronizers' reset pins and reset repeaters placed by every load's distance. The held nets' shield vias broke the cut spacing on V5 in one trial placement, which the flow does not prevent.
+     - Release 2.2 base in runs/
+   * - Timing with coupling misses in release 2.2 on two input ports with no coupling at the fast corner (hold -3.3 ps on ``tile_data[10]`` at the top's views, -2.9 ps on the lane's ``rst_n``) and by 0.4 ps of setup at the top with couplings doubled. The plain reading, on which sign-off passes, meets them. It is in ``signoff/pending``.
      - Timing with coupling in runs/
-   * - The top's power at the workload, 113.18 mW, is 0.22 mW under its 113.4 mW aim, and its own cells draw 11.535 mW against 11.707 mW. About 1,300 feed repeaters stand against the 200 that the aim's derivation allowed for. Hold at the lane's pins and inside the lane is met by 0.8 ps at the fast corner.
-     - Release 2.0 record in Whole sign-off, in runs/
-   * - The lane has no planned ``scan_en`` tree, and the repair puts 139 buffers on its ``scan_en`` nets, which the stage figures count. Only the top's planned tree is held at none.
+   * - The top's power at the workload, 113.32 mW, is 0.08 mW under its 113.4 mW aim, and its own cells draw 11.208 mW against 11.676 mW. About 1,300 feed repeaters stand against the 200 that the aim's derivation allowed for. Hold at the lane's pins and inside the lane is met by 1.6 ps at the fast corner.
+     - Release 2.2 record in Whole sign-off, in runs/
+   * - The lane has no planned ``scan_en`` tree, and the repair puts 126 buffers on its ``scan_en`` nets, which the stage figures count. Only the top's planned tree is held at none.
      - Stage figures (``make stage-figures``)
    * - The ECO's cone plan takes a cone as unchanged when random simulation and a combinational equivalence check agree at the shared boundary; the routed ECO netlist is then proved equal to the patched RTL. Two faults of the lane feed's per-lane bits (taken at every pass, or applied live) cannot be seen at the ports, since the lane holds mirror and blank from pass A's first beat.
      - Release 1.2 ECO in runs/
