@@ -664,6 +664,10 @@ coupled repair took that path to +13.2 ps, and a repeater rule that measures
 the whole net passed the SRAM inputs but failed a reset net instead; neither
 was carried into the release. The lane has
 no planned ``scan_en`` tree, and the repair puts 139 buffers on its nets.
+In release 2.2 the top meets its power goal by 0.08 mW (113.32 mW), the
+coupling screen passes at both levels, and timing with coupling misses hold
+on two input ports by up to 3.3 ps and setup by 0.4 ps (Release 2.2: a new
+base with the port mends).
 
 Memories
 --------
