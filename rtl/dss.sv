@@ -174,6 +174,7 @@ module dss
     .factors_ready(factors_ready),
     .lanes_hold(lanes_hold),
     .lane_underrun(lane_underrun),
+    .lane_strobe(lane_strobe[0]),
     .read_active(read_active),
     .read_beat(read_beat),
     .read_pass(read_pass),

@@ -9,6 +9,7 @@ module dss_tile_buffer_sequencer
   input  logic factors_ready,
   input  logic lanes_hold,
   input  logic [LANES-1:0] lane_underrun,
+  input  logic lane_strobe,
   output logic read_active,
   output logic read_bank,
   output logic [6:0] read_beat,
@@ -34,6 +35,24 @@ module dss_tile_buffer_sequencer
   logic pass_skip;
   logic pass_b_sent;
   logic pass_b_skipped;
+  logic strobe_copy;
+  logic strobe_queued;
+  logic strobe_pending;
+  logic shot_start;
+  logic [7:0] shot_left;
+  logic [2:0] shots_started;
+  logic [2:0] passes_ended;
+  logic [1:0] shot_tail;
+  logic [2:0] previous_pass;
+  logic [4:0] landing;
+  logic late_shot_started;
+  logic [4:0] landing_rest;
+  logic shot_may_start;
+  logic landing_hold;
+
+  localparam int LANDING_CYCLES = 20;
+  localparam int SKIP_LANDING_CYCLES = 20;
+  localparam int UNDERRUN_CYCLES = 3;
 
   // underrun pulses from the lanes
   always_ff @(posedge clk_core) begin
@@ -69,12 +88,81 @@ module dss_tile_buffer_sequencer
     end
   end
 
+  // the lanes' shot timing, copied from the strobe that lane 0 registers
+  // A shot starts once it is strobed and the one before it has run its 256 cycles, whether or
+  // not its pass has landed, exactly as in each lane's shot sequencer.
+  assign strobe_pending = strobe_copy || strobe_queued;
+  assign shot_start = strobe_pending && (shot_left == 8'd0);
+
+  always_ff @(posedge clk_core) begin
+    if (rst) begin
+      strobe_copy <= 1'b0;
+      strobe_queued <= 1'b0;
+      shot_left <= '0;
+      shot_tail <= '0;
+      shots_started <= '0;
+    end else begin
+      strobe_copy <= lane_strobe;
+      strobe_queued <= (strobe_copy && strobe_queued) || (strobe_pending && !shot_start);
+      if (shot_start) begin
+        shot_left <= 8'd255;
+        shots_started <= shots_started + 3'd1;
+      end else if (shot_left != 8'd0) begin
+        shot_left <= shot_left - 8'd1;
+      end
+      if (shot_left == 8'd1) begin
+        shot_tail <= 2'd3;
+      end else if (shot_tail != 2'd0) begin
+        shot_tail <= shot_tail - 2'd1;
+      end
+    end
+  end
+
+  // landing of the last pass
+  // A pass's last beat reaches the lanes' pair counts LANDING_CYCLES core cycles after it is
+  // sent, and a skip SKIP_LANDING_CYCLES after it is decided. Until then the next pass is held
+  // back if that pass's own shot can start first, since the shot would underrun and a pass
+  // started behind it would be late by as much and underrun too. The hold lasts until the
+  // underrun reaches the skip credit, so that the skip falls on the held pass.
+  always_ff @(posedge clk_core) begin
+    if (rst) begin
+      landing <= '0;
+    end else if (pass_skip && !phase_odd) begin
+      landing <= 5'(SKIP_LANDING_CYCLES + UNDERRUN_CYCLES - 1);
+    end else if (last_beat && !phase_odd) begin
+      landing <= 5'(LANDING_CYCLES + UNDERRUN_CYCLES - 1);
+    end else if (landing != 5'd0) begin
+      landing <= landing - 5'd1;
+    end
+  end
+
+  always_ff @(posedge clk_half) begin
+    if (rst) begin
+      passes_ended <= '0;
+    end else begin
+      passes_ended <= passes_ended + {2'b00, last_beat} + {2'b00, pass_skip};
+    end
+  end
+
+  // previous pass against its shot
+  // A strobe taken at the port up to three edges before a shot ends can still start the next
+  // shot after the lanes go idle, which shot_tail covers.
+  assign previous_pass = last_beat ? passes_ended : passes_ended - 3'd1;
+  assign landing_rest = last_beat ? 5'(LANDING_CYCLES) : landing - 5'(UNDERRUN_CYCLES);
+  assign shot_may_start = (shot_left != 8'd0) ? (shot_left < 8'(landing_rest))
+                                              : (strobe_pending || lane_strobe || (shot_tail != 2'd0));
+  assign late_shot_started = (shots_started == previous_pass + 3'd1) && (last_beat || (landing != 5'd0));
+  assign landing_hold = (skip_credit == 4'd0)
+                     && (((shots_started == previous_pass) && (last_beat || (landing > 5'(UNDERRUN_CYCLES))) && shot_may_start)
+                         || late_shot_started);
+
   // pass start
   // settle keeps the next start or skip back until the registered cov_hold of every lane
   // reflects the previous one, six clk_half cycles after it is decided
   assign last_beat = read_active && (read_beat == 7'd127);
   assign frame_ready = frames_written != next_frame;
-  assign start_due = (!read_active || last_beat) && frame_ready && factors_ready && !lanes_hold && (settle == 3'd0);
+  assign start_due = (!read_active || last_beat) && frame_ready && factors_ready && !lanes_hold && (settle == 3'd0)
+                   && !landing_hold;
   assign pass_skip = start_due && (skip_credit != 4'd0);
   assign pass_start = start_due && (skip_credit == 4'd0);
 
