@@ -14,8 +14,8 @@ CLK_CORE_NS := 0.7407
 .PHONY: signoff-layout tools-check bench bench-build check-constraints check-floorplan check-floorplan-faults \
   divider-sim divider-sim-netlist reset-sim reset-sim-fault early signoff-function ci ci-checks \
   scan-sim scan-sim-faults check-chain-order chain-order-faults clock-report flat-timing signoff signoff-lane signoff-top signoff-layout-lane \
-  check-spares spare-faults factor-bank-check factor-bank-fault \
-  signoff-layout-top netlist-checks placed-checks check-floorplan-final handoff-faults cell-growth \
+  check-spares spare-faults factor-bank-check factor-bank-fault underrun-skip-check underrun-skip-fault \
+  shot-copy-check shot-copy-fault signoff-layout-top netlist-checks placed-checks check-floorplan-final handoff-faults cell-growth \
   stage-figures stage-figures-faults power-breakdown power-breakdown-fault coupled-timing coupled-timing-faults coupled-repair-faults \
   regfile-collision
 
@@ -187,6 +187,46 @@ factor-bank-check:
 factor-bank-fault:
 	sh tests/cases/factor_bank_fault.sh
 
+# the underrun check, bound into every lane, on the testbench's underrun run; each lane must count
+# underruns and end with no fault
+UNDERRUN_CHECK_DIR ?= $(BUILD)/checks/underrun_skip
+UNDERRUN_CHECK_RTL ?= $(RTL)
+underrun-skip-check:
+	mkdir -p $(UNDERRUN_CHECK_DIR)
+	verilator --binary --timing -j $(THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  -Wno-TIMESCALEMOD --top-module dss_tb -Mdir $(UNDERRUN_CHECK_DIR)/obj -o dss_tb $(UNDERRUN_CHECK_RTL) \
+	  $(wildcard macros/*.v) tb/cells/icg_model.v model/dss_model.sv tb/dss_tb.sv tests/cases/underrun_skip_check.sv \
+	  > $(UNDERRUN_CHECK_DIR)/build.log 2>&1 || (tail -20 $(UNDERRUN_CHECK_DIR)/build.log; exit 1)
+	@log=$(UNDERRUN_CHECK_DIR)/underrun.log; \
+	$(UNDERRUN_CHECK_DIR)/obj/dss_tb +test=underrun +period_ns=$(CLK_CORE_NS) +verilator+error+limit+100 > $$log 2>&1; \
+	grep '%Error' $$log | head -20; grep 'skipped passes, .* faults$$' $$log; \
+	echo "underrun: $$(grep -v '^- ' $$log | grep -v '^underrun check' | tail -1)"; \
+	grep -q '^BENCH PASS' $$log && ! grep -q '%Error' $$log \
+	  && [ $$(grep -c ' [1-9][0-9]* underruns, .* 0 faults$$' $$log) -eq 4 ]
+
+underrun-skip-fault:
+	sh tests/cases/underrun_skip_fault.sh
+
+# the read sequencer's copy of the lanes' shot timing and its landing distance, on the testbench's
+# underrun and core reset runs
+SHOT_COPY_DIR ?= $(BUILD)/checks/shot_copy
+SHOT_COPY_RTL ?= $(RTL)
+shot-copy-check:
+	mkdir -p $(SHOT_COPY_DIR)
+	verilator --binary --timing -j $(THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  -Wno-TIMESCALEMOD --top-module dss_tb -Mdir $(SHOT_COPY_DIR)/obj -o dss_tb $(SHOT_COPY_RTL) \
+	  $(wildcard macros/*.v) tb/cells/icg_model.v model/dss_model.sv tb/dss_tb.sv tests/cases/shot_copy_check.sv \
+	  > $(SHOT_COPY_DIR)/build.log 2>&1 || (tail -20 $(SHOT_COPY_DIR)/build.log; exit 1)
+	@fail=0; for test in underrun core_reset; do log=$(SHOT_COPY_DIR)/$$test.log; \
+	  $(SHOT_COPY_DIR)/obj/dss_tb +test=$$test +period_ns=$(CLK_CORE_NS) +verilator+error+limit+100 > $$log 2>&1; \
+	  grep '%Error' $$log | head -5; echo "$$test: $$(grep '^shot copy check: [0-9]' $$log)"; \
+	  grep -q '^BENCH PASS' $$log && ! grep -q '%Error' $$log \
+	    && grep -q '^shot copy check: [1-9][0-9]* shots, [1-9][0-9]* passes landed, 0 faults$$' $$log || fail=1; \
+	done; exit $$fail
+
+shot-copy-fault:
+	sh tests/cases/shot_copy_fault.sh
+
 # the register file models report a collision only from each port's 16th clock edge on
 regfile-collision: regfile-collision-sim
 	sh tests/cases/regfile_collision.sh $(BUILD)/checks/regfile_collision/sim.log
@@ -232,7 +272,8 @@ netlist-checks:
 # failed step does not stop the later ones
 SIGNOFF_STEPS := tools-check views all pictures handoff handoff-faults signoff-lane \
   signoff-top+netlist-checks equiv coupling-check coupling-faults held-nets-faults coupled-timing \
-  reset-sim reset-sim-fault factor-bank-check factor-bank-fault stage-figures stage-figures-faults power-breakdown \
+  reset-sim reset-sim-fault factor-bank-check factor-bank-fault underrun-skip-check underrun-skip-fault \
+  shot-copy-check shot-copy-fault stage-figures stage-figures-faults power-breakdown \
   power-breakdown-fault regfile-collision
 
 signoff:
@@ -248,7 +289,8 @@ CI_STEPS := tools-check views signoff-function+ci-flow signoff-layout-top+placed
 
 placed-checks:
 	scripts/ci_steps.sh signoff-layout-lane early check-floorplan check-floorplan-faults check-constraints \
-	  reset-sim reset-sim-fault divider-sim factor-bank-check factor-bank-fault
+	  reset-sim reset-sim-fault divider-sim factor-bank-check factor-bank-fault underrun-skip-check underrun-skip-fault \
+	  shot-copy-check shot-copy-fault
 
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)

@@ -739,6 +739,7 @@ module dss_tb;
   int      blank_numbers [$];
   int      result_of_shot [int];
   longint  strobe_edge_of_shot [int];
+  longint  start_edge_of_shot [int];
   longint  last_scheduled_end = -1000;
   bit      blank_allowed = 1'b0;
   bit      lane_in_shot [LANES];
@@ -1252,6 +1253,7 @@ module dss_tb;
       start_edge = last_scheduled_end + 1;
     schedule.push_back('{number: shots_taken, strobe_edge: strobe_edge, start_edge: start_edge});
     strobe_edge_of_shot[shots_taken] = strobe_edge;
+    start_edge_of_shot[shots_taken] = start_edge;
     strobe_edges.push_back(strobe_edge);
     last_scheduled_end = start_edge + SHOT_WORDS - 1;
     shots_taken++;
@@ -1276,6 +1278,7 @@ module dss_tb;
     strobe_taken_edge = -1;
     strobe_edges.delete();
     strobe_edge_of_shot.delete();
+    start_edge_of_shot.delete();
     result_of_shot.delete();
     strobe_lost_expected = 1'b0;
     strobe_lost_unknown = 1'b0;
@@ -1988,6 +1991,87 @@ module dss_tb;
     check_status(sticky_expected(1, 0, 0, 1), sticky_mask(), "after the underrun");
   endtask
 
+  // a stall of one port from frame 4 on, with sources that never pause and strobes as soon as
+  // shot_ready is high; every shot must match the model or stream blanked, and the stream must
+  // come back to the full rate
+  task automatic stall_at_full_rate(input bit density_port, input longint cycles, input int frame_count);
+    string name;
+    int run_of_correct;
+    name = density_port ? "density" : "tile";
+    name = $sformatf("%s stall of %0d cycles", name, cycles);
+    assert_core_reset();
+    frames_limit = 0;
+    density_style = "varied";
+    tile_gap_percent = 0;
+    dens_gap_percent = 0;
+    dens_rate_percent = 0;
+    tile_stall_frame = density_port ? -1 : 4;
+    tile_stall_cycles = cycles;
+    tile_stall_end = -1;
+    dens_stall_map = density_port ? 4 : -1;
+    dens_stall_sample = 100;
+    dens_stall_cycles = cycles;
+    dens_stall_end = -1;
+    write_config(workload_config());
+    commit();
+    core_cycles(16);
+    release_core_reset();
+    wait_status_bit(STATUS_LOADED, 1'b1, 100);
+
+    blank_allowed = 1'b1;
+    start_traffic(frame_count, STROBE_ASAP);
+    wait_shots(2 * frame_count, 2 * frame_count * SHOT_WORDS + cycles + 4000);
+    $display("%s at full rate: %0d shots correct, %0d blanked (shots %p)", name, shots_correct, shots_blank,
+             blank_numbers);
+    if (shots_blank == 0)
+      fail($sformatf("the %s caused no blanked shot", name));
+    foreach (result_of_shot[n])
+      if (result_of_shot[n] == 2)
+        fail($sformatf("shot %0d after the %s neither correct nor blanked", n, name));
+    run_of_correct = 0;
+    for (int n = shots_done - 1; n >= 0 && result_of_shot.exists(n) && result_of_shot[n] == 0; n--)
+      run_of_correct++;
+    if (run_of_correct < 6)
+      fail($sformatf("only the last %0d shots were correct after the %s", run_of_correct, name));
+    check_status(sticky_expected(1, 0, 0, 1), sticky_mask(), $sformatf("after the %s", name));
+  endtask
+
+  // a tile stall of 1,200 cycles from frame 4 blanks shots 8 to 19
+  localparam int STALL_BLANKED_SHOTS = 12;
+  localparam longint STALL_RECOVERY_CYCLES = 2700;
+
+  // recovery runs from the end of the stall to word 0 of the first unblanked shot after the last
+  // blanked one
+  task automatic tile_stall_at_full_rate();
+    int last_blank;
+    longint recovery;
+    stall_at_full_rate(1'b0, 1200, 16);
+    last_blank = -1;
+    foreach (blank_numbers[k])
+      if (blank_numbers[k] > last_blank)
+        last_blank = blank_numbers[k];
+    if (shots_blank > STALL_BLANKED_SHOTS)
+      fail($sformatf("%0d shots blanked by the tile stall of 1200 cycles, more than %0d", shots_blank,
+                     STALL_BLANKED_SHOTS));
+    if (last_blank >= 0 && start_edge_of_shot.exists(last_blank + 1)) begin
+      recovery = start_edge_of_shot[last_blank + 1] - tile_stall_end;
+      $display("tile stall of 1200 cycles at full rate: shot %0d streamed %0d core cycles after the stall ended",
+               last_blank + 1, recovery);
+      if (recovery > STALL_RECOVERY_CYCLES)
+        fail($sformatf("shot %0d, the first unblanked one after the tile stall, streamed %0d core cycles after it ended, more than %0d",
+                       last_blank + 1, recovery, STALL_RECOVERY_CYCLES));
+    end else begin
+      fail("no shot was strobed after the last one blanked by the tile stall");
+    end
+
+    // other lengths and the density port, for the lanes' underrun check
+    stall_at_full_rate(1'b0, 600, 10);
+    stall_at_full_rate(1'b0, 900, 13);
+    stall_at_full_rate(1'b0, 1500, 17);
+    stall_at_full_rate(1'b0, 2000, 19);
+    stall_at_full_rate(1'b1, 1200, 16);
+  endtask
+
   task automatic run_strobe256();
     start_run(workload_config());
     strobe_period = 256;
@@ -2658,7 +2742,10 @@ module dss_tb;
         run_ring_reset();
         ring_cuts_resets();
       end
-      "underrun":      run_underrun();
+      "underrun": begin
+        run_underrun();
+        tile_stall_at_full_rate();
+      end
       "strobe256":     run_strobe256();
       "slow_strobe":   run_slow_strobe();
       "backpressure": begin
