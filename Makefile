@@ -60,15 +60,48 @@ route_eco = $(call stage,$(1),eco,$(call stamp,$(1),route) flow/route_eco.tcl,,$
 # 10 ps for the reroute of the changed nets, which moved a repaired lane's slack by 5 ps. Hold
 # keeps 8 ps in the lane for flat timing, which reads hold inside a lane 4 to 6 ps worse than
 # the lane alone, and 3 ps at the top, whose own paths read the same flat and on the abstracts
+# The finishing buffers are chosen on the readings of timing with coupling itself (the lane
+# alone, the top on the lanes' views, one corner a session), since for ports the repair's own
+# timer credits the reference register's clock differently: it read one lane output's hold
+# 44 ps better than the check.
+# $(call check_reading,level,round,corner,parasitics,near)
+check_reading = (mkdir -p $(BUILD)/$(1)/coupled/readings_$(2)_$(3) && rm -f $(BUILD)/$(1)/coupled/readings_$(2)_$(3)/near.tsv && \
+  MODE=func CORNER=$(3) VIEW=$(if $(filter dss,$(1)),abstract,lane) REPORT_DIR=$(CURDIR)/$(BUILD)/$(1)/coupled/readings_$(2)_$(3) \
+  TIMING_LIBS='$(if $(filter slow,$(3)),$(SLOW_CELL_LIBS),$(FAST_CELL_LIBS)) $(TOP_MACRO_LIBS)' NEAR_PS=$(5) ENDPOINTS= \
+  TOP_NETLIST=$(CURDIR)/$(BUILD)/$(1)/coupled/$(1)_$(2).v TOP_SPEF=$(CURDIR)/$(BUILD)/$(1)/coupled/$(1)_$(2).$(4).spef \
+  TOP_SDC=$(CURDIR)/$(dss_SDC) TOP_SPARES=$(CURDIR)/$(BUILD)/$(1)/reports/asap7/$(1)/base/spares.tsv \
+  LANE_NETLIST=$(CURDIR)/$(BUILD)/$(1)/coupled/$(1)_$(2).v LANE_SPEF=$(CURDIR)/$(BUILD)/$(1)/coupled/$(1)_$(2).$(4).spef \
+  LANE_SDC=$(CURDIR)/$(dss_lane_SDC) LANE_SPARES=$(CURDIR)/$(BUILD)/$(1)/reports/asap7/$(1)/base/spares.tsv \
+  LANE_LIBERTY=$(CURDIR)/$(LANE_VIEWS)/dss_lane_$(3)_$(4).lib \
+  sta -no_init -no_splash -threads 4 -exit scripts/endpoint_readings.tcl > $(BUILD)/$(1)/coupled/readings_$(2)_$(3).log 2>&1)
+
+# $(call port_reference,level,round,input,side,libraries,parasitics,more environment)
+port_reference = $(call flow_script,$(1),flow/port_reference.tcl,logs/port_reference_$(2)_$(4).log,REFERENCE_INPUT=$(CURDIR)/$(call results,$(1))/$(3) \
+  REFERENCE_SDC=$(CURDIR)/$($(1)_SDC) REFERENCE_LIBS='$(5)' REFERENCE_SIDE=$(4) \
+  REFERENCE_SPEF=$(CURDIR)/$(BUILD)/$(1)/coupled/$(1)_$(2).$(6).spef \
+  REFERENCE_OUTPUT=$(CURDIR)/$(BUILD)/$(1)/coupled/$(1)_$(2).reference_$(4).tcl $(7))
+
 # $(call coupled_round,level,results,hold margin,round,input,output)
 coupled_round = $(call coupled_extraction,$(2)/$(5),$(BUILD)/$(1)/coupled/$(1)_$(4).spef,$(1)) && \
   python3 scripts/coupled_spef.py $(BUILD)/$(1)/coupled/$(1)_$(4).spef 2 $(BUILD)/$(1)/coupled/$(1)_$(4).doubled.spef \
     0 $(BUILD)/$(1)/coupled/$(1)_$(4).uncoupled.spef && \
+  $(call port_reference,$(1),$(4),$(5),min,$(or $($(1)_COUPLED_FAST_LIBS),$($(1)_FAST_LIBS)),uncoupled,REFERENCE_NETLIST=$(CURDIR)/$(BUILD)/$(1)/coupled/$(1)_$(4).v) && \
+  $(call port_reference,$(1),$(4),$(5),max,$(or $($(1)_COUPLED_SLOW_LIBS),$($(1)_SLOW_LIBS)),doubled) && \
+  cat $(BUILD)/$(1)/coupled/$(1)_$(4).reference_min.tcl $(BUILD)/$(1)/coupled/$(1)_$(4).reference_max.tcl \
+    > $(BUILD)/$(1)/coupled/$(1)_$(4).reference.tcl && \
+  grep -h '^port reference' $(BUILD)/$(1)/logs/port_reference_$(4)_*.log && \
+  { $(call check_reading,$(1),$(4),fast,uncoupled,$(3)) & $(call check_reading,$(1),$(4),slow,doubled,50) & wait; } && \
+  [ -s $(BUILD)/$(1)/coupled/readings_$(4)_fast/near.tsv ] && [ -s $(BUILD)/$(1)/coupled/readings_$(4)_slow/near.tsv ] && \
   $(call flow_script,$(1),flow/coupled_repair.tcl,logs/coupled_repair_$(4).log,REPAIR_INPUT=$(CURDIR)/$(2)/$(5) \
+    REPAIR_REFERENCE=$(CURDIR)/$(BUILD)/$(1)/coupled/$(1)_$(4).reference.tcl \
+    REPAIR_CHECK_HOLD=$(CURDIR)/$(BUILD)/$(1)/coupled/readings_$(4)_fast/near.tsv \
+    REPAIR_CHECK_SETUP=$(CURDIR)/$(BUILD)/$(1)/coupled/readings_$(4)_slow/near.tsv REPAIR_CHECK_NEAR=50 \
     REPAIR_OUTPUT=$(CURDIR)/$(2)/$(6) REPAIR_SDC=$(CURDIR)/$($(1)_SDC) REPAIR_SLOW_LIBS='$(or $($(1)_COUPLED_SLOW_LIBS),$($(1)_SLOW_LIBS))' REPAIR_FAST_LIBS='$(or $($(1)_COUPLED_FAST_LIBS),$($(1)_FAST_LIBS))' \
     REPAIR_SLOW_SPEF=$(CURDIR)/$(BUILD)/$(1)/coupled/$(1)_$(4).doubled.spef \
     REPAIR_FAST_SPEF=$(CURDIR)/$(BUILD)/$(1)/coupled/$(1)_$(4).uncoupled.spef \
     REPAIR_SETUP_MARGIN=$(COUPLED_SETUP_MARGIN) REPAIR_HOLD_MARGIN=$(3) DONT_USE='$(SYNTH_DONT_USE)' HOLD_DELAY_CELLS='$($(1)_HOLD_DELAY_CELLS)' \
+    REPAIR_FINISH_CELLS='$(COUPLED_FINISH_CELLS)' REPAIR_FINISH_SETUP_FLOOR=$(COUPLED_FINISH_SETUP_FLOOR) \
+    REPAIR_PORT_HOLD_MARGIN=$($(1)_PORT_HOLD_MARGIN) \
     REPAIR_DRC=$(CURDIR)/$(BUILD)/$(1)/reports/asap7/$(1)/base/5_route_drc_coupled_$(4).rpt \
     REPAIR_RC=$(PLATFORM_DIR)/setRC.tcl REPAIR_LAYERS=$($(1)_LAYERS) ROUTER_HOOKS=$(CURDIR)/$(ROUTER_HOOKS)) && \
   grep '^coupled repair' $(BUILD)/$(1)/logs/coupled_repair_$(4).log
@@ -77,8 +110,19 @@ coupled_round = $(call coupled_extraction,$(2)/$(5),$(BUILD)/$(1)/coupled/$(1)_$
 # couplings doubled, more than the margin, and a second round on its extraction closed it
 # $(call coupled_repair,level,results,hold margin)
 COUPLED_SETUP_MARGIN := 10
-coupled_repair = $(call stage,$(1),coupled,$(call stamp,$(1),eco) flow/coupled_repair.tcl flow/wire_path.tcl $(COUPLED_EXTRACTION_SCRIPT) \
-  scripts/coupled_spef.py $(ROUTER_HOOKS) $($(1)_SDC) $(or $($(1)_COUPLED_SLOW_LIBS),$($(1)_SLOW_LIBS)) $(or $($(1)_COUPLED_FAST_LIBS),$($(1)_FAST_LIBS)),$(COUPLED_SETUP_MARGIN) $(3) $(SYNTH_DONT_USE) $($(1)_HOLD_DELAY_CELLS),$(2)/5_route.odb,\
+
+# Endpoints that the hold repair leaves short get one buffer in front, the first of these, by
+# increasing delay, that meets the hold margin with setup at least 5 ps above zero. The new
+# buffer's net is timed on its global route, and the floor is what the reroute of the changed
+# nets moved a repaired lane's slack by.
+COUPLED_FINISH_CELLS := BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R \
+  HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+COUPLED_FINISH_SETUP_FLOOR := 5
+
+coupled_repair = $(call stage,$(1),coupled,$(call stamp,$(1),eco) flow/coupled_repair.tcl flow/port_reference.tcl scripts/endpoint_readings.tcl \
+  scripts/flat_timing.tcl flow/wire_path.tcl $(COUPLED_EXTRACTION_SCRIPT) \
+  scripts/coupled_spef.py $(ROUTER_HOOKS) $($(1)_SDC) $(or $($(1)_COUPLED_SLOW_LIBS),$($(1)_SLOW_LIBS)) $(or $($(1)_COUPLED_FAST_LIBS),$($(1)_FAST_LIBS)),$(COUPLED_SETUP_MARGIN) $(3) $(SYNTH_DONT_USE) $($(1)_HOLD_DELAY_CELLS) \
+  $(COUPLED_FINISH_CELLS) $(COUPLED_FINISH_SETUP_FLOOR) $($(1)_PORT_HOLD_MARGIN),$(2)/5_route.odb,\
   mkdir -p $(BUILD)/$(1)/coupled && \
   $(call coupled_round,$(1),$(2),$(3),1,5_route_eco.odb,5_route_coupled_1.odb) && \
   $(call coupled_round,$(1),$(2),$(3),2,5_route_coupled_1.odb,5_route.odb))
@@ -87,6 +131,9 @@ coupled_repair = $(call stage,$(1),coupled,$(call stamp,$(1),eco) flow/coupled_r
 dss_lane_SDC := constraints/dss_lane.func.sdc
 dss_lane_CLOCKS := clk_core clk_half
 dss_lane_LAYERS := M2-M6
+# the lane's output ports keep 1 ps of hold in the coupled repair, the top's ports its 3 ps
+dss_lane_PORT_HOLD_MARGIN := 1
+dss_PORT_HOLD_MARGIN := 3
 # the lane's hold repair, after the tree and in the coupled repair, may use the delay cells
 # (flow/dss_lane/config.mk)
 dss_lane_HOLD_DELAY_CELLS := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R

@@ -47,41 +47,57 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl
-set core_edge [at_mean_arrival clk_core]
+
+# port budgets' reference register
+# Timed with both corners at once, as in the flow's coupled repair, the register nearest the
+# mean arrival can differ from the one that each corner names alone. That repair pins the slow
+# corner's choice for the -max budgets and the fast corner's for the -min budgets in
+# port_reference.
+proc budget_edge {clock side} {
+  if {[info exists ::port_reference($clock,$side)]} {
+    return [list -clock $clock -reference_pin [get_pins $::port_reference($clock,$side)]]
+  }
+  set edge [at_mean_arrival $clock]
+  set ::port_budget_edge($clock,$side) $edge
+  return $edge
+}
+set core_late [budget_edge clk_core max]
+set core_early [budget_edge clk_core min]
 
 # tile port
 set tile_inputs [get_ports {tile_valid tile_sof tile_data[*]}]
-set_input_delay {*}$core_edge -max 330 $tile_inputs
-set_input_delay {*}$core_edge -min 0 $tile_inputs
-set_output_delay {*}$core_edge -max 330 [get_ports tile_ready]
-set_output_delay {*}$core_edge -min 0 [get_ports tile_ready]
+set_input_delay {*}$core_late -max 330 $tile_inputs
+set_input_delay {*}$core_early -min 0 $tile_inputs
+set_output_delay {*}$core_late -max 330 [get_ports tile_ready]
+set_output_delay {*}$core_early -min 0 [get_ports tile_ready]
 
 # density port
 set density_inputs [get_ports {dens_valid dens_sof dens_sol dens_data[*]}]
-set_input_delay {*}$core_edge -max 300 $density_inputs
-set_input_delay {*}$core_edge -min 0 $density_inputs
-set_output_delay {*}$core_edge -max 300 [get_ports dens_ready]
-set_output_delay {*}$core_edge -min 0 [get_ports dens_ready]
+set_input_delay {*}$core_late -max 300 $density_inputs
+set_input_delay {*}$core_early -min 0 $density_inputs
+set_output_delay {*}$core_late -max 300 [get_ports dens_ready]
+set_output_delay {*}$core_early -min 0 [get_ports dens_ready]
 
 # shot port
-set_input_delay {*}$core_edge -max 300 [get_ports shot_strobe]
-set_input_delay {*}$core_edge -min 0 [get_ports shot_strobe]
-set_output_delay {*}$core_edge -max 300 [get_ports shot_ready]
-set_output_delay {*}$core_edge -min 0 [get_ports shot_ready]
+set_input_delay {*}$core_late -max 300 [get_ports shot_strobe]
+set_input_delay {*}$core_early -min 0 [get_ports shot_strobe]
+set_output_delay {*}$core_late -max 300 [get_ports shot_ready]
+set_output_delay {*}$core_early -min 0 [get_ports shot_ready]
 
 # slot port
 set slot_outputs [get_ports {slot_valid[*] slot_start[*] slot_data[*]}]
-set_output_delay {*}$core_edge -max 260 $slot_outputs
-set_output_delay {*}$core_edge -min 0 $slot_outputs
+set_output_delay {*}$core_late -max 260 $slot_outputs
+set_output_delay {*}$core_early -min 0 $slot_outputs
 
 # ring port
-set ring_edge [at_mean_arrival clk_ring]
+set ring_late [budget_edge clk_ring max]
+set ring_early [budget_edge clk_ring min]
 set ring_inputs [get_ports {ring_in_valid ring_in_data[*]}]
-set_input_delay {*}$ring_edge -max 2500 $ring_inputs
-set_input_delay {*}$ring_edge -min 0 $ring_inputs
+set_input_delay {*}$ring_late -max 2500 $ring_inputs
+set_input_delay {*}$ring_early -min 0 $ring_inputs
 set ring_outputs [get_ports {ring_out_valid ring_out_data[*]}]
-set_output_delay {*}$ring_edge -max 2500 $ring_outputs
-set_output_delay {*}$ring_edge -min 0 $ring_outputs
+set_output_delay {*}$ring_late -max 2500 $ring_outputs
+set_output_delay {*}$ring_early -min 0 $ring_outputs
 
 # scan ports
 # Chain 35 runs through the ring domain and the others through clk_core registers. In function mode
@@ -93,14 +109,14 @@ for {set chain 0} {$chain < 35} {incr chain} {
   lappend core_scan_inputs [get_ports "scan_in\[$chain\]"]
   lappend core_scan_outputs [get_ports "scan_out\[$chain\]"]
 }
-set_input_delay {*}$core_edge -max 260 $core_scan_inputs
-set_input_delay {*}$core_edge -min 0 $core_scan_inputs
-set_output_delay {*}$core_edge -max 260 $core_scan_outputs
-set_output_delay {*}$core_edge -min 0 $core_scan_outputs
-set_input_delay {*}$ring_edge -max 260 [get_ports {scan_in[35]}]
-set_input_delay {*}$ring_edge -min 0 [get_ports {scan_in[35]}]
-set_output_delay {*}$ring_edge -max 260 [get_ports {scan_out[35]}]
-set_output_delay {*}$ring_edge -min 0 [get_ports {scan_out[35]}]
+set_input_delay {*}$core_late -max 260 $core_scan_inputs
+set_input_delay {*}$core_early -min 0 $core_scan_inputs
+set_output_delay {*}$core_late -max 260 $core_scan_outputs
+set_output_delay {*}$core_early -min 0 $core_scan_outputs
+set_input_delay {*}$ring_late -max 260 [get_ports {scan_in[35]}]
+set_input_delay {*}$ring_early -min 0 [get_ports {scan_in[35]}]
+set_output_delay {*}$ring_late -max 260 [get_ports {scan_out[35]}]
+set_output_delay {*}$ring_early -min 0 [get_ports {scan_out[35]}]
 
 # lane chains
 set lane_scan_inputs [lrange $core_scan_inputs 0 31]

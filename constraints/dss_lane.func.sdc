@@ -46,43 +46,59 @@ set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
+# port budgets' reference register
+# Timed with both corners at once, as in the flow's coupled repair, the register nearest the
+# mean arrival can differ from the one that each corner names alone. That repair pins the slow
+# corner's choice for the -max budgets and the fast corner's for the -min budgets in
+# port_reference.
+proc budget_edge {clock side} {
+  if {[info exists ::port_reference($clock,$side)]} {
+    return [list -clock $clock -reference_pin [get_pins $::port_reference($clock,$side)]]
+  }
+  set edge [at_mean_arrival $clock]
+  set ::port_budget_edge($clock,$side) $edge
+  return $edge
+}
+
 # clk_core pins
 # Each core-rate pin gets half the core period. The top's half covers its flop, the 120 ps skew bound
 # into lanes and up to 300 um of buffered wire along the strip. At least the top's launching flop
 # arrives: its clock is balanced on the lanes' mean register arrival, and its fastest clock-to-output
 # is 22 ps at the fast corner with the early derate, ahead of at least the 12 um channel of wire.
-set core_edge [at_mean_arrival clk_core]
+set core_late [budget_edge clk_core max]
+set core_early [budget_edge clk_core min]
 set core_inputs [get_ports {rst_n cfg_mirror cfg_blank shot_strobe}]
-set_input_delay {*}$core_edge -max 370 $core_inputs
-set_input_delay {*}$core_edge -min 20 $core_inputs
+set_input_delay {*}$core_late -max 370 $core_inputs
+set_input_delay {*}$core_early -min 20 $core_inputs
 set core_outputs [get_ports {shot_ready stat_underrun}]
-set_output_delay {*}$core_edge -max 370 $core_outputs
-set_output_delay {*}$core_edge -min 0 $core_outputs
+set_output_delay {*}$core_late -max 370 $core_outputs
+set_output_delay {*}$core_early -min 0 $core_outputs
 
 # slot outputs
 # The top's own 260 ps slot budget, 40 ps of port buffers in the band below the lane and the 120 ps
 # skew bound into lanes make 420 ps. The top's port budget holds data from its mean register
 # arrival on, which is the lanes' too, and the port buffer adds at least 8 ps at the fast corner.
 set slot_outputs [get_ports {slot_valid slot_start slot_data[*]}]
-set_output_delay {*}$core_edge -max 420 $slot_outputs
-set_output_delay {*}$core_edge -min 8 $slot_outputs
+set_output_delay {*}$core_late -max 420 $slot_outputs
+set_output_delay {*}$core_early -min 8 $slot_outputs
 
 # clk_half pins
 # The lane feed and factor buses run up to 275 um along the strip before they drop into the lane, so the
 # top keeps half the clk_half period and the lane's north-edge registers take the other half. The
 # feed's output flops launch no earlier than the core-rate ones.
-set half_edge [at_mean_arrival clk_half]
+set half_late [budget_edge clk_half max]
+set half_early [budget_edge clk_half min]
 set half_inputs [get_ports {cov_valid cov_first cov_pass cov_skip cov_data[*] fac_valid fac_index[*] fac_data[*]}]
-set_input_delay {*}$half_edge -max 740 $half_inputs
-set_input_delay {*}$half_edge -min 20 $half_inputs
-set_output_delay {*}$half_edge -max 740 [get_ports cov_hold]
-set_output_delay {*}$half_edge -min 0 [get_ports cov_hold]
+set_input_delay {*}$half_late -max 740 $half_inputs
+set_input_delay {*}$half_early -min 20 $half_inputs
+set_output_delay {*}$half_late -max 740 [get_ports cov_hold]
+set_output_delay {*}$half_early -min 0 [get_ports cov_hold]
 
 # scan pins
 # In function mode they are constant behind their gates. They keep the other core-rate pins' budget
 # and no credit for the top's flop, since scan mode drives them from the block's ports.
 set scan_inputs [get_ports {scan_mode scan_in[*]}]
-set_input_delay {*}$core_edge -max 370 $scan_inputs
-set_input_delay {*}$core_edge -min 0 $scan_inputs
-set_output_delay {*}$core_edge -max 370 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_edge -min 0 [get_ports {scan_out[*]}]
+set_input_delay {*}$core_late -max 370 $scan_inputs
+set_input_delay {*}$core_early -min 0 $scan_inputs
+set_output_delay {*}$core_late -max 370 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_early -min 0 [get_ports {scan_out[*]}]

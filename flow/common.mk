@@ -35,7 +35,11 @@ export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/clock_tree_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_FREE_INPUTS = scan_en
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none -max_skew 40
+# The leaves aim at 50 ps of slew at the slow corner rather than the libraries' own aim, so
+# that the leaf buffers come out smaller. Built to the libraries' aim, the top's tree took 266
+# buffers and drew 2.73 mW at the workload; the typical corner that sign-off's 60 ps limit
+# reads stays well under the aim.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none -max_skew 40 -max_slew 50
 
 # repair margins, ps: hold keeps room for flat timing across the hierarchy,
 # which reads 4 to 6 ps worse than a level alone

@@ -2,7 +2,8 @@
 # slow corner with every coupling doubled, hold at the fast corner without coupling
 
 foreach name {REPAIR_INPUT REPAIR_OUTPUT REPAIR_SDC REPAIR_SLOW_LIBS REPAIR_FAST_LIBS REPAIR_SLOW_SPEF
-  REPAIR_FAST_SPEF REPAIR_SETUP_MARGIN REPAIR_HOLD_MARGIN REPAIR_DRC REPAIR_RC REPAIR_LAYERS ROUTER_HOOKS} {
+  REPAIR_FAST_SPEF REPAIR_REFERENCE REPAIR_CHECK_HOLD REPAIR_CHECK_SETUP REPAIR_CHECK_NEAR REPAIR_SETUP_MARGIN REPAIR_HOLD_MARGIN REPAIR_PORT_HOLD_MARGIN REPAIR_FINISH_CELLS REPAIR_FINISH_SETUP_FLOOR
+  REPAIR_DRC REPAIR_RC REPAIR_LAYERS ROUTER_HOOKS} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     utl::error FLW 960 "coupled repair: $name is not set"
   }
@@ -19,6 +20,11 @@ foreach lib $::env(REPAIR_FAST_LIBS) {
 }
 read_db $::env(REPAIR_INPUT)
 # the level's functional constraints as sign-off reads them, with the tree built
+# Timing with coupling reads one corner a session, and so does sign-off. The port budgets'
+# reference registers that each corner names on this database are pinned here, the slow one for
+# the -max budgets and the fast one for the -min budgets, since with both corners loaded the
+# budgets named other registers and the lane's port paths read hold 4 ps better than the check.
+source $::env(REPAIR_REFERENCE)
 set ::clock_tree_built 1
 read_sdc $::env(REPAIR_SDC)
 set_propagated_clock [all_clocks]
@@ -43,6 +49,37 @@ proc slack_line {when} {
 
 set block [ord::get_db_block]
 slack_line before
+
+# the check's readings of this database: hold at the fast corner without coupling, setup at the
+# slow corner with the couplings doubled, for every endpoint near the margin
+proc check_readings {file kind column} {
+  set readings {}
+  set channel [open $file]
+  gets $channel
+  while {[gets $channel line] >= 0} {
+    set fields [split $line \t]
+    if {[lindex $fields 0] eq $kind} {
+      dict set readings [lindex $fields 1] [lindex $fields $column]
+    }
+  }
+  close $channel
+  return $readings
+}
+array set check_hold [check_readings $::env(REPAIR_CHECK_HOLD) hold 2]
+array set hold_start [check_readings $::env(REPAIR_CHECK_HOLD) hold 3]
+array set check_setup [check_readings $::env(REPAIR_CHECK_SETUP) setup 2]
+foreach name [array names check_hold] {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    set pin [get_ports -quiet $name]
+  }
+  if {$pin eq ""} {
+    utl::error FLW 966 "coupled repair: the check's endpoint $name is not in the design"
+  }
+  set start_hold($name) [get_property $pin slack_min]
+  set start_setup($name) [get_property $pin slack_max]
+}
+puts "coupled repair: [array size check_hold] endpoints within $::env(REPAIR_HOLD_MARGIN) ps of hold in the check"
 
 # fillers
 set fillers {}
@@ -135,6 +172,87 @@ if {[info exists ::env(HOLD_DELAY_CELLS)] && $::env(HOLD_DELAY_CELLS) ne ""} {
   set_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 }
 slack_line "after hold repair"
+
+# endpoints that timing with coupling reads short of the hold margin
+# Their slack is taken from that check, and each change from this timer's own reading. An
+# endpoint that the repair itself leaves short is added with this timer's reading. Each
+# endpoint that the hold repair leaves short gets one buffer in front of it, the fastest of the
+# candidates that meets the margin and keeps setup at the floor. A path from or to a port keeps
+# the ports' own margin, since flat timing reads it against the level above rather than the
+# budget.
+set finished 0
+set unfinished {}
+foreach path [find_timing_paths -path_delay min -slack_max $::env(REPAIR_HOLD_MARGIN) -group_path_count 1000 \
+  -endpoint_path_count 1] {
+  set pin [get_property $path endpoint]
+  set name [get_full_name $pin]
+  if {![info exists check_hold($name)]} {
+    set hold_start($name) [get_full_name [get_property $path startpoint]]
+    set start_hold($name) [get_property $pin slack_min]
+    set start_setup($name) [get_property $pin slack_max]
+    set check_hold($name) $start_hold($name)
+    set check_setup($name) $start_setup($name)
+  }
+}
+foreach name [array names check_hold] {
+  set pin [get_pins -quiet $name]
+  set port 0
+  if {$pin eq ""} {
+    set pin [get_ports $name]
+    set port 1
+  }
+  set margin $::env(REPAIR_HOLD_MARGIN)
+  if {$port || [get_ports -quiet $hold_start($name)] ne ""} {
+    set margin $::env(REPAIR_PORT_HOLD_MARGIN)
+  }
+  set hold [expr {$check_hold($name) + [get_property $pin slack_min] - $start_hold($name)}]
+  if {$hold >= $margin} {
+    continue
+  }
+  set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+  if {$net eq "NULL" || [$net isDoNotTouch]} {
+    lappend unfinished $name
+    continue
+  }
+  set setup_start [expr {[info exists check_setup($name)] ? $check_setup($name) : $::env(REPAIR_CHECK_NEAR)}]
+  set kept ""
+  foreach cell $::env(REPAIR_FINISH_CELLS) {
+    if {$port} {
+      set buffer [insert_buffer -buffer_cell $cell -net [get_nets -of_objects $pin] -buffer_name hold_finish \
+        -net_name hold_finish_net]
+    } else {
+      set buffer [insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name hold_finish -net_name hold_finish_net]
+    }
+    set hold [expr {$check_hold($name) + [get_property $pin slack_min] - $start_hold($name)}]
+    set setup [expr {$setup_start + [get_property $pin slack_max] - $start_setup($name)}]
+    if {$hold >= $margin && $setup >= $::env(REPAIR_FINISH_SETUP_FLOOR)} {
+      set kept $cell
+      break
+    }
+    remove_buffers [get_full_name $buffer]
+  }
+  if {$kept eq ""} {
+    lappend unfinished $name
+  } else {
+    incr finished
+    puts "coupled repair: $name finished with $kept, checked hold [format %.1f $hold] ps, setup [format %.1f $setup] ps"
+  }
+}
+puts "coupled repair: $finished endpoints finished with a buffer, [llength $unfinished] left short: $unfinished"
+slack_line "after the finishing buffers"
+
+# slew and capacitance after the hold repair
+# The hold repair sizes drivers down for delay, and took one across 163 um of a lane's scan
+# output to a slew of 0.37 ns at the slow corner, over the 0.32 ns limit.
+repair_design -slew_margin 5
+slack_line "after the design repair"
+
+# hold once more, with buffers only
+# The design repair's larger drivers, and a finishing buffer that takes a load off a net
+# shared with another endpoint, can leave hold short again; sizing down is kept out here
+# so that no slew limit is broken afresh.
+repair_timing -hold -skip_size_down -setup_margin $::env(REPAIR_SETUP_MARGIN) -hold_margin $::env(REPAIR_HOLD_MARGIN)
+slack_line "after the second hold repair"
 if {[llength $repeaters] > 0} {
   set_dont_touch [get_cells $repeaters]
   puts "coupled repair: [llength $repeaters] feed repeaters open to resizing"

@@ -492,6 +492,21 @@ foreach net $held {
       }
       foreach stretch [free_stretches $run_low $run_high $cuts] {
         lassign $stretch from to
+        # A shield of an earlier run on this track may end just short of this one, which
+        # the shields' own overlap rule lets through; the two ends then break the
+        # end-of-line rules, so this piece keeps four spacings from it.
+        foreach obstacle [dict get $layer_obstacles $layer_name] {
+          lassign [across_and_along $horizontal $obstacle] o_across_low o_across_high o_run_low o_run_high
+          if {[lindex $obstacle 4] != 1 || $o_across_high <= $band_low || $o_across_low >= $band_high} {
+            continue
+          }
+          if {$o_run_high < $from && $from - $o_run_high < 4 * $spacing} {
+            set from [expr {$o_run_high + 4 * $spacing}]
+          }
+          if {$o_run_low > $to && $o_run_low - $to < 4 * $spacing} {
+            set to [expr {$o_run_low - 4 * $spacing}]
+          }
+        }
         if {$to - $from < $minimum_run} {
           continue
         }
