@@ -221,7 +221,7 @@ the ring keeps passing frames through either reset.
    * - Reset
      - What the block does
    * - ``rst_core_n`` alone
-     - The top's core, half-rate and quarter-rate logic and the four lanes return to reset. Both buffers are emptied, streaming stops at once with ``slot_valid`` low, counts restart and sticky status clears. After release the core asks the ring domain for a reload, and ``tile_ready``, ``dens_ready`` and ``shot_ready`` stay low until the configuration is loaded, at most 10 ``clk_ring`` cycles and 3 ``clk_core`` cycles (71 core cycles) after release when a commit has been made since the last ring reset. Otherwise they wait for the next commit.
+     - The top's core, half-rate and quarter-rate logic and the four lanes return to reset. Both buffers are emptied, streaming stops at once with ``slot_valid`` low, counts restart and sticky status clears. After release the core asks the ring domain for a reload, and ``tile_ready``, ``dens_ready`` and ``shot_ready`` stay low until the configuration is loaded, within the reload bound of Murray-DSS plan (Latencies) when a commit has been made since the last ring reset. Otherwise they wait for the next commit.
    * - ``rst_ring_n`` alone
      - The ring node's registers and the configuration registers return to their reset values and the committed flag clears. Frames for this block leave with bit 6 (not executed) set. The core keeps running on its loaded configuration, and the status transfer restarts after release.
    * - both

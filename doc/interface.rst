@@ -139,8 +139,16 @@ about half of that time while both banks hold frames. A source that makes
 beats at no more than that average must therefore go on making them while
 ``tile_ready`` is low and offer them on consecutive cycles once it rises. A
 source limited to one beat every other cycle must hold at least three beats
-while ``tile_ready`` is low. With a buffer of one beat such a source falls
-behind for good, and about half of the shots are blanked.
+while ``tile_ready`` is low. Here and at the density port, a source's buffer
+counts the beat or sample on the port. Source A puts its next one on the port
+on the edge that takes the previous one, so even a buffer of one can give one
+every cycle. Source B frees the place of a taken one only on the edge after,
+so a buffer of one gives at most one every other cycle. With strobes at the
+full rate and a buffer of one beat, the source above falls behind for good,
+and every shot from the fifth frame on was blanked with source A, and from
+the second frame on with source B. With two beats every shot from the eighth
+or ninth frame on was blanked with either, and with three none over 64 frames
+(Port figures in runs/).
 
 A beat with ``tile_sof`` that is not beat 0 discards the part of the frame
 received so far, starts a new frame with itself and sets the sticky status bit
@@ -165,32 +173,45 @@ per core cycle. It packs samples into words of four and takes one word per
 ``clk_quarter`` cycle. A line of 25 samples occupies seven words, so a map's
 91 words reach the filter on 91 consecutive ``clk_quarter`` cycles. With a
 source that never pauses, the first line of a map that starts after a pause
-is taken in 25 core cycles with ``dens_ready`` high throughout, the second in
-26 to 28, and from the third line of a map on each line takes 28 core cycles,
-of which ``dens_ready`` is low for 3. Such a map passes the port in 360 core
-cycles from its first sample to its last, and maps sent back to back start
-364 core cycles apart.
+(map 0 after a core reset, or a map that waited for its bank) is taken in 25
+core cycles with ``dens_ready`` high throughout, the second in 25 to 28, and
+from the third line of a map on each line takes 28 core cycles, of which
+``dens_ready`` is low for 3. Such a map passes the port in 357 to 360 core
+cycles, counted from the edge that takes its first sample to the edge that
+takes its last. It takes 360 when its first sample is taken on a
+``clk_quarter`` edge, and one cycle less for each core edge by which the first
+sample follows that edge. The map sent right behind it has its first sample
+taken on the next edge, takes 28 core cycles for every line, and passes in
+363. After a core reset only maps 0 and 1 run back to back in this way,
+because map 2 waits for its bank, and later maps start one frame apart (Port
+figures in runs/).
 
 A frame needs its map's 325 samples within its 512 core cycles, which is
 0.635 samples a cycle on average. Because ``dens_ready`` is low at the start
 of each map until its bank is free, a source that is not much faster than
-that must go on making samples while it waits. With strobes at the full rate
-and a source that makes samples at a fixed rate into a buffer, which it
-offers while ``dens_ready`` is high, every shot over 32 frames was unblanked
-with the buffers below (Release 2.2 base in runs/). A source slower than 0.635 samples a cycle falls
-behind whatever it holds.
+that must go on making samples while it waits. The table below is for a
+source that makes samples at a fixed rate into a buffer while the buffer has
+room, and offers them in order while ``dens_ready`` is high, with sources A
+and B and their buffers as at the tile port. With strobes at the full rate,
+every shot over 32 frames was unblanked with the buffers below (Port figures
+in runs/). A source slower than 0.635 samples a cycle falls behind whatever it
+holds.
 
 .. list-table::
    :header-rows: 1
 
    * - Source rate (samples a core cycle)
-     - Smallest buffer
-   * - 0.67 to 1.0
+     - Smallest buffer, source A
+     - Smallest buffer, source B
+   * - 0.6525 to 1.0
      - 1 sample
-   * - 0.64 to 0.66
      - 2 samples
-   * - 0.635
+   * - 0.6425 to 0.65
+     - 2 samples
      - 3 samples
+   * - 0.635 to 0.64
+     - 3 samples
+     - 4 samples
 
 A sample with ``dens_sof`` starts a new map, discarding a map that is not
 complete. After a core reset or a complete map, the next sample is taken as
@@ -286,11 +307,12 @@ start, the lane streams a blanked shot in its place and sets the sticky status
 bit ``underrun``, and the top skips one pass, which sets the sticky status bit
 ``skipped``. If the late pass has not started by then, the top skips that pass
 itself. Otherwise the late shot is dropped when it completes, and the top
-skips the next pass that has not started. That pass's shot, when strobed,
-streams blanked with no new underrun. A pass that starts before the skip is
-decided can be late as well and underrun in its turn, with a skip of its own.
-Each skipped pass gains the 256 cycles that a late shot lost, so shots and
-strobes stay aligned and the stream recovers at the full rate.
+skips the pass after it. The top does not start that pass while the late
+pass's data can still reach the lanes after its shot starts, so the skip falls
+on it. Its shot, when strobed, streams blanked with no new underrun. A late
+pass therefore costs one underrun and one skipped pass. Each skipped pass
+gains the 256 cycles that a late shot lost, so shots and strobes stay aligned
+and the stream recovers at the full rate.
 
 Throughput. The lanes fill a shot in 256 core cycles, as fast as one streams.
 With back-to-back strobes the block sustains one shot every 256 core cycles.
@@ -594,7 +616,7 @@ Where requests meet
    * - strobe with the queue full
      - Ignored; ``strobe_lost``.
    * - strobe for an incomplete shot
-     - Blanked shot and ``underrun``. The late pass is skipped if it has not started, and otherwise the late shot is dropped and the next unstarted pass is skipped and streams blanked.
+     - Blanked shot and ``underrun``. The late pass is skipped if it has not started, and otherwise the late shot is dropped and the pass after it, held back until the late pass has landed, is skipped and streams blanked.
    * - commit against frame boundary
      - A load before the first beat of pass A applies to that frame's lanes; one after applies to the next frame. The same holds for a map's first sample and the filter.
    * - factor bank swap

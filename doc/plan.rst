@@ -350,6 +350,22 @@ these hold:
 - no registered ``cov_hold`` is high
 - at least six ``clk_half`` cycles have passed since the previous start or
   skip, the time in which a start comes back as ``cov_hold``
+- with the skip credit at zero, the previous pass cannot still underrun (see
+  below)
+
+The sequencer keeps a copy of the lanes' shot timing from the strobe that
+lane 0 registers: a shot starts once it is strobed and the shot before it has
+run 256 core cycles, whether its pass has landed or not, exactly as in each
+lane's shot sequencer. A pass's last beat reaches the lanes' pair counts 20
+core cycles after it is sent, and a skip 20 core cycles after it is decided.
+Until then the next start is held while the previous pass's own shot has
+started or can start first, either because the shot before it ends earlier or
+because the lanes are idle with a strobe on its way. The hold lasts until that
+shot's underrun reaches the skip credit, three core cycles after the shot
+starts, or until the pass has landed. A held pass is therefore skipped when the
+pass before it underruns, and started otherwise. At the full shot rate a pass
+lands six core cycles before its shot starts, so the hold costs nothing while
+the stream keeps up.
 
 While the skip credit is nonzero, the pass is sent as ``cov_skip`` instead, the
 credit drops by one and ``skipped`` is set. The credit is 4 bits, saturates at
@@ -514,8 +530,8 @@ the outputs.
      - 109 ``clk_quarter`` cycles (436 core cycles)
    * - commit (the ring edge that takes byte 3) to ``cfg_loaded``
      - at most P + 3T (about 10 core cycles) with no transfer in progress, and 7P + 3T (about 50 core cycles) when a transfer had just started
-   * - release of the core reset to the reloaded configuration
-     - at most 10P + 2T, 70 core cycles (at most 67 measured)
+   * - release of the core reset to ``cfg_loaded``, with a commit made since the last ring reset
+     - at most 12P + T, 82 core cycles (81 measured). ``tile_ready`` and ``dens_ready`` rise on the next edge, at most 12P + 6T (87 core cycles) after the pin rises (85.8 measured, Port figures in runs/).
    * - reset pin rising to release
      - the fourth edge of its clock for the top's units and the ring domain, and the fifth core edge for the lanes
    * - ``stat_underrun`` to ``slot_start`` of the blanked shot
@@ -525,21 +541,34 @@ P is the ``clk_ring`` period and T the ``clk_core`` period. ``cov_hold`` is
 high during reset and falls on the first ``clk_half`` edge after it. Both
 divided clocks rise on the core edge after the divider's reset falls.
 
+The reload bound follows from the status handshake. The ring domain raises
+the status request every 6P, the core captures its status word on the third
+core edge after each rise, and the ring domain takes the word 3P after the
+rise. A word captured up to the release asks for no reload, so the first that
+asks is captured at most 6P + T after the release. Its transfer request rises
+4P after its status request, and the core loads on the third core edge after
+that, at most 10P + T after the release. A commit whose transfer request
+reaches the core before the release loads nothing, and the end of that
+transfer, 6P after its request, drops a reload request raised in the
+meantime. The next status word then asks again, which gives 12P + T.
+``STATUS`` shows the loaded bit with the next status word, at most 9P after
+the load.
+
 Known weaknesses
 ~~~~~~~~~~~~~~~~
 
 Recovery from an underrun is limited by the map latency. The skips let the
 lanes catch up, but map n can start only once pass B of frame n-2 has started
-and then takes 436 core cycles, and pass A of frame n waits for it. A pass
-that is late by less than about 23 core cycles has its successor started
-before the credit of its underrun arrives, and that successor underruns too,
-which costs 512 core cycles more. Recovery therefore depends on where the
+and then takes 436 core cycles, and pass A of frame n waits for it. Each late
+pass costs one underrun and one skipped pass. Recovery depends on where the
 stall ends against the pass boundaries as well as on its length: over tile
-stalls of 600 to 2,000 cycles in steps of 50 it averaged 2,700 core cycles. With
-strobes every 256 cycles from a free-running source, a stall of one port
-starting in frame 4 gives the figures below. Recovery is counted in core
-cycles from the end of the stall to word 0 of the first shot that streams
-unblanked after the last blanked one.
+stalls of 600 to 2,000 cycles in steps of 50 it averaged 2,638 core cycles and
+reached 4,477 after a stall of 1,950. With strobes every 256 cycles from a
+free-running source, a stall of one port starting in frame 4 gives the figures
+below, and strobes sent as soon as ``shot_ready`` is high give the same.
+Recovery is counted in core cycles from the end of the stall to word 0 of the
+first shot that streams unblanked after the last blanked one (Release 2.3 in
+runs/).
 
 .. list-table::
    :header-rows: 1
@@ -548,8 +577,8 @@ unblanked after the last blanked one.
      - Blanked shots
      - Recovery (core cycles)
    * - tile port, 1,200 cycles from beat 0
-     - 8 to 21
-     - 3,179
+     - 8 to 19
+     - 2,667
    * - density port, 800 cycles from sample 100
      - 8 to 14
      - 1,934
@@ -557,8 +586,8 @@ unblanked after the last blanked one.
      - 8 to 17
      - 2,502
    * - density port, 1,200 cycles
-     - 8 to 23
-     - 3,838
+     - 8 to 21
+     - 3,326
    * - density port, 1,400 cycles
      - 8 to 22
      - 3,382
@@ -1466,13 +1495,12 @@ from that lane and sets ``underrun``. At the full strobe rate the writer would
 then stay a shot behind, and all later shots would underrun. Each underrun
 therefore makes the top skip one pass, which sets ``skipped``. If the late
 pass has not started, the top skips that pass itself. Otherwise the late shot
-is dropped when it completes, the top skips the next pass that has not
-started, and that pass streams as one extra blanked shot with no new
-underrun. The skip credit arrives about five core cycles after the strobe,
-while the next pass is decided when the late pass ends, so a pass started in
-between can be late too and underrun with a skip of its own. Either way the
-256 core cycles that each skip frees let the writer catch up, so shots stay
-aligned with their strobes.
+is dropped when it completes, the top skips the pass after it, and that pass
+streams as one extra blanked shot with no new underrun. That pass is held back
+until the late pass has landed or its underrun has reached the skip credit
+(Top pipeline), since started right behind the late pass it would be late
+by as much and underrun in its turn. Either way the 256 core cycles that each
+skip frees let the writer catch up, so shots stay aligned with their strobes.
 
 Throughput goal
 ~~~~~~~~~~~~~~~
@@ -1515,17 +1543,17 @@ The filter takes one four-sample word per ``clk_quarter`` cycle, which is the
 port's rate of at most one sample per core cycle. The last word of a line
 carries one sample, so a map needs at least 91 ``clk_quarter`` cycles (364 core
 cycles) and uses 91 of the 128 in a frame. The remaining 37 cycles absorb gaps
-in the density stream. The port's two-word queue takes the first line of a map
-that follows a pause in 25 core cycles with no low cycle of ``dens_ready``.
-With a source that never pauses, ``dens_ready`` is low for 3 of the 28 core
-cycles of a line from the third line of a map on. A map's 91 words reach the
-filter on consecutive ``clk_quarter`` cycles, 360 core cycles from first word
-to last as measured at the filter. Maps run back to back every 91
-``clk_quarter`` cycles (364 core cycles apart at the port) while banks are free
-and settle at one per 128, the frame rate. Maps and frames pair one to one in
-order. Pass A of frame n waits until map n is complete in bank n mod 2, and
-``dens_ready`` is low at the start of map n until frame n-2 has released bank
-n mod 2, which it does when its pass B starts or is skipped.
+in the density stream. The port's two-word queue sets when ``dens_ready`` is
+low within a map, and the interface gives a map's timing at the port (Density
+port in Murray-DSS interface). A map's 91 words reach the filter on
+consecutive ``clk_quarter`` cycles, 360 core cycles from first word to last.
+After a core reset, with a source that never pauses, maps 0 and 1 reach the
+filter back to back, 91 ``clk_quarter`` cycles (364 core cycles) apart. Map 2
+waits for its bank, and maps then settle at one per 128 ``clk_quarter``
+cycles, the frame rate (Port figures in runs/). Maps and frames pair one to
+one in order. Pass A of frame n waits until map n is complete in bank n mod 2,
+and ``dens_ready`` is low at the start of map n until frame n-2 has released
+bank n mod 2, which it does when its pass B starts or is skipped.
 
 Read path
 ~~~~~~~~~
@@ -1993,7 +2021,7 @@ except the workload drives random values on ``scan_in`` in function mode.
    * - ``+test=ring_reset``
      - ``rst_ring_n`` alone in mid-traffic after one commit, ring frames for this block and further blocks during the reset, and an access in the first cycle after release, then a ring reset in capture mode (``scan_mode`` high, ``scan_en`` low, core in reset) released past the bypassed synchronizer, and both resets and the first commit after scan
    * - ``+test=underrun``
-     - a late shot, the blanked shot, the sticky status, the skipped pass and the alignment of the following shots
+     - a late shot, the blanked shot, the sticky status, the skipped pass and the alignment of the following shots, then tile stalls of 600 to 2,000 cycles and a density stall of 1,200 with strobes as soon as ``shot_ready`` is high, the 1,200-cycle tile stall held to 12 blanked shots and 2,700 core cycles of recovery
    * - ``+test=strobe256``
      - a free-running strobe every 256 core cycles, with recovery after an underrun
    * - ``+test=slow_strobe``
@@ -2101,7 +2129,9 @@ The top's lane clock spines and the reset synchronizers' reset nets are
 routed first, after global routing, each alone on M5 and M6, and held as
 special wires while the rest is routed. VSS wires two tracks out on both sides
 of each run, with the track between them obstructed, are tied by vias to the
-straps they cross. The held nets become ordinary routed nets again before the
+straps they cross. A shield that would end within four spacings of an earlier
+shield on its track stops four spacings from it, which the end-of-line rules
+need. The held nets become ordinary routed nets again before the
 fillers are placed, and the shields stay. No router command draws shields,
 and the router's noise cures stay off. Runs keep 3 um above the lanes, where
 the M5 straps that the shields join begin.
@@ -2141,8 +2171,21 @@ Both levels then repair the routed layout against that measure. A stage
 between the route eco and the final stage extracts the database with every
 coupling kept, repairs setup at the slow corner with the couplings doubled and
 hold at the fast corner without them, legalizes only the changed cells,
-reroutes the touched nets and fills again, in two rounds. Setup keeps 10 ps for
-the reroute. Hold keeps 8 ps in the lane, for flat timing, which reads hold
+reroutes the touched nets and fills again, in two rounds. Each round first
+reads the port budgets' reference registers as timing with coupling names
+them, one corner a session, and pins the slow corner's register for the
+``-max`` budgets and the fast corner's for the ``-min`` budgets in the repair's
+session. Loaded with both corners, or read on the flow's estimates, the budgets
+name other registers, and the lane's port paths read hold 4 ps better than the
+check. The round also runs timing with coupling's own readings of its input
+database, and after the hold repair each endpoint that the check reads short
+of the hold margin, or that the repair itself leaves short, gets one buffer in
+front of it. The buffer is the fastest of ``BUFx2`` in SLVT, LVT and RVT and
+the delay cells that meets the margin with setup at least 5 ps above zero,
+with the check's slack and the repair timer's change. A path from or to a
+port keeps 1 ps in the lane and 3 ps at the top, since flat timing reads it
+against the level above rather than the budget. A design repair of slew and
+capacitance ends the round. Setup keeps 10 ps for the reroute. Hold keeps 8 ps in the lane, for flat timing, which reads hold
 inside a lane 4 to 6 ps worse than the lane alone, and 3 ps at the top, whose
 own paths read the same flat and on the lanes' views. The stage fails on a
 router violation, an unrouted net, or a ``dont_touch`` net whose wires moved
@@ -2160,9 +2203,9 @@ couplings doubled while the repeaters were fixed.
 The lane's hold repair, after the clock tree and in the coupled repair, may
 use the kit's delay cells (``HB1xp67`` to ``HB4xp67``), which the platform
 otherwise keeps from use. They give a hold repair's delay in fewer cells and
-at less power than stacked buffers. At the top they are not used, because their
-weak drive on the longer top nets cost more setup than the repair could win
-back.
+at less power than stacked buffers. At the top only the coupled repair uses
+them, because in the hold repair after the tree their weak drive on the longer
+top nets cost more setup than the repair could win back.
 
 The top's goals are a cell area of at most 6,090 um2 and power at the workload
 of at most 113.4 mW: release 1.2's 113.07 mW, 0.09 mW for about 200 repeaters
@@ -2258,3 +2301,30 @@ The ECO stages, patches and configurations of release 2.1 (``eco/``,
 ``signoff/dss_lane_eco.toml``, ``designs/dss_eco.json``) stay in the tree but
 out of the build and CI. They apply to release 2.0's RTL and run at commit
 2ee73e9.
+
+Release 2.3: one skip per late pass, and the coupled repair read as the check
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.3 places and routes both levels again from RTL. The top's read
+sequencer holds the next pass while the previous one can still land after its
+own shot starts, so that a late pass costs one underrun and one skipped pass
+(Top pipeline, Known weaknesses). The lanes, the model and the arithmetic are
+unchanged.
+
+The coupled repair reads the port budgets against the reference registers that
+timing with coupling names, and finishes the endpoints that it leaves short on
+that check's own readings (Release 2.0 above). A design repair of slew and a
+second, buffer-only hold repair end each round, since the hold repair had
+sized a driver on a lane's scan output down to a slew of 0.37 ns at the slow
+corner. The clock trees' leaves aim at 50 ps of slew at the slow corner, and a
+held net's shield stops four spacings short of an earlier shield on its
+track, which the end-of-line rules need. Built to the libraries' own aim on
+the new placement, the top's tree took 266 buffers, and the top drew
+113.73 mW at the workload against the goal of 113.4 mW.
+
+The layouts of this flow pass timing with coupling in function mode at every
+level, and the lane passes sign-off. The top misses sign-off's IR drop bound
+on VSS (1.56% against 1.5%), the coupling screen fails three nets into SRAMs
+just over its bounds, and the lane's scan-mode hold at ``scan_in[2]`` misses
+by 5.6 ps in timing with coupling (Release 2.3 in runs/). Release 2.3 is not
+declared until these are closed.

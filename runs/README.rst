@@ -353,6 +353,19 @@ and their timing comes from extracted parasitics.
      - 
      - 0
      - 5,425.5
+   * - :doc:`release_2_3`
+     - both levels, release 2.3 run T6 (flow of commit c9d68ac), working
+       checkout
+     - whole sign-off of each level, not recorded: SIGNOFF PASS at the lane;
+       the top meets its goals (113.19 mW) and fails the IR drop bound
+       (1.56% against 1.5%)
+     - 
+     - +83.5 and +21.9
+     - 0
+     - +9.4 and +3.2 (fast)
+     - 
+     - 0
+     - 5,448.4 and 2,237.7
    * - :doc:`base_2_2`
      - both levels, release 2.2 run 8 (delay cells in the top's coupled
        repair), working checkout
@@ -647,7 +660,8 @@ Records of the project's own scripts on the routed levels, which are not
 flow runs: :doc:`clock_report`, :doc:`clock_report_spines`,
 :doc:`flat_timing`, :doc:`flat_timing_spines`, :doc:`coupling`, :doc:`coupling_2_0`,
 :doc:`coupled_timing`, :doc:`mutant_survivors`,
-:doc:`top_cell_growth` and :doc:`top_cell_growth_1_1`. :doc:`recovery` holds
+:doc:`top_cell_growth` and :doc:`top_cell_growth_1_1`. :doc:`port_figures` holds
+the ports' figures measured in simulation for the interface. :doc:`recovery` holds
 release 1.0's figures by stage and power by kind, and the ideas of release 1.1
 with their runs.
 

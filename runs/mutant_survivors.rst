@@ -131,3 +131,29 @@ do, so none was added. The divider simulation, which watches the gate
 outputs inside the block, fails on the mutant ("clk_half rose 1 times and
 clk_quarter 0 times, expected 1 and 1" at the first core edge in scan, 66 of
 894 core edges wrong) and passes on the unmodified RTL.
+
+Release 2.3
+-----------
+
+On release 2.3's RTL the draw catches 26 of 30 and 16 of 20 (86.7% and 80%,
+top's whole sign-off of the working checkout, Release 2.3 in runs/). The
+survivors are the seven above, renumbered by the draw, and one in the read
+sequencer's new logic:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Fault
+     - Why no run sees it
+   * - 90 (control)
+     - ``landing`` loads on both core edges of the ``clk_half`` cycle that
+       holds a pass's last beat or a skip, not only on the one that
+       coincides with the ``clk_half`` edge
+     - The load on the second edge gives the same value, so the count is
+       equal from that edge on. In the core cycle between, the mutant's
+       count differs, but nothing reads it then: on the last beat the hold
+       takes the landing time from ``last_beat`` itself, and with a skip due
+       the skip credit is nonzero, which turns the hold off whatever the
+       count. This was reasoned from the RTL and not proved; the tool's
+       equivalence check did not settle it.
