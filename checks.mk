@@ -165,6 +165,13 @@ power-breakdown-fault:
 	  echo "caught: $$(grep '^FAIL own cells' $(BUILD)/checks/power_breakdown_fault.txt)"; \
 	else echo "NOT CAUGHT: the script failed without naming the bound"; cat $(BUILD)/checks/power_breakdown_fault.txt; exit 1; fi
 
+# the testbench with a checker bound into the design, outside the sign-off bench
+# $(call bound_bench,folder,rtl,checker)
+bound_bench = verilator --binary --timing -j $(THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  -Wno-TIMESCALEMOD --top-module dss_tb -Mdir $(1)/obj -o dss_tb $(2) \
+  $(wildcard macros/*.v) tb/cells/icg_model.v model/dss_model.sv tb/dss_tb.sv $(3) \
+  > $(1)/build.log 2>&1 || (tail -20 $(1)/build.log; exit 1)
+
 # no factor read reaches a bank that a map is still writing: the testbench with a checker bound
 # into the density path, on the runs that keep the density stream busiest
 FACTOR_BANK_DIR ?= $(BUILD)/checks/factor_bank
@@ -172,10 +179,7 @@ FACTOR_BANK_RTL ?= $(RTL)
 FACTOR_BANK_TESTS := workload underrun backpressure strobe256
 factor-bank-check:
 	mkdir -p $(FACTOR_BANK_DIR)
-	verilator --binary --timing -j $(THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-	  -Wno-TIMESCALEMOD --top-module dss_tb -Mdir $(FACTOR_BANK_DIR)/obj -o dss_tb $(FACTOR_BANK_RTL) \
-	  $(wildcard macros/*.v) tb/cells/icg_model.v model/dss_model.sv tb/dss_tb.sv tests/cases/factor_bank_check.sv \
-	  > $(FACTOR_BANK_DIR)/build.log 2>&1 || (tail -20 $(FACTOR_BANK_DIR)/build.log; exit 1)
+	$(call bound_bench,$(FACTOR_BANK_DIR),$(FACTOR_BANK_RTL),tests/cases/factor_bank_check.sv)
 	@fail=0; for test in $(FACTOR_BANK_TESTS); do \
 	  $(FACTOR_BANK_DIR)/obj/dss_tb +test=$$test +period_ns=$(CLK_CORE_NS) > $(FACTOR_BANK_DIR)/$$test.log 2>&1 || fail=1; \
 	  result=$$(grep '^factor bank check:' $(FACTOR_BANK_DIR)/$$test.log); \
@@ -193,10 +197,7 @@ UNDERRUN_CHECK_DIR ?= $(BUILD)/checks/underrun_skip
 UNDERRUN_CHECK_RTL ?= $(RTL)
 underrun-skip-check:
 	mkdir -p $(UNDERRUN_CHECK_DIR)
-	verilator --binary --timing -j $(THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-	  -Wno-TIMESCALEMOD --top-module dss_tb -Mdir $(UNDERRUN_CHECK_DIR)/obj -o dss_tb $(UNDERRUN_CHECK_RTL) \
-	  $(wildcard macros/*.v) tb/cells/icg_model.v model/dss_model.sv tb/dss_tb.sv tests/cases/underrun_skip_check.sv \
-	  > $(UNDERRUN_CHECK_DIR)/build.log 2>&1 || (tail -20 $(UNDERRUN_CHECK_DIR)/build.log; exit 1)
+	$(call bound_bench,$(UNDERRUN_CHECK_DIR),$(UNDERRUN_CHECK_RTL),tests/cases/underrun_skip_check.sv)
 	@log=$(UNDERRUN_CHECK_DIR)/underrun.log; \
 	$(UNDERRUN_CHECK_DIR)/obj/dss_tb +test=underrun +period_ns=$(CLK_CORE_NS) +verilator+error+limit+100 > $$log 2>&1; \
 	grep '%Error' $$log | head -20; grep 'skipped passes, .* faults$$' $$log; \
@@ -205,7 +206,8 @@ underrun-skip-check:
 	  && [ $$(grep -c ' [1-9][0-9]* underruns, .* 0 faults$$' $$log) -eq 4 ]
 
 underrun-skip-fault:
-	sh tests/cases/underrun_skip_fault.sh
+	sh tests/cases/planted_fault.sh underrun-skip-check UNDERRUN_CHECK "s/^                   \&\& !landing_hold;/;/" \
+	  '&& !landing_hold' 'was started rather than skipped'
 
 # the read sequencer's copy of the lanes' shot timing and its landing distance, on the testbench's
 # underrun and core reset runs
@@ -213,10 +215,7 @@ SHOT_COPY_DIR ?= $(BUILD)/checks/shot_copy
 SHOT_COPY_RTL ?= $(RTL)
 shot-copy-check:
 	mkdir -p $(SHOT_COPY_DIR)
-	verilator --binary --timing -j $(THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-	  -Wno-TIMESCALEMOD --top-module dss_tb -Mdir $(SHOT_COPY_DIR)/obj -o dss_tb $(SHOT_COPY_RTL) \
-	  $(wildcard macros/*.v) tb/cells/icg_model.v model/dss_model.sv tb/dss_tb.sv tests/cases/shot_copy_check.sv \
-	  > $(SHOT_COPY_DIR)/build.log 2>&1 || (tail -20 $(SHOT_COPY_DIR)/build.log; exit 1)
+	$(call bound_bench,$(SHOT_COPY_DIR),$(SHOT_COPY_RTL),tests/cases/shot_copy_check.sv)
 	@fail=0; for test in underrun core_reset; do log=$(SHOT_COPY_DIR)/$$test.log; \
 	  $(SHOT_COPY_DIR)/obj/dss_tb +test=$$test +period_ns=$(CLK_CORE_NS) +verilator+error+limit+100 > $$log 2>&1; \
 	  grep '%Error' $$log | head -5; echo "$$test: $$(grep '^shot copy check: [0-9]' $$log)"; \
@@ -225,7 +224,8 @@ shot-copy-check:
 	done; exit $$fail
 
 shot-copy-fault:
-	sh tests/cases/shot_copy_fault.sh
+	sh tests/cases/planted_fault.sh shot-copy-check SHOT_COPY "s/        shot_left <= 8'd255;/        shot_left <= 8'd254;/" \
+	  "shot_left <= 8'd255;" 'the copy starts a shot'
 
 # the register file models report a collision only from each port's 16th clock edge on
 regfile-collision: regfile-collision-sim
