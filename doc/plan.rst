@@ -367,6 +367,12 @@ pass before it underruns, and started otherwise. At the full shot rate a pass
 lands six core cycles before its shot starts, so the hold costs nothing while
 the stream keeps up.
 
+A held pass that starts while the previous pass's shot is neither started nor
+strobed would land up to 20 core cycles after its own shot could start behind
+that shot, so the sequencer then holds the fan-out's ``shot_ready`` low for 18
+core cycles. The strobe that comes after it starts the previous pass's shot
+that much later, and both shots stream complete.
+
 While the skip credit is nonzero, the pass is sent as ``cov_skip`` instead, the
 credit drops by one and ``skipped`` is set. The credit is 4 bits, saturates at
 15 and counts the core cycles in which any lane's ``stat_underrun`` pulse
@@ -391,7 +397,8 @@ after the read.
 
 The strobe fan-out registers ``shot_strobe`` at the port and fans it out to the
 lanes through one register with a bit for each lane. The lanes' ``shot_ready``
-outputs are registered in the top and ANDed. The clock divider and the reset
+outputs are registered in the top and ANDed, with the read sequencer's wait
+after a held pass (Top pipeline). The clock divider and the reset
 pipe are described under Dividers and phase and under Resets.
 
 Density path

@@ -76,6 +76,7 @@ module dss
   logic [LANES-1:0] lane_mirror;
   logic [LANES-1:0] lane_blank;
   logic [LANES-1:0] lane_strobe;
+  logic ready_wait;
   logic [LANES-1:0] lane_ready;
   logic [LANES-1:0] lane_underrun;
 
@@ -175,6 +176,7 @@ module dss
     .lanes_hold(lanes_hold),
     .lane_underrun(lane_underrun),
     .lane_strobe(lane_strobe[0]),
+    .ready_wait(ready_wait),
     .read_active(read_active),
     .read_beat(read_beat),
     .read_pass(read_pass),
@@ -234,6 +236,7 @@ module dss
     .cfg_loaded(cfg_loaded),
     .shot_strobe(shot_strobe),
     .shot_ready(shot_ready),
+    .ready_wait(ready_wait),
     .lane_strobe(lane_strobe),
     .lane_ready(lane_ready),
     .strobe_lost(strobe_lost)

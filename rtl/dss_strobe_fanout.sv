@@ -6,6 +6,7 @@ module dss_strobe_fanout
   input  logic cfg_loaded,
   input  logic shot_strobe,
   output logic shot_ready,
+  input  logic ready_wait,
   output logic [LANES-1:0] lane_strobe,
   input  logic [LANES-1:0] lane_ready,
   output logic strobe_lost
@@ -60,12 +61,13 @@ module dss_strobe_fanout
   // is five edges after the edge that took it
   assign strobe_in_flight = strobe_taken || lane_strobe[0] || (|settle);
 
-  // the clear from the pin lets a strobe held for two cycles be taken once
+  // the clear from the pin lets a strobe held for two cycles be taken once, and the read
+  // sequencer holds readiness low after a late pass start
   always_ff @(posedge clk_core) begin
     if (rst) begin
       shot_ready <= 1'b0;
     end else begin
-      shot_ready <= cfg_loaded && lanes_ready && !strobe_in_flight && !(shot_strobe && shot_ready);
+      shot_ready <= cfg_loaded && lanes_ready && !strobe_in_flight && !ready_wait && !(shot_strobe && shot_ready);
     end
   end
 

@@ -10,6 +10,7 @@ module dss_tile_buffer_sequencer
   input  logic lanes_hold,
   input  logic [LANES-1:0] lane_underrun,
   input  logic lane_strobe,
+  output logic ready_wait,
   output logic read_active,
   output logic read_bank,
   output logic [6:0] read_beat,
@@ -49,10 +50,15 @@ module dss_tile_buffer_sequencer
   logic [4:0] landing_rest;
   logic shot_may_start;
   logic landing_hold;
+  logic late_start;
+  logic start_held;
+  logic held;
+  logic [4:0] ready_count;
 
   localparam int LANDING_CYCLES = 20;
   localparam int SKIP_LANDING_CYCLES = 20;
   localparam int UNDERRUN_CYCLES = 3;
+  localparam int READY_WAIT_CYCLES = 18;
 
   // underrun pulses from the lanes
   always_ff @(posedge clk_core) begin
@@ -155,6 +161,38 @@ module dss_tile_buffer_sequencer
   assign landing_hold = (skip_credit == 4'd0)
                      && (((shots_started == previous_pass) && (last_beat || (landing > 5'(UNDERRUN_CYCLES))) && shot_may_start)
                          || late_shot_started);
+
+  // readiness after a late start
+  // A pass held back for the previous pass and then started while that pass's shot is neither
+  // started nor strobed lands 274 core cycles after its start, and its shot follows the one
+  // before at the earliest 256 core cycles later. The lanes' readiness is therefore held low
+  // for READY_WAIT_CYCLES, so that a strobe taken after it starts that shot late enough.
+  assign start_held = (!read_active || last_beat) && frame_ready && factors_ready && !lanes_hold && (settle == 3'd0)
+                    && landing_hold;
+  assign late_start = pass_start && !phase_odd && held && (shots_started == previous_pass)
+                   && !strobe_pending && !lane_strobe;
+
+  always_ff @(posedge clk_core) begin
+    if (rst) begin
+      held <= 1'b0;
+    end else if (start_due && !phase_odd) begin
+      held <= 1'b0;
+    end else if (start_held) begin
+      held <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (rst) begin
+      ready_count <= '0;
+    end else if (late_start) begin
+      ready_count <= 5'(READY_WAIT_CYCLES);
+    end else if (ready_count != 5'd0) begin
+      ready_count <= ready_count - 5'd1;
+    end
+  end
+
+  assign ready_wait = ready_count != 5'd0;
 
   // pass start
   // settle keeps the next start or skip back until the registered cov_hold of every lane
