@@ -64,16 +64,19 @@ route_eco = $(call stage,$(1),eco,$(call stamp,$(1),route) flow/route_eco.tcl,,$
 # alone, the top on the lanes' views, one corner a session), since for ports the repair's own
 # timer credits the reference register's clock differently: it read one lane output's hold
 # 44 ps better than the check.
-# $(call check_reading,level,round,corner,parasitics,near)
-check_reading = (mkdir -p $(BUILD)/$(1)/coupled/readings_$(2)_$(3) && rm -f $(BUILD)/$(1)/coupled/readings_$(2)_$(3)/near.tsv && \
-  MODE=func CORNER=$(3) VIEW=$(if $(filter dss,$(1)),abstract,lane) REPORT_DIR=$(CURDIR)/$(BUILD)/$(1)/coupled/readings_$(2)_$(3) \
+# The top is read on the lanes' views and flat, where the port budgets can name other reference
+# registers: a top build read tile_data setup 7 ps worse flat, and the repair takes the worse.
+# $(call check_reading,level,round,corner,parasitics,near,view)
+check_reading = (mkdir -p $(BUILD)/$(1)/coupled/readings_$(2)_$(3)$(6) && rm -f $(BUILD)/$(1)/coupled/readings_$(2)_$(3)$(6)/near.tsv && \
+  MODE=func CORNER=$(3) VIEW=$(or $(6),$(if $(filter dss,$(1)),abstract,lane)) REPORT_DIR=$(CURDIR)/$(BUILD)/$(1)/coupled/readings_$(2)_$(3)$(6) \
   TIMING_LIBS='$(if $(filter slow,$(3)),$(SLOW_CELL_LIBS),$(FAST_CELL_LIBS)) $(TOP_MACRO_LIBS)' NEAR_PS=$(5) ENDPOINTS= \
   TOP_NETLIST=$(CURDIR)/$(BUILD)/$(1)/coupled/$(1)_$(2).v TOP_SPEF=$(CURDIR)/$(BUILD)/$(1)/coupled/$(1)_$(2).$(4).spef \
   TOP_SDC=$(CURDIR)/$(dss_SDC) TOP_SPARES=$(CURDIR)/$(BUILD)/$(1)/reports/asap7/$(1)/base/spares.tsv \
-  LANE_NETLIST=$(CURDIR)/$(BUILD)/$(1)/coupled/$(1)_$(2).v LANE_SPEF=$(CURDIR)/$(BUILD)/$(1)/coupled/$(1)_$(2).$(4).spef \
-  LANE_SDC=$(CURDIR)/$(dss_lane_SDC) LANE_SPARES=$(CURDIR)/$(BUILD)/$(1)/reports/asap7/$(1)/base/spares.tsv \
+  LANE_NETLIST=$(CURDIR)/$(if $(6),$(LANE)/6_final.v,$(BUILD)/$(1)/coupled/$(1)_$(2).v) \
+  LANE_SPEF=$(CURDIR)/$(if $(6),$(LANE_COUPLED)/dss_lane.$(4).spef,$(BUILD)/$(1)/coupled/$(1)_$(2).$(4).spef) \
+  LANE_SDC=$(CURDIR)/$(dss_lane_SDC) LANE_SPARES=$(CURDIR)/$(BUILD)/$(if $(6),dss_lane/reports/asap7/dss_lane,$(1)/reports/asap7/$(1))/base/spares.tsv \
   LANE_LIBERTY=$(CURDIR)/$(LANE_VIEWS)/dss_lane_$(3)_$(4).lib \
-  sta -no_init -no_splash -threads 4 -exit scripts/endpoint_readings.tcl > $(BUILD)/$(1)/coupled/readings_$(2)_$(3).log 2>&1)
+  sta -no_init -no_splash -threads 4 -exit scripts/endpoint_readings.tcl > $(BUILD)/$(1)/coupled/readings_$(2)_$(3)$(6).log 2>&1)
 
 # $(call port_reference,level,round,input,side,libraries,parasitics,more environment)
 port_reference = $(call flow_script,$(1),flow/port_reference.tcl,logs/port_reference_$(2)_$(4).log,REFERENCE_INPUT=$(CURDIR)/$(call results,$(1))/$(3) \
@@ -90,12 +93,17 @@ coupled_round = $(call coupled_extraction,$(2)/$(5),$(BUILD)/$(1)/coupled/$(1)_$
   cat $(BUILD)/$(1)/coupled/$(1)_$(4).reference_min.tcl $(BUILD)/$(1)/coupled/$(1)_$(4).reference_max.tcl \
     > $(BUILD)/$(1)/coupled/$(1)_$(4).reference.tcl && \
   grep -h '^port reference' $(BUILD)/$(1)/logs/port_reference_$(4)_*.log && \
-  { $(call check_reading,$(1),$(4),fast,uncoupled,$(3)) & $(call check_reading,$(1),$(4),slow,doubled,50) & wait; } && \
+  { $(call check_reading,$(1),$(4),fast,uncoupled,$(COUPLED_HOLD_NEAR)) & $(call check_reading,$(1),$(4),slow,doubled,50) & \
+    $(if $(filter dss,$(1)),$(call check_reading,$(1),$(4),fast,uncoupled,$(COUPLED_HOLD_NEAR),flat) & \
+    $(call check_reading,$(1),$(4),slow,doubled,50,flat) &) wait; } && \
   [ -s $(BUILD)/$(1)/coupled/readings_$(4)_fast/near.tsv ] && [ -s $(BUILD)/$(1)/coupled/readings_$(4)_slow/near.tsv ] && \
+  $(if $(filter dss,$(1)),[ -s $(BUILD)/$(1)/coupled/readings_$(4)_fastflat/near.tsv ] && \
+    [ -s $(BUILD)/$(1)/coupled/readings_$(4)_slowflat/near.tsv ] &&) \
   $(call flow_script,$(1),flow/coupled_repair.tcl,logs/coupled_repair_$(4).log,REPAIR_INPUT=$(CURDIR)/$(2)/$(5) \
     REPAIR_REFERENCE=$(CURDIR)/$(BUILD)/$(1)/coupled/$(1)_$(4).reference.tcl \
-    REPAIR_CHECK_HOLD=$(CURDIR)/$(BUILD)/$(1)/coupled/readings_$(4)_fast/near.tsv \
-    REPAIR_CHECK_SETUP=$(CURDIR)/$(BUILD)/$(1)/coupled/readings_$(4)_slow/near.tsv REPAIR_CHECK_NEAR=50 \
+    REPAIR_CHECK_HOLD='$(foreach view,_fast $(if $(filter dss,$(1)),_fastflat),$(CURDIR)/$(BUILD)/$(1)/coupled/readings_$(4)$(view)/near.tsv)' \
+    REPAIR_CHECK_SETUP='$(foreach view,_slow $(if $(filter dss,$(1)),_slowflat),$(CURDIR)/$(BUILD)/$(1)/coupled/readings_$(4)$(view)/near.tsv)' REPAIR_CHECK_NEAR=50 \
+    REPAIR_CHECK_HOLD_NEAR=$(COUPLED_HOLD_NEAR) REPAIR_SETUP_CELLS='$(COUPLED_SETUP_CELLS)' \
     REPAIR_OUTPUT=$(CURDIR)/$(2)/$(6) REPAIR_SDC=$(CURDIR)/$($(1)_SDC) REPAIR_SLOW_LIBS='$(or $($(1)_COUPLED_SLOW_LIBS),$($(1)_SLOW_LIBS))' REPAIR_FAST_LIBS='$(or $($(1)_COUPLED_FAST_LIBS),$($(1)_FAST_LIBS))' \
     REPAIR_SLOW_SPEF=$(CURDIR)/$(BUILD)/$(1)/coupled/$(1)_$(4).doubled.spef \
     REPAIR_FAST_SPEF=$(CURDIR)/$(BUILD)/$(1)/coupled/$(1)_$(4).uncoupled.spef \
@@ -119,10 +127,17 @@ COUPLED_FINISH_CELLS := BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R H
   HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 COUPLED_FINISH_SETUP_FLOOR := 5
 
+# The check's hold readings cover endpoints within 30 ps, so that a cell sized up for setup is
+# judged on the check's hold too. Endpoints that the check reads under the setup floor have the
+# buffers on their path sized up to the first of these that reaches it.
+COUPLED_HOLD_NEAR := 30
+COUPLED_SETUP_CELLS := BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL \
+  BUFx6f_ASAP7_75t_SL
+
 coupled_repair = $(call stage,$(1),coupled,$(call stamp,$(1),eco) flow/coupled_repair.tcl flow/port_reference.tcl scripts/endpoint_readings.tcl \
   scripts/flat_timing.tcl flow/wire_path.tcl $(COUPLED_EXTRACTION_SCRIPT) \
   scripts/coupled_spef.py $(ROUTER_HOOKS) $($(1)_SDC) $(or $($(1)_COUPLED_SLOW_LIBS),$($(1)_SLOW_LIBS)) $(or $($(1)_COUPLED_FAST_LIBS),$($(1)_FAST_LIBS)),$(COUPLED_SETUP_MARGIN) $(3) $(SYNTH_DONT_USE) $($(1)_HOLD_DELAY_CELLS) \
-  $(COUPLED_FINISH_CELLS) $(COUPLED_FINISH_SETUP_FLOOR) $($(1)_PORT_HOLD_MARGIN),$(2)/5_route.odb,\
+  $(COUPLED_FINISH_CELLS) $(COUPLED_FINISH_SETUP_FLOOR) $($(1)_PORT_HOLD_MARGIN) $(COUPLED_HOLD_NEAR) $(COUPLED_SETUP_CELLS),$(2)/5_route.odb,\
   mkdir -p $(BUILD)/$(1)/coupled && \
   $(call coupled_round,$(1),$(2),$(3),1,5_route_eco.odb,5_route_coupled_1.odb) && \
   $(call coupled_round,$(1),$(2),$(3),2,5_route_coupled_1.odb,5_route.odb))
@@ -151,7 +166,7 @@ synth-lane:
 # floorplan and placement: the flow's settings count here, so a change to any of them redoes the layout
 place-lane: synth-lane
 	$(call stage,dss_lane,place,$(call stamp,dss_lane,synth) $(dss_lane_SDC) $(LANE_FLOW) \
-	  $(wildcard flow/dss_lane/*.tcl) flow/scan/swap.tcl flow/scan/stitch.tcl flow/strap_clearance.tcl flow/place_repair.tcl flow/place_report.tcl flow/slack_table.tcl flow/spares.tcl flow/spare_list.tcl,\
+	  $(wildcard flow/dss_lane/*.tcl) flow/sram_input_repeaters.tcl flow/scan/swap.tcl flow/scan/stitch.tcl flow/strap_clearance.tcl flow/place_repair.tcl flow/place_report.tcl flow/slack_table.tcl flow/spares.tcl flow/spare_list.tcl,\
 	  ,$(LANE)/3_place.odb,\
 	  mkdir -p $(LANE) && cp $(BUILD)/dss_lane/synth.v $(LANE)/1_2_yosys.v && cp $(dss_lane_SDC) $(LANE)/1_2_yosys.sdc && \
 	  $(call flow,dss_lane,do-1_synth do-floorplan do-place) && \
@@ -164,7 +179,7 @@ cts-lane: place-lane
 
 # global and detailed routing, fill, the final database and GDS
 route-lane: cts-lane
-	$(call stage,dss_lane,route,$(call stamp,dss_lane,cts) flow/global_route_pre.tcl $(ROUTER_HOOKS),,$(LANE)/5_route_unfixed.odb,\
+	$(call stage,dss_lane,route,$(call stamp,dss_lane,cts) flow/global_route_pre.tcl flow/sram_input_repeaters.tcl $(ROUTER_HOOKS),,$(LANE)/5_route_unfixed.odb,\
 	  $(call flow,dss_lane,do-route) && cp $(LANE)/5_route.odb $(LANE)/5_route_unfixed.odb && \
 	  cp $(BUILD)/dss_lane/reports/asap7/dss_lane/base/5_route_drc.rpt $(BUILD)/dss_lane/reports/asap7/dss_lane/base/5_route_drc_unfixed.rpt)
 	$(call route_eco,dss_lane,$(LANE))
@@ -219,7 +234,7 @@ synth-top: abstract-lane
 
 place-top: synth-top
 	$(call stage,dss,place,$(call stamp,dss,synth) $(dss_SDC) $(TOP_FLOW) $(LANE_ABSTRACT) \
-	  $(wildcard flow/dss/*.tcl) flow/wire_path.tcl flow/scan/swap.tcl flow/scan/stitch.tcl flow/strap_clearance.tcl flow/place_repair.tcl flow/place_report.tcl flow/slack_table.tcl flow/spares.tcl flow/spare_list.tcl \
+	  $(wildcard flow/dss/*.tcl) flow/sram_input_repeaters.tcl flow/wire_path.tcl flow/scan/swap.tcl flow/scan/stitch.tcl flow/strap_clearance.tcl flow/place_repair.tcl flow/place_report.tcl flow/slack_table.tcl flow/spares.tcl flow/spare_list.tcl \
 	  flow/fanout_tree.tcl $(ROUTER_HOOKS),\
 	  ,$(TOP)/3_place.odb,\
 	  mkdir -p $(TOP) && cp $(BUILD)/dss/synth.v $(TOP)/1_2_yosys.v && cp $(dss_SDC) $(TOP)/1_2_yosys.sdc && \
@@ -232,7 +247,7 @@ cts-top: place-top
 	  $(call flow,dss,do-cts LANE_VIEWS=$(CURDIR)/$(LANE_VIEWS)))
 
 route-top: cts-top
-	$(call stage,dss,route,$(call stamp,dss,cts) flow/global_route_pre.tcl $(ROUTER_HOOKS),,$(TOP)/5_route_unfixed.odb,\
+	$(call stage,dss,route,$(call stamp,dss,cts) flow/global_route_pre.tcl flow/sram_input_repeaters.tcl $(ROUTER_HOOKS),,$(TOP)/5_route_unfixed.odb,\
 	  $(call flow,dss,do-route LANE_VIEWS=$(CURDIR)/$(LANE_VIEWS)) && cp $(TOP)/5_route.odb $(TOP)/5_route_unfixed.odb && \
 	  cp $(BUILD)/dss/reports/asap7/dss/base/5_route_drc.rpt $(BUILD)/dss/reports/asap7/dss/base/5_route_drc_unfixed.rpt)
 	$(call route_eco,dss,$(TOP))

@@ -2,7 +2,7 @@
 # slow corner with every coupling doubled, hold at the fast corner without coupling
 
 foreach name {REPAIR_INPUT REPAIR_OUTPUT REPAIR_SDC REPAIR_SLOW_LIBS REPAIR_FAST_LIBS REPAIR_SLOW_SPEF
-  REPAIR_FAST_SPEF REPAIR_REFERENCE REPAIR_CHECK_HOLD REPAIR_CHECK_SETUP REPAIR_CHECK_NEAR REPAIR_SETUP_MARGIN REPAIR_HOLD_MARGIN REPAIR_PORT_HOLD_MARGIN REPAIR_FINISH_CELLS REPAIR_FINISH_SETUP_FLOOR
+  REPAIR_FAST_SPEF REPAIR_REFERENCE REPAIR_CHECK_HOLD REPAIR_CHECK_SETUP REPAIR_CHECK_NEAR REPAIR_SETUP_MARGIN REPAIR_HOLD_MARGIN REPAIR_PORT_HOLD_MARGIN REPAIR_FINISH_CELLS REPAIR_FINISH_SETUP_FLOOR REPAIR_CHECK_HOLD_NEAR REPAIR_SETUP_CELLS
   REPAIR_DRC REPAIR_RC REPAIR_LAYERS ROUTER_HOOKS} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     utl::error FLW 960 "coupled repair: $name is not set"
@@ -51,23 +51,34 @@ set block [ord::get_db_block]
 slack_line before
 
 # the check's readings of this database: hold at the fast corner without coupling, setup at the
-# slow corner with the couplings doubled, for every endpoint near the margin
-proc check_readings {file kind column} {
+# slow corner with the couplings doubled, for every endpoint near the margin, in each view read
+# (the top's on the lanes' views and flat); an endpoint keeps its worst reading and that
+# reading's startpoint, and the lanes' own endpoints of the flat view are left to the lanes
+proc check_readings {files kind} {
   set readings {}
-  set channel [open $file]
-  gets $channel
-  while {[gets $channel line] >= 0} {
-    set fields [split $line \t]
-    if {[lindex $fields 0] eq $kind} {
-      dict set readings [lindex $fields 1] [lindex $fields $column]
+  foreach file $files {
+    set channel [open $file]
+    gets $channel
+    while {[gets $channel line] >= 0} {
+      set fields [split $line \t]
+      lassign $fields check endpoint slack start
+      if {$check ne $kind || [regexp {^u_lane\d+/} $endpoint]} {
+        continue
+      }
+      if {![dict exists $readings $endpoint] || $slack < [lindex [dict get $readings $endpoint] 0]} {
+        dict set readings $endpoint [list $slack $start]
+      }
     }
+    close $channel
   }
-  close $channel
   return $readings
 }
-array set check_hold [check_readings $::env(REPAIR_CHECK_HOLD) hold 2]
-array set hold_start [check_readings $::env(REPAIR_CHECK_HOLD) hold 3]
-array set check_setup [check_readings $::env(REPAIR_CHECK_SETUP) setup 2]
+foreach {name reading} [check_readings $::env(REPAIR_CHECK_HOLD) hold] {
+  lassign $reading check_hold($name) hold_start($name)
+}
+foreach {name reading} [check_readings $::env(REPAIR_CHECK_SETUP) setup] {
+  set check_setup($name) [lindex $reading 0]
+}
 foreach name [array names check_hold] {
   set pin [get_pins -quiet $name]
   if {$pin eq ""} {
@@ -79,7 +90,19 @@ foreach name [array names check_hold] {
   set start_hold($name) [get_property $pin slack_min]
   set start_setup($name) [get_property $pin slack_max]
 }
-puts "coupled repair: [array size check_hold] endpoints within $::env(REPAIR_HOLD_MARGIN) ps of hold in the check"
+foreach name [array names check_setup] {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    set pin [get_ports -quiet $name]
+  }
+  if {$pin eq ""} {
+    utl::error FLW 966 "coupled repair: the check's endpoint $name is not in the design"
+  }
+  set setup_own($name) [get_property $pin slack_max]
+  set setup_hold_own($name) [get_property $pin slack_min]
+}
+puts "coupled repair: [array size check_hold] endpoints within $::env(REPAIR_CHECK_HOLD_NEAR) ps of hold and\
+  [array size check_setup] within $::env(REPAIR_CHECK_NEAR) ps of setup in the check"
 
 # fillers
 set fillers {}
@@ -164,6 +187,90 @@ global_route -start_incremental
 repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning \
   {*}$setup_options {*}[router_hook routed_repair]
 slack_line "after setup repair"
+
+# endpoints that timing with coupling reads short of setup
+# On ports this timer credits the reference register's clock path, which the check does not, so
+# that it can pass a path that the check fails: a lane output read -0.5 ps in the check after the
+# hold repair after the tree had made its port buffer a delay cell. Each endpoint that the check
+# reads under the setup floor, counted from the check's reading and this timer's change since,
+# has the buffers on its path sized up, from the endpoint back, to the first of the setup cells
+# that brings it to the floor with its hold, read the same way, at its margin. A buffer so sized
+# is held until the round ends, so that no hold repair sizes it down again.
+set setup_held {}
+proc setup_finish {when} {
+  global check_setup setup_own setup_hold_own check_hold start_hold setup_held
+  set block [ord::get_db_block]
+  set floor $::env(REPAIR_FINISH_SETUP_FLOOR)
+  set sized 0
+  set short {}
+  foreach name [array names check_setup] {
+    set pin [get_pins -quiet $name]
+    set port 0
+    if {$pin eq ""} {
+      set pin [get_ports $name]
+      set port 1
+    }
+    set setup [expr {$check_setup($name) + [get_property $pin slack_max] - $setup_own($name)}]
+    if {$setup >= $floor} {
+      continue
+    }
+    set path [lindex [find_timing_paths -to $pin -path_delay max -group_path_count 1 -endpoint_path_count 1] 0]
+    set from_port [expr {$port || [get_ports -quiet [get_full_name [get_property $path startpoint]]] ne ""}]
+    set margin [expr {$from_port ? $::env(REPAIR_PORT_HOLD_MARGIN) : $::env(REPAIR_HOLD_MARGIN)}]
+    set buffers {}
+    foreach point [get_property $path points] {
+      set step [get_property $point pin]
+      if {[get_ports -quiet [get_full_name $step]] ne ""} {
+        continue
+      }
+      set inst [$block findInst [get_name [get_cells -of_objects $step]]]
+      if {$inst eq "NULL" || [$inst isDoNotTouch] || [lsearch -exact $buffers $inst] >= 0} {
+        continue
+      }
+      set cell [get_lib_cells -of_objects [get_cells -of_objects $step]]
+      if {[get_property $cell is_buffer]} {
+        set buffers [linsert $buffers 0 $inst]
+      }
+    }
+    foreach inst $buffers {
+      set original [[$inst getMaster] getName]
+      set best $original
+      set best_setup $setup
+      foreach cell $::env(REPAIR_SETUP_CELLS) {
+        replace_cell [$inst getName] $cell
+        set trial [expr {$check_setup($name) + [get_property $pin slack_max] - $setup_own($name)}]
+        if {[info exists check_hold($name)]} {
+          set hold [expr {$check_hold($name) + [get_property $pin slack_min] - $start_hold($name)}]
+        } else {
+          set hold [expr {$::env(REPAIR_CHECK_HOLD_NEAR) + [get_property $pin slack_min] - $setup_hold_own($name)}]
+        }
+        if {$hold >= $margin && $trial > $best_setup} {
+          set best $cell
+          set best_setup $trial
+        }
+        if {$hold >= $margin && $trial >= $floor} {
+          break
+        }
+      }
+      replace_cell [$inst getName] $best
+      if {$best ne $original} {
+        incr sized
+        $inst setDoNotTouch 1
+        lappend setup_held $inst
+        puts "coupled repair: $name setup [format %.1f $setup] ps, [$inst getName] $original to $best, [format %.1f $best_setup] ps"
+        set setup $best_setup
+      }
+      if {$setup >= $floor} {
+        break
+      }
+    }
+    if {$setup < $floor} {
+      lappend short $name
+    }
+  }
+  puts "coupled repair, $when: $sized buffers sized up for setup, [llength $short] endpoints left short: $short"
+}
+setup_finish "setup finishing"
 if {[info exists ::env(HOLD_DELAY_CELLS)] && $::env(HOLD_DELAY_CELLS) ne ""} {
   unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 }
@@ -253,6 +360,10 @@ slack_line "after the design repair"
 # so that no slew limit is broken afresh.
 repair_timing -hold -skip_size_down -setup_margin $::env(REPAIR_SETUP_MARGIN) -hold_margin $::env(REPAIR_HOLD_MARGIN)
 slack_line "after the second hold repair"
+setup_finish "setup finishing after the hold repairs"
+foreach inst $setup_held {
+  $inst setDoNotTouch 0
+}
 if {[llength $repeaters] > 0} {
   set_dont_touch [get_cells $repeaters]
   puts "coupled repair: [llength $repeaters] feed repeaters open to resizing"

@@ -16,4 +16,9 @@ if {[info exists ::env(REPEATER_RUN)]} {
   source $::env(FLOW_DIR)/dss/feed_repeaters.tcl
   detailed_placement
   source $::env(FLOW_DIR)/dss/reset_ties.tcl
+} else {
+  # the lane's repeaters at the SRAMs' inputs, for nets that the repair and the hold repair
+  # after the tree widened
+  source $::env(FLOW_DIR)/sram_input_repeaters.tcl
+  detailed_placement
 }

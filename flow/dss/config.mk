@@ -68,6 +68,7 @@ export TREE_LIMIT_SHARE = 0.7
 # routed wire, the most on any net into the lanes of releases 1.1 and 2.0
 export REPEATER_RUN = 40
 export REPEATER_CELL = BUFx2_ASAP7_75t_R
+export SRAM_REPEATER_RUN = 40
 
 # clock tree and after: hold repair also covers scan mode's port hold
 export HOLD_CONSTRAINTS_TCL = $(FLOW_DIR)/dss/scan_port_hold.tcl

@@ -189,7 +189,10 @@ while {[llength $queue] > 0} {
 # The loads of a reset net that lie more than REPEATER_RUN from its driver are
 # taken by side, east and west, and each side's get a repeater that run
 # towards their centre, or at it where that is nearer; the repeater's own net is
-# looked at again. Chains per pin would leave the driver with one repeater
+# looked at again. Where the loads lie both ways and the two reaches add up to
+# more than the run, each side gets half of it: a reset pipe register with
+# repeaters 36 um west and 43 um east drove 85 um of wire and 10.5 fF of
+# coupling at a share of 0.65. Chains per pin would leave the driver with one repeater
 # every way and a net of twice the run. Every load counts here, the gates that
 # take the reset as well as the tree's own cells, since a net that ends on
 # gates far from its buffer gathers as much coupling as one that goes on.
@@ -213,10 +216,23 @@ while {[llength $reset_nets] > 0 && $rounds < 10000} {
     continue
   }
   lassign $driver driver_name driver_master x0 y0
+  # a driver with loads both ways carries both legs on its net, so that each side then gets
+  # half the run
+  set reach [dict create east 0 west 0]
+  foreach iterm [far_loads $net] {
+    lassign [$iterm getAvgXY] found x1 y1
+    set side [expr {$x1 >= $x0 ? "east" : "west"}]
+    dict set reach $side [expr {max([dict get $reach $side], abs($x1 - $x0) + abs($y1 - $y0))}]
+  }
+  set limit $run
+  if {[dict get $reach east] > 0 && [dict get $reach west] > 0 &&
+      [dict get $reach east] + [dict get $reach west] > $run} {
+    set limit [expr {$run / 2}]
+  }
   set sides [dict create]
   foreach iterm [far_loads $net] {
     lassign [$iterm getAvgXY] found x1 y1
-    if {abs($x1 - $x0) + abs($y1 - $y0) > $run} {
+    if {abs($x1 - $x0) + abs($y1 - $y0) > $limit} {
       dict lappend sides [expr {$x1 >= $x0 ? "east" : "west"}] [list $iterm $x1 $y1]
     }
   }
@@ -241,7 +257,7 @@ while {[llength $reset_nets] > 0 && $rounds < 10000} {
     }
     set centre_x [expr {round($x_sum / [llength $far])}]
     set centre_y [expr {round($y_sum / [llength $far])}]
-    set along [expr {min($run, abs($centre_x - $x0) + abs($centre_y - $y0))}]
+    set along [expr {min($limit, abs($centre_x - $x0) + abs($centre_y - $y0))}]
     lassign [leg_point $x0 $y0 $centre_x $centre_y $along 0] x y
     set repeater [place_repeater $cell $dbu $loads $x $y]
     lappend repeaters $repeater
@@ -260,3 +276,6 @@ foreach inst $held_loads {
   set_dont_touch [get_cells [$inst getName]]
 }
 puts "feed repeaters: $feed_count lane and SRAM input pins over $::env(REPEATER_RUN) um from their driver, $feed_repeaters repeaters; $long_nets reset tree nets with loads beyond it, [expr {[llength $repeaters] - $feed_repeaters}] repeaters"
+
+# the SRAMs' inputs on nets that spread wide, past the legs counted here
+source $::env(FLOW_DIR)/sram_input_repeaters.tcl

@@ -29,10 +29,25 @@ set root_box [lindex [$clock_root getBoundaries] 0]
 set core_left [[$block getCoreArea] xMin]
 set clear_left [expr {[$root_box xMin] + 2 * $dbu}]
 set clear_right [expr {[$root_box xMax] - 2 * $dbu}]
+set root_offsets {}
 foreach fraction {0.25 0.75} {
   set strap_x [expr {$clear_left + $fraction * ($clear_right - $clear_left)}]
+  lappend root_offsets [format %.3f [expr {($strap_x - $core_left) / $dbu}]]
   add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(STRAP_PITCH) \
-    -offset [format %.3f [expr {($strap_x - $core_left) / $dbu}]] -number_of_straps 1
+    -offset [lindex $root_offsets end] -number_of_straps 1
+}
+
+# The channel between the last tile SRAM and the first line buffers begins 0.08 um to the right
+# of a VSS strap, so its VSS rails had one via stack, 5.4 um from their west end, and dropped
+# 1.56% under a clock buffer there. A supply with fewer than two stacks in a row piece between two
+# SRAMs gets one
+# more strap of its own (flow/dss/rail_stacks.tcl).
+source [file join [file dirname [info script]] rail_stacks.tcl]
+foreach entry [rail_stack_straps $root_offsets] {
+  lassign $entry supply offset left right rows stacks
+  add_pdn_stripe -grid top -layer M5 -width 0.12 -pitch $::env(STRAP_PITCH) -offset $offset \
+    -number_of_straps 1 -nets $supply
+  puts "power grid: $supply strap at $offset um for the rows from $left to $right, which had $stacks stack"
 }
 
 # M7 straps are one track wide and start on a track, so each covers that track

@@ -24,6 +24,9 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
 export PLACE_DENSITY = 0.70
+# repeaters at the SRAMs' inputs on nets wider than this (flow/sram_input_repeaters.tcl)
+export SRAM_REPEATER_RUN = 40
+export REPEATER_CELL = BUFx2_ASAP7_75t_R
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/dss_lane/post_global_place.tcl
 export SCAN_CHAINS = 0 8 {clk_core clk_half}
 # scan_mode reaches only the chains' end gates here, so the flow times it free
@@ -35,4 +38,7 @@ export CLOCK_BALANCE = clk_core clk_half
 export CLOCK_DELAY_CELL = BUFx4f_ASAP7_75t_R
 # the hold repair after the tree may use the delay cells, which cost less power per unit of
 # delay than the buffers it otherwise stacks (flow/clock_tree_post.tcl)
+# clock tree and after: hold repair also covers scan mode at the scan inputs
+export HOLD_CONSTRAINTS_TCL = $(FLOW_DIR)/dss_lane/scan_port_hold.tcl
+export SCAN_PORT_HOLD_PS = 15
 export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
