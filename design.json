@@ -70,7 +70,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 3,
+    "seconds": 6,
     "plusargs": [
       "+test=workload",
       "+test=core_reset",

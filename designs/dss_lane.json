@@ -63,7 +63,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 3,
+    "seconds": 6,
     "instance": "dut.u_lane0",
     "plusargs": [
       "+test=workload",

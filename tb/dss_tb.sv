@@ -38,7 +38,8 @@ module dss_tb;
     STROBE_ASAP,
     STROBE_IDLE,
     STROBE_PERIODIC,
-    STROBE_RANDOM
+    STROBE_RANDOM,
+    STROBE_LANDING
   } strobe_mode_t;
 
   typedef struct packed {
@@ -698,6 +699,15 @@ module dss_tb;
   longint  tile_stall_cycles = 0;
   longint  tile_stall_end = -1;
 
+  // landing pauses, by frame, from the given beat or sample to the end edge
+  localparam int LANDING_TILE_BEAT = 32;
+  localparam int LANDING_DENSITY_SAMPLE = 250;
+  localparam longint LANDING_OPEN = 64'd1 << 40;
+  longint  tile_pause_end [int];
+  longint  tile_pause_begin [int];
+  longint  dens_pause_end [int];
+  longint  dens_pause_begin [int];
+
   // density source
   bit      dens_enable = 1'b0;
   int      dens_gap_percent = 0;
@@ -728,6 +738,7 @@ module dss_tb;
   bit      strobe_lost_unknown = 1'b0;
   longint  strobe_taken_edge = -1;
   longint  strobe_edges [$];
+  int      landing_strobe_offset [int];
 
   // shot scoreboard
   int      shots_checked_total = 0;
@@ -738,6 +749,7 @@ module dss_tb;
   int      shots_blank = 0;
   int      blank_numbers [$];
   int      result_of_shot [int];
+  int      blank_lanes_of_shot [int];
   longint  strobe_edge_of_shot [int];
   longint  start_edge_of_shot [int];
   longint  last_scheduled_end = -1000;
@@ -849,6 +861,7 @@ module dss_tb;
     shots_checked_total++;
     all_blank = 1'b1;
     any_blank = 1'b0;
+    blank_lanes_of_shot[number] = 0;
     for (int lane = 0; lane < LANES; lane++) begin
       lane_blank[lane] = 1'b1;
       for (int w = 0; w < SHOT_WORDS; w++)
@@ -856,6 +869,8 @@ module dss_tb;
           lane_blank[lane] = 1'b0;
       all_blank &= lane_blank[lane];
       any_blank |= lane_blank[lane];
+      if (lane_blank[lane])
+        blank_lanes_of_shot[number]++;
     end
 
     frame_known = (number / 2 < frames.size());
@@ -1077,6 +1092,12 @@ module dss_tb;
       tile_stall_end = core_edge + tile_stall_cycles;
     if (send && tile_stall_end >= 0 && core_edge < tile_stall_end)
       send = 1'b0;
+    if (send && tile_pause_end.exists(tile_frame) && tile_beat == LANDING_TILE_BEAT
+        && core_edge < tile_pause_end[tile_frame]) begin
+      if (!tile_pause_begin.exists(tile_frame))
+        tile_pause_begin[tile_frame] = core_edge;
+      send = 1'b0;
+    end
     if (send && tile_gap_percent > 0 && $urandom_range(99, 0) < tile_gap_percent)
       send = 1'b0;
     if (!send) begin
@@ -1136,6 +1157,12 @@ module dss_tb;
       dens_stall_end = core_edge + dens_stall_cycles;
     if (send && dens_stall_end >= 0 && core_edge < dens_stall_end)
       send = 1'b0;
+    if (send && dens_pause_end.exists(dens_map) && dens_sample == LANDING_DENSITY_SAMPLE
+        && core_edge < dens_pause_end[dens_map]) begin
+      if (!dens_pause_begin.exists(dens_map))
+        dens_pause_begin[dens_map] = core_edge;
+      send = 1'b0;
+    end
     if (send && dens_gap_percent > 0 && $urandom_range(99, 0) < dens_gap_percent)
       send = 1'b0;
     if (!send) begin
@@ -1204,6 +1231,15 @@ module dss_tb;
           if (shot_ready !== 1'b1)
             fail($sformatf("strobe %0d of the free-running source found shot_ready low", shots_taken));
         end
+      end
+      // as soon as ready, except that a held shot is strobed no earlier than its offset from the last
+      // word of the shot before it
+      STROBE_LANDING: begin
+        strobe = room && shot_ready === 1'b1;
+        if (landing_strobe_offset.exists(shots_taken))
+          strobe &= start_edge_of_shot.exists(shots_taken - 1)
+                    && core_edge + 1 >= start_edge_of_shot[shots_taken - 1] + SHOT_WORDS - 1
+                                        + landing_strobe_offset[shots_taken];
       end
       STROBE_RANDOM: begin
         if (strobe_timer > 0)
@@ -1280,6 +1316,12 @@ module dss_tb;
     strobe_edge_of_shot.delete();
     start_edge_of_shot.delete();
     result_of_shot.delete();
+    blank_lanes_of_shot.delete();
+    landing_strobe_offset.delete();
+    tile_pause_end.delete();
+    tile_pause_begin.delete();
+    dens_pause_end.delete();
+    dens_pause_begin.delete();
     strobe_lost_expected = 1'b0;
     strobe_lost_unknown = 1'b0;
     strobe_periodic_start = -1;
@@ -1330,8 +1372,10 @@ module dss_tb;
     $finish;
   endtask
 
+  // a run may set its own limit at time 0
   initial begin
-    #(watchdog_ns * 1ns);
+    #1ns;
+    #((watchdog_ns - 1) * 1ns);
     fail($sformatf("watchdog: run %s did not finish in %0d ns", test_name, watchdog_ns));
     finish_run();
   end
@@ -2072,6 +2116,313 @@ module dss_tb;
     stall_at_full_rate(1'b1, 1200, 16);
   endtask
 
+  // landing of a late pass
+  // A point pauses the tile source at beat LANDING_TILE_BEAT of frame f, or the density source at
+  // sample LANDING_DENSITY_SAMPLE of map f, until the pass is due the given number of edges after the
+  // last word of shot 2f - 1, by the shortest path from the end of the pause. The end is placed once
+  // shot 2f - 2 is strobed, since shot 2f - 1 follows it with no gap. Shot 2f is strobed from the given
+  // offset from that last word on, and every other shot as soon as shot_ready is high.
+  typedef struct {
+    bit     density_port;
+    bit     in_stream;
+    int     due;
+    int     strobe_offset;
+    int     frame;
+    longint last_word;
+    longint pause;
+    longint gap;
+    bit     late;
+  } landing_point_t;
+
+  localparam longint LANDING_WAIT_LIMIT = 6000;
+  localparam int LANDING_FAILURES_SHOWN = 20;
+  localparam int LANDING_FIRST_FRAME = 2;
+
+  // time from the end of a pause to the landing of the pass: the rest of the frame at a beat a cycle,
+  // or about 200 cycles for the map's last three lines, its factors and their first band in the lanes,
+  // then 128 beats every other cycle and 20 cycles to the lanes. The tile figure is the shortest path.
+  localparam longint TILE_PAUSE_TO_LANDING = (TILE_BEATS - LANDING_TILE_BEAT) + 254 + 20;
+  localparam longint DENSITY_PAUSE_TO_LANDING = 200 + 254 + 20;
+
+  // strobes after the pass is due, from its floor to past the 18 cycles of held readiness
+  localparam int LANDING_STROBE_AFTER = 4;
+  localparam int LANDING_DUE_FIRST = -8;
+  localparam int LANDING_DUE_LAST = 20;
+  localparam int LANDING_GAP_TOP = 24;
+
+  landing_point_t landing_points [$];
+  bit      landing_stopped = 1'b0;
+  bit      landing_segment_over = 1'b0;
+  int      landing_stop_index = -1;
+  int      landing_points_failed = 0;
+  int      landing_points_late = 0;
+
+  task automatic landing_stop(string message);
+    fail(message);
+    landing_stopped = 1'b1;
+  endtask
+
+  // pause ends, in order, each once its pause has begun and shot 2f - 2 is strobed
+  task automatic landing_place(int first);
+    longint deadline;
+    longint resume;
+    longint begin_edge;
+    int frame;
+    for (int k = first; k < landing_points.size(); k++) begin
+      frame = landing_points[k].frame;
+      deadline = core_edge + LANDING_WAIT_LIMIT;
+      forever begin
+        if (landing_stopped || landing_segment_over)
+          return;
+        if ((landing_points[k].density_port ? dens_pause_begin.exists(frame) : tile_pause_begin.exists(frame))
+            && shots_taken > 2 * frame - 2)
+          break;
+        if (core_edge > deadline) begin
+          landing_stop($sformatf("frame %0d: no pause began within %0d cycles", frame, LANDING_WAIT_LIMIT));
+          return;
+        end
+        @(posedge clk_core);
+      end
+      landing_points[k].last_word = start_edge_of_shot[2 * frame - 2] + 2 * SHOT_WORDS - 1;
+      resume = landing_points[k].last_word + landing_points[k].due
+               - (landing_points[k].density_port ? DENSITY_PAUSE_TO_LANDING : TILE_PAUSE_TO_LANDING);
+      begin_edge = landing_points[k].density_port ? dens_pause_begin[frame] : tile_pause_begin[frame];
+      landing_points[k].pause = resume - begin_edge;
+      if (resume <= core_edge + 1) begin
+        landing_stop($sformatf("frame %0d: the pause cannot end on edge %0d, which has passed", frame, resume));
+        return;
+      end
+      if (landing_points[k].density_port)
+        dens_pause_end[frame] = resume;
+      else
+        tile_pause_end[frame] = resume;
+    end
+  endtask
+
+  function automatic string landing_form(landing_point_t point);
+    if (point.in_stream)
+      return "strobe in the stream";
+    return point.density_port ? "density pause" : "tile pause";
+  endfunction
+
+  // Pause points: shots 2f - 1 to 2f + 1 correct, and no underrun, skip or lost strobe. A point with
+  // its strobe in the stream: shots 2f - 1 and 2f + 2 correct, and shots 2f and 2f + 1 either both
+  // correct with no underrun or skip, or both blanked in every lane with an underrun and a skip. STATUS
+  // is read while shot 2f + 1 streams, before a later point can change it.
+  task automatic landing_judge(int first);
+    longint deadline;
+    logic [7:0] status;
+    int frame;
+    int last;
+    bit passed;
+    bit late;
+    string name;
+    string outcome;
+    for (int k = first; k < landing_points.size(); k++) begin
+      frame = landing_points[k].frame;
+      last = landing_points[k].in_stream ? 2 * frame + 2 : 2 * frame + 1;
+      name = $sformatf("%s, pass due %0d edges after the last word of shot %0d, frame %0d",
+                       landing_form(landing_points[k]), landing_points[k].due, 2 * frame - 1, frame);
+      deadline = core_edge + LANDING_WAIT_LIMIT;
+      while (!result_of_shot.exists(2 * frame) && !landing_stopped && core_edge <= deadline)
+        core_cycles(1);
+      if (landing_stopped)
+        return;
+      if (!result_of_shot.exists(2 * frame)) begin
+        landing_stop($sformatf("%s: shot %0d did not stream within %0d cycles", name, 2 * frame, LANDING_WAIT_LIMIT));
+        return;
+      end
+      read_status(status);
+      while (!result_of_shot.exists(last) && !landing_stopped && core_edge <= deadline)
+        core_cycles(1);
+      if (landing_stopped)
+        return;
+      if (!result_of_shot.exists(last)) begin
+        landing_stop($sformatf("%s: shot %0d did not stream within %0d cycles", name, last, LANDING_WAIT_LIMIT));
+        return;
+      end
+
+      landing_points[k].gap = strobe_edge_of_shot[2 * frame] - landing_points[k].last_word;
+      passed = 1'b1;
+      if (start_edge_of_shot[2 * frame - 1] + SHOT_WORDS - 1 != landing_points[k].last_word) begin
+        fail($sformatf("%s: shot %0d ended on edge %0d, not on edge %0d as placed", name, 2 * frame - 1,
+                       start_edge_of_shot[2 * frame - 1] + SHOT_WORDS - 1, landing_points[k].last_word));
+        passed = 1'b0;
+      end
+      late = landing_points[k].in_stream && result_of_shot[2 * frame] == 1 && result_of_shot[2 * frame + 1] == 1
+             && blank_lanes_of_shot[2 * frame] == LANES && blank_lanes_of_shot[2 * frame + 1] == LANES;
+      for (int n = 2 * frame - 1; n <= last; n++)
+        if (result_of_shot[n] != 0 && !(late && (n == 2 * frame || n == 2 * frame + 1))) begin
+          outcome = (result_of_shot[n] == 1) ? "streamed blanked" : "does not match the model";
+          fail($sformatf("%s: shot %0d %s", name, n, outcome));
+          passed = 1'b0;
+        end
+      // a pass due by the shortest path more than two edges after its shot starts cannot be complete
+      if (landing_points[k].in_stream && !late
+          && landing_points[k].due > start_edge_of_shot[2 * frame] - landing_points[k].last_word + 2) begin
+        fail($sformatf("%s: shot %0d started on edge %0d, before its pass could land, and was not blanked", name,
+                       2 * frame, start_edge_of_shot[2 * frame]));
+        passed = 1'b0;
+      end
+      if ((status & 8'h13) != (late ? 8'h11 : 8'h00)) begin
+        fail($sformatf("%s: STATUS reads %02x, expected %02x under mask 13", name, status, late ? 8'h11 : 8'h00));
+        passed = 1'b0;
+      end
+      landing_points[k].late = late;
+
+      outcome = !passed ? "FAIL" : late ? "late, blanked with its skip" : "pass";
+      $display("%s: shot %0d strobed %0d edges after it, pause of %0d cycles, %s", name, 2 * frame,
+               landing_points[k].gap, landing_points[k].pause, outcome);
+      if ($test$plusargs("verbose"))
+        $display("- last word on edge %0d, shot %0d strobed on edge %0d, started on edge %0d",
+                 landing_points[k].last_word, 2 * frame, strobe_edge_of_shot[2 * frame], start_edge_of_shot[2 * frame]);
+      if (!passed) begin
+        landing_points_failed++;
+        if (landing_points_failed == LANDING_FAILURES_SHOWN) begin
+          $display("%0d points failed, the rest are not run", LANDING_FAILURES_SHOWN);
+          landing_stopped = 1'b1;
+        end
+      end
+      if (late)
+        landing_points_late++;
+      if (!passed || late) begin
+        landing_stop_index = k;
+        landing_segment_over = 1'b1;
+        return;
+      end
+    end
+  endtask
+
+  // The points run one frame apart, or two around a strobe in the stream, from frame
+  // LANDING_FIRST_FRAME after a core reset. A failed point, or one that blanked shots, leaves the
+  // stream and the sticky status in another state, so the sweep starts again from the point after it
+  // with a core reset.
+  task automatic landing_sweep();
+    int count;
+    int first;
+    int frame;
+    int limit;
+    count = landing_points.size();
+    first = 0;
+    while (first < count && !landing_stopped) begin
+      assert_core_reset();
+      frames_limit = 0;
+      density_style = "varied";
+      tile_gap_percent = 0;
+      dens_gap_percent = 0;
+      dens_rate_percent = 0;
+      tile_stall_frame = -1;
+      tile_stall_end = -1;
+      dens_stall_map = -1;
+      dens_stall_end = -1;
+      core_cycles(16);
+      release_core_reset();
+      wait_status_bit(STATUS_LOADED, 1'b1, 100);
+      blank_allowed = 1'b1;
+
+      frame = LANDING_FIRST_FRAME;
+      for (int k = first; k < count; k++) begin
+        if (k > first && (landing_points[k].in_stream || landing_points[k - 1].in_stream))
+          frame++;
+        landing_points[k].frame = frame;
+        if (landing_points[k].density_port)
+          dens_pause_end[frame] = LANDING_OPEN;
+        else
+          tile_pause_end[frame] = LANDING_OPEN;
+        landing_strobe_offset[2 * frame] = landing_points[k].strobe_offset;
+        frame++;
+      end
+      limit = landing_points[count - 1].in_stream ? frame + 1 : frame;
+      landing_segment_over = 1'b0;
+      landing_stop_index = -1;
+      start_traffic(limit, STROBE_LANDING);
+      fork
+        landing_place(first);
+        landing_judge(first);
+      join
+      if (landing_stopped)
+        break;
+
+      // the rest of the segment
+      if (landing_stop_index < 0) begin
+        blank_allowed = 1'b0;
+        wait_shots(2 * limit, 4000);
+        check_all_correct(2 * limit);
+        check_status(sticky_expected(0, 0, 0, 0), sticky_mask(), "after the landing sweep");
+        first = count;
+      end else begin
+        if (landing_points[landing_stop_index].late)
+          foreach (result_of_shot[n])
+            if (n < 2 * landing_points[landing_stop_index].frame - 1 && result_of_shot[n] != 0)
+              fail($sformatf("shot %0d before the strobe in the stream of frame %0d was not correct", n,
+                             landing_points[landing_stop_index].frame));
+        first = landing_stop_index + 1;
+      end
+    end
+  endtask
+
+  // the gaps that a pause form reached, from its floor to past the held readiness
+  task automatic landing_gap_range(bit density_port);
+    longint least;
+    longint most;
+    string form;
+    least = 64'h7fffffffffffffff;
+    most = -least;
+    foreach (landing_points[k])
+      if (!landing_points[k].in_stream && landing_points[k].density_port == density_port) begin
+        if (landing_points[k].gap < least)
+          least = landing_points[k].gap;
+        if (landing_points[k].gap > most)
+          most = landing_points[k].gap;
+      end
+    form = density_port ? "density pause" : "tile pause";
+    $display("%s: strobes from %0d to %0d edges after the last word", form, least, most);
+    if (least != LANDING_STROBE_AFTER || most < LANDING_GAP_TOP)
+      fail($sformatf("%s: strobes from %0d to %0d edges after the last word, not from %0d to at least %0d", form,
+                     least, most, LANDING_STROBE_AFTER, LANDING_GAP_TOP));
+  endtask
+
+  function automatic void landing_add(bit density_port, bit in_stream, int due, int strobe_offset);
+    landing_point_t point;
+    point.density_port = density_port;
+    point.in_stream = in_stream;
+    point.due = due;
+    point.strobe_offset = strobe_offset;
+    point.frame = 0;
+    point.last_word = 0;
+    point.pause = 0;
+    point.gap = 0;
+    point.late = 1'b0;
+    landing_points.push_back(point);
+  endfunction
+
+  // every edge of the tile pause, every third of the density pause, and strobes in the stream with the
+  // pass complete early, due in the held readiness, or due well after the shot must start
+  task automatic landing_after_stalls();
+    longint first_edge;
+    first_edge = core_edge;
+    landing_points.delete();
+    for (int due = LANDING_DUE_FIRST; due <= LANDING_DUE_LAST; due++)
+      landing_add(1'b0, 1'b0, due, LANDING_STROBE_AFTER);
+    for (int due = LANDING_DUE_FIRST; due <= LANDING_DUE_LAST; due += 3)
+      landing_add(1'b1, 1'b0, due, LANDING_STROBE_AFTER);
+    if ((LANDING_DUE_LAST - LANDING_DUE_FIRST) % 3 != 0)
+      landing_add(1'b1, 1'b0, LANDING_DUE_LAST, LANDING_STROBE_AFTER);
+    landing_add(1'b0, 1'b1, LANDING_DUE_FIRST, -40);
+    landing_add(1'b0, 1'b1, LANDING_DUE_FIRST, -1);
+    landing_add(1'b0, 1'b1, 6, -1);
+    landing_add(1'b0, 1'b1, LANDING_DUE_LAST, -40);
+    landing_add(1'b0, 1'b1, LANDING_DUE_LAST, -3);
+    landing_add(1'b0, 1'b1, LANDING_DUE_LAST, 0);
+    landing_sweep();
+    if (!landing_stopped) begin
+      landing_gap_range(1'b0);
+      landing_gap_range(1'b1);
+    end
+    $display("landing: %0d points, %0d failed, %0d blanked by a strobe in the stream, %0d core cycles",
+             landing_points.size(), landing_points_failed, landing_points_late, core_edge - first_edge);
+  endtask
+
   task automatic run_strobe256();
     start_run(workload_config());
     strobe_period = 256;
@@ -2743,8 +3094,10 @@ module dss_tb;
         ring_cuts_resets();
       end
       "underrun": begin
+        watchdog_ns = 100000;
         run_underrun();
         tile_stall_at_full_rate();
+        landing_after_stalls();
       end
       "strobe256":     run_strobe256();
       "slow_strobe":   run_slow_strobe();

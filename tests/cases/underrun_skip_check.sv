@@ -17,6 +17,7 @@ module dss_underrun_skip_check (
   // pass number to started (1) or skipped (0), shot number to streamed data
   bit started [int];
   bit data_seen [int];
+  int words [int];
   int underrun_shots [$];
   int skipped_passes [$];
   int waiting [$];
@@ -29,6 +30,7 @@ module dss_underrun_skip_check (
   bit in_reset = 1'b1;
   int total_underruns = 0;
   int total_skips = 0;
+  int cut = 0;
   int faults = 0;
   string name;
 
@@ -75,6 +77,11 @@ module dss_underrun_skip_check (
     if (skipped_passes.size() != underruns)
       report($sformatf("%0d underruns and %0d skipped passes", underruns, skipped_passes.size()));
     for (int shot = 0; shot < shots; shot++) begin
+      // a shot that a core reset cut short streamed only some of its words and is not judged
+      if (!words.exists(shot) || words[shot] < dss_pkg::SHOT_WORDS) begin
+        cut++;
+        continue;
+      end
       expected = 1'b0;
       foreach (underrun_shots[k])
         if (underrun_shots[k] == shot)
@@ -96,6 +103,7 @@ module dss_underrun_skip_check (
     total_skips += skipped_passes.size();
     started.delete();
     data_seen.delete();
+    words.delete();
     underrun_shots.delete();
     skipped_passes.delete();
     waiting.delete();
@@ -127,8 +135,11 @@ module dss_underrun_skip_check (
         end
         shots++;
       end
-      if (slot_valid === 1'b1 && shots > 0 && slot_data !== 64'd0)
-        data_seen[shots - 1] = 1'b1;
+      if (slot_valid === 1'b1 && shots > 0) begin
+        words[shots - 1] = words.exists(shots - 1) ? words[shots - 1] + 1 : 1;
+        if (slot_data !== 64'd0)
+          data_seen[shots - 1] = 1'b1;
+      end
       if (cov_valid === 1'b1 && cov_first === 1'b1 && !first_before)
         take_pass(1'b1);
       if (cov_skip === 1'b1 && !skip_before)
@@ -142,6 +153,7 @@ module dss_underrun_skip_check (
   final begin
     if (!in_reset)
       close();
+    $display("underrun check %s: %0d shots cut short by a reset", name, cut);
     $display("underrun check %s: %0d underruns, %0d skipped passes, %0d faults", name, total_underruns,
              total_skips, faults);
   end
