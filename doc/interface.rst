@@ -146,9 +146,10 @@ every cycle. Source B frees the place of a taken one only on the edge after,
 so a buffer of one gives at most one every other cycle. With strobes at the
 full rate and a buffer of one beat, the source above falls behind for good,
 and every shot from the fifth frame on was blanked with source A, and from
-the second frame on with source B. With two beats every shot from the eighth
-or ninth frame on was blanked with either, and with three none over 64 frames
-(Port figures in runs/).
+the second frame on with source B. With two beats, source A blanked both
+shots of every other frame from shot 14 or 16 on (56 or 58 of 128 shots), and
+source B every shot from the eighth or ninth frame on. With three beats no
+shot was blanked over 64 frames (Release 2.3 in runs/).
 
 A beat with ``tile_sof`` that is not beat 0 discards the part of the frame
 received so far, starts a new frame with itself and sets the sticky status bit
@@ -193,8 +194,8 @@ that must go on making samples while it waits. The table below is for a
 source that makes samples at a fixed rate into a buffer while the buffer has
 room, and offers them in order while ``dens_ready`` is high, with sources A
 and B and their buffers as at the tile port. With strobes at the full rate,
-every shot over 32 frames was unblanked with the buffers below (Port figures
-in runs/). A source slower than 0.635 samples a cycle falls behind whatever it
+every shot over 32 frames was unblanked with the buffers below (Release 2.3 in
+runs/). A source slower than 0.635 samples a cycle falls behind whatever it
 holds.
 
 .. list-table::
@@ -206,7 +207,10 @@ holds.
    * - 0.6525 to 1.0
      - 1 sample
      - 2 samples
-   * - 0.6425 to 0.65
+   * - 0.65
+     - 2 samples
+     - 2 samples
+   * - 0.6425 to 0.645
      - 2 samples
      - 3 samples
    * - 0.635 to 0.64

@@ -568,11 +568,17 @@ Recovery from an underrun is limited by the map latency. The skips let the
 lanes catch up, but map n can start only once pass B of frame n-2 has started
 and then takes 436 core cycles, and pass A of frame n waits for it. Each late
 pass costs one underrun and one skipped pass. Recovery depends on where the
-stall ends against the pass boundaries as well as on its length: over tile
-stalls of 600 to 2,000 cycles in steps of 50 it averaged 2,638 core cycles and
-reached 4,477 after a stall of 1,950. With strobes every 256 cycles from a
-free-running source, a stall of one port starting in frame 4 gives the figures
-below, and strobes sent as soon as ``shot_ready`` is high give the same.
+stall ends against the pass boundaries as well as on its length. With strobes
+sent as soon as ``shot_ready`` is high, tile stalls of 600 to 2,000 cycles in
+steps of 50 recovered in 2,638 core cycles on average and in 4,477 at worst,
+after a stall of 1,950 (release 2.2: 2,779 and 4,989), and density stalls of
+600 to 2,000 in steps of 100 in 3,311 on average and 4,830 at worst. No stall
+length recovered more slowly than on release 2.2. The table gives a stall of
+one port starting in frame 4, with strobes sent as soon as ``shot_ready`` is
+high. With strobes every 256 cycles from a free-running source the figures
+depend on where the strobes fall against the shots, and the last two columns
+give their range over 16 phases 16 core cycles apart; the phase that strobes
+on the cycle ``shot_ready`` first rises gives the table's own figures.
 Recovery is counted in core cycles from the end of the stall to word 0 of the
 first shot that streams unblanked after the last blanked one (Release 2.3 in
 runs/).
@@ -583,30 +589,48 @@ runs/).
    * - Stall
      - Blanked shots
      - Recovery (core cycles)
+     - Every 256 cycles: shots blanked
+     - Every 256 cycles: recovery
    * - tile port, 1,200 cycles from beat 0
      - 8 to 19
      - 2,667
+     - 7 to 12
+     - 1,547 to 2,667
    * - density port, 800 cycles from sample 100
      - 8 to 14
      - 1,934
+     - 3 to 8
+     - 1,134 to 2,238
    * - density port, 1,000 cycles
      - 8 to 17
      - 2,502
+     - 7 to 10
+     - 1,894 to 2,614
    * - density port, 1,200 cycles
      - 8 to 21
      - 3,326
+     - 9 to 14
+     - 2,254 to 3,342
    * - density port, 1,400 cycles
      - 8 to 22
      - 3,382
+     - 12 to 16
+     - 2,838 to 3,702
    * - density port, 1,600 cycles
      - 8 to 25
      - 3,950
+     - 15 to 18
+     - 3,358 to 4,062
    * - density port, 1,800 cycles
      - 8 to 29
      - 4,774
+     - 17 to 22
+     - 3,718 to 4,790
    * - density port, 2,000 cycles
      - 8 to 30
      - 4,830
+     - 21 to 24
+     - 4,446 to 5,150
 
 The tile SRAMs stand against the north edge under the tile port, so the
 port's input buffers sit in the channels beside them and drive about 54 um
@@ -617,10 +641,13 @@ on the views in release 2.2. A metal-only change cannot shorten them without
 taking the same time off their hold. A later base can leave a band of rows
 between the edge and the SRAMs for the buffers.
 
-The lane's hold repair reads only the function mode; a scan-mode hold round
-(+13.2 ps with 11 cells in a trial of release 2.0) belongs in a later base,
-as does a planned ``scan_en`` tree in the lane, where the repair puts 126
-buffers on the ``scan_en`` nets in release 2.2.
+The lane's hold repairs read the function mode, and its hold repair after the
+tree reads ``scan_in`` 15 ps earlier than the constraints give it, so that
+scan mode's hold at those pins is covered as the top's are. On seven chain
+heads that capture on ``clk_half`` the repair stops short of those 15 ps,
+because the function mode's 370 ps input budget leaves their setup no more
+room. A planned ``scan_en`` tree in the lane belongs in a later base; the
+repair puts 126 buffers on the ``scan_en`` nets in release 2.2.
 
 Each lane queues one strobe. A source that strobes as soon as ``shot_ready``
 is high gets back-to-back shots at 256 core cycles with no margin, and a strobe
