@@ -114,10 +114,14 @@ coupled_round = $(call coupled_extraction,$(2)/$(5),$(BUILD)/$(1)/coupled/$(1)_$
     REPAIR_RC=$(PLATFORM_DIR)/setRC.tcl REPAIR_LAYERS=$($(1)_LAYERS) ROUTER_HOOKS=$(CURDIR)/$(ROUTER_HOOKS)) && \
   grep '^coupled repair' $(BUILD)/$(1)/logs/coupled_repair_$(4).log
 
-# two rounds, since the first round's own reroute cost the top 18 ps of setup with the
+# two rounds or more, since the first round's own reroute cost the top 18 ps of setup with the
 # couplings doubled, more than the margin, and a second round on its extraction closed it
 # $(call coupled_repair,level,results,hold margin)
 COUPLED_SETUP_MARGIN := 10
+
+# The top takes a third round: its second round's hold repair put a buffer on a tile_data input
+# whose reroute left flat setup at -13 ps, which only a round on that round's own extraction reads.
+dss_COUPLED_ROUNDS := 3
 
 # Endpoints that the hold repair leaves short get one buffer in front, the first of these, by
 # increasing delay, that meets the hold margin with setup at least 5 ps above zero. The new
@@ -137,10 +141,13 @@ COUPLED_SETUP_CELLS := BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL 
 coupled_repair = $(call stage,$(1),coupled,$(call stamp,$(1),eco) flow/coupled_repair.tcl flow/port_reference.tcl scripts/endpoint_readings.tcl \
   scripts/flat_timing.tcl flow/wire_path.tcl $(COUPLED_EXTRACTION_SCRIPT) \
   scripts/coupled_spef.py $(ROUTER_HOOKS) $($(1)_SDC) $(or $($(1)_COUPLED_SLOW_LIBS),$($(1)_SLOW_LIBS)) $(or $($(1)_COUPLED_FAST_LIBS),$($(1)_FAST_LIBS)),$(COUPLED_SETUP_MARGIN) $(3) $(SYNTH_DONT_USE) $($(1)_HOLD_DELAY_CELLS) \
-  $(COUPLED_FINISH_CELLS) $(COUPLED_FINISH_SETUP_FLOOR) $($(1)_PORT_HOLD_MARGIN) $(COUPLED_HOLD_NEAR) $(COUPLED_SETUP_CELLS),$(2)/5_route.odb,\
+  $(COUPLED_FINISH_CELLS) $(COUPLED_FINISH_SETUP_FLOOR) $($(1)_PORT_HOLD_MARGIN) $(COUPLED_HOLD_NEAR) $(COUPLED_SETUP_CELLS)$(if $($(1)_COUPLED_ROUNDS), $($(1)_COUPLED_ROUNDS)),$(2)/5_route.odb,\
   mkdir -p $(BUILD)/$(1)/coupled && \
   $(call coupled_round,$(1),$(2),$(3),1,5_route_eco.odb,5_route_coupled_1.odb) && \
-  $(call coupled_round,$(1),$(2),$(3),2,5_route_coupled_1.odb,5_route.odb))
+  $(if $(filter 3,$($(1)_COUPLED_ROUNDS)),\
+    $(call coupled_round,$(1),$(2),$(3),2,5_route_coupled_1.odb,5_route_coupled_2.odb) && \
+    $(call coupled_round,$(1),$(2),$(3),3,5_route_coupled_2.odb,5_route.odb),\
+    $(call coupled_round,$(1),$(2),$(3),2,5_route_coupled_1.odb,5_route.odb)))
 
 # lane
 dss_lane_SDC := constraints/dss_lane.func.sdc
