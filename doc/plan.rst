@@ -2341,24 +2341,26 @@ Release 2.3: one skip per late pass, and the coupled repair read as the check
 
 Release 2.3 places and routes both levels again from RTL. The top's read
 sequencer holds the next pass while the previous one can still land after its
-own shot starts, so that a late pass costs one underrun and one skipped pass
-(Top pipeline, Known weaknesses). The lanes, the model and the arithmetic are
+own shot starts, so that a late pass costs one underrun and one skipped pass,
+and when no strobe comes after all it holds ``shot_ready`` low for 18 core
+cycles from the held pass's start, so that both shots stream complete (Top
+pipeline, Known weaknesses). The lanes, the model and the arithmetic are
 unchanged.
 
 The coupled repair reads the port budgets against the reference registers that
 timing with coupling names, and finishes the endpoints that it leaves short on
-that check's own readings (Release 2.0 above). A design repair of slew and a
-second, buffer-only hold repair end each round, since the hold repair had
-sized a driver on a lane's scan output down to a slew of 0.37 ns at the slow
-corner. The clock trees' leaves aim at 50 ps of slew at the slow corner, and a
-held net's shield stops four spacings short of an earlier shield on its
-track, which the end-of-line rules need. Built to the libraries' own aim on
-the new placement, the top's tree took 266 buffers, and the top drew
-113.73 mW at the workload against the goal of 113.4 mW.
+that check's own readings, for hold with a buffer and for setup by sizing up
+the buffers on the path (Release 2.0 above); the top's readings take the worse
+of the lanes' views and the flat block. A design repair of slew and a second,
+buffer-only hold repair end each round, and the top takes three rounds. The
+clock trees' leaves aim at 50 ps of slew at the slow corner, and a held net's
+shield stops four spacings short of an earlier shield on its track.
 
-The layouts of this flow pass timing with coupling in function mode at every
-level, and the lane passes sign-off. The top misses sign-off's IR drop bound
-on VSS (1.56% against 1.5%), the coupling screen fails three nets into SRAMs
-just over its bounds, and the lane's scan-mode hold at ``scan_in[2]`` misses
-by 5.6 ps in timing with coupling (Release 2.3 in runs/). Release 2.3 is not
-declared until these are closed.
+A row piece between two SRAMs whose straps leave one supply a single via stack
+gets one more M5 strap of that supply: the channel beside the last tile SRAM
+began just right of a VSS strap, and a clock buffer at its west end dropped
+VSS 1.56%. Nets into SRAMs whose pins spread over more than 40 um get a
+repeater at their SRAM pins at both levels, reset nets with loads both ways
+give each side half the 40 um run, and the lane's hold repair after the tree
+reads ``scan_in`` 15 ps early, as the top's does for its ports (Release 2.3 in
+runs/).

@@ -186,10 +186,118 @@ The earlier runs' sign-off: T3's top failed the power goal (113.73 mW); T4's
 top passed the goals (113.29 mW) and failed the electrical check; T5's top
 failed the power goal (113.48 mW). Every lane run passed.
 
-Not done
---------
+A held pass against a shot strobed late
+---------------------------------------
 
-The layout is not signed off, so release 2.3 is not declared. Open: the top's
-IR drop, the three coupling screen nets, and the lane's scan-mode hold at
-``scan_in[2]`` in timing with coupling, which no repair times. The figures of
-T6 come from a working checkout whose build was not run from a clean clone.
+The hold above blanked two shots of a stream that release 2.2 delivers whole.
+With strobes as soon as ``shot_ready`` is high for shots 0 to 7, a tile pause
+after beat 0 of frame 4, no strobe while shot 7 streams and the next strobe
+three cycles after its last word, pass A of frame 4 sent its last beat 14 core
+cycles before shot 7 ended. Shot 7 ended before pass A could land, so the
+sequencer held pass B, since a strobe could still come and start shot 8 first.
+None came; the hold ended with shot 7's tail, pass B started 19 cycles after
+pass A's last beat, and the strobe for shot 8, taken once the lanes held it,
+started shot 8 early enough that pass B landed about 10 cycles after shot 9
+had to start: shot 9 underran and shot 10 was skipped. Tile pauses of 260 to
+275 cycles and density pauses of 295 to 310 from sample 100 of map 4 did the
+same on commit 6da8e63's RTL.
+
+Three mends were built and run on the testbench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mend
+     - Result
+     - Kept
+   * - hold the next pass only for a strobe already taken
+     - the case streams whole, but with strobes every 256 cycles the
+       1,200-cycle tile stall's last late pass had its strobe taken after the
+       next pass's start, and ``make underrun-skip-check`` failed at shot 18
+       ("pass 19 was started rather than skipped")
+     - no
+   * - hold a strobe taken while the next shot's pass lands in the fan-out
+       until it has landed
+     - every case streams whole, but word 0 of such a shot comes up to 26
+       edges later than the strobe rule, and with strobes every 256 cycles
+       every later shot keeps that offset; the architecture's six core
+       cycles from strobe to first word no longer hold
+     - no
+   * - keep the hold, and when it ends with no strobe, hold ``shot_ready`` low
+       for 18 core cycles from the held pass's start
+     - every case streams whole, the periodic case keeps its one skip
+     - yes (commit 4548bf0)
+
+The testbench's underrun run sweeps the case at the ports (46 points, 34,574
+core cycles): a tile pause at every edge from the pass landing 8 edges before
+the previous shot's last word to 20 after, a density pause over every third of
+that range, and six strobes taken while the previous shot streams. It fails on
+6da8e63's RTL (tile pauses of 261 to 275 cycles) and with the wait cut to 8
+cycles, and passes on the mended RTL (commit 611ba62).
+
+A scratch copy of the committed testbench, with probes at the ports only,
+measured the mended RTL (commit 4548bf0) against release 2.2 (5987ebe) and
+6da8e63, 2,495 runs:
+
+- The case: no shot blanked for tile pauses of 250 to 290 cycles or density
+  pauses of 285 to 320 (6da8e63: shots 9 and 10 blanked at 260 to 275 and 295
+  to 310; release 2.2: none).
+- Stalls from frame 4 with strobes as soon as ``shot_ready`` is high: the
+  plan's table, unchanged (tile 1,200: shots 8 to 19, 2,667 core cycles).
+  With strobes every 256 cycles over 16 phases the figures spread (tile
+  1,200: 7 to 12 shots, 1,547 to 2,667 cycles; density 2,000: 21 to 24,
+  4,446 to 5,150), and no free-running strobe found ``shot_ready`` low.
+- Tile stalls of 600 to 2,000 in steps of 50: 2,638 core cycles on average,
+  4,477 at worst (release 2.2: 2,779 and 4,989); equal at 21 lengths and 512
+  cycles faster at 8. Density stalls of 600 to 2,000 in steps of 100: 3,311
+  and 4,830 (release 2.2: 3,448 and 4,830). No length recovered more slowly
+  than on release 2.2.
+- 180 runs over both ports, three strobe styles and stalls of 200 to 3,000
+  with the underrun-skip checker bound: no fault, underruns equal to skips in
+  every lane (release 2.2: the checker failed 22).
+- A tile source of one beat every other cycle with two beats of buffer:
+  source A blanked both shots of every other frame from shot 14 or 16 on
+  (56 or 58 of 128); source B every shot from shot 14 or 16. At 0.65 samples
+  a cycle the density source B needs two samples. The interface gives these.
+
+The base: T7 to T10
+-------------------
+
+Each run is a build of both levels from the RTL in the working checkout, with
+``make coupling-check`` and ``make coupled-timing THREADS=4`` after it; slack
+in ps, the check's worst reading.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Result
+   * - T7
+     - mended RTL; M5 straps for each supply with one via stack in a narrow
+       row piece; repeaters at the SRAM pins of nets wider than 40 um; the
+       lane's hold repair after the tree reads ``scan_in`` 15 ps early
+     - coupling screen: lane passes, the top fails one reset net (85 um, both
+       ways from a reset pipe register, 10.54 fF at 0.645); timing with
+       coupling: lane hold +3.9 (function), +2.9 (scan), lane setup -0.5 on
+       ``slot_data[37]``, whose port buffer the hold repair after the tree
+       had made a delay cell while the repair's timer, which credits the
+       reference register's clock path on ports, read 10 ps of setup; top
+       setup -2.1 on the views and -9.0 flat on ``tile_data`` inputs
+   * - T8
+     - reset nets with loads both ways get half the run each side
+     - coupling screen passes at both levels
+   * - T9
+     - endpoints that the check reads under 5 ps of setup get the buffers on
+       their path sized up on the check's readings; the top read flat too;
+       straps only between two SRAMs (a first build strapped the channels
+       between lanes and stopped at 17 held-net violations where the strap
+       crossed a spine's shield above lane 3)
+     - coupling screen passes; all readings met but flat setup -13.0 on
+       ``tile_data[84]``, whose port path took a hold buffer in the second
+       round, after the round's readings
+   * - T10
+     - a third round at the top
+     - timing with coupling met everywhere: setup +8.6 (lane), +14.5 (views),
+       +5.1 (flat); hold +3.9 / +2.8 (lane, function / scan), +2.3 / +2.4
+       (views), +3.0 / +3.0 (flat); coupling screen passes

@@ -1,20 +1,20 @@
 name,figure,value
 dss,bench_columns,32
 dss,bench_shot_cycles,256
-dss,cell_area_um2,5389.1
+dss,cell_area_um2,5417.72
 dss,core_area_um2,70850.6
 dss,die_area_um2,72076.2
 dss,excepted_endpoints,456
 dss,exceptions,26
-dss,hold_slack_ns,0.004978
+dss,hold_slack_ns,0.009658
 dss,max_delays_ns,15.7407
 dss,period_ns,0.7407
-dss,power_mw,113.318
-dss,setup_slack_ns,0.081076
+dss,power_mw,113.105
+dss,setup_slack_ns,0.061417
 dss,shot_rate_product,8192
-dss,synth_cells,28799
-dss,timed_endpoints,26294
-dss,wire_length_um,401016
+dss,synth_cells,29026
+dss,timed_endpoints,26410
+dss,wire_length_um,395388
 dss_eco,bench_columns,32
 dss_eco,bench_shot_cycles,256
 dss_eco,cell_area_um2,5375.75
@@ -33,18 +33,18 @@ dss_eco,timed_endpoints,26282
 dss_eco,wire_length_um,404122
 dss_lane,bench_columns,32
 dss_lane,bench_shot_cycles,256
-dss_lane,cell_area_um2,2244.46
+dss_lane,cell_area_um2,2236.81
 dss_lane,core_area_um2,5186.34
 dss_lane,die_area_um2,5503.13
 dss_lane,excepted_endpoints,0
 dss_lane,exceptions,4
-dss_lane,hold_slack_ns,0.001594
+dss_lane,hold_slack_ns,0.002963
 dss_lane,period_ns,0.7407
-dss_lane,power_mw,15.2774
-dss_lane,setup_slack_ns,0.034506
+dss_lane,power_mw,15.1529
+dss_lane,setup_slack_ns,0.02004
 dss_lane,synth_cells,13668
 dss_lane,timed_endpoints,9824
-dss_lane,wire_length_um,80384.3
+dss_lane,wire_length_um,79933.3
 dss_lane_eco,bench_columns,32
 dss_lane_eco,bench_shot_cycles,256
 dss_lane_eco,cell_area_um2,2241.56
