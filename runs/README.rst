@@ -366,6 +366,43 @@ and their timing comes from extracted parasitics.
      - 
      - 0
      - 5,448.4 and 2,237.7
+   * - :doc:`release_2_3`
+     - both levels, release 2.3 (commit 5fa3e5d, clean clone)
+     - ``make signoff RELEASE=1``: SIGNOFF PASS at both levels with the
+       release bars, goals and record compared; both final DEFs equal the
+       record runs'
+     - 
+     - +61.4 and +20.0
+     - 0
+     - +9.7 and +3.0 (fast)
+     - 
+     - 0
+     - 5,417.7 and 2,236.8
+   * - :doc:`release_2_3`
+     - both levels, release 2.3 runs T7 to T9 (flow changes one by one),
+       working checkout
+     - coupling screen and timing with coupling; T9's top whole sign-off,
+       not recorded: every check passes but the record (113.1 mW, IR drop
+       0.86% and 0.77%); T9 flat setup with couplings doubled -13.0 ps
+     - 
+     - +61.6 and +20.0
+     - 0
+     - +9.7 and +3.0 (fast)
+     - 
+     - 0
+     - 5,416.3 and 2,236.8
+   * - :doc:`release_2_3`
+     - both levels, release 2.3 run T10 (flow of 80f72e6), working checkout
+     - whole sign-off of each level with the record: SIGNOFF PASS at both,
+       the top with its four goals (113.105 mW); timing with coupling met at
+       every level and view; coupling screen passes
+     - 
+     - +61.4 and +20.0
+     - 0
+     - +9.7 and +3.0 (fast)
+     - 
+     - 0
+     - 5,417.7 and 2,236.8
    * - :doc:`base_2_2`
      - both levels, release 2.2 run 8 (delay cells in the top's coupled
        repair), working checkout

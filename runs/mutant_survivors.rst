@@ -138,7 +138,11 @@ Release 2.3
 On release 2.3's RTL the draw catches 26 of 30 and 16 of 20 (86.7% and 80%,
 top's whole sign-off of the working checkout, Release 2.3 in runs/). The
 survivors are the seven above, renumbered by the draw, and one in the read
-sequencer's new logic:
+sequencer's new logic. The RTL with the readiness wait after a held pass
+(commit 4548bf0) and the testbench of commit 611ba62 give the same draw and
+the same eight survivors in the recorded sign-off (5, 7, 16 and 29 of the
+first draw, 90, 91, 98 and 108 of the control draw); the lane's draw catches
+30 of 30 and 17 of 20, with 100, 106 and 109 of its control draw surviving, the three of release 2.2:
 
 .. list-table::
    :header-rows: 1

@@ -301,3 +301,25 @@ in ps, the check's worst reading.
      - timing with coupling met everywhere: setup +8.6 (lane), +14.5 (views),
        +5.1 (flat); hold +3.9 / +2.8 (lane, function / scan), +2.3 / +2.4
        (views), +3.0 / +3.0 (flat); coupling screen passes
+
+Clean rebuild and release 2.3
+-----------------------------
+
+Commit 5fa3e5d was cloned beside the working checkout, ``build/`` was linked to
+an empty folder under ``/var/cache``, and ``make signoff RELEASE=1`` ran at the
+default 8 threads, beside ``.ci/run`` on a clean clone of commit 80f72e6 for
+its first 20 minutes. It built both levels from the RTL to GDS (911 s), wrote
+the hand-off, and ran the sign-off command with the release bars:
+
+.. code-block:: text
+
+   SIGNOFF PASS dss_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS dss: 31 passed; not applicable: frozen, antenna, rebuilt
+
+Both final DEFs are byte for byte those of the record runs (T10), and the
+layout picture equals the committed one. The own scripts that followed passed
+in order: scan shift and its faults, chain order and its faults, flat timing,
+the floorplan checks and their faults, the constraints check, cell growth,
+the spare check and its faults, equivalence, the coupling screen and its
+faults, and the held-net faults. Timing with coupling on these layouts is the
+T10 reading above, taken in the working checkout on the same DEFs.

@@ -271,6 +271,61 @@ mutants (26 of 30, 17 of 20 in control) and coverage (100% of lines, 99.7%
 of branches) of the patched RTL with the patched testbench meet release 1.1's
 bars with the same survivors.
 
+Release 2.3 record
+------------------
+
+For release 2.3, ``make signoff-lane RECORD=1`` and ``make signoff-top
+RECORD=1`` ran one after the other in the working checkout on the T10 layouts
+(Release 2.3), with the RTL of commit 4548bf0, the testbench of 611ba62 and
+the flow of 80f72e6. Both ended in SIGNOFF PASS, the top with its four goals.
+
+.. code-block:: text
+
+   SIGNOFF PASS dss_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS dss: 30 passed; not applicable: frozen, antenna, rebuilt, record
+
+Against release 2.2's record the figures moved as follows; the die, core,
+period, bench, exceptions and throughput figures are equal:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.2
+     - Release 2.3
+     - Why it moved
+   * - top ``power_mw``
+     - 113.318
+     - 113.105
+     - a new placement and route; the top's IR drop 0.85% on VDD and 0.76%
+       on VSS (1.18% on VSS before)
+   * - top ``cell_area_um2``, ``synth_cells``
+     - 5,389.1, 28,799
+     - 5,417.7, 29,026
+     - the read sequencer's hold and readiness wait, the SRAM input
+       repeaters and the setup finishing of the coupled repair
+   * - top ``setup_slack_ns``, ``hold_slack_ns``
+     - 0.081076, 0.004978
+     - 0.061417, 0.009658
+     - a new placement and route, three coupled repair rounds
+   * - top ``timed_endpoints``, ``wire_length_um``
+     - 26,294, 401,016
+     - 26,410, 395,388
+     - the sequencer's new registers; a new placement and route
+   * - lane ``cell_area_um2``, ``power_mw``
+     - 2,244.46, 15.2774
+     - 2,236.81, 15.153
+     - a new placement and route with repeaters at SRAM pins
+   * - lane ``setup_slack_ns``, ``hold_slack_ns``
+     - 0.034506, 0.001594
+     - 0.02004, 0.002963
+     - a new placement and route; the output ports' buffers sized on the
+       check's setup readings
+   * - lane ``wire_length_um``
+     - 80,384.3
+     - 79,933
+     - a new placement and route
+
 Release 2.2 record
 ------------------
 
