@@ -321,5 +321,8 @@ layout picture equals the committed one. The own scripts that followed passed
 in order: scan shift and its faults, chain order and its faults, flat timing,
 the floorplan checks and their faults, the constraints check, cell growth,
 the spare check and its faults, equivalence, the coupling screen and its
-faults, and the held-net faults. Timing with coupling on these layouts is the
-T10 reading above, taken in the working checkout on the same DEFs.
+faults, the held-net faults, timing with coupling (met, the T10 readings),
+the reset simulation and its fault, the factor bank check, the underrun-skip
+and shot copy checks and their planted faults, the stage figures, the power by
+kind and the register file collision check: 27 steps passed, 0 failed, in
+about 98 minutes.
