@@ -54,11 +54,13 @@ module dss_tile_buffer_sequencer
   logic start_held;
   logic held;
   logic [4:0] ready_count;
+  logic landing_wait;
 
   localparam int LANDING_CYCLES = 20;
   localparam int SKIP_LANDING_CYCLES = 20;
   localparam int UNDERRUN_CYCLES = 3;
   localparam int READY_WAIT_CYCLES = 18;
+  localparam int STROBE_TO_START_CYCLES = 4;
 
   // underrun pulses from the lanes
   always_ff @(posedge clk_core) begin
@@ -192,7 +194,14 @@ module dss_tile_buffer_sequencer
     end
   end
 
-  assign ready_wait = ready_count != 5'd0;
+  // While the held pass waits, a strobe that would start the late pass's shot no earlier than that
+  // pass lands would leave the held pass too little time, so readiness falls STROBE_TO_START_CYCLES
+  // core cycles before the landing, as a refused strobe would have started its shot then. A strobe
+  // taken before still finds the pass late, and the skip falls on the held pass.
+  assign landing_wait = held && (landing <= 5'(UNDERRUN_CYCLES + STROBE_TO_START_CYCLES))
+                     && (shots_started == previous_pass) && !strobe_pending && !lane_strobe;
+
+  assign ready_wait = landing_wait || (ready_count != 5'd0);
 
   // pass start
   // settle keeps the next start or skip back until the registered cov_hold of every lane
