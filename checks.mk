@@ -17,7 +17,7 @@ CLK_CORE_NS := 0.7407
   check-spares spare-faults factor-bank-check factor-bank-fault underrun-skip-check underrun-skip-fault \
   shot-copy-check shot-copy-fault signoff-layout-top netlist-checks placed-checks check-floorplan-final handoff-faults cell-growth \
   stage-figures stage-figures-faults power-breakdown power-breakdown-fault coupled-timing coupled-timing-faults coupled-repair-faults \
-  regfile-collision
+  regfile-collision held-pass-sweep
 
 $(BENCH_DIR)/obj/dss_tb: $(BENCH_FILES)
 	mkdir -p $(BENCH_DIR)
@@ -31,6 +31,23 @@ bench: bench-build
 	@fail=0; for test in $(BENCH_TESTS); do \
 	  $(BENCH_DIR)/obj/dss_tb +test=$$test +period_ns=$(CLK_CORE_NS) > $(BENCH_DIR)/$$test.log 2>&1; \
 	  last=$$(grep -v '^- ' $(BENCH_DIR)/$$test.log | tail -1); echo "$$test: $$last"; \
+	  [ "$$last" = "BENCH PASS" ] || fail=1; done; exit $$fail
+
+# a pass held behind a late frame, at every tile pause of 240 to 290 cycles and density pause of 276
+# to 326, with the frame's first shot strobed from 4 edges before to 8 after the last word of the shot
+# before it; the bench's held_pass run, kept out of the sign-off bench (which has its twelve runs) and
+# split into parts that run side by side
+HELD_PASS_DIR ?= $(BUILD)/checks/held_pass
+HELD_PASS_PARTS ?= $(THREADS)
+held-pass-sweep: bench-build
+	@mkdir -p $(HELD_PASS_DIR); rm -f $(HELD_PASS_DIR)/part*.log; parts=$(HELD_PASS_PARTS); \
+	[ "$$parts" -ge 1 ] || { echo "FAIL held-pass-sweep needs at least one part"; exit 1; }; \
+	for part in $$(seq 0 $$((parts - 1))); do \
+	  $(BENCH_DIR)/obj/dss_tb +test=held_pass +part=$$part +parts=$$parts +period_ns=$(CLK_CORE_NS) \
+	    > $(HELD_PASS_DIR)/part$$part.log 2>&1 & done; wait; \
+	fail=0; for part in $$(seq 0 $$((parts - 1))); do log=$(HELD_PASS_DIR)/part$$part.log; \
+	  grep '^held pass FAIL' $$log; last=$$(grep -v '^- ' $$log | tail -1); \
+	  echo "part $$part: $$(grep '^held pass: part' $$log || echo 'no summary'); $$last"; \
 	  [ "$$last" = "BENCH PASS" ] || fail=1; done; exit $$fail
 
 # constraints: the divided clocks' own uncertainty and the rest of the clock table
@@ -273,7 +290,7 @@ netlist-checks:
 SIGNOFF_STEPS := tools-check views all pictures handoff handoff-faults signoff-lane \
   signoff-top+netlist-checks equiv coupling-check coupling-faults held-nets-faults coupled-timing \
   reset-sim reset-sim-fault factor-bank-check factor-bank-fault underrun-skip-check underrun-skip-fault \
-  shot-copy-check shot-copy-fault stage-figures stage-figures-faults power-breakdown \
+  shot-copy-check shot-copy-fault held-pass-sweep stage-figures stage-figures-faults power-breakdown \
   power-breakdown-fault regfile-collision
 
 signoff:
@@ -290,7 +307,7 @@ CI_STEPS := tools-check views signoff-function+ci-flow signoff-layout-top+placed
 placed-checks:
 	scripts/ci_steps.sh signoff-layout-lane early check-floorplan check-floorplan-faults check-constraints \
 	  reset-sim reset-sim-fault divider-sim factor-bank-check factor-bank-fault underrun-skip-check underrun-skip-fault \
-	  shot-copy-check shot-copy-fault
+	  shot-copy-check shot-copy-fault held-pass-sweep
 
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)

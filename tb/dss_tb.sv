@@ -696,6 +696,7 @@ module dss_tb;
   int      tile_restart_beat = 0;
   int      tile_no_sof_frame = -1;
   longint  tile_stall_frame = -1;
+  int      tile_stall_beat = 0;
   longint  tile_stall_cycles = 0;
   longint  tile_stall_end = -1;
 
@@ -1088,7 +1089,9 @@ module dss_tb;
     int lane;
 
     send = tile_enable && tile_frame < frames_limit;
-    if (send && tile_stall_frame == tile_frame && tile_beat == 0 && tile_stall_end < 0 && tile_ready === 1'b1)
+    // a stall after beat 0 begins on the edge that takes that beat
+    if (send && tile_stall_frame == tile_frame && tile_beat == tile_stall_beat && tile_stall_end < 0
+        && (tile_beat > 0 || tile_ready === 1'b1))
       tile_stall_end = core_edge + tile_stall_cycles;
     if (send && tile_stall_end >= 0 && core_edge < tile_stall_end)
       send = 1'b0;
@@ -2423,6 +2426,175 @@ module dss_tb;
              landing_points.size(), landing_points_failed, landing_points_late, core_edge - first_edge);
   endtask
 
+  // held pass behind a late frame
+  // the tile source pauses once beat 0 of frame HELD_FRAME is taken, or the density source at sample
+  // HELD_DENSITY_SAMPLE of its map; the frame's pass A shot is strobed from a given offset from the
+  // last word of the shot before it, and every other shot as soon as shot_ready is high
+  localparam int HELD_FRAME = 4;
+  localparam int HELD_FRAMES = 10;
+  localparam int HELD_DENSITY_SAMPLE = 100;
+  localparam int HELD_TILE_PAUSE_FIRST = 240;
+  localparam int HELD_DENSITY_PAUSE_FIRST = 276;
+  localparam int HELD_PAUSES = 51;
+  localparam int HELD_OFFSET_FIRST = -4;
+  localparam int HELD_OFFSETS = 13;
+  localparam int HELD_CASES = 2 * HELD_PAUSES * HELD_OFFSETS;
+  localparam longint HELD_CASE_NS = 12000;
+
+  // landing model: a pass starts once its frame and map are in, which is at most FRAME_TO_PASS cycles
+  // after the port takes the frame's last beat and MAP_TO_PASS after it takes the map's last sample,
+  // and lands 254 + 20 cycles after its start. The tile delay is one cycle shorter on every other
+  // clk_half phase, so the model is one edge lenient there.
+  localparam longint FRAME_TO_PASS = 7;
+  localparam longint MAP_TO_PASS = 126;
+  localparam longint PASS_TO_LANDING = 254 + 20;
+
+  int      held_cases_run = 0;
+  int      held_cases_failed = 0;
+  int      held_cases_late = 0;
+
+  function automatic longint held_watchdog_ns();
+    int parts;
+    parts = 1;
+    void'($value$plusargs("parts=%d", parts));
+    if (parts < 1)
+      parts = 1;
+    return 100000 + HELD_CASE_NS * ((HELD_CASES + parts - 1) / parts);
+  endfunction
+
+  function automatic string held_edge(longint edge_number, longint last_word);
+    longint offset;
+    offset = edge_number - last_word;
+    return (offset < 0) ? $sformatf("L%0d", offset) : $sformatf("L+%0d", offset);
+  endfunction
+
+  task automatic held_case(bit density_port, int pause, int offset);
+    logic [7:0] status;
+    int held_shot;
+    int errors_before;
+    longint last_word;
+    longint frame_in;
+    longint map_in;
+    longint pass_start;
+    longint landing;
+    bit late;
+    string form;
+    string blanked;
+    string problems;
+
+    form = density_port ? "density" : "tile";
+    held_shot = 2 * HELD_FRAME;
+    assert_core_reset();
+    frames_limit = 0;
+    density_style = "varied";
+    tile_gap_percent = 0;
+    dens_gap_percent = 0;
+    dens_rate_percent = 0;
+    tile_stall_frame = density_port ? -1 : HELD_FRAME;
+    tile_stall_beat = 1;
+    tile_stall_cycles = pause;
+    tile_stall_end = -1;
+    dens_stall_map = density_port ? HELD_FRAME : -1;
+    dens_stall_sample = HELD_DENSITY_SAMPLE;
+    dens_stall_cycles = pause;
+    dens_stall_end = -1;
+    core_cycles(16);
+    release_core_reset();
+    wait_status_bit(STATUS_LOADED, 1'b1, 100);
+
+    errors_before = error_count;
+    blank_allowed = 1'b1;
+    landing_strobe_offset[held_shot] = offset;
+    start_traffic(HELD_FRAMES, STROBE_LANDING);
+    wait_shots(2 * HELD_FRAMES, 2 * HELD_FRAMES * SHOT_WORDS + pause + 4000);
+    read_status(status);
+    held_cases_run++;
+
+    problems = "";
+    last_word = 0;
+    frame_in = 0;
+    map_in = 0;
+    landing = 0;
+    if (shots_done < 2 * HELD_FRAMES || !start_edge_of_shot.exists(held_shot)) begin
+      problems = $sformatf("; only %0d shots streamed", shots_done);
+    end else begin
+      last_word = start_edge_of_shot[held_shot - 1] + SHOT_WORDS - 1;
+      frame_in = frames[HELD_FRAME].tile_last_edge;
+      map_in = frames[HELD_FRAME].map_last_edge;
+      pass_start = map_in + MAP_TO_PASS;
+      if (frame_in + FRAME_TO_PASS > pass_start)
+        pass_start = frame_in + FRAME_TO_PASS;
+      landing = pass_start + PASS_TO_LANDING;
+    end
+
+    blanked = "";
+    for (int n = 0; n < 2 * HELD_FRAMES; n++)
+      if (result_of_shot.exists(n) && result_of_shot[n] == 1)
+        blanked = {blanked, $sformatf(" %0d", n)};
+    late = result_of_shot.exists(held_shot) && result_of_shot.exists(held_shot + 1)
+           && result_of_shot[held_shot] == 1 && result_of_shot[held_shot + 1] == 1
+           && blank_lanes_of_shot[held_shot] == LANES && blank_lanes_of_shot[held_shot + 1] == LANES;
+    for (int n = 0; n < shots_done; n++) begin
+      if (!result_of_shot.exists(n))
+        problems = {problems, $sformatf("; shot %0d has no result", n)};
+      else if (result_of_shot[n] == 2)
+        problems = {problems, $sformatf("; shot %0d does not match the model", n)};
+      else if (result_of_shot[n] == 1 && !(late && (n == held_shot || n == held_shot + 1)))
+        problems = {problems, $sformatf("; shot %0d streamed blanked", n)};
+    end
+    if (late && start_edge_of_shot[held_shot] >= landing)
+      problems = {problems, $sformatf("; shots %0d and %0d blanked, but shot %0d started after pass A landed",
+                                      held_shot, held_shot + 1, held_shot)};
+    if ((status & 8'h13) != (late ? 8'h11 : 8'h00))
+      problems = {problems, $sformatf("; STATUS reads %02x, expected %02x under mask 13", status,
+                                      late ? 8'h11 : 8'h00)};
+    if (error_count != errors_before)
+      problems = {problems, $sformatf("; %0d errors from the other checks", error_count - errors_before)};
+
+    $display("held pass %s: %s pause %0d, strobe from %s: blanked%s; shot %0d strobed %s, word 0 %s; frame in %s, map in %s, pass A lands %s%s",
+             (problems == "") ? "pass" : "FAIL", form, pause, held_edge(offset, 0),
+             (blanked == "") ? " none" : blanked, held_shot,
+             held_edge(strobe_edge_of_shot.exists(held_shot) ? strobe_edge_of_shot[held_shot] : 0, last_word),
+             held_edge(start_edge_of_shot.exists(held_shot) ? start_edge_of_shot[held_shot] : 0, last_word),
+             held_edge(frame_in, last_word), held_edge(map_in, last_word), held_edge(landing, last_word), problems);
+    if (problems != "") begin
+      fail($sformatf("held pass: %s pause %0d, strobe from %s", form, pause, held_edge(offset, 0)));
+      held_cases_failed++;
+    end
+    if (late)
+      held_cases_late++;
+  endtask
+
+  // part N of M (+part=N +parts=M) takes every Mth case, so that the parts take about the same time
+  task automatic held_pass_sweep();
+    int part;
+    int parts;
+    int position;
+    int pause;
+    int offset;
+    bit density_port;
+    part = 0;
+    parts = 1;
+    void'($value$plusargs("part=%d", part));
+    void'($value$plusargs("parts=%d", parts));
+    if (parts < 1 || part < 0 || part >= parts) begin
+      fail($sformatf("part %0d of %0d does not exist", part, parts));
+      return;
+    end
+    start_run(workload_config());
+    for (int index = part; index < HELD_CASES; index += parts) begin
+      density_port = index >= HELD_PAUSES * HELD_OFFSETS;
+      position = index % (HELD_PAUSES * HELD_OFFSETS);
+      pause = position / HELD_OFFSETS + (density_port ? HELD_DENSITY_PAUSE_FIRST : HELD_TILE_PAUSE_FIRST);
+      offset = position % HELD_OFFSETS + HELD_OFFSET_FIRST;
+      held_case(density_port, pause, offset);
+    end
+    $display("held pass: part %0d of %0d, %0d cases, %0d failed, %0d blanked shots %0d and %0d", part, parts,
+             held_cases_run, held_cases_failed, held_cases_late, 2 * HELD_FRAME, 2 * HELD_FRAME + 1);
+    if (held_cases_run == 0)
+      fail("held pass: no case ran");
+  endtask
+
   task automatic run_strobe256();
     start_run(workload_config());
     strobe_period = 256;
@@ -3098,6 +3270,10 @@ module dss_tb;
         run_underrun();
         tile_stall_at_full_rate();
         landing_after_stalls();
+      end
+      "held_pass": begin
+        watchdog_ns = held_watchdog_ns();
+        held_pass_sweep();
       end
       "strobe256":     run_strobe256();
       "slow_strobe":   run_slow_strobe();
