@@ -197,8 +197,9 @@ module dss_tile_buffer_sequencer
   // While the held pass waits, a strobe that would start the late pass's shot no earlier than that
   // pass lands would leave the held pass too little time, so readiness falls STROBE_TO_START_CYCLES
   // core cycles before the landing, as a refused strobe would have started its shot then. A strobe
-  // taken before still finds the pass late, and the skip falls on the held pass.
-  assign landing_wait = held && (landing <= 5'(UNDERRUN_CYCLES + STROBE_TO_START_CYCLES))
+  // taken before still finds the pass late, and the skip falls on the held pass. The landing count
+  // is loaded only on the edge that ends the last beat, so it is not read during that beat.
+  assign landing_wait = held && !last_beat && (landing <= 5'(UNDERRUN_CYCLES + STROBE_TO_START_CYCLES))
                      && (shots_started == previous_pass) && !strobe_pending && !lane_strobe;
 
   assign ready_wait = landing_wait || (ready_count != 5'd0);
