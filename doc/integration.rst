@@ -567,9 +567,9 @@ Known weaknesses
 
    * - Weakness
      - Where it is recorded
-   * - After an underrun the stream recovers only as fast as the density map latency allows, 3,179 core cycles after a 1,200-cycle tile stall, and 1,934 to 4,830 core cycles after density stalls of 800 to 2,000 cycles.
+   * - After an underrun the stream recovers only as fast as the density map latency allows, 2,667 core cycles after a 1,200-cycle tile stall, and 1,934 to 4,830 core cycles after density stalls of 800 to 2,000 cycles.
      - Known weaknesses in the plan
-   * - Each lane queues one strobe, so back-to-back shots have no margin, and a strobe while ``shot_ready`` is low is ignored and sets ``strobe_lost``. The strobe source must watch ``shot_ready``: after a late pass the top can hold it low for 18 core cycles while the lanes are idle (Shot protocol in Murray-DSS interface). At the full rate the slot writer trails the reader by 251 core cycles, five short of an underrun.
+   * - Each lane queues one strobe, so back-to-back shots have no margin, and a strobe while ``shot_ready`` is low is ignored and sets ``strobe_lost``. The strobe source must watch ``shot_ready``: while a pass is held behind one that can be late, the top holds it low for about 23 core cycles from just before the late pass is complete, which can begin during the last words of a shot (Shot protocol in Murray-DSS interface). At the full rate the slot writer trails the reader by 251 core cycles, five short of an underrun.
      - Known weaknesses in the plan
    * - The skip credit counts cycles with an underrun pulse, not shots, and a commit made during a busy transfer carries later live writes.
      - Known weaknesses in the plan

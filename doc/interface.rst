@@ -291,11 +291,15 @@ A strobe is taken on an edge where ``shot_strobe`` and ``shot_ready`` are both
 high. ``shot_ready`` falls on that same edge and stays low until every lane
 has recorded the strobe. It is high only while every lane has room in its
 one-deep strobe queue and either is streaming a shot or holds the next shot
-complete or blank (a skipped pass). It also stays low for 18 core cycles from
-the start of a pass that the top held back for a late pass (Underrun below)
-and then started because the late pass's shot was not strobed after all; a
-strobe taken after that starts its shot late enough for the held pass to be
-complete when the shot after it must start. While a shot streams with no strobe
+complete or blank (a skipped pass). It is also low around a pass that the top
+holds back behind a pass that can be late (Underrun below) while the late
+pass's shot is not strobed. It then falls on the last edge on which a strobe
+can still put word 0 of that shot out before the late pass is complete, and
+stays low until 18 core cycles after the held pass starts, which the top does
+once the late pass is complete. A strobe taken before that window
+finds the late pass incomplete, and one taken after it starts the shot late
+enough for the held pass to be complete when the shot after it must start.
+While a shot streams with no strobe
 queued, ``shot_ready`` stays high through the edge that loads the shot's last
 word and falls on the next edge unless every lane holds its next shot, so a
 strobe sampled on the second edge after the last word is then ignored. It is
@@ -319,9 +323,9 @@ skips the pass after it. The top does not start that pass while the late
 pass's data can still reach the lanes after its shot starts, so the skip falls
 on it. Its shot, when strobed, streams blanked with no new underrun. A late
 pass therefore costs one underrun and one skipped pass. If the shot of the
-pass that might be late is not strobed in time to start before that pass
-lands, the held pass starts once that is certain, and ``shot_ready`` stays low
-as above, so neither shot is blanked. Each skipped pass
+pass that might be late is not strobed in time to start before that pass is
+complete, ``shot_ready`` is low from then on as above, the held pass starts
+once the late pass is complete, and neither shot is blanked. Each skipped pass
 gains the 256 cycles that a late shot lost, so shots and strobes stay aligned
 and the stream recovers at the full rate.
 

@@ -367,11 +367,17 @@ pass before it underruns, and started otherwise. At the full shot rate a pass
 lands six core cycles before its shot starts, so the hold costs nothing while
 the stream keeps up.
 
-A held pass that starts while the previous pass's shot is neither started nor
-strobed would land up to 20 core cycles after its own shot could start behind
-that shot, so the sequencer then holds the fan-out's ``shot_ready`` low for 18
-core cycles. The strobe that comes after it starts the previous pass's shot
-that much later, and both shots stream complete.
+A held pass starts about 20 core cycles late, so the previous pass's shot must
+then start at least as much after that pass lands, or the held pass cannot be
+complete when its own shot follows. While a pass is held and the previous
+pass's shot is neither started nor strobed, the sequencer therefore holds the
+fan-out's ``shot_ready`` low from four core cycles before the previous pass
+lands in its copy of the shot timing until 18 core cycles after the held pass
+starts. The first strobe that this readiness refuses would have started its
+shot in the copy four core cycles after the readiness fell. A strobe taken
+earlier starts the previous pass's shot before that pass is complete, so the
+shot underruns and the held pass is skipped. A strobe taken after the wait
+starts it late enough, and both shots stream complete.
 
 While the skip credit is nonzero, the pass is sent as ``cov_skip`` instead, the
 credit drops by one and ``skipped`` is set. The credit is 4 bits, saturates at
@@ -398,7 +404,7 @@ after the read.
 The strobe fan-out registers ``shot_strobe`` at the port and fans it out to the
 lanes through one register with a bit for each lane. The lanes' ``shot_ready``
 outputs are registered in the top and ANDed, with the read sequencer's wait
-after a held pass (Top pipeline). The clock divider and the reset
+around a held pass (Top pipeline). The clock divider and the reset
 pipe are described under Dividers and phase and under Resets.
 
 Density path
@@ -535,6 +541,12 @@ the outputs.
      - at least 12 words, even for a ``cov_first`` that reaches the pin register on the reader's start edge. The smallest distance seen in the testbench was 23 core cycles when the feed waits on ``cov_hold``, and 251 at full rate.
    * - first sample of a map to ``maps_complete``
      - 109 ``clk_quarter`` cycles (436 core cycles)
+   * - the tile port taking a frame's last beat to the start of its pass A, with the map complete and no pass being read
+     - at most 7 core cycles, 6 on every other ``clk_half`` phase (the longest seen at the ports in the held-pass sweep)
+   * - the density port taking a map's last sample to the start of its frame's pass A, with the frame complete and no pass being read
+     - at most 126 core cycles (the longest seen at the ports in the held-pass sweep)
+   * - a pass's start to its last beat in the lanes' pair counts
+     - 274 core cycles (254 to the last beat's launch, 20 to the lanes)
    * - commit (the ring edge that takes byte 3) to ``cfg_loaded``
      - at most P + 3T (about 10 core cycles) with no transfer in progress, and 7P + 3T (about 50 core cycles) when a transfer had just started
    * - release of the core reset to ``cfg_loaded``, with a commit made since the last ring reset
@@ -580,8 +592,9 @@ depend on where the strobes fall against the shots, and the last two columns
 give their range over 16 phases 16 core cycles apart; the phase that strobes
 on the cycle ``shot_ready`` first rises gives the table's own figures.
 Recovery is counted in core cycles from the end of the stall to word 0 of the
-first shot that streams unblanked after the last blanked one (Release 2.3 in
-runs/).
+first shot that streams unblanked after the last blanked one. In none of the
+128 runs with strobes every 256 cycles did a strobe find ``shot_ready`` low
+(Release 2.4 in runs/).
 
 .. list-table::
    :header-rows: 1
@@ -2364,3 +2377,11 @@ repeater at their SRAM pins at both levels, reset nets with loads both ways
 give each side half the 40 um run, and the lane's hold repair after the tree
 reads ``scan_in`` 15 ps early, as the top's does for its ports (Release 2.3 in
 runs/).
+
+Release 2.4: readiness before a late pass lands
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.4 places and routes the top again from RTL, whose read sequencer
+lowers ``shot_ready`` around a held pass from just before the previous pass
+lands (Top pipeline). The lane, the model and the arithmetic are those of
+release 2.3, and the stall table is unchanged (Release 2.4 in runs/).
