@@ -353,6 +353,19 @@ and their timing comes from extracted parasitics.
      - 
      - 0
      - 5,425.5
+   * - :doc:`release_2_4`
+     - top from RTL (commit fd64a56), lane rebuilt from release 2.3's
+       sources, working checkout
+     - ``make signoff RECORD=1``: SIGNOFF PASS at both levels, the top with
+       its four goals (112.897 mW); 28 steps passed, timing with coupling met
+       at every level and view
+     - 37,164 and 16,031
+     - +60.7 and +20.0
+     - 0
+     - +10.3 and +3.0 (fast)
+     - 
+     - 0
+     - 5,404.9 and 2,236.8
    * - :doc:`release_2_3`
      - both levels, release 2.3 run T6 (flow of commit c9d68ac), working
        checkout

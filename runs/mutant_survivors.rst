@@ -161,3 +161,13 @@ first draw, 90, 91, 98 and 108 of the control draw); the lane's draw catches
        the skip credit is nonzero, which turns the hold off whatever the
        count. This was reasoned from the RTL and not proved; the tool's
        equivalence check did not settle it.
+
+Release 2.4
+-----------
+
+On release 2.4's RTL (commit fd64a56) and testbench (ccb8750) the top's draw
+catches 26 of 30 and 16 of 20 and leaves the same eight survivors with the same
+numbers (5, 7, 16 and 29; 90, 91, 98 and 108), and the lane's leaves 100, 106
+and 109 (record run of Release 2.4 in runs/). Mutant 90 loads ``landing`` one
+core edge early, during a pass's last beat; the readiness wait does not read
+the count during that beat, so the reasoning above still holds for it.

@@ -1,20 +1,20 @@
 name,figure,value
 dss,bench_columns,32
 dss,bench_shot_cycles,256
-dss,cell_area_um2,5417.72
+dss,cell_area_um2,5404.88
 dss,core_area_um2,70850.6
 dss,die_area_um2,72076.2
 dss,excepted_endpoints,456
 dss,exceptions,26
-dss,hold_slack_ns,0.009658
+dss,hold_slack_ns,0.010341
 dss,max_delays_ns,15.7407
 dss,period_ns,0.7407
-dss,power_mw,113.105
-dss,setup_slack_ns,0.061417
+dss,power_mw,112.897
+dss,setup_slack_ns,0.060731
 dss,shot_rate_product,8192
-dss,synth_cells,29026
+dss,synth_cells,28995
 dss,timed_endpoints,26410
-dss,wire_length_um,395388
+dss,wire_length_um,397550
 dss_eco,bench_columns,32
 dss_eco,bench_shot_cycles,256
 dss_eco,cell_area_um2,5375.75

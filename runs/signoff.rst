@@ -271,6 +271,51 @@ mutants (26 of 30, 17 of 20 in control) and coverage (100% of lines, 99.7%
 of branches) of the patched RTL with the patched testbench meet release 1.1's
 bars with the same survivors.
 
+Release 2.4 record
+------------------
+
+For release 2.4, ``make signoff RECORD=1`` ran in the working checkout with the
+RTL of commit fd64a56, the testbench of ccb8750 and release 2.3's flow: the
+lane built again from unchanged sources and the top placed and routed again.
+Both levels ended in SIGNOFF PASS, the top with its four goals, and all 28
+steps passed, the held-pass sweep and timing with coupling included.
+
+.. code-block:: text
+
+   SIGNOFF PASS dss_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS dss: 30 passed; not applicable: frozen, antenna, rebuilt, record
+   28 passed, 0 failed
+
+Every lane figure equals release 2.3's record. The top's moved as follows;
+the die, core, period, bench, exceptions, endpoints and throughput figures are
+equal:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.3
+     - Release 2.4
+     - Why it moved
+   * - top ``power_mw``
+     - 113.105
+     - 112.897
+     - a new placement and route; the top's IR drop 0.81% on VDD and 0.77%
+       on VSS
+   * - top ``cell_area_um2``, ``synth_cells``
+     - 5,417.7, 29,026
+     - 5,404.9, 28,995
+     - a new synthesis and placement; the wait adds one term to the
+       sequencer's readiness
+   * - top ``setup_slack_ns``, ``hold_slack_ns``
+     - 0.061417, 0.009658
+     - 0.060731, 0.010341
+     - a new placement and route
+   * - top ``wire_length_um``
+     - 395,388
+     - 397,550
+     - a new placement and route
+
 Release 2.3 record
 ------------------
 
