@@ -173,7 +173,7 @@ checks by their make target.
      - high
      - Each underrun skips the next pass that has not started, so one extra
        blanked shot recovers the lost time.
-     - ``+test=underrun``, ``+test=strobe256``
+     - ``+test=underrun``, ``+test=strobe256``, ``make held-pass-sweep``
    * - S5
      - A strobe held high for two cycles is taken twice, because
        ``shot_ready`` falls one edge after the strobe is taken.

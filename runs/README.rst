@@ -354,6 +354,18 @@ and their timing comes from extracted parasitics.
      - 0
      - 5,425.5
    * - :doc:`release_2_4`
+     - both levels, release 2.4 (commit 60f1e48, clean clone)
+     - ``make signoff RELEASE=1``: SIGNOFF PASS at both levels with the
+       release bars, goals and record compared; both final DEFs equal the
+       record run's; 28 steps passed
+     - 37,164 and 16,031
+     - +60.7 and +20.0
+     - 0
+     - +10.3 and +3.0 (fast)
+     - 
+     - 0
+     - 5,404.9 and 2,236.8
+   * - :doc:`release_2_4`
      - top from RTL (commit fd64a56), lane rebuilt from release 2.3's
        sources, working checkout
      - ``make signoff RECORD=1``: SIGNOFF PASS at both levels, the top with

@@ -198,3 +198,23 @@ part of the wait still starts some shots 1 to 3 cycles later than needed
 (Release 2.3). A source that strobes regardless of ``shot_ready`` loses a
 strobe sent in the window; none of the stall table's runs with strobes every
 256 cycles did, but no other free-running pattern was measured.
+
+Clean rebuild and release 2.4
+-----------------------------
+
+A clean clone of commit 60f1e48 beside the working checkout, with an empty
+build folder, ran ``make signoff RELEASE=1`` (eight threads, about 88
+minutes): both levels from the RTL to GDS, the hand-off views, the sign-off
+command with the release bars, and every own script.
+
+.. code-block:: text
+
+   SIGNOFF PASS dss_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS dss: 31 passed; not applicable: frozen, antenna, rebuilt
+   28 passed, 0 failed
+
+The record, the lock and the top's goals were compared and passed. Both final
+DEFs and the layout picture are byte-equal to the working checkout's record
+run, and timing with coupling read the same figures. ``.ci/run`` on another
+clean clone of 60f1e48 passed beside it (6 steps passed, 0 failed, 35
+minutes), the held-pass sweep included.
